@@ -1,0 +1,161 @@
+======================
+oahu_sfd design review
+======================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part in it and
+who worked from the requirements and the plan alone. They worked concrete cases
+through it and reported only faults that they could show. A second review later
+worked six more cases through the plan. The specification settles every finding.
+
+The reviews recomputed the following and found them sound: the L outline at 45%
+utilization (4.82 mm2 of L core, 1.716 mm2 of macros), three macro columns across
+the west arm, the pin counts per edge, the three-stage correlator trees at ss,
+the macro read path after the falling edge, the port budgets, the bank map with
+taps 504 to 507 in flip-flops and a rotation by 0, 2 or 4, the two-symbol delay
+in 171 rows, one CIR read serving both detector and accumulator, the search
+budget of about 194 to 210 cycles against 240, and the effect of the cell
+restriction on scan (sdfxtp, sdlclkp and dfrtp remain, sdfrtp and dlxtn are
+excluded).
+
+2 Findings
+==========
+
+The findings are listed in the following table. Findings 1 to 10 come from the
+first review and 11 to 16 from the second. The last column names the testbench
+run (+test=NAME), the reference model case or the implementation run that covers
+each finding. Their results are recorded with the runs.
+
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| No. | Failing case                       | Severity | Fix or reason for none             | Covered by             |
++=====+====================================+==========+====================================+========================+
+| 1   | Symbol decisions were framed by    | serious  | After the seeds every window is    | +test=phases,          |
+|     | fe_start. A symbol whose first     |          | placed on the CIR peak and closes  | +test=workload         |
+|     | chip arrives at S peaks at S+504,  |          | POST samples after it. The chain   | (sfd_latency_cycles),  |
+|     | on any tap. With sums closing at   |          | from the closing sample to the pin | model latency_phases   |
+|     | tap 507 and the peak on tap 120,   |          | is 11 cycles, 13 with the window   | and peak_edges         |
+|     | the strobe came 76 cycles after    |          | margin.                            |                        |
+|     | the final SFD symbol, and only     |          |                                    |                        |
+|     | peaks on taps 492 to 507 met 14    |          |                                    |                        |
+|     | cycles. Paths after the peak mixed |          |                                    |                        |
+|     | two symbols in one decision.       |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 2   | The first AHB transfer after       | serious  | Both resets are synchronous at the | +test=resets (write,   |
+|     | hresetn was lost. A two-stage      |          | pins and used directly. A reset    | read and fe_start in   |
+|     | reset synchronizer held the slave  |          | pipeline inside releases in step   | the first cycle after  |
+|     | in reset until the third edge,     |          | with its data.                     | each reset, alone and  |
+|     | while the interconnect accepted a  |          |                                    | together)              |
+|     | NONSEQ in the first cycle.         |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 3   | hreadyout low had no bound. A CIR  | serious  | The time-out counts clk_sample     | +test=timeout_read,    |
+|     | read during a frame stalled the    |          | cycles whether or not fe_valid is  | model timeout          |
+|     | bus for the frame, and with        |          | high, at most 16 x 65,535. The     |                        |
+|     | fe_start followed by fe_valid held |          | worst-case wait is 0.601 * (16 *   |                        |
+|     | low the frame never ended.         |          | FRAME_LIMIT + 256) + 12 hclk       |                        |
+|     |                                    |          | cycles. A sample-domain reset ends |                        |
+|     |                                    |          | the wait with ERROR.               |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 4   | A configuration write was lost     | serious  | Four-phase handshakes whose halves | +test=resets (each     |
+|     | across a reset of the sample       |          | each reset returns to zero. The    | reset in each cycle of |
+|     | domain alone. With a toggle        |          | end of a sample-domain reset sets  | a copy, a status       |
+|     | handshake the reset cleared the    |          | dirty, and a configuration wait    | return and a CIR read, |
+|     | receiving flag, and later frames   |          | ignores fe_start until the copy is | then a frame on the    |
+|     | ran on the old threshold while the |          | applied. An hclk reset does the    | last written           |
+|     | host read back the new one.        |          | same with the reset values.        | configuration)         |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 5   | Lane logic between the two bank    | serious  | The bank rows spread over the      | Placement and global   |
+|     | rows did not fit. Two rows of      |          | upper west arm, 60 um below the    | route of the real      |
+|     | 397.5 um macros in the 891 um      |          | north edge and 160 um apart.       | floorplan, runs/       |
+|     | above the junction left 96 um for  |          | Channels hold only pin registers   | (congestion map, no    |
+|     | three channels, while about 7,000  |          | and routing, and lanes and         | overflow before        |
+|     | lane and product cells (85,000     |          | products sit in the hub below the  | detailed routing)      |
+|     | um2) and 670 signals were planned  |          | rows.                              |                        |
+|     | in at most 102,000 um2.            |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 6   | Seed symbols entered the CIR       | minor    | Seeds are classified by their own  | +test=false_start,     |
+|     | unclassified. A start on noise     |          | peak-to-mean ratio. A failed seed  | model false_start      |
+|     | overwrote the page with three      |          | writes nothing, and a failed seed  |                        |
+|     | blind symbols.                     |          | 0 ends the frame as FALSE_START.   |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 7   | The plan let the host read the     | minor    | The read waits, bounded as in      | +test=timeout_read     |
+|     | idle page during accumulation in   |          | finding 3.                         |                        |
+|     | one sentence and made it wait in   |          |                                    |                        |
+|     | the next.                          |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 8   | The strobe and record outputs did  | minor    | A reset acts at the first rising   | +test=resets (reset    |
+|     | not fall at reset assertion. With  |          | edge with the pin low, the clocks  | while ts_valid waits   |
+|     | synchronous reset ts_valid stayed  |          | run during reset, and outputs take | for ts_ready)          |
+|     | high until the next edge, or       |          | their reset values from that edge. |                        |
+|     | through the reset with a stopped   |          |                                    |                        |
+|     | clock.                             |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 9   | The hclk scan chain could not be   | minor    | The 10% balance applies to the     | Scan shift simulation  |
+|     | balanced with the others. About    |          | seven clk_sample chains. The hclk  | through every chain,   |
+|     | 450 hclk flops stood against seven |          | chain holds every hclk flop.       | which reports the      |
+|     | chains of about 770 clk_sample     |          |                                    | chain lengths          |
+|     | flops, and both padding and        |          |                                    |                        |
+|     | mixed-clock chains are excluded.   |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 10  | Macro power counts twice. Sign-off | minor    | None. The 6 mW is kept because it  | Power and IR-drop run, |
+|     | adds the 6 mW per macro to the     |          | can only overstate the drop, and   | runs/                  |
+|     | Liberty's own power (about 3 mW at |          | the documents state macro power as |                        |
+|     | the workload), so each macro       |          | the Liberty's plus 6 mW, an        |                        |
+|     | counts about 9 mW.                 |          | estimate.                          |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 11  | Late multipath fell into the next  | serious  | The window spans DET_PRE samples   | +test=multipath, model |
+|     | symbol's decision. With paths of   |          | before the peak to POST samples    | multipath_late         |
+|     | 1.0 at P and 0.9 at P+20 and the   |          | after it, and the accumulator      |                        |
+|     | window closing 12 samples after P, |          | region of a symbol begins at its   |                        |
+|     | every sum was a[n] + 0.81 a[n-1].  |          | window open. A late path stays out |                        |
+|     | In the SFD a true 0 then gave 0.81 |          | of the sums and is added with its  |                        |
+|     | and a true +1 gave 0.19, so no     |          | own symbol's class.                |                        |
+|     | threshold worked and the SFD was   |          |                                    |                        |
+|     | missed.                            |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 12  | A CIR readout interrupted by a     | serious  | CTRL.HOST_HOLD keeps the host      | +test=hold             |
+|     | frame mixed two frames. The host   |          | page, and frames that end          |                        |
+|     | had read taps 0 to 200 of frame A  |          | meanwhile reuse the working page.  |                        |
+|     | when frame B started. The read of  |          | STATUS.CIR_FRAME names the frame   |                        |
+|     | tap 201 waited through B, whose    |          | in the host page.                  |                        |
+|     | page then became the host page,    |          |                                    |                        |
+|     | and the host got 201 taps of A and |          |                                    |                        |
+|     | 307 of B, all with OKAY.           |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 13  | A peak chosen from the first noisy | serious  | The peak is found again in every   | Model peak_moves,      |
+|     | symbols broke the strobe bound.    |          | window, and the closes follow      | +test=multipath,       |
+|     | With paths at tap 100 (1.00) and   |          | C(s+1) = pk(s) + 508 + POST, with  | +test=workload         |
+|     | tap 130 (0.97), noise made 130 the |          | POST the clamped DET_POST. Each    | (sfd_latency_cycles)   |
+|     | peak. The window then closed 33    |          | window opens DET_PRE + POST        |                        |
+|     | samples after the final SFD symbol |          | samples before its close, so every |                        |
+|     | completed, and the strobe came     |          | received symbol is decided exactly |                        |
+|     | after 16 to 17 cycles.             |          | once.                              |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 14  | The instant that the timestamp     | serious  | TS is the RMARKER arrival of the   | +test=workload,        |
+|     | marks was undefined. The CIR       |          | first path at the fe_sample pins,  | +test=phases,          |
+|     | crossing lies at S+504, while the  |          | tb_start + 128 * (a_F - 1) + frac  | +test=mismatch_gap,    |
+|     | packet engine expects the RMARKER  |          | + 512 modulo 2^40. tb_time is the  | model workload and gap |
+|     | at S+508, 512 units (2.4 m) later. |          | time of sample 0 of its own cycle. |                        |
+|     | The sample to which tb_time        |          |                                    |                        |
+|     | belongs was not stated, and one    |          |                                    |                        |
+|     | cycle is 768 units (3.6 m).        |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 15  | No outcome was given for a new     | serious  | fe_start is accepted while a       | +test=overrun, model   |
+|     | frame while the previous record    |          | record waits, and the held record  | overrun                |
+|     | waited for ts_ready. Designs could |          | never changes. A record formed     |                        |
+|     | lose the new frame, overwrite a    |          | meanwhile is dropped, with the     |                        |
+|     | valid record, or stall the search  |          | sticky flag OVERRUN. fe_start      |                        |
+|     | and break the host read bound.     |          | during accumulation or search is   |                        |
+|     |                                    |          | ignored, with the flag             |                        |
+|     |                                    |          | START_DURING_FRAME.                |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 16  | hreadyout was driven low in reset, | serious  | hreadyout resets to 1, and the     | +test=resets,          |
+|     | which AHB-Lite forbids. An         |          | other outputs to 0.                | +test=registers        |
+|     | interconnect whose data-phase      |          |                                    | (hreadyout during      |
+|     | select resets to this slave saw    |          |                                    | reset and in the first |
+|     | HREADY low through the reset, and  |          |                                    | cycle after it)        |
+|     | an IDLE transfer in the first      |          |                                    |                        |
+|     | cycle after release got a wait     |          |                                    |                        |
+|     | state.                             |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
