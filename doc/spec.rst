@@ -373,11 +373,15 @@ unsigned).
                     128                           else if m1 < thr
                     (128 * (thr - m0)) div (m1 - m0)      otherwise (0 to 128)
 
-The first path is placed in frame samples from the close of the final SFD symbol.
+The first path is placed in frame samples from pk_f, the CIR peak that the
+detector found in the window of the final SFD symbol. The peak tap tp is taken at
+the frame sample nearest pk_f, because the strongest path of the whole CIR can lie
+after the close of that window when a late path outgrows the earliest one.
 
 ::
 
-  a_peak = C_f - ((C_f - tp) mod 508)
+  d      = ((tp - pk_f) mod 508),  less 508 if it is 254 or more   (-254 to 253)
+  a_peak = pk_f + d
   a_F    = a_peak - K
 
 The timestamp is the arrival of the RMARKER of the first path at the fe_sample

@@ -84,6 +84,14 @@ def interpolate(m0, m1, threshold):
     return (128 * (threshold - m0)) // (m1 - m0)
 
 
+def place_peak(anchor, peak_tap):
+    """Frame sample of the CIR peak, taken nearest the final window's peak."""
+    offset = (peak_tap - anchor) % SYMBOL
+    if offset >= SYMBOL // 2:
+        offset -= SYMBOL
+    return anchor + offset
+
+
 def timestamp(tb_start, a_first, frac):
     return (tb_start + 128 * (a_first - 1) + frac + 512) & TIME_MASK
 
@@ -492,7 +500,7 @@ def run(stream, cfg, ready_delay=None):
                 settle  = strobe + SEARCH_BUDGET + END_MARGIN
                 search = first_path(trace.cir_i, trace.cir_q, cfg.fp_window,
                                     cfg.noise_gain, cfg.peak_frac)
-                a_peak  = trace.close - ((trace.close - search["peak_tap"]) % SYMBOL)
+                a_peak  = place_peak(trace.peaks[-1], search["peak_tap"])
                 a_first = a_peak - search["back"]
                 frame.search = search
                 frame.ts     = timestamp(stream.tb_time[c], a_first, search["frac"])

@@ -480,3 +480,19 @@ def test_case_file_check_fails_on_edited_record():
     expect["frames"][0]["record"] = ["%016x" % (frames[0].record ^ 1)]
     expect["frames"][0]["cir"][7] = (7, 0, 0)
     assert expect_differences(expect, frames) == ["frame 1 record", "frame 1 cir"]
+
+
+def place_peak_matches(place_peak):
+    """Peak placement near the final window's peak, both sides and the fold."""
+    return (place_peak(1000, 1000 % 508) == 1000
+            and place_peak(1000, (1000 + 253) % 508) == 1253
+            and place_peak(1000, (1000 - 254) % 508) == 746
+            and place_peak(1000 + 507, (1000 + 507 + 20) % 508) == 1527)
+
+
+def test_place_peak():
+    assert place_peak_matches(model.place_peak)
+
+
+def test_place_peak_check_fails_on_close_based_placement():
+    assert not place_peak_matches(lambda anchor, tap: anchor - ((anchor - tap) % 508))

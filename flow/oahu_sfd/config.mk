@@ -1,0 +1,106 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings for oahu_sfd
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+CELLS_DIR   := $(PROJECT_DIR)/build/cells
+SRAM_DIR    := $(PROJECT_DIR)/build/flow/sram
+KIT_LIB     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM        := sky130_sram_1kbyte_1rw1r_32x256_8
+
+export DESIGN_NAME     = oahu_sfd
+export DESIGN_NICKNAME = oahu_sfd
+export PLATFORM        = sky130hd
+export FLOW_DIR
+export PROJECT_DIR
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/$(SRAM).lib
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Approved cells: the derived exclusions, plus every storage cell but dfxtp,
+# whose scan twin sdfxtp is the only approved one, and the delay cells that
+# hold repair must not use.
+SCANLESS = dfbbp_1 dfrbp_1 dfrbp_2 dfrtp_1 dfrtp_2 dfrtp_4 dfsbp_1 dfsbp_2 dfstp_1 dfstp_2 dfstp_4 \
+           dfxbp_1 dfxbp_2 edfxbp_1 edfxtp_1 dlrbp_1 dlrbp_2 dlrtp_1 dlrtp_2 dlrtp_4 dlxbp_1 dlxtp_1
+export DONT_USE_CELLS = $(shell cat $(CELLS_DIR)/dont_use.txt 2>/dev/null) $(addprefix sky130_fd_sc_hd__,$(SCANLESS))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SAMPLE_BITS ?= 2
+ifeq ($(SCRATCH),1)
+export VERILOG_FILES = $(PROJECT_DIR)/build/flow/scratch/scratch.sv
+else
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/oahu_sfd.sv $(sort $(wildcard $(PROJECT_DIR)/rtl/sfd_*.sv))
+export VERILOG_TOP_PARAMS = SAMPLE_BITS $(SAMPLE_BITS)
+endif
+export SDC_FILE            = $(PROJECT_DIR)/constraints/oahu_sfd.sdc
+export OAHU_SDC            = $(SDC_FILE)
+export SYNTH_HDL_FRONTEND  = slang
+export SYNTH_HIERARCHICAL  = 0
+
+# Adders go through ABC with its delay script, not the stock full-adder map,
+# which gives slow ripple chains at the slow corner.
+SYNTH_RECIPE ?= delay
+ifeq ($(SYNTH_RECIPE),delay)
+export ABC_AREA       = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS     = -noabc
+endif
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+OUTLINE = $(shell echo 'source $(FLOW_DIR)/outline.tcl; namespace eval outline { \
+              puts "0 0 $$die_width $$die_height $$margin_x $$margin_y [expr {$$die_width - $$margin_x}] [expr {$$die_height - $$margin_y}]" }' | tclsh)
+export DIE_AREA  = $(wordlist 1,4,$(OUTLINE))
+export CORE_AREA = $(wordlist 5,8,$(OUTLINE))
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MACRO_PLACE_HALO    = 6 6
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/setup.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
+export PLACE_DENSITY                 = 0.50
+export GPL_ROUTABILITY_DRIVEN        = 0
+# Timing-driven placement took 34 minutes in its first repair at this size.
+export GPL_TIMING_DRIVEN             = 0
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ============================================================================
+# Run
+# ============================================================================
+
+export NUM_CORES          = 8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,2181 @@
+// ============================================================================
+// oahu_sfd_tb.sv : self-checking top-level testbench of oahu_sfd
+// ============================================================================
+`timescale 1ns/1ps
+
+module oahu_sfd_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam int          TAPS                 = 508;
+  localparam int          SAMPLE_RESET_CYCLES  = 8;
+  localparam int          HCLK_RESET_CYCLES    = 4;
+  localparam real         HCLK_PERIOD_NS       = 20.0;
+  localparam int          CONFIG_WAIT_LIMIT    = 64;
+
+  localparam int          RESULT_RECORD        = 1;
+  localparam int          RESULT_TIMEOUT       = 3;
+  localparam int          RESULT_CODE_MISMATCH = 4;
+
+  localparam logic [12:0] ADDR_ID              = 13'h000;
+  localparam logic [12:0] ADDR_CTRL            = 13'h004;
+  localparam logic [12:0] ADDR_STATUS          = 13'h008;
+  localparam logic [12:0] ADDR_CODE_INDEX      = 13'h00C;
+  localparam logic [12:0] ADDR_CODE0           = 13'h010;
+  localparam logic [12:0] ADDR_CODE7           = 13'h02C;
+  localparam logic [12:0] ADDR_SEED_CFG        = 13'h030;
+  localparam logic [12:0] ADDR_DET_CFG         = 13'h034;
+  localparam logic [12:0] ADDR_FP_CFG          = 13'h038;
+  localparam logic [12:0] ADDR_FRAME_LIMIT     = 13'h03C;
+  localparam logic [12:0] ADDR_TS_LO           = 13'h040;
+  localparam logic [12:0] ADDR_TS_HI           = 13'h044;
+  localparam logic [12:0] ADDR_FP_INFO         = 13'h048;
+  localparam logic [12:0] ADDR_PEAK_MAG        = 13'h04C;
+  localparam logic [12:0] ADDR_NOISE_FLOOR     = 13'h050;
+  localparam logic [12:0] ADDR_CIR             = 13'h1000;
+
+  localparam logic [31:0] ID_VALUE             = 32'h5FD0_0001;
+  localparam logic [31:0] STICKY_BITS          = 32'h0000_0F00;
+
+  localparam int          BIT_CFG_PENDING      = 0;
+  localparam int          BIT_SAMPLE_IN_RESET  = 1;
+  localparam int          BIT_FRAME_ACTIVE     = 2;
+  localparam int          BIT_CIR_VALID        = 3;
+  localparam int          BIT_OVERRUN          = 8;
+  localparam int          BIT_START_DURING     = 9;
+  localparam int          BIT_GAP              = 10;
+  localparam int          BIT_FRAME_DONE       = 11;
+
+  localparam int          OKAY                 = 0;
+  localparam int          ERROR                = 1;
+  localparam int          EITHER               = 2;
+
+  localparam int          READY_ALWAYS         = -1;
+  localparam int          READY_NEVER          = -2;
+
+  localparam int          CIR_NONE             = 0;
+  localparam int          CIR_EACH             = 1;
+  localparam int          CIR_LAST             = 2;
+  localparam int          CIR_SPOT             = 3;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real  sample_period_ns = 12.019;
+  logic clk_sample       = 1'b0;
+  logic hclk             = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", sample_period_ns))
+      sample_period_ns = 12.019;
+    forever #(sample_period_ns / 2.0) clk_sample = ~clk_sample;
+  end
+
+  always #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic        rst_sample_n  = 1'b1;
+  logic [47:0] fe_sample     = '0;
+  logic        fe_valid      = 1'b0;
+  logic        fe_start      = 1'b0;
+  logic [4:0]  fe_code_index = '0;
+  logic [39:0] tb_time       = '0;
+  logic        ts_ready      = 1'b0;
+  wire         sfd_strobe;
+  wire         ts_valid;
+  wire  [63:0] ts_record;
+
+  logic        hresetn       = 1'b1;
+  logic        hsel          = 1'b0;
+  logic [12:0] haddr         = '0;
+  logic [1:0]  htrans        = 2'b00;
+  logic        hwrite        = 1'b0;
+  logic [2:0]  hsize         = 3'b010;
+  logic [31:0] hwdata        = '0;
+  wire         hready;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
+
+  logic        scan_en       = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic [7:0]  scan_in       = '0;
+  wire  [7:0]  scan_out;
+
+  // Another slave's wait state is modelled by forcing hready low
+  bit          hready_forced = 1'b0;
+  assign hready = hready_forced ? 1'b0 : hreadyout;
+
+  oahu_sfd dut (
+    .clk_sample    (clk_sample),
+    .rst_sample_n  (rst_sample_n),
+    .fe_sample     (fe_sample),
+    .fe_valid      (fe_valid),
+    .fe_start      (fe_start),
+    .fe_code_index (fe_code_index),
+    .tb_time       (tb_time),
+    .sfd_strobe    (sfd_strobe),
+    .ts_valid      (ts_valid),
+    .ts_ready      (ts_ready),
+    .ts_record     (ts_record),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Report
+  // ==========================================================================
+  int    errors;
+  string test_name = "workload";
+  int    seed      = 1;
+  bit    trace;
+  int    poll_gap  = 4;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 60)
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  // ==========================================================================
+  // Reference cases
+  // ==========================================================================
+  typedef struct packed {
+    logic        valid;
+    logic        start;
+    logic [4:0]  code_index;
+    logic [47:0] sample;
+    logic [39:0] timebase;
+  } line_t;
+
+  typedef struct {
+    int          number;
+    int          result;
+    int          strobe;
+    int          latency;
+    bit          has_record;
+    logic [63:0] record;
+    logic [2:0]  flags;
+    int          deadline;
+    int          cir_base;
+  } frame_t;
+
+  string       case_name;
+  int          case_ready;
+  line_t       stream[$];
+  frame_t      frames[$];
+  logic [31:0] cir_expected[$];
+  logic [12:0] register_address[$];
+  logic [31:0] register_value[$];
+
+  function automatic int field_or_none(input string text);
+    return text == "none" ? -1 : text.atoi();
+  endfunction
+
+  task automatic load_case(input string name);
+    int          fd;
+    string       text;
+    string       word;
+    string       argument;
+    frame_t      frame;
+    bit          open_frame;
+    logic        valid;
+    logic        start;
+    logic [4:0]  code_index;
+    logic [47:0] sample;
+    logic [39:0] timebase;
+    logic [31:0] address;
+    logic [31:0] value;
+    int          number;
+    int          overrun;
+    int          during;
+    int          gap;
+    logic [15:0] rail_i;
+    logic [15:0] rail_q;
+
+    case_name = name;
+    stream.delete();
+    frames.delete();
+    cir_expected.delete();
+    register_address.delete();
+    register_value.delete();
+    case_ready = READY_ALWAYS;
+
+    fd = $fopen({"tests/cases/", name, ".stim"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open tests/cases/", name, ".stim"});
+      return;
+    end
+    void'($fgets(text, fd));
+    while ($fgets(text, fd) > 0) begin
+      if ($sscanf(text, "%h %h %h %h %h", valid, start, code_index, sample, timebase) == 5)
+        stream.push_back({valid, start, code_index, sample, timebase});
+    end
+    $fclose(fd);
+
+    fd = $fopen({"tests/cases/", name, ".expect"}, "r");
+    if (fd == 0) begin
+      fail({"cannot open tests/cases/", name, ".expect"});
+      return;
+    end
+    open_frame = 1'b0;
+    void'($fgets(text, fd));
+    while ($fgets(text, fd) > 0) begin
+      word     = "";
+      argument = "";
+      void'($sscanf(text, "%s %s", word, argument));
+      case (word)
+        "": ;
+        "sample_bits":
+          if (argument.atoi() != 2)
+            fail($sformatf("%s was made for SAMPLE_BITS %s, the design default is 2", name, argument));
+        "reg": begin
+          void'($sscanf(text, "%s %h %h", word, address, value));
+          register_address.push_back(address[12:0]);
+          register_value.push_back(value);
+        end
+        "ready": begin
+          if (argument == "always")
+            case_ready = READY_ALWAYS;
+          else if ($sscanf(text, "%s %s %d", word, argument, number) == 3)
+            case_ready = number;
+        end
+        "frame": begin
+          if (open_frame)
+            frames.push_back(frame);
+          frame            = '{default: 0};
+          frame.number     = argument.atoi();
+          frame.strobe     = -1;
+          frame.latency    = -1;
+          frame.deadline   = -1;
+          frame.cir_base   = -1;
+          open_frame       = 1'b1;
+        end
+        "result":      frame.result   = argument.atoi();
+        "strobe":      frame.strobe   = field_or_none(argument);
+        "latency":     frame.latency  = field_or_none(argument);
+        "ts_deadline": frame.deadline = field_or_none(argument);
+        "record": begin
+          frame.has_record = (argument != "none");
+          if (frame.has_record)
+            void'($sscanf(argument, "%h", frame.record));
+        end
+        "flags": begin
+          void'($sscanf(text, "%s %d %d %d", word, overrun, during, gap));
+          frame.flags = {gap[0], during[0], overrun[0]};
+        end
+        "cir": begin
+          if (argument != "none") begin
+            frame.cir_base = cir_expected.size();
+            for (int t = 0; t < TAPS; t++) begin
+              void'($fgets(text, fd));
+              if ($sscanf(text, "%h %h %h", number, rail_i, rail_q) != 3 || number != t)
+                fail($sformatf("%s.expect: CIR line %0d unreadable", name, t));
+              cir_expected.push_back({rail_q, rail_i});
+            end
+          end
+        end
+        default:
+          if (word[0] != "#")
+            fail({name, ".expect: unknown line ", text});
+      endcase
+    end
+    if (open_frame)
+      frames.push_back(frame);
+    $fclose(fd);
+    $display("case %s: %0d cycles, %0d frames", name, stream.size(), frames.size());
+  endtask
+
+  function automatic logic [31:0] case_register(input logic [12:0] address);
+    foreach (register_address[i])
+      if (register_address[i] == address)
+        return register_value[i];
+    return reset_value(address);
+  endfunction
+
+  function automatic logic [31:0] expected_tap(input int frame_index, input int tap);
+    return cir_expected[frames[frame_index].cir_base + tap];
+  endfunction
+
+  // ==========================================================================
+  // Register shadow
+  // ==========================================================================
+  logic [31:0] shadow [0:15];
+  bit          host_hold;
+  int          frame_limit_previous;
+
+  function automatic logic [31:0] register_mask(input logic [12:0] address);
+    case (address)
+      ADDR_CTRL:        return 32'h0000_0001;
+      ADDR_CODE_INDEX:  return 32'h0000_001F;
+      ADDR_SEED_CFG:    return 32'h0000_00FF;
+      ADDR_DET_CFG:     return 32'h000F_0F7F;
+      ADDR_FP_CFG:      return 32'hFFFF_01FF;
+      ADDR_FRAME_LIMIT: return 32'h0000_FFFF;
+      default:          return (address >= ADDR_CODE0 && address <= ADDR_CODE7) ? 32'hFFFF_FFFF : 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [12:0] address);
+    case (address)
+      ADDR_CODE_INDEX:  return 32'd9;
+      ADDR_SEED_CFG:    return 32'd24;
+      ADDR_DET_CFG:     return 32'h0008_0620;
+      ADDR_FP_CFG:      return 32'h4020_0040;
+      ADDR_FRAME_LIMIT: return 32'h0000_4000;
+      default:          return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_writable(input logic [12:0] address);
+    return register_mask(address) != 0;
+  endfunction
+
+  function automatic bit is_config(input logic [12:0] address);
+    return address >= ADDR_CODE_INDEX && address <= ADDR_FRAME_LIMIT;
+  endfunction
+
+  function automatic bit is_cir(input logic [12:0] address);
+    return address >= ADDR_CIR && address < ADDR_CIR + 4 * TAPS;
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int i = 0; i < 16; i++)
+      shadow[i] = reset_value(13'(4 * i));
+    host_hold = 1'b0;
+    frame_limit_previous = 16'h4000;
+  endfunction
+
+  function automatic void shadow_write(input logic [12:0] address, input logic [31:0] value);
+    logic [12:0] word = {address[12:2], 2'b00};
+    if (word == ADDR_FRAME_LIMIT)
+      frame_limit_previous = shadow[ADDR_FRAME_LIMIT >> 2];
+    if (word == ADDR_CTRL)
+      host_hold = value[0];
+    if (is_writable(word))
+      shadow[word >> 2] = value & register_mask(word);
+  endfunction
+
+  function automatic int cir_wait_bound();
+    int limit = shadow[ADDR_FRAME_LIMIT >> 2];
+    if (frame_limit_previous > limit)
+      limit = frame_limit_previous;
+    if (limit == 0)
+      limit = 1;
+    return int'(0.601 * (16.0 * limit + 256.0)) + 12;
+  endfunction
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  typedef struct {
+    bit          write;
+    logic [12:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+    int          outcome;
+    logic [31:0] rdata;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    realtime     done_at;
+  } transfer_t;
+
+  transfer_t bus[$];
+  bit        bus_busy;
+  bit        bus_data_phase;
+  bit        hclk_reset_previous;
+  bit        hclk_judged;
+
+  function automatic transfer_t transfer(input bit write, input logic [12:0] address, input logic [31:0] wdata,
+                                         input int outcome);
+    transfer_t entry = '{default: 0};
+    entry.write   = write;
+    entry.address = address;
+    entry.wdata   = wdata;
+    entry.size    = 3'b010;
+    entry.outcome = outcome;
+    return entry;
+  endfunction
+
+  task automatic bus_idle();
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+  endtask
+
+  task automatic bus_present(input int index);
+    hsel   = 1'b1;
+    haddr  = bus[index].address;
+    htrans = 2'b10;
+    hwrite = bus[index].write;
+    hsize  = bus[index].size;
+  endtask
+
+  task automatic bus_acquire();
+    wait (!bus_busy && hresetn === 1'b1);
+    bus_busy = 1'b1;
+  endtask
+
+  task automatic bus_release();
+    bus_busy = 1'b0;
+  endtask
+
+  function automatic void transfer_check(input int index);
+    transfer_t entry = bus[index];
+    int        limit = 0;
+    int        waits = entry.error ? entry.waits - 1 : entry.waits;
+    logic [12:0] word = {entry.address[12:2], 2'b00};
+    if (!entry.write && is_cir(word))
+      limit = cir_wait_bound();
+    else if (entry.write && is_config(word))
+      limit = CONFIG_WAIT_LIMIT;
+    if (waits > limit)
+      fail($sformatf("AHB %s 0x%03h: %0d wait states, at most %0d allowed",
+                     entry.write ? "write" : "read", entry.address, waits, limit));
+    if (entry.error && entry.outcome == OKAY)
+      fail($sformatf("AHB %s 0x%03h: ERROR response, OKAY expected", entry.write ? "write" : "read", entry.address));
+    if (!entry.error && entry.outcome == ERROR)
+      fail($sformatf("AHB %s 0x%03h: OKAY response, ERROR expected", entry.write ? "write" : "read", entry.address));
+    if (entry.write && !entry.error)
+      shadow_write(entry.address, entry.wdata);
+  endfunction
+
+  // The queued transfers run back to back; with now set the first address goes out at once.
+  // Outputs are sampled at the rising edge and inputs change at the falling edge, which is race-free and
+  // adds no simulator time step.
+  task automatic bus_execute(input bit now);
+    int address_index = 0;
+    int data_index    = -1;
+    bit presented     = 1'b0;
+    bit error_first   = 1'b0;
+    bit taken;
+
+    if (!now) begin
+      @(negedge hclk);
+    end
+    bus_present(0);
+    presented = 1'b1;
+
+    forever begin
+      @(posedge hclk);
+
+      // reset drops every transfer in flight
+      if (hresetn !== 1'b1) begin
+        for (int i = (data_index >= 0 ? data_index : address_index); i < bus.size(); i++)
+          bus[i].aborted = 1'b1;
+        @(negedge hclk);
+        bus_idle();
+        bus_data_phase = 1'b0;
+        return;
+      end
+
+      // data phase
+      if (data_index >= 0) begin
+        if (hreadyout !== 1'b1) begin
+          bus[data_index].waits++;
+          if (hresp === 1'b1) begin
+            if (error_first)
+              fail("ERROR response: hreadyout low in its second cycle");
+            error_first = 1'b1;
+            if (presented) begin
+              @(negedge hclk);
+              bus_idle();
+              presented = 1'b0;
+            end
+          end else if (hresp !== 1'b0) begin
+            fail("hresp unknown in a wait state");
+          end else if (error_first) begin
+            fail("ERROR response: hresp fell before hreadyout rose");
+          end
+          continue;
+        end
+        bus[data_index].rdata   = hrdata;
+        bus[data_index].error   = (hresp === 1'b1);
+        bus[data_index].done_at = $realtime;
+        if (error_first && hresp !== 1'b1)
+          fail("ERROR response: hresp low in its second cycle");
+        if (!error_first && hresp === 1'b1)
+          fail("ERROR response without its first cycle");
+        if (hresp !== 1'b1 && hresp !== 1'b0)
+          fail("hresp unknown at the end of a transfer");
+        error_first = 1'b0;
+        transfer_check(data_index);
+        data_index = -1;
+      end
+
+      // address phase
+      taken = presented && hready === 1'b1;
+      @(negedge hclk);
+      if (taken) begin
+        data_index    = address_index;
+        address_index = address_index + 1;
+        hwdata        = bus[data_index].wdata;
+        presented     = 1'b0;
+      end
+      if (!presented && address_index < bus.size()) begin
+        bus_present(address_index);
+        presented = 1'b1;
+      end else if (!presented) begin
+        bus_idle();
+      end
+      bus_data_phase = (data_index >= 0);
+      if (data_index < 0 && !presented)
+        break;
+    end
+  endtask
+
+  // One process runs every bus sequence, so that its code exists once.
+  bit bus_go;
+  bit bus_now;
+
+  initial begin : bus_server
+    forever begin
+      wait (bus_go);
+      bus_execute(bus_now);
+      bus_go = 1'b0;
+    end
+  end
+
+  task automatic bus_run(input bit now);
+    bus_now = now;
+    bus_go  = 1'b1;
+    wait (!bus_go);
+  endtask
+
+  task automatic ahb_access(input bit write, input logic [12:0] address, input logic [31:0] wdata,
+                            input int outcome, output logic [31:0] rdata, output bit error, output bit aborted);
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(write, address, wdata, outcome));
+    bus_run(1'b0);
+    rdata   = bus[0].rdata;
+    error   = bus[0].error;
+    aborted = bus[0].aborted;
+    bus_release();
+  endtask
+
+  task automatic ahb_read(input logic [12:0] address, output logic [31:0] data);
+    bit error;
+    bit aborted;
+    ahb_access(1'b0, address, 32'h0, OKAY, data, error, aborted);
+  endtask
+
+  task automatic ahb_write(input logic [12:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    ahb_access(1'b1, address, data, OKAY, unused, error, aborted);
+  endtask
+
+  task automatic expect_register(input logic [12:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if (data !== value)
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  // ==========================================================================
+  // AHB monitor
+  // ==========================================================================
+  always @(posedge hclk) begin : hclk_monitor
+    if (hclk_reset_previous) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0)
+        fail($sformatf("hclk reset: hreadyout %b hresp %b hrdata %h, expected 1 0 0", hreadyout, hresp, hrdata));
+    end else if (hclk_judged && !bus_data_phase) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("no transfer in its data phase, yet hreadyout %b hresp %b", hreadyout, hresp));
+    end
+    hclk_reset_previous = (hresetn === 1'b0);
+    if (hclk_reset_previous)
+      hclk_judged = 1'b1;
+  end
+
+  // ==========================================================================
+  // Sample engine: plays the stream and judges strobe and record each edge
+  // ==========================================================================
+  int          sample_edge;
+  bit          sample_reset_previous;
+  bit          sample_judged;
+  int          sample_resets;
+  bit          manual_inputs;
+
+  bit          play_request;
+  bit          playing;
+  int          play_index;
+  int          play_limit;
+  int          play_count;
+  int          stream_base;
+  int          stream_offset;
+  int          frame_offset;
+  bit          pause_after_record;
+  int          pause_line;
+  int          pause_need;
+  bit          stop_armed;
+  bit          paused;
+  int          pause_armed;
+  int          host_done;
+  int          ready_mode;
+  int          ready_edge;
+
+  int          strobe_queue[$];
+  int          record_queue[$];
+  int          strobe_seen[$];
+  int          record_seen[$];
+  bit          record_previous_valid;
+  bit          record_previous_ready;
+  logic [63:0] record_previous;
+
+  longint      lines_played;
+  longint      valid_played;
+  int          worst_sfd_latency;
+  int          worst_ts_latency;
+
+  function automatic int frame_number(input int index);
+    return (frames[index].number + stream_offset) & 8'hFF;
+  endfunction
+
+  function automatic logic [63:0] frame_record(input int index);
+    logic [63:0] record = frames[index].record;
+    record[47:40] = 8'(frame_number(index));
+    return record;
+  endfunction
+
+  function automatic void abandon_stream();
+    strobe_queue.delete();
+    record_queue.delete();
+    playing      = 1'b0;
+    play_request = 1'b0;
+    stop_armed   = 1'b0;
+    pause_armed  = -1;
+    ready_edge   = -1;
+    frame_offset = 0;
+    sample_resets++;
+  endfunction
+
+  function automatic void judge_strobe();
+    int index;
+    int expected;
+    int measured;
+    if (sfd_strobe === 1'b1) begin
+      if (strobe_queue.size() > 0 && sample_edge >= stream_base + frames[strobe_queue[0]].strobe - 16) begin
+        index    = strobe_queue.pop_front();
+        expected = stream_base + frames[index].strobe;
+        measured = sample_edge - (expected - frames[index].latency);
+        strobe_seen[index] = sample_edge;
+        if (measured > worst_sfd_latency)
+          worst_sfd_latency = measured;
+        if (sample_edge != expected)
+          fail($sformatf("%s frame %0d: sfd_strobe in cycle %0d, expected %0d", case_name, frames[index].number,
+                         sample_edge - stream_base, frames[index].strobe));
+      end else begin
+        fail($sformatf("sfd_strobe not expected (stream cycle %0d)", sample_edge - stream_base));
+      end
+    end else if (sfd_strobe !== 1'b0) begin
+      fail("sfd_strobe unknown");
+    end
+    while (strobe_queue.size() > 0 && sample_edge > stream_base + frames[strobe_queue[0]].strobe + 16) begin
+      index = strobe_queue.pop_front();
+      fail($sformatf("%s frame %0d: no sfd_strobe near cycle %0d", case_name, frames[index].number,
+                     frames[index].strobe));
+    end
+  endfunction
+
+  function automatic void judge_record();
+    bit          fresh;
+    int          index;
+    logic [63:0] expected;
+    if (record_previous_valid && !record_previous_ready) begin
+      if (ts_valid !== 1'b1)
+        fail("ts_valid fell before ts_ready");
+      else if (ts_record !== record_previous)
+        fail($sformatf("ts_record changed from %h to %h while held", record_previous, ts_record));
+    end
+    if (ts_valid !== 1'b1 && ts_valid !== 1'b0)
+      fail("ts_valid unknown");
+    fresh = (ts_valid === 1'b1) && !(record_previous_valid && !record_previous_ready);
+    if (fresh) begin
+      if (record_queue.size() == 0) begin
+        fail($sformatf("record %h not expected (stream cycle %0d)", ts_record, sample_edge - stream_base));
+      end else begin
+        index    = record_queue.pop_front();
+        expected = frame_record(index);
+        if (trace)
+          note($sformatf("record %h in stream cycle %0d", ts_record, sample_edge - stream_base));
+        record_seen[index] = sample_edge;
+        if (ts_record !== expected)
+          fail($sformatf("%s frame %0d: record %h, expected %h", case_name, frames[index].number, ts_record, expected));
+        if (sample_edge > stream_base + frames[index].deadline)
+          fail($sformatf("%s frame %0d: ts_valid in cycle %0d, after its deadline %0d", case_name,
+                         frames[index].number, sample_edge - stream_base, frames[index].deadline));
+        if (strobe_seen[index] >= 0 && sample_edge - strobe_seen[index] > worst_ts_latency)
+          worst_ts_latency = sample_edge - strobe_seen[index];
+        if (play_limit >= 0 && index == play_limit - 1)
+          stop_armed = 1'b1;
+        else if (pause_after_record)
+          pause_armed = index + 1;
+      end
+    end
+    while (record_queue.size() > 0 && sample_edge > stream_base + frames[record_queue[0]].deadline) begin
+      index = record_queue.pop_front();
+      fail($sformatf("%s frame %0d: no record by cycle %0d", case_name, frames[index].number,
+                     frames[index].deadline));
+    end
+    if (fresh && ready_mode >= 0)
+      ready_edge = sample_edge + ready_mode;
+  endfunction
+
+  function automatic void begin_stream();
+    stream_base = sample_edge + 1;
+    strobe_queue.delete();
+    record_queue.delete();
+    strobe_seen.delete();
+    record_seen.delete();
+    for (int i = 0; i < play_count; i++) begin
+      strobe_seen.push_back(-1);
+      record_seen.push_back(-1);
+      if (frames[i].strobe >= 0)
+        strobe_queue.push_back(i);
+      if (frames[i].has_record && !frames[i].flags[0])
+        record_queue.push_back(i);
+    end
+    play_index   = 0;
+    stop_armed   = 1'b0;
+    pause_armed  = -1;
+    playing      = 1'b1;
+    play_request = 1'b0;
+  endfunction
+
+  task automatic drive_idle();
+    fe_valid = 1'b0;
+    fe_start = 1'b0;
+  endtask
+
+  task automatic drive_line();
+    line_t line;
+    line = stream[play_index];
+    if (line.valid && line.start) begin
+      if (stop_armed) begin
+        playing = 1'b0;
+        drive_idle();
+        return;
+      end
+      if (pause_armed >= 0 && host_done < pause_armed || play_index == pause_line && host_done < pause_need) begin
+        stream_base++;
+        paused = 1'b1;
+        drive_idle();
+        return;
+      end
+      pause_armed = -1;
+      paused      = 1'b0;
+    end
+    fe_valid      = line.valid;
+    fe_start      = line.start;
+    fe_code_index = line.code_index;
+    fe_sample     = line.sample;
+    tb_time       = line.timebase;
+    lines_played++;
+    if (line.valid)
+      valid_played++;
+    play_index++;
+    if (play_index >= stream.size())
+      playing = 1'b0;
+  endtask
+
+  always @(posedge clk_sample) begin : sample_engine
+    bit reset_now;
+    bit transfer_now;
+    sample_edge++;
+
+    // judge the outputs seen at this edge
+    reset_now = (rst_sample_n === 1'b0);
+    if (sample_reset_previous) begin
+      if (sfd_strobe !== 1'b0 || ts_valid !== 1'b0 || ts_record !== 64'h0)
+        fail($sformatf("sample reset: sfd_strobe %b ts_valid %b ts_record %h, expected zeros",
+                       sfd_strobe, ts_valid, ts_record));
+    end else if (sample_judged) begin
+      judge_strobe();
+      judge_record();
+    end
+    transfer_now = (ts_valid === 1'b1) && (ts_ready === 1'b1);
+    if (transfer_now)
+      ready_edge = -1;
+    if (reset_now) begin
+      sample_judged = 1'b1;
+      abandon_stream();
+    end
+    sample_reset_previous = reset_now;
+    record_previous_valid = (ts_valid === 1'b1);
+    record_previous_ready = (ts_ready === 1'b1);
+    record_previous       = ts_record;
+
+    // drive the next cycle
+    @(negedge clk_sample);
+    case (ready_mode)
+      READY_ALWAYS: ts_ready = 1'b1;
+      READY_NEVER:  ts_ready = 1'b0;
+      default:      ts_ready = (ready_edge >= 0 && sample_edge + 1 >= ready_edge);
+    endcase
+    if (!manual_inputs) begin
+      if (!playing && play_request && !reset_now)
+        begin_stream();
+      if (playing)
+        drive_line();
+      else
+        drive_idle();
+    end
+  end
+
+  // ==========================================================================
+  // Sample-side directed stimulus
+  // ==========================================================================
+  logic [39:0] manual_time = 40'h12_3456_0000;
+
+  task automatic sample_cycle(input bit valid, input bit start, input logic [4:0] code_index);
+    @(negedge clk_sample);
+    fe_valid      = valid;
+    fe_start      = start;
+    fe_code_index = code_index;
+    fe_sample     = valid ? 48'({$urandom, $urandom}) : 48'h0;
+    tb_time       = manual_time;
+    if (valid)
+      manual_time = manual_time + 40'd768;
+  endtask
+
+  task automatic sample_cycles(input int count, input bit valid);
+    repeat (count)
+      sample_cycle(valid, 1'b0, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // With now set the reset is driven at once; the caller must stand away from a rising edge.
+  task automatic sample_reset(input int cycles, input bit now, input bit start_after);
+    if (!now)
+      @(negedge clk_sample);
+    rst_sample_n = 1'b0;
+    repeat (cycles)
+      @(negedge clk_sample);
+    rst_sample_n = 1'b1;
+    if (start_after) begin
+      fe_valid      = 1'b1;
+      fe_start      = 1'b1;
+      fe_code_index = shadow[ADDR_CODE_INDEX >> 2][4:0];
+      fe_sample     = 48'({$urandom, $urandom});
+      @(negedge clk_sample);
+      fe_valid = 1'b0;
+      fe_start = 1'b0;
+    end
+  endtask
+
+  task automatic hclk_reset(input int cycles, input bit now);
+    if (!now)
+      @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles)
+      @(negedge hclk);
+    hresetn = 1'b1;
+    shadow_reset();
+  endtask
+
+  // Write a configuration register and read it back in the first cycles after an hclk reset.
+  task automatic first_access(input logic [12:0] address, input logic [31:0] value, input bit now);
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(1'b1, address, value, OKAY));
+    bus.push_back(transfer(1'b0, address, 32'h0, OKAY));
+    bus_run(now);
+    if (bus[0].aborted || bus[1].aborted)
+      fail("first access after reset aborted");
+    else if (bus[1].rdata !== (value & register_mask(address)))
+      fail($sformatf("first access after reset: 0x%03h reads 0x%08h after writing 0x%08h", address, bus[1].rdata, value));
+    bus_release();
+  endtask
+
+  task automatic reset_both();
+    manual_inputs = 1'b1;
+    fork
+      sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b0);
+      hclk_reset(HCLK_RESET_CYCLES, 1'b0);
+    join
+    manual_inputs = 1'b0;
+  endtask
+
+  // Waits until the configuration copy that follows a reset or a write is done.
+  task automatic wait_config();
+    logic [31:0] status;
+    repeat (6)
+      @(posedge hclk);
+    for (int i = 0; i < 400; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (!status[BIT_CFG_PENDING] && !status[BIT_SAMPLE_IN_RESET])
+        return;
+    end
+    fail($sformatf("configuration copy not done, STATUS 0x%08h", status));
+  endtask
+
+  task automatic write_case_registers();
+    for (int i = 0; i < register_address.size(); i++)
+      ahb_write(register_address[i], register_value[i]);
+  endtask
+
+  task automatic fresh_case(input string name);
+    load_case(name);
+    reset_both();
+    write_case_registers();
+    wait_config();
+    ready_mode = case_ready;
+  endtask
+
+  task automatic continue_case(input string name);
+    load_case(name);
+    write_case_registers();
+    wait_config();
+    ready_mode = case_ready;
+  endtask
+
+  // ==========================================================================
+  // Host side: status returns, result registers and the CIR
+  // ==========================================================================
+  int  cir_policy;
+  int  full_at = -1;
+  bit  host_abort;
+  bit  host_slow;
+  bit  status_strict;
+  bit  cir_valid_model;
+  int  cir_frame_model;
+  int  cir_page_frame;
+  int  hold_scenario;
+  int  cirs_checked;
+  logic [31:0] readout [0:TAPS-1];
+
+  function automatic void apply_page(input int index);
+    if (frames[index].result == RESULT_RECORD && !host_hold) begin
+      cir_valid_model = 1'b1;
+      cir_frame_model = frame_number(index);
+      cir_page_frame  = index;
+    end
+  endfunction
+
+  function automatic void page_after_sample_reset();
+    cir_valid_model = 1'b0;
+    cir_frame_model = 0;
+    cir_page_frame  = -1;
+  endfunction
+
+  task automatic read_taps(input int count, input int release_at, input int release_value);
+    bit error;
+    bit aborted;
+    for (int t = 0; t < count; t++) begin
+      ahb_access(1'b0, ADDR_CIR + 13'(4 * t), 32'h0, OKAY, readout[t], error, aborted);
+      if (t == release_at)
+        host_done = release_value;
+    end
+  endtask
+
+  function automatic int compare_page(input int index, input string what);
+    int wrong = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      if (readout[t] !== expected_tap(index, t)) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s: CIR[%0d] reads %h, expected %h (frame %0d)", what, t, readout[t],
+                         expected_tap(index, t), frames[index].number));
+      end
+    end
+    return wrong;
+  endfunction
+
+  localparam int SPOT_TAPS = 12;
+  int spot_tap [SPOT_TAPS] = '{0, 1, 5, 6, 83, 84, 251, 503, 504, 505, 506, 507};
+
+  // A full readout takes about 17 hclk cycles per tap, so most frames get the spot taps (both pages of every
+  // bank row end, a middle row and the four flip-flop taps) and a few get all 508.
+  task automatic cir_spot(input int index, input string what);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    for (int i = 0; i < SPOT_TAPS; i++) begin
+      ahb_access(1'b0, ADDR_CIR + 13'(4 * spot_tap[i]), 32'h0, OKAY, data, error, aborted);
+      if (data !== expected_tap(index, spot_tap[i]))
+        fail($sformatf("%s: CIR[%0d] reads %h, expected %h (frame %0d)", what, spot_tap[i], data,
+                       expected_tap(index, spot_tap[i]), frames[index].number));
+    end
+  endtask
+
+  // Reads the host page; CIR_FRAME must hold still across the readout.
+  task automatic cir_readout(input int index, input bit full, input string what);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int          wrong = 0;
+    ahb_read(ADDR_STATUS, status_before);
+    if (full)
+      read_taps(TAPS, -1, 0);
+    else
+      cir_spot(index, what);
+    ahb_read(ADDR_STATUS, status_after);
+    host_slow = 1'b1;
+    if (status_before[31:24] !== status_after[31:24]) begin
+      fail($sformatf("%s: CIR_FRAME moved from %0d to %0d during the readout", what, status_before[31:24], status_after[31:24]));
+      return;
+    end
+    if (status_after[31:24] != 8'(cir_frame_model) || !status_after[BIT_CIR_VALID])
+      fail($sformatf("%s: STATUS 0x%08h, host page of frame %0d expected", what, status_after, cir_frame_model));
+    if (full)
+      wrong = compare_page(index, what);
+    if (full && wrong == 0)
+      cirs_checked++;
+  endtask
+
+  function automatic void page_stats(input int index, output int peak, output int peak_tap, output int floor_value);
+    longint sum = 0;
+    peak     = -1;
+    peak_tap = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      logic [31:0]        word;
+      logic signed [15:0] rail_i;
+      logic signed [15:0] rail_q;
+      int                 magnitude;
+      word      = expected_tap(index, t);
+      rail_i    = word[15:0];
+      rail_q    = word[31:16];
+      magnitude = (rail_i < 0 ? -int'(rail_i) : int'(rail_i)) + (rail_q < 0 ? -int'(rail_q) : int'(rail_q));
+      sum += magnitude;
+      if (magnitude > peak) begin
+        peak     = magnitude;
+        peak_tap = t;
+      end
+    end
+    floor_value = int'(sum >> 9);
+  endfunction
+
+  task automatic check_results(input int index, input logic [31:0] status);
+    logic [31:0] ts_lo;
+    logic [31:0] ts_hi;
+    logic [31:0] fp_info;
+    logic [31:0] peak_mag;
+    logic [31:0] noise_floor;
+    logic [31:0] again;
+    logic [63:0] record = frame_record(index);
+    int          peak;
+    int          peak_tap;
+    int          floor_value;
+    string       what = $sformatf("%s frame %0d", case_name, frames[index].number);
+
+    ahb_read(ADDR_TS_LO,       ts_lo);
+    ahb_read(ADDR_TS_HI,       ts_hi);
+    ahb_read(ADDR_FP_INFO,     fp_info);
+    ahb_read(ADDR_PEAK_MAG,    peak_mag);
+    ahb_read(ADDR_NOISE_FLOOR, noise_floor);
+    ahb_read(ADDR_STATUS,      again);
+    if (again[23:16] !== status[23:16])
+      return;
+    if (ts_lo !== record[31:0] || ts_hi[7:0] !== record[39:32])
+      fail($sformatf("%s: TS_HI/TS_LO %h/%h, expected TS %h", what, ts_hi, ts_lo, record[39:0]));
+    if (ts_hi[16:8] !== record[56:48])
+      fail($sformatf("%s: TS_HI[16:8] %0d, expected F %0d", what, ts_hi[16:8], record[56:48]));
+    if (fp_info[8:0] !== record[56:48] || fp_info[31:25] !== record[63:57])
+      fail($sformatf("%s: FP_INFO 0x%08h, expected F %0d N_acc %0d", what, fp_info, record[56:48], record[63:57]));
+    if (frames[index].cir_base >= 0) begin
+      page_stats(index, peak, peak_tap, floor_value);
+      if (fp_info[24:16] !== 9'(peak_tap))
+        fail($sformatf("%s: FP_INFO peak tap %0d, expected %0d", what, fp_info[24:16], peak_tap));
+      if (peak_mag !== 32'(peak))
+        fail($sformatf("%s: PEAK_MAG %0d, expected %0d", what, peak_mag, peak));
+      if (noise_floor !== 32'(floor_value))
+        fail($sformatf("%s: NOISE_FLOOR %0d, expected %0d", what, noise_floor, floor_value));
+    end
+  endtask
+
+  task automatic clear_sticky(input logic [31:0] status);
+    logic [31:0] status_after;
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    ahb_read(ADDR_STATUS, status_after);
+    if (status_after[23:16] === status[23:16] && status_after[11:8] !== 4'h0)
+      fail($sformatf("STATUS 0x%08h after writing ones to its W1C bits", status_after));
+  endtask
+
+  // Hold run: page kept by HOST_HOLD, then a readout that a frame interrupts
+  localparam int INTERRUPTED_TAPS = 60;
+
+  task automatic hold_step(input int index);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int          switch_tap;
+    int          next_frame;
+    case (hold_scenario)
+      1: if (index == 0) begin
+        ahb_write(ADDR_CTRL, 32'h1);
+        note("HOST_HOLD set after frame 1");
+      end else if (index == 1) begin
+        ahb_write(ADDR_CTRL, 32'h0);
+        note("HOST_HOLD cleared after frame 2");
+      end else if (index == 2) begin
+        next_frame = 3;
+        ahb_read(ADDR_STATUS, status_before);
+        read_taps(INTERRUPTED_TAPS, 19, 3);
+        ahb_read(ADDR_STATUS, status_after);
+        host_slow = 1'b1;
+        if (status_before[31:24] !== 8'(frame_number(2)) || status_after[31:24] !== 8'(frame_number(next_frame)))
+          fail($sformatf("interrupted readout: CIR_FRAME %0d before and %0d after, expected %0d and %0d",
+                         status_before[31:24], status_after[31:24], frame_number(2), frame_number(next_frame)));
+        switch_tap = 0;
+        while (switch_tap < INTERRUPTED_TAPS && readout[switch_tap] === expected_tap(2, switch_tap))
+          switch_tap++;
+        for (int t = switch_tap; t < INTERRUPTED_TAPS; t++)
+          if (readout[t] !== expected_tap(next_frame, t)) begin
+            fail($sformatf("interrupted readout: CIR[%0d] %h matches neither page (frames %0d, %0d)", t, readout[t],
+                           frames[2].number, frames[next_frame].number));
+            break;
+          end
+        note($sformatf("interrupted readout: taps 0..%0d from frame %0d, the rest from frame %0d",
+                       switch_tap - 1, frames[2].number, frames[next_frame].number));
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic handle_status(input logic [31:0] status, inout int next);
+    int         number = status[23:16];
+    int         index  = -1;
+    logic [2:0] allowed;
+    logic [2:0] sticky;
+    string      what;
+
+    if (trace)
+      note($sformatf("STATUS 0x%08h", status));
+    for (int j = next; j < play_count; j++)
+      if (frame_number(j) == number) begin
+        index = j;
+        break;
+      end
+    if (index < 0) begin
+      fail($sformatf("status return of frame %0d not expected (STATUS 0x%08h)", number, status));
+      clear_sticky(status);
+      return;
+    end
+    allowed = frames[index].flags;
+    for (int j = next; j < index; j++) begin
+      if (host_slow)
+        note($sformatf("status of frame %0d superseded while the host was busy", frame_number(j)));
+      else
+        fail($sformatf("status return of frame %0d missing", frame_number(j)));
+      allowed |= frames[j].flags;
+      apply_page(j);
+    end
+    apply_page(index);
+    what   = $sformatf("%s frame %0d", case_name, frames[index].number);
+    sticky = status[10:8];
+
+    if (status[6:4] !== 3'(frames[index].result))
+      fail($sformatf("%s: LAST_RESULT %0d, expected %0d", what, status[6:4], frames[index].result));
+    if ((sticky & ~allowed) != 0 || (sticky & frames[index].flags) != frames[index].flags)
+      fail($sformatf("%s: flags OVERRUN/START_DURING_FRAME/GAP %b%b%b, expected %b%b%b", what, sticky[0], sticky[1],
+                     sticky[2], frames[index].flags[0], frames[index].flags[1], frames[index].flags[2]));
+    if (status[BIT_CIR_VALID] !== cir_valid_model)
+      fail($sformatf("%s: CIR_VALID %b, expected %b", what, status[BIT_CIR_VALID], cir_valid_model));
+    else if (cir_valid_model && status[31:24] !== 8'(cir_frame_model))
+      fail($sformatf("%s: CIR_FRAME %0d, expected %0d", what, status[31:24], cir_frame_model));
+    if (status_strict && (status[BIT_CFG_PENDING] || status[BIT_SAMPLE_IN_RESET]))
+      fail($sformatf("%s: STATUS 0x%08h shows a pending copy or a sample reset", what, status));
+    clear_sticky(status);
+    host_slow = 1'b0;
+
+    if (frames[index].result == RESULT_RECORD)
+      check_results(index, status);
+    if (cir_valid_model && cir_page_frame >= 0 && frames[cir_page_frame].cir_base >= 0) begin
+      if (cir_policy == CIR_EACH && (frames[index].result == RESULT_RECORD || pause_line >= 0))
+        cir_readout(cir_page_frame, index == full_at, what);
+      else if (cir_policy == CIR_LAST && index == play_count - 1)
+        cir_readout(cir_page_frame, index == full_at, what);
+      else if (cir_policy == CIR_SPOT && frames[index].result == RESULT_RECORD)
+        cir_spot(cir_page_frame, what);
+    end
+    if (hold_scenario != 0)
+      hold_step(index);
+    next      = index + 1;
+    host_done = next;
+  endtask
+
+  task automatic host_follow();
+    logic [31:0] status;
+    int          next  = 0;
+    int          quiet = 0;
+    while (next < play_count && !host_abort) begin
+      ahb_read(ADDR_STATUS, status);
+      if (host_abort)
+        break;
+      if (status[BIT_FRAME_DONE]) begin
+        handle_status(status, next);
+        quiet = 0;
+      end else begin
+        repeat (poll_gap)
+          @(posedge hclk);
+      end
+      // a lost status return must not hold a paused stream forever
+      if (!status[BIT_FRAME_DONE] && (paused || (!playing && !play_request))) begin
+        quiet++;
+        if (quiet > 400) begin
+          fail($sformatf("%s: status return of frame %0d never came", case_name, frame_number(next)));
+          apply_page(next);
+          next++;
+          host_done = next;
+          quiet     = 0;
+        end
+      end
+    end
+
+    // frames whose status was lost still moved the host page
+    for (int j = next; j < play_count && !host_abort; j++)
+      apply_page(j);
+    host_done = 1 << 20;
+  endtask
+
+  bit host_go;
+
+  initial begin : host_server
+    forever begin
+      wait (host_go);
+      host_follow();
+      host_go = 1'b0;
+    end
+  end
+
+  task automatic host_run();
+    host_go = 1'b1;
+    wait (!host_go);
+  endtask
+
+  task automatic wait_expectations();
+    for (int i = 0; i < 4000 && (strobe_queue.size() > 0 || record_queue.size() > 0); i++)
+      @(posedge clk_sample);
+  endtask
+
+  // Plays the loaded case (its first limit frames, or all) with the host following its status returns.
+  task automatic play(input int limit, input int policy, input bit follow);
+    int resets_before = sample_resets;
+    play_limit         = limit;
+    play_count         = (limit < 0 || limit > frames.size()) ? frames.size() : limit;
+    cir_policy         = policy;
+    pause_after_record = (policy == CIR_EACH);
+    stream_offset      = frame_offset;
+    host_done          = 0;
+    host_abort         = 1'b0;
+    host_slow          = 1'b0;
+    if (follow)
+      ahb_write(ADDR_STATUS, STICKY_BITS);
+    play_request       = 1'b1;
+    fork
+      if (follow)
+        host_run();
+      else
+        host_done = 1 << 20;
+      begin
+        wait (!play_request);
+        wait (!playing);
+      end
+    join
+    wait_expectations();
+    pause_line = -1;
+    if (sample_resets == resets_before)
+      frame_offset = (stream_offset + play_count) & 8'hFF;
+  endtask
+
+  // ==========================================================================
+  // Runs with reference cases
+  // ==========================================================================
+  // With full set, the last frame of the last case has its whole page read.
+  task automatic run_cases(input string names [$], input int policy, input bit full);
+    foreach (names[i]) begin
+      fresh_case(names[i]);
+      page_after_sample_reset();
+      full_at = (full && i == names.size() - 1) ? frames.size() - 1 : -1;
+      play(-1, policy, 1'b1);
+    end
+    full_at = -1;
+  endtask
+
+  task automatic run_workload();
+    real samples_per_cycle;
+    fresh_case("workload");
+    page_after_sample_reset();
+    lines_played      = 0;
+    valid_played      = 0;
+    worst_sfd_latency = 0;
+    worst_ts_latency  = 0;
+    play(-1, CIR_LAST, 1'b1);
+    samples_per_cycle = 6.0 * real'(valid_played) / real'(lines_played);
+    if (errors == 0)
+      $display("FIGURE samples_per_cycle %0.3f", samples_per_cycle);
+    else
+      $display("samples_per_cycle %0.3f not counted: the run has mismatches", samples_per_cycle);
+    $display("FIGURE sfd_latency_cycles %0d", worst_sfd_latency);
+    $display("FIGURE ts_latency_cycles %0d", worst_ts_latency);
+  endtask
+
+  // A start on noise must leave the host page alone
+  task automatic run_false_start();
+    int second_start = -1;
+    int starts       = 0;
+    run_cases('{"false_start"}, CIR_EACH, 1'b0);
+    foreach (stream[i])
+      if (stream[i].valid && stream[i].start) begin
+        starts++;
+        if (starts == 2) begin
+          second_start = i;
+          break;
+        end
+      end
+    continue_case("false_start");
+    pause_line = second_start;
+    pause_need = 1;
+    full_at    = 0;
+    play(-1, CIR_EACH, 1'b1);
+    full_at    = -1;
+  endtask
+
+  task automatic run_hold();
+    fresh_case("latency_phases");
+    page_after_sample_reset();
+    hold_scenario = 1;
+    play(4, CIR_EACH, 1'b1);
+    hold_scenario = 0;
+    if (host_hold)
+      fail("HOST_HOLD still set at the end of the hold run");
+  endtask
+
+  // ==========================================================================
+  // Time-out of a waiting CIR read
+  // ==========================================================================
+  task automatic timeout_read(input int limit, input int tap, input int page_frame);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    realtime     start_time;
+    realtime     timeout_time;
+    realtime     done_time;
+    int          bound;
+    int          cycles = 16 * (limit == 0 ? 1 : limit);
+
+    ahb_write(ADDR_FRAME_LIMIT, 32'(limit));
+    wait_config();
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    bound = int'(0.601 * (16.0 * (limit == 0 ? 1 : limit) + 256.0)) + 12;
+    manual_inputs = 1'b1;
+    fork
+      begin
+        sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+        start_time   = $realtime + sample_period_ns / 2.0;
+        timeout_time = start_time + cycles * sample_period_ns;
+        sample_cycles(cycles + 40, 1'b0);
+      end
+      begin
+        bus_acquire();
+        bus.delete();
+        bus.push_back(transfer(1'b0, ADDR_CIR + 13'(4 * tap), 32'h0, OKAY));
+        bus_run(1'b0);
+        data      = bus[0].rdata;
+        done_time = bus[0].done_at;
+        if (bus[0].waits > bound)
+          fail($sformatf("time-out read: %0d wait states, bound %0d", bus[0].waits, bound));
+        bus_release();
+      end
+    join
+    manual_inputs = 1'b0;
+    frame_offset  = (frame_offset + 1) & 8'hFF;
+    if (done_time < timeout_time - sample_period_ns)
+      fail($sformatf("time-out read ended at %0.1f ns, before the frame time-out at %0.1f ns", done_time, timeout_time));
+    note($sformatf("FRAME_LIMIT %0d: read waited until %0.1f ns after the time-out", limit, done_time - timeout_time));
+    if (page_frame >= 0 && data !== expected_tap(page_frame, tap))
+      fail($sformatf("time-out read: CIR[%0d] %h, expected %h", tap, data, expected_tap(page_frame, tap)));
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[BIT_FRAME_DONE])
+        break;
+    end
+    if (status[6:4] != RESULT_TIMEOUT || status[23:16] != 8'(frame_offset) || !status[BIT_GAP] || !status[BIT_FRAME_DONE])
+      fail($sformatf("time-out frame: STATUS 0x%08h, expected TIMEOUT of frame %0d with GAP", status, frame_offset));
+    if (page_frame >= 0 && (!status[BIT_CIR_VALID] || status[31:24] != 8'(cir_frame_model)))
+      fail($sformatf("time-out frame: STATUS 0x%08h, host page of frame %0d expected", status, cir_frame_model));
+  endtask
+
+  task automatic run_timeout_read();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    run_cases('{"timeout"}, CIR_EACH, 1'b0);
+    continue_case("gap");
+    play(-1, CIR_EACH, 1'b1);
+
+    timeout_read(8, 77, 0);
+    timeout_read(0, 505, 0);
+
+    // a sample reset ends a waiting read with ERROR
+    ahb_write(ADDR_FRAME_LIMIT, 32'h100);
+    wait_config();
+    manual_inputs = 1'b1;
+    fork
+      begin
+        sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+        sample_cycles(200, 1'b0);
+        sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b0);
+      end
+      begin
+        ahb_access(1'b0, ADDR_CIR + 13'(4 * 300), 32'h0, ERROR, data, error, aborted);
+      end
+    join
+    manual_inputs = 1'b0;
+    page_after_sample_reset();
+    wait_config();
+  endtask
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  task automatic check_all_registers(input string what);
+    for (int i = 1; i < 16; i++)
+      if (is_writable(13'(4 * i)))
+        expect_register(13'(4 * i), shadow[i], what);
+    expect_register(ADDR_ID, ID_VALUE, what);
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    ahb_read(ADDR_STATUS, status);
+    if ((status & mask) !== value)
+      fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h under mask 0x%08h", what, status, value, mask));
+  endtask
+
+  task automatic directed_timeout(input bit gap, input bit second_start, output bit active_seen);
+    logic [31:0] status;
+    int          cycles = 16 * shadow[ADDR_FRAME_LIMIT >> 2];
+    active_seen = 1'b0;
+    fork
+      begin
+        sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+        if (gap)
+          sample_cycles(10, 1'b0);
+        if (second_start)
+          sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+        sample_cycles(cycles + 40, 1'b0);
+      end
+      begin
+        for (int i = 0; i < 12; i++) begin
+          ahb_read(ADDR_STATUS, status);
+          if (status[BIT_FRAME_ACTIVE])
+            active_seen = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] status_before;
+    logic [31:0] status;
+    bit          error;
+    bit          aborted;
+    bit          active_seen;
+    logic [12:0] unmapped [12] = '{13'h054, 13'h058, 13'h07C, 13'h0FC, 13'h100, 13'h400,
+                                   13'h800, 13'hFFC, 13'h17F0, 13'h17F4, 13'h1800, 13'h1FFC};
+    logic [31:0] patterns [3]  = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5};
+
+    // transfers presented during hresetn are not accepted
+    manual_inputs = 1'b1;
+    fork
+      sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b0);
+      begin
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (2)
+          @(negedge hclk);
+        hsel   = 1'b1;
+        haddr  = ADDR_CODE_INDEX;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        hwdata = 32'h5;
+        repeat (3)
+          @(negedge hclk);
+        haddr  = ADDR_CTRL;
+        hwdata = 32'h1;
+        @(negedge hclk);
+        hresetn = 1'b1;
+        bus_idle();
+        shadow_reset();
+      end
+    join
+    manual_inputs = 1'b0;
+    expect_status(32'h1, 32'h1, "STATUS right after hresetn");
+    wait_config();
+    check_all_registers("reset values");
+    expect_status(32'hFFFF_FFFF, 32'h0, "STATUS after reset and the first copy");
+
+    // read and write
+    for (int i = 1; i < 16; i++) begin
+      logic [12:0] address = 13'(4 * i);
+      if (!is_writable(address))
+        continue;
+      foreach (patterns[p]) begin
+        ahb_write(address, patterns[p]);
+        expect_register(address, patterns[p] & register_mask(address), "read back");
+      end
+    end
+    ahb_write(ADDR_CTRL, 32'h0);
+    wait_config();
+    check_all_registers("after read and write");
+
+    // byte lanes and size are ignored
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(1'b1, ADDR_CODE0 + 13'h0B, 32'h1234_5678, OKAY));
+    bus[0].size = 3'b000;
+    bus.push_back(transfer(1'b0, ADDR_CODE0 + 13'h0A, 32'h0, OKAY));
+    bus[1].size = 3'b001;
+    bus_run(1'b0);
+    if (bus[1].rdata !== 32'h1234_5678)
+      fail($sformatf("CODE2 through a byte address reads 0x%08h, expected 0x12345678", bus[1].rdata));
+    bus_release();
+    expect_register(ADDR_CODE0 + 13'h08, 32'h1234_5678, "CODE2 word");
+
+    // read-only registers ignore writes
+    for (logic [12:0] address = ADDR_TS_LO; address <= ADDR_NOISE_FLOOR; address += 4) begin
+      ahb_read(address, status_before);
+      ahb_write(address, 32'hFFFF_FFFF);
+      expect_register(address, status_before, "read-only register after a write");
+    end
+    ahb_write(ADDR_ID, 32'h0);
+    wait_config();
+    ahb_read(ADDR_STATUS, status_before);
+    ahb_write(ADDR_STATUS, 32'hFFFF_F0FF);
+    expect_register(ADDR_STATUS, status_before, "STATUS after writing its read-only bits");
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'h0, "unmapped address");
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0, "unmapped address after a write");
+    end
+    check_all_registers("after unmapped writes");
+
+    // transfers that must not be taken
+    @(negedge hclk);
+    hsel   = 1'b0;
+    haddr  = ADDR_SEED_CFG;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    @(negedge hclk);
+    hwdata = 32'h77;
+    hsel   = 1'b1;
+    htrans = 2'b00;
+    @(negedge hclk);
+    htrans = 2'b01;
+    @(negedge hclk);
+    htrans        = 2'b10;
+    hready_forced = 1'b1;
+    repeat (3)
+      @(negedge hclk);
+    htrans = 2'b00;
+    hsel   = 1'b0;
+    @(negedge hclk);
+    hready_forced = 1'b0;
+    bus_idle();
+    check_all_registers("after unselected, IDLE, BUSY and stalled transfers");
+
+    // warm-up and ignored starts
+    ahb_write(ADDR_FRAME_LIMIT, 32'h4);
+    wait_config();
+    manual_inputs = 1'b1;
+    sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b0);
+    frame_offset = 0;
+    wait_config();
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    sample_cycles(40, 1'b1);
+    sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+    sample_cycles(60, 1'b1);
+    sample_cycle(1'b0, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+    sample_cycles(20, 1'b0);
+    expect_status(32'hFFFF_0FFF, 32'h0, "fe_start in warm-up and with fe_valid low");
+
+    // time-out with a gap and a start during the frame
+    directed_timeout(1'b1, 1'b1, active_seen);
+    if (!active_seen)
+      fail("FRAME_ACTIVE never read 1 during a frame");
+    expect_status(32'hFFFF_0FFC, 32'h0001_0E30, "time-out frame with GAP and START_DURING_FRAME");
+
+    // W1C
+    ahb_write(ADDR_STATUS, 32'h0);
+    expect_status(32'h0000_0F00, 32'h0000_0E00, "STATUS after writing zeros");
+    ahb_write(ADDR_STATUS, 32'h0000_0200);
+    expect_status(32'h0000_0F00, 32'h0000_0C00, "STATUS after clearing START_DURING_FRAME");
+    ahb_write(ADDR_STATUS, 32'h0000_0800);
+    expect_status(32'h0000_0F00, 32'h0000_0400, "STATUS after clearing FRAME_DONE");
+    ahb_write(ADDR_STATUS, 32'h0000_0400);
+    expect_status(32'hFFFF_0FFC, 32'h0001_0030, "STATUS after clearing GAP");
+
+    // code mismatch
+    sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0] ^ 5'h3);
+    sample_cycles(40, 1'b1);
+    expect_status(32'hFFFF_0FFC, 32'h0002_0840, "code mismatch frame");
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+
+    // status returns while the host reads STATUS in every cycle
+    frame_offset = 2;
+    for (int phase = 0; phase < 16; phase++) begin
+      int number = (frame_offset + 1) & 8'hFF;
+      fork
+        begin
+          repeat (phase)
+            sample_cycle(1'b1, 1'b0, 5'h0);
+          sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0] ^ 5'h3);
+          sample_cycle(1'b1, 1'b0, 5'h0);
+        end
+        begin
+          bus_acquire();
+          bus.delete();
+          for (int i = 0; i < 40; i++)
+            bus.push_back(transfer(1'b0, ADDR_STATUS, 32'h0, OKAY));
+          bus_run(1'b0);
+          foreach (bus[i])
+            if (bus[i].rdata[BIT_FRAME_DONE] && (bus[i].rdata[23:16] != 8'(number) || bus[i].rdata[6:4] != 3'd4)) begin
+              fail($sformatf("STATUS read 0x%08h shows FRAME_DONE of frame %0d with another frame's LAST_FRAME/LAST_RESULT",
+                             bus[i].rdata, number));
+              break;
+            end
+          bus_release();
+        end
+      join
+      frame_offset = number;
+      expect_status(32'h00FF_0070, {8'h0, 8'(number), 16'h0040},
+                    $sformatf("code mismatch %0d cycles into back-to-back STATUS reads", phase));
+    end
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+
+    // sample domain in reset: CIR reads get ERROR, the copy waits
+    fork
+      sample_reset(80, 1'b0, 1'b0);
+      begin
+        repeat (12)
+          @(posedge hclk);
+        expect_status(32'h0000_0002, 32'h0000_0002, "SAMPLE_IN_RESET during a sample reset");
+        ahb_access(1'b0, ADDR_CIR + 13'h10, 32'h0, ERROR, value, error, aborted);
+        ahb_write(ADDR_SEED_CFG, 32'h33);
+        expect_status(32'h0000_0003, 32'h0000_0003, "copy pending while the sample domain is in reset");
+      end
+    join
+    frame_offset = 0;
+    page_after_sample_reset();
+    wait_config();
+    expect_register(ADDR_SEED_CFG, 32'h33, "SEED_CFG written during a sample reset");
+    sample_cycles(90, 1'b1);
+
+    // hclk reset while a CIR read waits for a frame
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    fork
+      begin
+        sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0]);
+        sample_cycles(16 * 4 + 60, 1'b0);
+      end
+      begin
+        repeat (4)
+          @(posedge hclk);
+        fork
+          ahb_access(1'b0, ADDR_CIR + 13'h20, 32'h0, OKAY, value, error, aborted);
+          begin
+            repeat (10)
+              @(posedge hclk);
+            hclk_reset(HCLK_RESET_CYCLES, 1'b0);
+          end
+        join
+        if (!aborted)
+          fail("CIR read waiting for a frame was not dropped by hresetn");
+      end
+    join
+    manual_inputs = 1'b0;
+    wait_config();
+    check_all_registers("after hresetn during a waiting read");
+    expect_status(32'hFFFF_0FFC, 32'h0001_0C30, "status return of a frame across an hclk reset");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  localparam string FOLLOW_CASE = "latency_phases";
+
+  int status_cycles_hclk;
+  int copy_cycles_hclk;
+  int read_cycles_hclk;
+
+  function automatic int in_sample_cycles(input int hclk_cycles);
+    return int'($ceil(hclk_cycles * HCLK_PERIOD_NS / sample_period_ns));
+  endfunction
+
+  // Replays the first frame of the follow-up case; it must give the model's record and status.
+  task automatic follow_frame(input string what);
+    int failures = errors;
+    play(1, CIR_SPOT, 1'b1);
+    if (errors != failures)
+      note($sformatf("frame after %s did not match", what));
+  endtask
+
+  task automatic recover(input bit hclk_side, input bit sample_side);
+    if (sample_side) begin
+      frame_offset = 0;
+      page_after_sample_reset();
+    end
+    if (hclk_side)
+      write_case_registers();
+    wait_config();
+    expect_register(ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX), "configuration after a reset");
+  endtask
+
+  task automatic random_start();
+    int cycles = 20 + $urandom_range(0, 60);
+    manual_inputs = 1'b1;
+    fork
+      repeat (cycles) begin
+        @(negedge clk_sample);
+        fe_valid      = 1'($urandom);
+        fe_start      = 1'($urandom);
+        fe_code_index = 5'($urandom);
+        fe_sample     = 48'({$urandom, $urandom});
+        tb_time       = 40'({$urandom, $urandom});
+      end
+      repeat (cycles) begin
+        @(negedge hclk);
+        hsel   = 1'($urandom);
+        haddr  = 13'($urandom);
+        htrans = 2'($urandom);
+        hwrite = 1'($urandom);
+        hsize  = 3'($urandom);
+        hwdata = $urandom;
+      end
+    join
+    bus_idle();
+    hsize = 3'b010;
+  endtask
+
+  // Both resets together at minimum length, with an AHB access and an fe_start in their first cycles
+  task automatic both_with_first_cycle();
+    int code = case_register(ADDR_CODE_INDEX);
+    manual_inputs = 1'b1;
+    fork
+      sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b1);
+      begin
+        hclk_reset(HCLK_RESET_CYCLES, 1'b0);
+        first_access(ADDR_CODE_INDEX, 32'(code), 1'b1);
+      end
+    join
+    manual_inputs = 1'b0;
+  endtask
+
+  task automatic inject_mid_frame(input bit hclk_side, input bit sample_side, input bit read_waiting);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    wait (playing);
+    wait (sample_edge >= stream_base + frames[0].strobe - 400);
+    host_abort = 1'b1;
+    if (read_waiting)
+      fork
+        ahb_access(1'b0, ADDR_CIR + 13'h40, 32'h0, OKAY, data, error, aborted);
+      join_none
+    repeat (20)
+      @(posedge hclk);
+    manual_inputs = sample_side;
+    fork
+      if (sample_side)
+        sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b1);
+      if (hclk_side) begin
+        hclk_reset(HCLK_RESET_CYCLES, 1'b0);
+        first_access(ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX), 1'b1);
+      end else begin
+        wait (rst_sample_n === 1'b0);
+        wait (rst_sample_n === 1'b1);
+        first_access(ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX), 1'b0);
+        ahb_access(1'b0, ADDR_CIR, 32'h0, EITHER, data, error, aborted);
+      end
+    join
+    manual_inputs = 1'b0;
+    if (read_waiting) begin
+      wait (!bus_busy);
+      if (!aborted)
+        fail("CIR read waiting for a frame survived hresetn");
+    end
+
+    // the sample domain goes on with the frame, its status return comes after the hclk reset
+    if (hclk_side && !sample_side) begin
+      expect_status(32'hFFFF_0F78, 32'h0, "STATUS right after hresetn");
+      host_abort    = 1'b0;
+      status_strict = 1'b0;
+      host_run();
+      status_strict = 1'b1;
+    end
+  endtask
+
+  task automatic mid_frame(input bit hclk_side, input bit sample_side, input bit read_waiting, input string what);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    fork
+      play(1, CIR_SPOT, 1'b1);
+      inject_mid_frame(hclk_side, sample_side, read_waiting);
+    join
+    recover(hclk_side, sample_side);
+    follow_frame(what);
+  endtask
+
+  task automatic reset_while_held();
+    ready_mode = READY_NEVER;
+    fork
+      play(1, CIR_NONE, 1'b0);
+      begin
+        wait (playing);
+        wait (record_seen.size() > 0 && record_seen[0] >= 0);
+        repeat (5)
+          @(posedge clk_sample);
+        hclk_reset(HCLK_RESET_CYCLES, 1'b0);
+        repeat (10)
+          @(posedge clk_sample);
+        if (ts_valid !== 1'b1)
+          fail("held record lost across an hclk reset");
+      end
+    join
+    wait (record_seen.size() > 0 && record_seen[0] >= 0);
+    repeat (20)
+      @(posedge clk_sample);
+    manual_inputs = 1'b1;
+    sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b0);
+    manual_inputs = 1'b0;
+    ready_mode = case_ready;
+    recover(1'b1, 1'b1);
+    follow_frame("a reset of a held record");
+  endtask
+
+  // A start with the previous CODE_INDEX must end at once as a code mismatch. Had the last copy been lost,
+  // that index would still be active and the start would open a frame instead.
+  task automatic config_probe(input bit warm_up, input string what);
+    logic [31:0] status;
+    logic [4:0]  stale = case_register(ADDR_CODE_INDEX)[4:0] ^ 5'h1;
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    manual_inputs = 1'b1;
+    if (warm_up)
+      sample_cycles(90, 1'b1);
+    sample_cycle(1'b1, 1'b1, stale);
+    sample_cycles(4, 1'b1);
+    manual_inputs = 1'b0;
+    frame_offset = (frame_offset + 1) & 8'hFF;
+    for (int i = 0; i < 60; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[BIT_FRAME_DONE])
+        break;
+    end
+    if (status[6:4] != RESULT_CODE_MISMATCH || status[23:16] != 8'(frame_offset) || !status[BIT_FRAME_DONE])
+      fail($sformatf("%s: STATUS 0x%08h, expected a code mismatch of frame %0d", what, status, frame_offset));
+  endtask
+
+  // The full model frame follows every FOLLOW_EVERY-th injection and the last of each loop.
+  localparam int FOLLOW_EVERY = 16;
+
+  int injections;
+
+  task automatic after_injection(input bit hclk_side, input bit last, input string what);
+    bit sample_side = !hclk_side;
+    recover(hclk_side, sample_side);
+    injections++;
+    if (last || injections % FOLLOW_EVERY == 0)
+      follow_frame(what);
+    else
+      config_probe(sample_side, what);
+  endtask
+
+  task automatic measure_transfers();
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    realtime     start_time;
+
+    // configuration copy, from the write to CFG_PENDING low
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(1'b1, ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX) ^ 32'h1, OKAY));
+    for (int i = 0; i < 60; i++)
+      bus.push_back(transfer(1'b0, ADDR_STATUS, 32'h0, OKAY));
+    bus_run(1'b0);
+    copy_cycles_hclk = 60;
+    for (int i = 1; i <= 60; i++)
+      if (!bus[i].rdata[BIT_CFG_PENDING]) begin
+        copy_cycles_hclk = i;
+        break;
+      end
+    bus_release();
+    ahb_write(ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX));
+    wait_config();
+
+    // CIR read of the host page
+    start_time = $realtime;
+    ahb_access(1'b0, ADDR_CIR + 13'h8, 32'h0, OKAY, data, error, aborted);
+    read_cycles_hclk = int'(($realtime - start_time) / HCLK_PERIOD_NS);
+    if (data !== expected_tap(cir_page_frame, 2))
+      fail($sformatf("CIR[2] reads %h, expected %h", data, expected_tap(cir_page_frame, 2)));
+
+    // status return of a code mismatch, from its start to FRAME_DONE
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    manual_inputs = 1'b1;
+    fork
+      begin
+        sample_cycle(1'b1, 1'b1, case_register(ADDR_CODE_INDEX)[4:0] ^ 5'h1);
+        sample_cycle(1'b0, 1'b0, 5'h0);
+      end
+      begin
+        bus_acquire();
+        bus.delete();
+        for (int i = 0; i < 60; i++)
+          bus.push_back(transfer(1'b0, ADDR_STATUS, 32'h0, OKAY));
+        bus_run(1'b0);
+        status_cycles_hclk = 60;
+        for (int i = 0; i < 60; i++)
+          if (bus[i].rdata[BIT_FRAME_DONE]) begin
+            status_cycles_hclk = i + 1;
+            break;
+          end
+        bus_release();
+      end
+    join
+    manual_inputs = 1'b0;
+    frame_offset = (frame_offset + 1) & 8'hFF;
+    $display("transfer lengths in hclk cycles: copy %0d, CIR read %0d, status return %0d",
+             copy_cycles_hclk, read_cycles_hclk, status_cycles_hclk);
+  endtask
+
+  task automatic copy_loop(input bit hclk_side);
+    int span = hclk_side ? copy_cycles_hclk + 2 : in_sample_cycles(copy_cycles_hclk + 2);
+    for (int offset = 0; offset <= span; offset++) begin
+      ahb_write(ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX) ^ 32'h1);
+      wait_config();
+      ahb_write(ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX));
+      if (hclk_side) begin
+        repeat (offset)
+          @(negedge hclk);
+        hclk_reset(HCLK_RESET_CYCLES, 1'b1);
+      end else begin
+        manual_inputs = 1'b1;
+        repeat (offset)
+          @(negedge clk_sample);
+        sample_reset(SAMPLE_RESET_CYCLES, 1'b1, 1'b0);
+        manual_inputs = 1'b0;
+      end
+      after_injection(hclk_side, offset == span,
+                      $sformatf("a %s reset %0d cycles into a configuration copy", hclk_side ? "hclk" : "sample", offset));
+    end
+  endtask
+
+  task automatic status_loop(input bit hclk_side);
+    logic [31:0] status;
+    int          span = hclk_side ? status_cycles_hclk + 2 : in_sample_cycles(status_cycles_hclk + 2);
+    for (int offset = 0; offset <= span; offset++) begin
+      int number;
+      logic [31:0] previous;
+      ahb_write(ADDR_STATUS, STICKY_BITS);
+      ahb_read(ADDR_STATUS, previous);
+      number = (frame_offset + 1) & 8'hFF;
+      manual_inputs = 1'b1;
+      sample_cycle(1'b1, 1'b1, case_register(ADDR_CODE_INDEX)[4:0] ^ 5'h1);
+      fork
+        sample_cycle(1'b0, 1'b0, 5'h0);
+        if (hclk_side) begin
+          repeat (offset)
+            @(negedge hclk);
+          hclk_reset(HCLK_RESET_CYCLES, 1'b1);
+        end else begin
+          repeat (offset)
+            @(negedge clk_sample);
+          sample_reset(SAMPLE_RESET_CYCLES, 1'b1, 1'b0);
+        end
+      join
+      manual_inputs = 1'b0;
+      frame_offset = number;
+      repeat (40)
+        @(posedge hclk);
+      ahb_read(ADDR_STATUS, status);
+      if (hclk_side) begin
+        if (!(status[23:16] == 8'(number) && status[6:4] == RESULT_CODE_MISMATCH) && (status & 32'hFFFF_0F78) != 0)
+          fail($sformatf("STATUS 0x%08h after an hclk reset %0d cycles into a status return, expected reset values or frame %0d",
+                         status, offset, number));
+      end else if (!(status[23:16] == 8'(number) && status[6:4] == RESULT_CODE_MISMATCH) &&
+                   (status[23:16] !== previous[23:16] || status[6:4] !== previous[6:4])) begin
+        fail($sformatf("STATUS 0x%08h after a sample reset %0d cycles into the status return of frame %0d", status,
+                       offset, number));
+      end
+      after_injection(hclk_side, offset == span,
+                      $sformatf("a %s reset %0d cycles into a status return", hclk_side ? "hclk" : "sample", offset));
+    end
+  endtask
+
+  task automatic read_loop(input bit hclk_side);
+    int span = hclk_side ? read_cycles_hclk + 2 : in_sample_cycles(read_cycles_hclk + 2);
+    for (int offset = 0; offset <= span; offset++) begin
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          tap   = (offset * 37 + 11) % TAPS;
+      bit          known = cir_valid_model;
+      fork
+        ahb_access(1'b0, ADDR_CIR + 13'(4 * tap), 32'h0, hclk_side ? OKAY : EITHER, data, error, aborted);
+        begin
+          if (hclk_side) begin
+            repeat (offset + 1)
+              @(negedge hclk);
+            hclk_reset(HCLK_RESET_CYCLES, 1'b1);
+          end else begin
+            @(negedge hclk);
+            repeat (offset)
+              @(negedge clk_sample);
+            manual_inputs = 1'b1;
+            sample_reset(SAMPLE_RESET_CYCLES, 1'b1, 1'b0);
+            manual_inputs = 1'b0;
+          end
+        end
+      join
+      if (known && !aborted && !error && data !== expected_tap(cir_page_frame, tap))
+        fail($sformatf("CIR[%0d] read across a %s reset %0d cycles in gave %h, expected %h", tap,
+                       hclk_side ? "hclk" : "sample", offset, data, expected_tap(cir_page_frame, tap)));
+      after_injection(hclk_side, offset == span,
+                      $sformatf("a %s reset %0d cycles into a CIR read", hclk_side ? "hclk" : "sample", offset));
+    end
+  endtask
+
+  task automatic run_resets();
+    load_case(FOLLOW_CASE);
+    ready_mode = case_ready;
+
+    // random start, then both resets together
+    random_start();
+    both_with_first_cycle();
+    write_case_registers();
+    wait_config();
+    page_after_sample_reset();
+    follow_frame("both resets from a random state");
+
+    // each reset alone and both together in mid-frame
+    mid_frame(1'b0, 1'b1, 1'b0, "a sample reset in mid-frame");
+    mid_frame(1'b1, 1'b0, 1'b1, "an hclk reset in mid-frame");
+    mid_frame(1'b1, 1'b1, 1'b0, "both resets in mid-frame");
+
+    // hclk reset alone while idle with an fe_start in its first cycle
+    manual_inputs = 1'b1;
+    fork
+      hclk_reset(HCLK_RESET_CYCLES, 1'b0);
+      begin
+        wait (hresetn === 1'b0);
+        wait (hresetn === 1'b1);
+        fe_valid      = 1'b1;
+        fe_start      = 1'b1;
+        fe_code_index = case_register(ADDR_CODE_INDEX)[4:0];
+        @(negedge clk_sample);
+        fe_valid = 1'b0;
+        fe_start = 1'b0;
+      end
+    join
+    manual_inputs = 1'b0;
+    first_access(ADDR_CODE_INDEX, case_register(ADDR_CODE_INDEX), 1'b0);
+    recover(1'b1, 1'b0);
+    follow_frame("an fe_start right after hresetn");
+
+    // record held for ts_ready
+    reset_while_held();
+
+    // each cycle of the three crossings
+    measure_transfers();
+    copy_loop(1'b1);
+    copy_loop(1'b0);
+    read_loop(1'b1);
+    read_loop(1'b0);
+    status_loop(1'b1);
+    status_loop(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin : watchdog
+    real limit_us;
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "resets":    limit_us = 3000.0;
+      "registers": limit_us = 200.0;
+      default:     limit_us = 800.0;
+    endcase
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run %s not finished after %0.0f us", test_name, limit_us));
+    $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("poll_gap=%d", poll_gap));
+    void'($urandom(seed));
+    shadow_reset();
+    page_after_sample_reset();
+    ready_mode         = READY_ALWAYS;
+    pause_line         = -1;
+    pause_armed        = -1;
+    ready_edge         = -1;
+    status_strict      = 1'b1;
+    manual_inputs      = 1'b1;
+    $display("run %s, clk_sample period %0.3f ns, seed %0d", test_name, sample_period_ns, seed);
+    repeat (2)
+      @(posedge hclk);
+
+    case (test_name)
+      "workload":     run_workload();
+      "phases":       run_cases('{"latency_phases", "peak_edges"}, CIR_EACH, 1'b0);
+      "multipath":    run_cases('{"multipath_late", "peak_moves"}, CIR_EACH, 1'b0);
+      "false_start":  run_false_start();
+      "overrun":      run_cases('{"overrun"}, CIR_LAST, 1'b0);
+      "mismatch_gap": run_cases('{"code_mismatch", "gap"}, CIR_EACH, 1'b0);
+      "timeout_read": run_timeout_read();
+      "resets":       run_resets();
+      "registers":    run_registers();
+      "hold":         run_hold();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    repeat (20)
+      @(posedge hclk);
+    $display("run %s: %0d CIR pages compared in full, %0d sample cycles", test_name, cirs_checked, sample_edge);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
