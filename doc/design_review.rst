@@ -24,9 +24,10 @@ excluded).
 ==========
 
 The findings are listed in the following table. Findings 1 to 10 come from the
-first review and 11 to 16 from the second. The last column names the testbench
-run (+test=NAME), the reference model case or the implementation run that covers
-each finding. Their results are recorded with the runs.
+first review, 11 to 16 from the second, and 17 and 18 from the first runs of the
+model and the testbench. The last column names the testbench run (+test=NAME),
+the reference model case or the implementation run that covers each finding.
+Their results are recorded with the runs.
 
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | No. | Failing case                       | Severity | Fix or reason for none             | Covered by             |
@@ -158,4 +159,20 @@ each finding. Their results are recorded with the runs.
 |     | an IDLE transfer in the first      |          |                                    |                        |
 |     | cycle after release got a wait     |          |                                    |                        |
 |     | state.                             |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 17  | The first path was placed in frame | serious  | The peak is placed at the frame    | model multipath_late   |
+|     | samples from the close of the      |          | sample nearest pk_f, the CIR peak  | (frame 2),             |
+|     | final window. With paths 0.9 at P  |          | that the detector tracked in the   | +test=multipath,       |
+|     | and 1.0 at P+20 the strongest path |          | final window (offset folded into   | model unit test        |
+|     | lies after that close, so the      |          | -254 to 253).                      | test_place_peak        |
+|     | timestamp came one symbol (65,024  |          |                                    |                        |
+|     | units) early. Found on             |          |                                    |                        |
+|     | multipath_late at SAMPLE_BITS = 1. |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 18  | A STATUS read in the cycle that    | serious  | The sticky flags are read from     | +test=registers (every |
+|     | captured a status return showed    |          | their registers, cleared at once   | phase of a return),    |
+|     | FRAME_DONE and the new flags with  |          | by a write but set by a return     | +test=workload         |
+|     | the previous frame's result and    |          | only from the next cycle, so a     |                        |
+|     | number, so the host cleared        |          | read never mixes two returns.      |                        |
+|     | FRAME_DONE and lost that frame.    |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+

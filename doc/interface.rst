@@ -231,7 +231,7 @@ CODE_INDEX   4:0    CODE_INDEX           RW      9       A start with another fe
 CODEn        31:0   chips 16n to 16n+15  RW      0       Chip k at bits [2(k mod 16)+1 : 2(k mod
                                                          16)] of CODE(k div 16). 01 is +1, 11 is
                                                          -1, 00 and 10 are 0.
-SEED_CFG     7:0    SEED_RATIO           RW      24      Seed passes if 512 * peak >= SEED_RATIO
+SEED_CFG     7:0    SEED_RATIO           RW      8       Seed passes if 512 * peak >= SEED_RATIO
                                                          * sum
 DET_CFG      6:0    DET_PRE              RW      32      Window samples before the previous peak
 DET_CFG      11:8   DET_POST             RW      6       Window samples after the peak (POST)

@@ -43,9 +43,11 @@ specification. The data flow is shown below.
 ==========================
 
 The correlator sample precision SAMPLE_BITS (B below) is the sizing parameter of
-the block. It is a parameter of the top module oahu_sfd, accepts 1 to 3 and
-defaults to 2. Its value is set after the first full synthesis to bring the cell
-count nearest 37,000. Throughput is the same at every setting. The fixed
+the block. It is a parameter of the top module oahu_sfd and accepts 1 to 3. The
+plan started at 2. The first full synthesis gave 46,994 to 93,653 cells at 2,
+depending on the adder mapping, and the correlator alone shrinks by about 8,300
+cells at 1, so the block is built with SAMPLE_BITS = 1, the setting nearest the
+planned 37,000 cells. Throughput is the same at every setting. The fixed
 constants are listed in the following table.
 
 ==============  =====  ==================================================
@@ -811,7 +813,7 @@ macro-pin exception with that reason.
 18.1 Units
 ----------
 
-The top module oahu_sfd #(SAMPLE_BITS = 2) instantiates the units listed in the
+The top module oahu_sfd #(SAMPLE_BITS = 1) instantiates the units listed in the
 following table, with their planned size at SAMPLE_BITS = 2.
 
 ==============  ================  ============================================  ==============
@@ -924,7 +926,7 @@ fp_start       in                  1      Pulse, starts the search
 fp_window      in                  9      FP_WINDOW
 fp_noise_gain  in                  8      NOISE_GAIN
 fp_peak_frac   in                  8      PEAK_FRAC
-fp_close       in                  23     C_f, frame sample of the final SFD symbol's close
+fp_anchor      in                  23     pk_f, frame sample of the CIR peak in the final SFD symbol's window
 fp_tb_start    in                  40     tb_start
 fp_rd_en       out                 1      Row read request
 fp_rd_row      out                 7      Row 0 to 84

@@ -18,7 +18,7 @@ SYMBOL    = model.SYMBOL
 LANES     = model.LANES
 PREAMBLE  = 1
 MAX_LATENCY = 14
-SAMPLE_BITS = 2
+SAMPLE_BITS = 1
 
 # Seed ratios that separate this generator's preamble from its noise. The reset
 # value (24) rejects nearly every preamble made here, so the cases program their own.

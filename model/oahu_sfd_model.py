@@ -124,7 +124,7 @@ def decode_code(words):
 # ============================================================================
 
 class Config:
-    def __init__(self, code, code_index=9, seed_ratio=24, det_pre=32,
+    def __init__(self, code, code_index=9, seed_ratio=8, det_pre=32,
                  det_post=6, class_thr=8, fp_window=64, noise_gain=32,
                  peak_frac=64, frame_limit=0x4000, host_hold=0,
                  sample_bits=2):
@@ -174,7 +174,7 @@ class Config:
         return cls(
             code        = decode_code([regs.get(REG_CODE0 + 4 * w, 0) for w in range(8)]),
             code_index  = regs.get(REG_CODE_INDEX, 9) & 0x1F,
-            seed_ratio  = regs.get(REG_SEED_CFG, 24) & 0xFF,
+            seed_ratio  = regs.get(REG_SEED_CFG, 8) & 0xFF,
             det_pre     = det & 0x7F,
             det_post    = (det >> 8) & 0xF,
             class_thr   = (det >> 16) & 0xF,

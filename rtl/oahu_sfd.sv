@@ -3,7 +3,7 @@
 // ============================================================================
 
 module oahu_sfd #(
-  parameter int SAMPLE_BITS = 2
+  parameter int SAMPLE_BITS = 1
 ) (
   // Sample domain
   input  logic        clk_sample,
@@ -102,7 +102,7 @@ module oahu_sfd #(
   logic [22:0]    symbol_peak_position;
   logic           sfd_hit;
   logic           fp_start;
-  logic [22:0]    fp_close;
+  logic [22:0]    fp_anchor;
   logic [39:0]    fp_tb_start;
   logic           fp_rd_en;
   logic [6:0]     fp_rd_row;
@@ -176,6 +176,24 @@ module oahu_sfd #(
   logic           cir_read_wait;
   logic           cir_read_done;
   logic           sample_in_reset;
+  logic           rst_sample_registered_n;
+  logic           hresetn_registered;
+
+  // ==========================================================================
+  // Reset copies for the crossings
+  // ==========================================================================
+  // Each reset pin is registered once in its own domain, without reset, and
+  // only that register feeds the other domain's synchronizer. The pin itself
+  // arrives late in shift mode and could not meet the crossing bound. A reset
+  // pulse keeps its length in cycles of its own clock.
+  always_ff @(posedge clk_sample) begin
+    rst_sample_registered_n <= rst_sample_n;
+  end
+
+  always_ff @(posedge hclk) begin
+    hresetn_registered <= hresetn;
+  end
+
   // ==========================================================================
   // Sample path
   // ==========================================================================
@@ -329,7 +347,7 @@ module oahu_sfd #(
     .symbol_peak_position      (symbol_peak_position),
     .sfd_hit                   (sfd_hit),
     .fp_start                  (fp_start),
-    .fp_close                  (fp_close),
+    .fp_anchor                 (fp_anchor),
     .fp_tb_start               (fp_tb_start),
     .fp_done                   (fp_done),
     .fp_ts                     (fp_ts),
@@ -363,7 +381,7 @@ module oahu_sfd #(
     .fp_window     (cfg_fp_window),
     .fp_noise_gain (cfg_noise_gain),
     .fp_peak_frac  (cfg_peak_frac),
-    .fp_close      (fp_close),
+    .fp_anchor     (fp_anchor),
     .fp_tb_start   (fp_tb_start),
     .fp_rd_en      (fp_rd_en),
     .fp_rd_row     (fp_rd_row),
@@ -420,7 +438,7 @@ module oahu_sfd #(
     .cir_read_wait             (cir_read_wait),
     .cir_read_done             (cir_read_done),
     .sample_in_reset           (sample_in_reset),
-    .rst_sample_n              (rst_sample_n),
+    .rst_sample_n              (rst_sample_registered_n),
     .frame_active_level        (frame_active_level),
     .copy_request              (copy_request),
     .copy_acknowledge          (copy_acknowledge),
@@ -458,7 +476,7 @@ module oahu_sfd #(
   sfd_host_bridge u_bridge (
     .clk                       (clk_sample),
     .rst_n                     (rst_sample_n),
-    .hresetn                   (hresetn),
+    .hresetn                   (hresetn_registered),
     .copy_request              (copy_request),
     .copy_acknowledge          (copy_acknowledge),
     .copy_code                 (copy_code),

@@ -207,7 +207,7 @@ module sfd_accumulator (
 
   always_ff @(posedge clk) begin
     rotation_s5 <= block_rotation;
-    flop_s5     <= block_flop;
+    flop_s5     <= block_valid_s4 ? block_flop : 6'd0;
     tail_s5     <= block_tail;
   end
 
@@ -363,14 +363,6 @@ module sfd_accumulator (
     .read_data     (bank_read[5])
   );
 
-  // Read data leaves the macros after the falling edge; nothing sits between
-  // the pins and these registers.
-  always_ff @(posedge clk_lanes) begin
-    for (int p = 0; p < 6; p++) begin
-      bank_pins[p] <= bank_read[p];
-    end
-  end
-
   // ==========================================================================
   // Tap flip-flops 504 to 507, two pages
   // ==========================================================================
@@ -414,23 +406,46 @@ module sfd_accumulator (
   end
 
   // ==========================================================================
-  // Read, add and write back
+  // CIR read registers S7
   // ==========================================================================
 
   logic [31:0] position_flop [6];
+  logic [31:0] flop_s6_data  [6];
 
   assign position_flop[0] = work_tap[0];
   assign position_flop[1] = work_tap[1];
-  assign position_flop[2] = tail_s7 ? work_tap[2] : work_tap[0];
-  assign position_flop[3] = tail_s7 ? work_tap[3] : work_tap[1];
+  assign position_flop[2] = tail_s5 ? work_tap[2] : work_tap[0];
+  assign position_flop[3] = tail_s5 ? work_tap[3] : work_tap[1];
   assign position_flop[4] = work_tap[2];
   assign position_flop[5] = work_tap[3];
+
+  // Tap flip-flops are read a cycle ahead of the banks, before the two
+  // blocks in flight have written back. Those blocks never hold the taps read
+  // here, since a tap comes back only after a full symbol.
+  always_ff @(posedge clk_lanes) begin
+    for (int p = 0; p < 6; p++) begin
+      flop_s6_data[p] <= position_flop[p];
+    end
+  end
+
+  // Read data leaves the macros after the falling edge. Flip-flop taps are
+  // merged here by one 2:1 mux with a registered select, so that h reaches
+  // the products and the adders straight from these registers.
+  always_ff @(posedge clk_lanes) begin
+    for (int p = 0; p < 6; p++) begin
+      bank_pins[p] <= flop_s6[p] ? flop_s6_data[p] : bank_read[p];
+    end
+  end
+
+  // ==========================================================================
+  // Read, add and write back
+  // ==========================================================================
 
   for (genvar p = 0; p < 6; p++) begin : g_lane
     logic [31:0] h;
     logic [15:0] added [2];
 
-    assign h = flop_s7[p] ? position_flop[p] : bank_pins[p];
+    assign h = bank_pins[p];
     assign h_positions[32*p +: 32] = h;
 
     for (genvar r = 0; r < 2; r++) begin : g_rail

@@ -8,7 +8,7 @@ module sfd_first_path (
   input  logic [8:0]   fp_window,
   input  logic [7:0]   fp_noise_gain,
   input  logic [7:0]   fp_peak_frac,
-  input  logic [22:0]  fp_close,
+  input  logic [22:0]  fp_anchor,
   input  logic [39:0]  fp_tb_start,
   output logic         fp_rd_en,
   output logic [6:0]   fp_rd_row,
@@ -64,8 +64,8 @@ module sfd_first_path (
   logic          b_valid;
   logic          c_valid;
 
-  logic [22:0]   close;
-  logic [8:0]    close_mod;
+  logic [22:0]   anchor;
+  logic [8:0]    anchor_mod;
   logic [39:0]   stamp;
   logic          stamp_carry;
 
@@ -341,34 +341,34 @@ module sfd_first_path (
   // ==========================================================================
   // Frame placement and timestamp
   // ==========================================================================
-  logic [9:0]  close_trial;
-  logic [8:0]  close_reduced;
+  logic [9:0]  anchor_trial;
+  logic [8:0]  anchor_reduced;
   logic [20:0] stamp_low_base;
   logic [9:0]  peak_offset;
   logic [6:0]  fraction_low;
   logic [19:0] correction_low;
   logic [20:0] stamp_low_final;
 
-  assign close_trial     = {close_mod, close[22]};
-  assign close_reduced   = close_trial[8:0] - SYMBOL[8:0];
-  assign stamp_low_base  = {1'b0, stamp[19:0]} + {1'b0, close[12:0], 7'd0};
-  assign peak_offset     = {1'b0, close_mod} - {1'b0, peak_tap};
+  assign anchor_trial    = {anchor_mod, anchor[22]};
+  assign anchor_reduced  = anchor_trial[8:0] - SYMBOL[8:0];
+  assign stamp_low_base  = {1'b0, stamp[19:0]} + {1'b0, anchor[12:0], 7'd0};
+  assign peak_offset     = {1'b0, anchor_mod} - {1'b0, peak_tap};
   assign fraction_low    = (m0_over || m1_under) ? 7'd0 : quotient;
   assign correction_low  = {{2{correction[10]}}, correction, fraction_low};
   assign stamp_low_final = {1'b0, stamp[19:0]} + {1'b0, correction_low};
 
-  // C_f mod 508 by long division during pass 1, timed by the row counter
+  // pk_f mod 508 by long division during pass 1, timed by the row counter
   always_ff @(posedge clk) begin
     if ((state == IDLE) && fp_start) begin
-      close     <= fp_close;
-      close_mod <= 9'd0;
+      anchor     <= fp_anchor;
+      anchor_mod <= 9'd0;
     end else if ((state == PASS1) && (fp_rd_row >= 7'd2) && (fp_rd_row <= 7'd24)) begin
-      close     <= {close[21:0], 1'b0};
-      close_mod <= (close_trial >= SYMBOL) ? close_reduced : close_trial[8:0];
+      anchor     <= {anchor[21:0], 1'b0};
+      anchor_mod <= (anchor_trial >= SYMBOL) ? anchor_reduced : anchor_trial[8:0];
     end
   end
 
-  // stamp starts as tb_start + 128*C_f and ends as TS
+  // stamp starts as tb_start + 128*pk_f and ends as TS
   always_ff @(posedge clk) begin
     if ((state == IDLE) && fp_start) begin
       stamp <= fp_tb_start;
@@ -376,7 +376,7 @@ module sfd_first_path (
       stamp[19:0] <= stamp_low_base[19:0];
       stamp_carry <= stamp_low_base[20];
     end else if ((state == PASS1) && (fp_rd_row == 7'd1)) begin
-      stamp[39:20] <= stamp[39:20] + {10'd0, close[22:13]} + {19'd0, stamp_carry};
+      stamp[39:20] <= stamp[39:20] + {10'd0, anchor[22:13]} + {19'd0, stamp_carry};
     end else if (state == STAMP_LOW) begin
       stamp[19:0] <= stamp_low_final[19:0];
       stamp_carry <= stamp_low_final[20];
@@ -385,7 +385,8 @@ module sfd_first_path (
     end
   end
 
-  // correction = 3 - ((C_f - tp) mod 508) - K + (frac == 128)
+  // correction = 3 + d - K + (frac == 128), d = (tp - pk_f) mod 508 folded
+  // into -254..253
   always_ff @(posedge clk) begin
     if ((state == PREPARE) && (step == 3'd0)) begin
       peak_tap    <= {peak_row, 2'b00} + {1'b0, peak_row, 1'b0} + {6'd0, peak_lane};
@@ -395,7 +396,11 @@ module sfd_first_path (
       offset <= peak_offset[9] ? peak_offset[8:0] + SYMBOL[8:0] : peak_offset[8:0];
     end
     if ((state == PREPARE) && (step == 3'd2)) begin
-      correction <= 11'd3 - {2'b00, offset};
+      if (offset <= 9'd254) begin
+        correction <= 11'd3 - {2'b00, offset};
+      end else begin
+        correction <= 11'd511 - {2'b00, offset};
+      end
     end
     if ((state == DRAIN2) && drained) begin
       correction <= correction - {2'b00, best[8:0]};

@@ -56,7 +56,7 @@ module sfd_frame_ctrl (
 
   // First-path search
   output logic         fp_start,
-  output logic [22:0]  fp_close,
+  output logic [22:0]  fp_anchor,
   output logic [39:0]  fp_tb_start,
   input  logic         fp_done,
   input  logic [39:0]  fp_ts,
@@ -536,7 +536,7 @@ module sfd_frame_ctrl (
 
   always_ff @(posedge clk) begin
     if ((state == ACCUMULATE) && sfd_hit) begin
-      fp_close <= window_close;
+      fp_anchor <= symbol_peak_position;
     end
   end
 

@@ -157,7 +157,7 @@ module sfd_host_bridge (
   // Register reset values, with all chips of the code at zero
   assign active_reset = {254'd0,
                          5'd9,
-                         8'd24,
+                         8'd8,
                          7'd32,
                          4'd6,
                          4'd8,

@@ -208,7 +208,7 @@ module sfd_regs (
       host_hold_level <= 1'b0;
       code_index      <= 5'd9;
       code            <= '0;
-      seed_ratio      <= 8'd24;
+      seed_ratio      <= 8'd8;
       det_pre         <= 7'd32;
       det_post        <= 4'd6;
       class_thr       <= 4'd8;
@@ -420,7 +420,9 @@ module sfd_regs (
   // Read data
   // ==========================================================================
   // Host-written fields are read from their next-state values, so a read in
-  // the address phase after a write returns the written value.
+  // the address phase after a write returns the written value. The sticky
+  // flags show a clear at once but a status return only from the next cycle,
+  // so one read never mixes two returns.
   logic [31:0] status_word;
 
   always_comb begin
@@ -430,10 +432,10 @@ module sfd_regs (
     status_word[2]     = frame_active_sync;
     status_word[3]     = cir_valid;
     status_word[6:4]   = last_result;
-    status_word[8]     = overrun_next;
-    status_word[9]     = start_during_frame_next;
-    status_word[10]    = gap_next;
-    status_word[11]    = frame_done_next;
+    status_word[8]     = overrun_flag & ~flag_clear[0];
+    status_word[9]     = start_during_frame_flag & ~flag_clear[1];
+    status_word[10]    = gap_flag & ~flag_clear[2];
+    status_word[11]    = frame_done_flag & ~flag_clear[3];
     status_word[23:16] = last_frame;
     status_word[31:24] = cir_frame;
   end

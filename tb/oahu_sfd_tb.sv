@@ -8,6 +8,7 @@ module oahu_sfd_tb;
   // ==========================================================================
   // Constants
   // ==========================================================================
+  localparam int          DESIGN_SAMPLE_BITS   = 1;
   localparam int          TAPS                 = 508;
   localparam int          SAMPLE_RESET_CYCLES  = 8;
   localparam int          HCLK_RESET_CYCLES    = 4;
@@ -248,8 +249,8 @@ module oahu_sfd_tb;
       case (word)
         "": ;
         "sample_bits":
-          if (argument.atoi() != 2)
-            fail($sformatf("%s was made for SAMPLE_BITS %s, the design default is 2", name, argument));
+          if (argument.atoi() != DESIGN_SAMPLE_BITS)
+            fail($sformatf("%s was made for SAMPLE_BITS %s, the design default is %0d", name, argument, DESIGN_SAMPLE_BITS));
         "reg": begin
           void'($sscanf(text, "%s %h %h", word, address, value));
           register_address.push_back(address[12:0]);
@@ -340,7 +341,7 @@ module oahu_sfd_tb;
   function automatic logic [31:0] reset_value(input logic [12:0] address);
     case (address)
       ADDR_CODE_INDEX:  return 32'd9;
-      ADDR_SEED_CFG:    return 32'd24;
+      ADDR_SEED_CFG:    return 32'd8;
       ADDR_DET_CFG:     return 32'h0008_0620;
       ADDR_FP_CFG:      return 32'h4020_0040;
       ADDR_FRAME_LIMIT: return 32'h0000_4000;
@@ -1670,6 +1671,7 @@ module oahu_sfd_tb;
       frame_offset = number;
       expect_status(32'h00FF_0070, {8'h0, 8'(number), 16'h0040},
                     $sformatf("code mismatch %0d cycles into back-to-back STATUS reads", phase));
+      ahb_write(ADDR_STATUS, STICKY_BITS);
     end
     ahb_write(ADDR_STATUS, STICKY_BITS);
 

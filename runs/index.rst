@@ -1,0 +1,59 @@
+====================
+oahu_sfd run records
+====================
+
+Every flow run that decided something is listed below, failed ones too. Timing
+figures are at ss_100C_1v60 with 5% OCV and the specification's uncertainties,
+from placement-estimated parasitics unless the stage says otherwise. Macro timing
+rests on the typical-only SRAM model with a 10% derate, so every slack figure that
+crosses a macro is an estimate.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - SAMPLE_BITS
+     - Stage reached
+     - WNS func (ns)
+     - TNS func (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - r01 synthesis, stock recipe
+     - 32101f1
+     - 2
+     - synthesis
+     - -16.9 (unplaced)
+     - -3513
+     - n/a
+     - n/a
+     - n/a
+     - 46,994
+     - 477,000
+   * - r01 synthesis, delay recipe
+     - 32101f1
+     - 2
+     - synthesis
+     - +1.69 (unplaced)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 93,653
+     - 550,238
+   * - r02 first placement
+     - 32101f1
+     - 2
+     - global and detailed placement
+     - -4.090
+     - -168.7
+     - +0.595
+     - not run
+     - not run
+     - 93,653
+     - 600,524 (after scan)
+
+Records: r01_first_synthesis.rst, r02_first_placement.rst.
