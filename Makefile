@@ -6,9 +6,8 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
-SAMPLE_BITS ?= 2
+SAMPLE_BITS ?= 1
 RUN         ?= main
-SYNTH_RECIPE ?= delay
 
 SRAM        := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -21,7 +20,7 @@ LOGS        := $(WORK)/logs/sky130hd/oahu_sfd/base
 PLACED      := $(RESULTS)/3_place.odb
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-       DESIGN_CONFIG=$(CURDIR)/flow/oahu_sfd/config.mk WORK_HOME=$(WORK) SAMPLE_BITS=$(SAMPLE_BITS) SYNTH_RECIPE=$(SYNTH_RECIPE) \
+       DESIGN_CONFIG=$(CURDIR)/flow/oahu_sfd/config.mk WORK_HOME=$(WORK) SAMPLE_BITS=$(SAMPLE_BITS) \
        $(if $(filter scratch,$(RUN)),SCRATCH=1)
 OPENROAD = openroad -no_init -no_splash -threads 8 -exit
 
@@ -71,7 +70,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 place: $(PLACED)
 groute: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/1_synth.odb: $(RTL) constraints/oahu_sfd.sdc flow/oahu_sfd/config.mk | cells sram-views
+$(RESULTS)/1_synth.odb: $(RTL) constraints/oahu_sfd.sdc flow/oahu_sfd/config.mk flow/oahu_sfd/synth.tcl | cells sram-views
 	$(ORFS) clean_synth synth
 	@grep -E "cells$$|Chip area" $(REPORTS)/synth_stat.txt | tail -2 | tee $(REPORTS)/synth_count.txt
 
@@ -137,3 +136,8 @@ ci-flow: place
 	    ! grep -E "STA-[0-9]+.*(not found|matched nothing)" $(LOGS)/ci_checks_$$mode.log || exit 1; done
 	$(MAKE) check-cells check-floorplan
 	signoff run signoff/oahu_sfd.toml --early $(PLACED)
+
+# Everything that runs on every landing: model tests, the sign-off groups that
+# need only the sources, and the flow through global placement
+ci:
+	bash scripts/ci.sh

@@ -381,9 +381,20 @@ def case_gap():
     return case
 
 
+# Seed 1 faded out behind a seed 0 peak at tap 506, then two paths one tap
+# apart, so that the earlier one is the first path in the same row as the peak.
+def case_edge_paths():
+    case = Case("edge_paths", 111)
+    case.idle(120)
+    case.frame(506, 2, [Path(40, 1.0, 0.3)], fades={2: {0: 0.0}})
+    case.frame(123, 1, [Path(40, 1.0, 0.3), Path(39, 0.7, 0.3)])
+    case.frame(249, 5, [Path(40, 1.0, 1.2), Path(39, 0.5, 1.2)])
+    return case
+
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
-         case_code_mismatch, case_gap]
+         case_code_mismatch, case_gap, case_edge_paths]
 
 
 # ============================================================================

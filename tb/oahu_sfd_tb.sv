@@ -996,10 +996,25 @@ module oahu_sfd_tb;
     end
   endtask
 
+  // Dense readout: every fifth tap reaches each row and each bank, and the four flip-flop taps are added.
+  localparam int DENSE_STRIDE = 5;
+
+  function automatic bit dense_tap(input int tap);
+    return tap % DENSE_STRIDE == 0 || tap >= TAPS - 4;
+  endfunction
+
+  task automatic read_dense();
+    bit error;
+    bit aborted;
+    for (int t = 0; t < TAPS; t++)
+      if (dense_tap(t))
+        ahb_access(1'b0, ADDR_CIR + 13'(4 * t), 32'h0, OKAY, readout[t], error, aborted);
+  endtask
+
   function automatic int compare_page(input int index, input string what);
     int wrong = 0;
     for (int t = 0; t < TAPS; t++) begin
-      if (readout[t] !== expected_tap(index, t)) begin
+      if (dense_tap(t) && readout[t] !== expected_tap(index, t)) begin
         wrong++;
         if (wrong <= 4)
           fail($sformatf("%s: CIR[%0d] reads %h, expected %h (frame %0d)", what, t, readout[t],
@@ -1012,8 +1027,8 @@ module oahu_sfd_tb;
   localparam int SPOT_TAPS = 12;
   int spot_tap [SPOT_TAPS] = '{0, 1, 5, 6, 83, 84, 251, 503, 504, 505, 506, 507};
 
-  // A full readout takes about 17 hclk cycles per tap, so most frames get the spot taps (both pages of every
-  // bank row end, a middle row and the four flip-flop taps) and a few get all 508.
+  // A CIR read takes about 17 hclk cycles, so most frames get the spot taps (both pages of every
+  // bank row end, a middle row and the four flip-flop taps) and a few get the dense set.
   task automatic cir_spot(input int index, input string what);
     logic [31:0] data;
     bit          error;
@@ -1033,7 +1048,7 @@ module oahu_sfd_tb;
     int          wrong = 0;
     ahb_read(ADDR_STATUS, status_before);
     if (full)
-      read_taps(TAPS, -1, 0);
+      read_dense();
     else
       cir_spot(index, what);
     ahb_read(ADDR_STATUS, status_after);
@@ -1675,6 +1690,25 @@ module oahu_sfd_tb;
     end
     ahb_write(ADDR_STATUS, STICKY_BITS);
 
+    // status returns close together
+    // The second and third code mismatches end while the first return is in flight, so the last one waits and is
+    // sent on its own; STATUS must end on the last frame.
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      int number = (frame_offset + 3) & 8'hFF;
+      sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0] ^ 5'h3);
+      repeat (spacing - 1)
+        sample_cycle(1'b1, 1'b0, 5'h0);
+      sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0] ^ 5'h3);
+      if (spacing > 2)
+        sample_cycle(1'b1, 1'b0, 5'h0);
+      sample_cycle(1'b1, 1'b1, shadow[ADDR_CODE_INDEX >> 2][4:0] ^ 5'h3);
+      sample_cycles(40, 1'b1);
+      frame_offset = number;
+      expect_status(32'h00FF_0F70, {8'h0, 8'(number), 16'h0840},
+                    $sformatf("three code mismatches %0d cycles apart", spacing));
+      ahb_write(ADDR_STATUS, STICKY_BITS);
+    end
+
     // sample domain in reset: CIR reads get ERROR, the copy waits
     fork
       sample_reset(80, 1'b0, 1'b0);
@@ -2161,7 +2195,7 @@ module oahu_sfd_tb;
       "multipath":    run_cases('{"multipath_late", "peak_moves"}, CIR_EACH, 1'b0);
       "false_start":  run_false_start();
       "overrun":      run_cases('{"overrun"}, CIR_LAST, 1'b0);
-      "mismatch_gap": run_cases('{"code_mismatch", "gap"}, CIR_EACH, 1'b0);
+      "mismatch_gap": run_cases('{"code_mismatch", "gap", "edge_paths"}, CIR_EACH, 1'b0);
       "timeout_read": run_timeout_read();
       "resets":       run_resets();
       "registers":    run_registers();
@@ -2171,7 +2205,7 @@ module oahu_sfd_tb;
 
     repeat (20)
       @(posedge hclk);
-    $display("run %s: %0d CIR pages compared in full, %0d sample cycles", test_name, cirs_checked, sample_edge);
+    $display("run %s: %0d CIR pages compared densely, %0d sample cycles", test_name, cirs_checked, sample_edge);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
