@@ -55,5 +55,29 @@ crosses a macro is an estimate.
      - not run
      - 93,653
      - 600,524 (after scan)
+   * - r03 synthesis, chosen recipe
+     - 32101f1 and working tree
+     - 1
+     - synthesis
+     - +2.35 (unplaced)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 64,683
+     - 437,901
 
-Records: r01_first_synthesis.rst, r02_first_placement.rst.
+   * - r04 product placement
+     - 4a3cd86
+     - 1
+     - placement; global route stopped with overflow
+     - -2.250
+     - -55.5
+     - +0.598
+     - not measured
+     - not run
+     - 64,683 (115,771 placed)
+     - 437,901 (synthesis)
+
+Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
+r04_placement.rst.

@@ -1,6 +1,6 @@
-===========================
+============================
 r02 First placement on the L
-===========================
+============================
 
 The delay-recipe netlist of r01 was placed on an L derived from its area at 45%
 utilization (die 3223.22 x 2148.80 um, notch corner at 1933.84, 1180.48), with the

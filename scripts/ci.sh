@@ -28,7 +28,7 @@ step() {
 step model python3 -m pytest -q tests/test_model.py
 
 # ---------------------------------------------------------------- sign-off groups on the sources
-step signoff-rtl signoff run signoff/oahu_sfd.toml --only lock,design,bench,mutants --out build/signoff/ci_rtl
+step signoff-rtl signoff run signoff/oahu_sfd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl
 
 # ---------------------------------------------------------------- flow through global placement
 step flow make ci-flow RUN=ci

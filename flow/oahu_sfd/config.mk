@@ -36,7 +36,7 @@ export DONT_USE_CELLS = $(shell cat $(CELLS_DIR)/dont_use.txt 2>/dev/null) $(add
 # Synthesis
 # ============================================================================
 
-SAMPLE_BITS ?= 2
+SAMPLE_BITS ?= 1
 ifeq ($(SCRATCH),1)
 export VERILOG_FILES = $(PROJECT_DIR)/build/flow/scratch/scratch.sv
 else
@@ -48,14 +48,20 @@ export OAHU_SDC            = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND  = slang
 export SYNTH_HIERARCHICAL  = 0
 
-# Adders go through ABC with its delay script, not the stock full-adder map,
-# which gives slow ripple chains at the slow corner.
-SYNTH_RECIPE ?= delay
-ifeq ($(SYNTH_RECIPE),delay)
-export ABC_AREA       = 1
-export ADDER_MAP_FILE :=
-export SYNTH_ARGS     = -noabc
-endif
+# Synthesis recipe, compared at SAMPLE_BITS 1 by cells and unplaced slack at ss
+#   ABC delay script, no adder map                  78,568 cells   +1.64 ns
+#   the same with Booth multipliers                 74,012 cells   +3.28 ns
+#   ABC speed script, no adder map                  51,025 cells   -6.54 ns
+#   Booth, full adders everywhere                   52,287 cells   -3.04 ns
+#   Booth, full adders outside detector and search  64,683 cells   +2.35 ns
+# Every recipe builds adders as Kogge-Stone carry trees (the stock -extra-map).
+# The last recipe is used. Full-adder cells halve the correlator's trees, which
+# hold their period in three stages, while in the detector's products a chain
+# of full adders misses it by 3 ns, so synth.tcl keeps them out of the fan-in
+# of the detector and search registers.
+export ABC_AREA     = 1
+export SYNTH_ARGS   = -noabc -booth
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 
 # ============================================================================
 # Floorplan

@@ -11,10 +11,10 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Placed oahu_sfd](runs/r03_placed.png)
+![Placed oahu_sfd](runs/r04_placed.png)
 
-The block is **not signed off**. The flow reaches global routing; clock tree,
-detailed routing, GDS and the full sign-off run are open (see Status).
+The block is **not signed off**. The flow reaches placement (run r04); clock tree,
+routing, GDS and the full sign-off run are open (see Status).
 
 ## Targets and measured results
 
@@ -27,21 +27,21 @@ derate, so such figures are estimates.
 | Throughput | 6 samples per cycle, no stall | 6.000 | bench workload, signoff `--only design,bench`, 4a3cd86 |
 | SFD strobe latency | at most 14 cycles | 12 (worst of the workload) | bench workload, 4a3cd86 |
 | Timestamp record after strobe | within 240 cycles | 132 | bench workload, 4a3cd86 |
-| Setup at ss_100C_1v60, 5% OCV, func | WNS >= 0 (placement: within 5% of 12.019 ns) | PLACED_WNS | r03 placement, PLACED_COMMIT |
-| Setup, shift mode (40 ns) | WNS >= 0 | SHIFT_WNS | r03 placement |
+| Setup at ss_100C_1v60, 5% OCV, func | WNS >= 0 (placement: within 5% of 12.019 ns) | -2.250 ns placed (target -0.60 at this stage: missed) | r04 placement, 4a3cd86 |
+| Setup, shift mode (40 ns) | WNS >= 0 | +8.385 ns placed | r04 placement, 4a3cd86 |
 | Hold at ss and ff | WNS >= 0 | not run (no clock tree yet) | |
-| Uncertainty | 0.36 ns sample, 0.6 ns fabric, 50 ps hold | in the SDC; early sign-off EARLY_VERDICT | r03 early |
-| Port budgets | samples 4.2, timebase 6.0, AHB 10/11, strobe and record 6.0 ns | in the SDC; early sign-off EARLY_VERDICT | r03 early |
-| Standard cells | about 37,000 (SAMPLE_BITS 1 to 3) | CELL_COUNT at SAMPLE_BITS 1 | r03 synthesis |
-| Utilization over the L core | 45% at the floorplan | UTILIZATION | r03 floorplan |
-| Approved cells only | no excluded instance | CHECK_CELLS | r03, scripts/approved_cells.py |
-| Scan | 8 chains, 7 on clk_sample within 10%, 1 on hclk | CHAINS | r03 scan |
-| Global-route overflow | none before detailed routing | OVERFLOW | r03 global route |
+| Uncertainty | 0.36 ns sample, 0.6 ns fabric, 50 ps hold | in the SDC; `signoff run --early` passes sdc, constrained, exceptions | r04 early, 4a3cd86 |
+| Port budgets | samples 4.2, timebase 6.0, AHB 10/11, strobe and record 6.0 ns | in the SDC; `signoff run --early` passes sdc, constrained, exceptions | r04 early, 4a3cd86 |
+| Standard cells | about 37,000 (SAMPLE_BITS 1 to 3) | 64,683 at SAMPLE_BITS 1 (437,901 um2), above plan | r03 synthesis, 4a3cd86 |
+| Utilization over the L core | 45% at the floorplan | 45.02% | r04 floorplan check |
+| Approved cells only | no excluded instance | no excluded instance in the synthesized and placed netlists | r04, make check-cells |
+| Scan | 8 chains, 7 on clk_sample within 10%, 1 on hclk | 7 x 919 or 920 on clk_sample, 514 on hclk | r04 scan |
+| Global-route overflow | none before detailed routing | not measured: global route stopped with overflow | r04 |
 | Hold buffers | under 8% of cell area | not run | |
 | Static IR drop | at most 3% per rail, 6 mW per macro (estimate) | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Coverage | 90% lines and branches | pass (3 of 3 items) | signoff `--only coverage`, 4a3cd86 |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANTS | signoff `--only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff `--only bench,mutants`, 92e4b69 |
 
 ## Status
 
@@ -52,10 +52,12 @@ by mode (`constraints/`), the approved-cell script, the L floorplan with macros,
 pins, grid and scan, and placement.
 
 Open, each listed with its figure in `signoff/pending` where sign-off judges it:
-clock tree and hold repair, detailed routing, GDS, the full `signoff run` in both
+the detector product pipeline, global routing without overflow, clock tree and
+hold repair, detailed routing, GDS, the full `signoff run` in both
 modes, the scan shift simulation, the four-state reset simulation, the hold-buffer
 and IR-drop checks, the hand-off views, and RTL freeze. The cell count stays above
-the planned 37,000 at every SAMPLE_BITS setting (run r01, r03).
+the planned 37,000 at every SAMPLE_BITS setting (runs r01, r03), and placed setup misses by 2.25 ns in the
+detector's product stage (run r04), which needs a second pipeline stage.
 
 ## Use
 
@@ -73,7 +75,9 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make groute congestion` | Global routing and the congestion map |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
-`build/` holds every generated result and can be a link to a cache folder.
+`build/` holds every generated result and can be a link to a cache folder. `make ci`
+takes about 55 minutes, most of it placement (47 minutes for the flow from an
+empty build), against an aim of 20.
 
 ## Layout of the repository
 
