@@ -151,17 +151,21 @@ module sfd_accumulator (
   // Port 1 address registers
   // ==========================================================================
 
-  logic [7:0] read_address [6];
+  // Banks 2k and 2k+1 always take the same row (block_bank_row compares p
+  // with twice the phase, which gives the same answer for both), so each
+  // pair shares one address register. Synthesis would merge the equal
+  // registers anyway; declaring the pair keeps the RTL and the netlist alike.
+  logic [7:0] read_address [3];
   logic [5:0] read_enable;
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 6; p++) begin
+    for (int k = 0; k < 3; k++) begin
       if (block_valid_s4) begin
-        read_address[p] <= {working_page, block_bank_row[p]};
+        read_address[k] <= {working_page, block_bank_row[2*k]};
       end else if (fp_rd_en) begin
-        read_address[p] <= {working_page, fp_rd_row};
+        read_address[k] <= {working_page, fp_rd_row};
       end else begin
-        read_address[p] <= {~working_page, host_quotient[6:0]};
+        read_address[k] <= {~working_page, host_quotient[6:0]};
       end
     end
   end
@@ -260,8 +264,8 @@ module sfd_accumulator (
   logic [95:0] y_s6;
   logic [95:0] delayed_rotated;
   logic [95:0] delayed_s7;
-  logic [7:0]  write_address_s6 [6];
-  logic [7:0]  write_address_s7 [6];
+  logic [7:0]  write_address_s6 [3];
+  logic [7:0]  write_address_s7 [3];
 
   sfd_lane_rotate #(
     .WIDTH (16)
@@ -283,9 +287,9 @@ module sfd_accumulator (
     y_s6        <= y_rotated;
     y_positions <= y_s6;
     delayed_s7  <= delayed_rotated;
-    for (int p = 0; p < 6; p++) begin
-      write_address_s6[p] <= read_address[p];
-      write_address_s7[p] <= write_address_s6[p];
+    for (int k = 0; k < 3; k++) begin
+      write_address_s6[k] <= read_address[k];
+      write_address_s7[k] <= write_address_s6[k];
     end
   end
 
@@ -316,50 +320,50 @@ module sfd_accumulator (
   sfd_sram_256x32 u_cir1 (
     .clk           (clk),
     .write_enable  (bank_write[1]),
-    .write_address (write_address_s7[1]),
+    .write_address (write_address_s7[0]),
     .write_data    (tap_sum[1]),
     .read_enable   (read_enable[1]),
-    .read_address  (read_address[1]),
+    .read_address  (read_address[0]),
     .read_data     (bank_read[1])
   );
 
   sfd_sram_256x32 u_cir2 (
     .clk           (clk),
     .write_enable  (bank_write[2]),
-    .write_address (write_address_s7[2]),
+    .write_address (write_address_s7[1]),
     .write_data    (tap_sum[2]),
     .read_enable   (read_enable[2]),
-    .read_address  (read_address[2]),
+    .read_address  (read_address[1]),
     .read_data     (bank_read[2])
   );
 
   sfd_sram_256x32 u_cir3 (
     .clk           (clk),
     .write_enable  (bank_write[3]),
-    .write_address (write_address_s7[3]),
+    .write_address (write_address_s7[1]),
     .write_data    (tap_sum[3]),
     .read_enable   (read_enable[3]),
-    .read_address  (read_address[3]),
+    .read_address  (read_address[1]),
     .read_data     (bank_read[3])
   );
 
   sfd_sram_256x32 u_cir4 (
     .clk           (clk),
     .write_enable  (bank_write[4]),
-    .write_address (write_address_s7[4]),
+    .write_address (write_address_s7[2]),
     .write_data    (tap_sum[4]),
     .read_enable   (read_enable[4]),
-    .read_address  (read_address[4]),
+    .read_address  (read_address[2]),
     .read_data     (bank_read[4])
   );
 
   sfd_sram_256x32 u_cir5 (
     .clk           (clk),
     .write_enable  (bank_write[5]),
-    .write_address (write_address_s7[5]),
+    .write_address (write_address_s7[2]),
     .write_data    (tap_sum[5]),
     .read_enable   (read_enable[5]),
-    .read_address  (read_address[5]),
+    .read_address  (read_address[2]),
     .read_data     (bank_read[5])
   );
 
