@@ -92,10 +92,12 @@ $(eval $(call stage-inputs,floorplan,cat flow/oahu_sfd/outline.tcl flow/oahu_sfd
     flow/lib/geometry.tcl; $(call settings,Floorplan)))
 $(eval $(call stage-inputs,place,cat flow/oahu_sfd/pins.tcl flow/oahu_sfd/scan.tcl flow/oahu_sfd/place.tcl; \
     $(call settings,Placement); echo $(PLACE_DENSITY)))
-$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock.tcl; $(call settings,Clock tree and repair)))
+$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock.tcl flow/oahu_sfd/clock_gates.tcl; $(call settings,Clock tree and repair)))
 $(eval $(call stage-inputs,groute,cat flow/oahu_sfd/route.tcl flow/oahu_sfd/antenna.tcl; $(call settings,Routing)))
 $(eval $(call stage-inputs,route,$(call settings,Routing)))
 $(eval $(call stage-inputs,finish,$(call settings,Finish)))
+$(eval $(call stage-inputs,eco,cat flow/oahu_sfd/eco.tcl flow/oahu_sfd/route.tcl flow/oahu_sfd/setup.tcl \
+    constraints/oahu_sfd.sdc $(CELLS)/dont_use.txt $(FINAL); $(call settings,Libraries|Routing|Finish|ECO)))
 
 .PHONY: FORCE
 FORCE:
@@ -134,6 +136,25 @@ $(ROUTED): $(GROUTED) $(STAMPS)/route.sha
 
 $(FINAL_GDS): $(ROUTED) $(STAMPS)/finish.sha
 	$(ORFS) clean_finish do-finish do-gds
+
+# ECO on the routed database, written as the variant eco beside base
+ECO_RESULTS       := $(WORK)/results/sky130hd/oahu_sfd/eco
+ECO_GDS           := $(ECO_RESULTS)/6_final.gds
+ECO_ROUTE_THREADS ?= 12
+ECO_THREADS       ?= 4
+
+.PHONY: eco
+eco: $(ECO_GDS)
+
+# The ECO starts from the final database as it stands and never runs the flow
+# again; the stamp holds that database, so a new one brings a new ECO. Only
+# detailed routing takes ECO_ROUTE_THREADS.
+$(ECO_GDS): $(STAMPS)/eco.sha | final-exists
+	$(ORFS) FLOW_VARIANT=eco clean_finish
+	NUM_CORES=$(ECO_ROUTE_THREADS) ECO_THREADS=$(ECO_THREADS) ECO_BASE=$(FINAL) \
+	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/oahu_sfd/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	NUM_CORES=$(ECO_THREADS) $(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@grep -E "^(setup|hold|max)" $(WORK)/reports/sky130hd/oahu_sfd/eco/eco.rpt
 
 # Before the clock tree, only to judge congestion
 probe-groute: placed-exists

@@ -101,6 +101,13 @@ export GPL_TIMING_DRIVEN             = 0
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/setup.tcl
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+# One tree for registers, gates and SRAMs: without -no_insertion_delay the
+# builder gives gates and SRAMs a tree of their own and balances it with 86
+# delay buffers. Dummy loads are off the approved clock cells. CTS_ARGS
+# replaces the stock arguments, so they are repeated.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay \
+                                -macro_clustering_size 2 -macro_clustering_max_diameter 200 \
+                                -buf_list "$(CTS_BUF_LIST)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.1
@@ -129,3 +136,16 @@ export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SR
 # Detailed routing runs alone and takes 12 threads; every other stage takes 8.
 export NUM_CORES          ?= 8
 export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Repair margins on the routed database. Slew and capacitance keep 10% in hand
+# because the repaired nets are timed on global routes until they are
+# extracted again.
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
+export ECO_TNS_PERCENT  = 100
