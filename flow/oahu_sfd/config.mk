@@ -121,7 +121,12 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Design and timing repair wait for the routed database (make eco): at global
+# route, repair_design took 54 minutes over 2,557 slew misses and its new
+# buffers left the incremental route congested. The ECO repeats antenna repair,
+# so three rounds serve here.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ============================================================================
 # Finish
