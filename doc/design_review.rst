@@ -25,8 +25,9 @@ excluded).
 
 The findings are listed in the following table. Findings 1 to 10 come from the
 first review, 11 to 16 from the second, 17 and 18 from the first runs of the
-model and the testbench, and 19 and 20 from the layout runs. The last column names the testbench run (+test=NAME),
-the reference model case or the implementation run that covers each finding.
+model and the testbench, and 19 to 22 from the layout and sign-off runs. The
+last column names the testbench run (+test=NAME), the reference model case or
+the implementation run that covers each finding.
 Their results are recorded with the runs.
 
 +-----+------------------------------------+----------+------------------------------------+------------------------+
@@ -179,19 +180,37 @@ Their results are recorded with the runs.
 | 19  | The flow's own SDC leaves scan_en  | moderate | In the flow's SDC, scan_en and     | runs r05 and r06 (setup|
 |     | and test_mode free for hold repair |          | test_mode are held to the 40 ns    | repair after the tree  |
 |     | of shift paths, so their 7,000     |          | shift period by a max delay. The   | met +0.003 ns); shift  |
-|     | loads were timed at 12 ns. Design  |          | shift mode times them with its own |  mode in sign-off      |
+|     | loads were timed at 12 ns. Design  |          | shift mode times them with its own | mode in sign-off       |
 |     | repair chains such nets (40 buf_8, |          | budgets.                           |                        |
 |     | 17 ns), and timing repair then     |          |                                    |                        |
 |     | chased 7,514 endpoints at -16 ns.  |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 20  | The CIR read data leave the SRAM   | moderate | Open. The tree met setup (+0.004   | run r07 (clock tree)   |
-|     | after the falling edge, with half  |          | ns) after repair. The registers at |                        |
-|     | a period to the registers at the   |          | the macro pins are to be placed by |                        |
-|     | pins, while write data and address |          | script next to their pins, so that |                        |
-|     | travel from the hub. The placer    |          | the SRAM clock can be taken early. |                        |
-|     | put the pin registers up to seven  |          |                                    |                        |
-|     | wire buffers from the macros, and  |          |                                    |                        |
-|     | the tree builder delayed the SRAM  |          |                                    |                        |
-|     | clocks by 86 delay buffers, which  |          |                                    |                        |
+| 20  | The CIR read data leave the SRAM   | moderate | Partly fixed. The tree of r10 has  | runs r07 and r10       |
+|     | after the falling edge, with half  |          | no delay buffers and clocks the    | (clock tree)           |
+|     | a period to the registers at the   |          | SRAMs with the registers. After    |                        |
+|     | pins, while write data and address |          | that tree the read paths kept      |                        |
+|     | travel from the hub. The placer    |          | +1.14 ns and the write data to     |                        |
+|     | put the pin registers up to seven  |          | din0 +0.02 ns at ss (placement     |                        |
+|     | wire buffers from the macros, and  |          | estimate). The pin registers are   |                        |
+|     | the tree builder delayed the SRAM  |          | still placed by the placer, eight  |                        |
+|     | clocks by 86 delay buffers, which  |          | wire buffers from their macro.     |                        |
 |     | left both paths near zero slack.   |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 21  | Banks 2k and 2k+1 always take the  | minor    | The RTL declares one address       | run r10 (sign-off rtl  |
+|     | same row, so their port 1 address  |          | register for each bank pair        | group on the r10       |
+|     | registers hold equal values. Flat  |          | (read_address, write_address_s6,   | netlist)               |
+|     | synthesis merged them, and the     |          | write_address_s7).                 |                        |
+|     | surviving names did not match the  |          |                                    |                        |
+|     | RTL registers, so the netlist-to-  |          |                                    |                        |
+|     | RTL comparison reported 21         |          |                                    |                        |
+|     | registers and 21 SRAM address pins |          |                                    |                        |
+|     | as different.                      |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 22  | The tree builder hung each clock   | moderate | clock_gates.tcl feeds each gate    | run r10 (clock tree)   |
+|     | gate on a leaf of the sample tree, |          | from a trunk net that arrives its  |                        |
+|     | so gated branches arrived 1 to 3   |          | branch depth early, through a      |                        |
+|     | ns after the free registers, and   |          | clkbuf_8 at the trunk buffer. The  |                        |
+|     | balancing them as a separate tree  |          | gate enables keep over 2.3 ns of   |                        |
+|     | cost 86 delay buffers and 7 to 8   |          | slack.                             |                        |
+|     | ns of insertion delay.             |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+

@@ -135,7 +135,19 @@ crosses a macro is an estimate.
      - DRC unfinished at the record
      - 470,125 instances with fill
      - 700,253
+   * - r10 shared bank addresses, tree rebuilt
+     - 02e6971 (flow 17e6d79)
+     - 1
+     - synthesis to detailed route
+     - -0.232 after the tree (1 endpoint)
+     - -0.2
+     - at the 0.1 ns margin (405 hold buffers)
+     - 0 (third attempt)
+     - see its record
+     - 65,078 (119,192 after the tree)
+     - 445,301 (synthesis)
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
-r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst.
+r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
+r10_clock_tree.rst.
