@@ -1,0 +1,437 @@
+# ============================================================================
+# eco.tcl : timing and slew repair on the routed database
+# ============================================================================
+
+set step_start [clock seconds]
+set step_times {}
+set route_threads [ord::thread_count]
+set_thread_count $::env(ECO_THREADS)
+
+proc step_done {name} {
+    set now [clock seconds]
+    lappend ::step_times $name [expr {$now - $::step_start}]
+    puts [format "eco step %-24s %6d s" $name [expr {$now - $::step_start}]]
+    set ::step_start $now
+}
+
+# ============================================================================
+# Libraries, database and settings
+# ============================================================================
+
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_BASE)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# Approved cells, padding, routing layers and global-route capacity
+source $::env(FLOW_DIR)/route.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Hold repair takes its delay cells from every buffer left usable, so the list
+# must leave the plain and clock buffers and the dlygate4sd cells, and no other
+# delay cell.
+set usable {}
+foreach cell [get_lib_cells */sky130_fd_sc_hd__*] {
+    set name [get_name $cell]
+    if {[get_property $cell is_buffer] && $name ni $::env(DONT_USE_CELLS)} {
+        lappend usable $name
+    }
+}
+set usable [lsort -unique $usable]
+foreach name $usable {
+    if {![regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd[123])_[0-9]+$} $name]} {
+        utl::error FLW 901 "$name is a usable buffer, but hold repair must not use it"
+    }
+}
+if {[lsearch -glob $usable *__dlygate4sd3_1] < 0} {
+    utl::error FLW 902 "dlygate4sd3_1 is on the dont-use list, so hold repair has no delay cell"
+}
+
+set footprint [expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
+step_done load
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# The tech LEF gives the cuts no resistance, so the kit's values per cut are
+# set for OpenRCX.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
+# The RC network OpenRCX leaves on each net is dropped once the SPEF is
+# written, so that it never reaches the written database.
+proc extract {tag} {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+    foreach {corner model} {slow max fast min} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules.$model.calibre
+        write_spef $::env(RESULTS_DIR)/${tag}_$corner.spef
+        foreach net [$::block getNets] {
+            $net destroyParasitics
+        }
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${tag}_$corner.spef
+    }
+}
+
+proc figures {} {
+    set result {}
+    foreach scene {slow fast} {
+        dict set result "setup WNS $scene (ns)" [sta::worst_slack -scene $scene -max]
+        dict set result "setup TNS $scene (ns)" [sta::total_negative_slack -scene $scene -max]
+        dict set result "hold WNS $scene (ns)"  [sta::worst_slack -scene $scene -min]
+        dict set result "hold TNS $scene (ns)"  [sta::total_negative_slack -scene $scene -min]
+    }
+    dict set result "setup endpoints failing" [sta::endpoint_violation_count max]
+    dict set result "hold endpoints failing"  [sta::endpoint_violation_count min]
+    dict set result "max slew violations"     [sta::max_slew_violation_count]
+    dict set result "max cap violations"      [sta::max_capacitance_violation_count]
+    dict for {name value} $result {
+        puts [format "eco figure %-26s %s" $name [figure_text $name $value]]
+    }
+    return $result
+}
+
+proc figure_text {name value} {
+    return [format [expr {[string match "*(ns)" $name] ? "%12.3f" : "%12.0f"}] $value]
+}
+
+extract base
+
+# The SDC sets port budgets against the extracted clock arrival, so it is read
+# once the SPEF is in.
+set ::clock_tree_built 1
+read_sdc $::env(OAHU_SDC)
+
+set base_figures [figures]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/base_checks.rpt
+step_done extract_base
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+
+# Placed cells and net pins before any change
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
+step_done snapshot
+
+# Antenna diodes
+# Buffering in repair_design loses track of diode pins on the nets it splits
+# (ODB-1200), so the diodes leave their nets for the repair. The SPEF is read
+# again, which keeps their pins as plain wire nodes.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set diodes [$inst getName] [list [[$iterm getMTerm] getName] [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "eco took [dict size $diodes] antenna diodes off their nets"
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/base_$corner.spef
+}
+
+# Repair builds its buffer trees on global routes. The routed nets get theirs
+# from the guides kept in the database, and the changed nets take their
+# parasitics from the incremental global route.
+global_route -start_incremental
+grt::have_routes
+est::set_parasitics_src detailed_routing
+
+# Buffers planned on the old routes see new routes once the incremental global
+# route has placed them, often as long, so repair runs again while the count
+# of slew and capacitance violations keeps falling.
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+for {set pass 1} {$pass <= 5} {incr pass} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
+    set previous $violations
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco repair_design pass $pass leaves $violations slew and capacitance violations"
+    if {$violations == 0 || $violations >= $previous} {
+        break
+    }
+}
+step_done repair_design
+
+# Hold buffers on failing setup paths
+# A hold buffer goes only where the hold slack through it, less its own
+# shortest delay, stays above the hold margin, so hold repair has nothing to
+# put back. An unconstrained pin reports no number and counts as met.
+proc pin_slack {pin property} {
+    set slack [get_property $pin $property]
+    return [expr {[string is double -strict $slack] ? $slack : 1.0e30}]
+}
+
+set removed_holds 0
+foreach inst [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dlygate4sd*" *] {
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    if {[pin_slack $output slack_max] >= 0} {
+        continue
+    }
+    set delay 0.0
+    foreach edge [get_timing_edges -of_objects $inst] {
+        set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    }
+    if {[pin_slack $output slack_min] - $delay > $::env(ECO_HOLD_MARGIN)} {
+        remove_buffers $inst
+        incr removed_holds
+    }
+}
+puts "eco removed $removed_holds hold buffers from failing setup paths"
+step_done remove_hold_buffers
+
+# Buffer removal in setup repair merges routed nets, which the incremental
+# global route cannot follow (GRT-0013), so it is left out. remove_buffers
+# above does not hit this.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
+    -skip_buffer_removal {*}$footprint -verbose
+step_done repair_setup
+
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) {*}$footprint -verbose
+step_done repair_hold
+
+# ============================================================================
+# Legalization
+# ============================================================================
+
+# Cells the repair left alone are locked, so legalization moves only the new
+# and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        continue
+    }
+    lassign [dict get $placed $name] master location orient status
+    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "eco legalized with [llength $locked] cells locked"
+
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        lappend added $inst
+        continue
+    }
+    lassign [dict get $placed $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+        lappend resized $inst
+    } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        lappend moved $inst
+    }
+}
+set removed [expr {[dict size $placed] + [llength $added] - [llength [$block getInsts]]}]
+step_done legalize
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# Each diode rejoins the net that now holds the nearest pin of its old net. A
+# diode whose old net lost every other pin is removed.
+proc pin_location {pin} {
+    set separator [string last / $pin]
+    if {$separator < 0} {
+        set bterm [$::block findBTerm $pin]
+        if {$bterm eq "NULL"} {
+            return {}
+        }
+        set box [$bterm getBBox]
+        return [list [$bterm getNet] [$box xMin] [$box yMin]]
+    }
+    set inst [$::block findInst [string range $pin 0 [expr {$separator - 1}]]]
+    if {$inst eq "NULL" || [dict exists $::diodes [$inst getName]]} {
+        return {}
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$separator + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return {}
+    }
+    return [list [$iterm getNet] {*}[$inst getLocation]]
+}
+
+set dropped_diodes 0
+dict for {name connection} $diodes {
+    lassign $connection terminal old_net
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set target NULL
+    set best 0
+    foreach pin [dict get $pins_before $old_net] {
+        set found [pin_location $pin]
+        if {$found eq {}} {
+            continue
+        }
+        lassign $found net pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$target eq "NULL" || $distance < $best} {
+            set target $net
+            set best $distance
+        }
+    }
+    if {$target eq "NULL"} {
+        odb::dbInst_destroy $inst
+        incr dropped_diodes
+    } else {
+        [$inst findITerm $terminal] connect $target
+    }
+}
+puts "eco removed $dropped_diodes antenna diodes without a net"
+
+# Nets on a changed cell or with a changed pin set
+set changed {}
+foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $changed $name]} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+puts "eco changed [dict size $changed] nets"
+
+# Detailed routing cannot start from the wires stored in this database. It
+# reads a wire point that carries an extension as the end of a diagonal
+# segment (DRT-1010), and with those nets and the changed ones cleared it still
+# found 787,404 violations after its first pass over the kept wires. Every
+# signal net is therefore routed again from its guides, which the incremental
+# global route has replaced only on the changed nets.
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+step_done global_route
+
+proc route {} {
+    set_thread_count $::route_threads
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+    set_thread_count $::env(ECO_THREADS)
+}
+
+route
+set antenna_rounds 0
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
+while {$antennas > 0 && $antenna_rounds < 3} {
+    repair_antennas
+    route
+    incr antenna_rounds
+    set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
+}
+if {![design_is_routed]} {
+    utl::error FLW 903 "the ECO left unrouted nets"
+}
+
+set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set route_violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+step_done detailed_route
+
+# ============================================================================
+# Fill and write
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/5_route.sdc
+step_done write
+
+# ============================================================================
+# Figures after the ECO
+# ============================================================================
+
+extract eco
+set eco_figures [figures]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_checks.rpt
+step_done extract_eco
+
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report [format "%-26s %12s %12s" figure base eco]
+dict for {name value} $base_figures {
+    puts $report [format "%-26s %s %s" $name [figure_text $name $value] [figure_text $name [dict get $eco_figures $name]]]
+}
+puts $report ""
+foreach {name count} [list "cells added" [llength $added] "cells resized" [llength $resized] \
+                          "cells moved" [llength $moved] "cells removed" $removed \
+                          "hold buffers removed" $removed_holds "nets changed" [dict size $changed] \
+                          "route violations" $route_violations "antenna violations" $antennas \
+                          "antenna rounds" $antenna_rounds] {
+    puts $report [format "%-26s %12d" $name $count]
+}
+puts $report ""
+foreach {name seconds} $step_times {
+    puts $report [format "step %-21s %12d s" $name $seconds]
+}
+close $report
+
+set report [open $::env(REPORTS_DIR)/eco_cells.rpt w]
+foreach {kind cells} [list added $added resized $resized moved $moved] {
+    foreach inst $cells {
+        puts $report [format "%-8s %-40s %s" $kind [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+close $report
