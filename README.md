@@ -13,12 +13,14 @@ corner is left to the front end.
 
 ![Routed oahu_sfd](runs/r08_routed.png)
 
-The block is **not signed off**. The first full pass reaches a routed database
-and a GDS (runs r06 to r08). The first full `signoff run` in both modes (run
-r09) passes 23 groups, DRC and LVS among them, and misses slack, clocks,
-electrical and the netlist-to-RTL comparison (SIGNOFF FAIL; see Status).
-Figures below come from the sources at commit 35021e1 and the flow at commit
-c7a45b0 unless a row names another.
+The block is **not signed off**. The first full pass reached a routed database,
+a GDS and a full `signoff run` in both modes (runs r06 to r09, RTL 35021e1,
+SIGNOFF FAIL on slack, clocks, electrical and the netlist-to-RTL comparison).
+Run r10 (RTL 02e6971, flow d569ed4) rebuilt the block from synthesis with one
+address register per CIR bank pair and a new clock tree, and reached a routed
+database with 0 router violations and a GDS; its full sign-off run has not been
+read yet, and no ECO has finished on any routed database. Figures below come
+from the run each row names.
 
 ## Targets and measured results
 
@@ -61,25 +63,33 @@ derate, so such figures are estimates.
 
 Closed: the specification with its review tables (`doc/`), the bit-accurate
 reference model and its cases (`model/`, `tests/cases/`), the full-size RTL at
-SAMPLE_BITS = 1 (`rtl/`), the self-checking bench (`tb/`, ten runs), constraints
-by mode (`constraints/`), the approved-cell script, the L floorplan with macros,
-pins, grid and scan, placement within the timing bar (r06), the clock tree,
-global routing without overflow (r07), detailed routing with no router or
-antenna violation and the GDS (r08), the first full sign-off run (r09), the scan
-shift simulation, the four-state reset check, the hold-buffer check and the
-hand-off views (`make views`).
+SAMPLE_BITS = 1 (`rtl/`), the self-checking bench (`tb/`), constraints by mode
+(`constraints/`), the approved-cell script, the L floorplan with macros, pins,
+grid and scan, the first full pass to GDS with a full sign-off run (r06 to
+r09), the scan shift simulation, the four-state reset check, the hold-buffer
+check and the hand-off views (`make views`, built on r09).
 
-Open, each listed with its figure in `signoff/pending`: setup (-2.587 ns) and
-hold (-0.081 ns) after extraction, clock skew at port registers and clock slew,
-slew and capacitance on detoured nets, 21 registers that the netlist-to-RTL
-comparison finds different, and the recorded figures (runs/signoff.csv). Not in the command: the tree's dummy-load inverters
-break the approved clock list (the tree is to be built with
--dont_use_dummy_load), and the registers at the SRAM pins are not placed at their
-macros (design review, finding 20). No ECO has run yet. RTL freeze is not
-declared, because the extracted setup misses may call for RTL changes. The cell
-count (65,478) stays above the planned 37,000 at every SAMPLE_BITS setting,
-within the limit of 74,000. `make ci` took 2,654 s at e4a6096 against an aim of
-20 minutes.
+Run r10 (record `runs/r10_clock_tree.rst`): synthesis 65,078 cells; 45.21% of
+the L core; one clock tree without dummy loads or balancing delay buffers, the
+13 clock gates fed early from the trunk (`flow/oahu_sfd/clock_gates.tcl`), setup
+-0.232 ns on one endpoint and 405 hold buffers after the tree (808 in r07); the
+approved-cell check passes on the synthesis, placement and tree netlists; global
+route without overflow; detailed route with 0 router violations after three
+antenna rounds, 4,833,552 um and 605,394 vias, 5 nets still over the antenna
+rule in the router's own check; GDS written (make final).
+
+Open, with figures in `signoff/pending` (from r09 until the r10 run is read):
+setup and hold after extraction, port-register skew and clock slew, slew and
+capacitance. Design and timing repair now wait for the routed database, so the
+r10 layout carries no repair after the tree; `make eco` (`flow/oahu_sfd/eco.tcl`)
+is written, and its trial on r09 reached detailed routing (5,420 router
+violations after ten iterations) but did not finish. The registers at the SRAM
+pins are not placed at their macros (design review, finding 20). The
+netlist-to-RTL difference of r09 had its cause in merged bank-pair registers
+(finding 21); the RTL change has not yet been judged by the rtl group on an r10
+netlist. RTL freeze is not declared. The cell count (65,078) stays above the
+planned 37,000, within the limit of 74,000. CI took 3,198 s at ebf7118 against
+an aim of 20 minutes.
 
 ## Use
 
