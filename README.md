@@ -18,8 +18,9 @@ a GDS and a full `signoff run` in both modes (runs r06 to r09, RTL 35021e1,
 SIGNOFF FAIL on slack, clocks, electrical and the netlist-to-RTL comparison).
 Run r10 (RTL 02e6971, flow d569ed4) rebuilt the block from synthesis with one
 address register per CIR bank pair and a new clock tree, and reached a routed
-database with 0 router violations and a GDS; its full sign-off run has not been
-read yet, and no ECO has finished on any routed database. Figures below come
+database with 0 router violations and a GDS. Its full sign-off run passes rtl,
+LVS, equivalence and gate-level simulation and misses slack, clocks, electrical
+and antenna; no ECO has finished on any routed database. Figures below come
 from the run each row names.
 
 ## Targets and measured results
@@ -35,9 +36,9 @@ derate, so such figures are estimates.
 | Timestamp record after strobe | within 240 cycles | 133 | bench workload, 35021e1 |
 | Setup at ss_100C_1v60, 5% OCV, func, placed | within 5% of 12.019 ns (WNS >= -0.60 ns) | +0.014 ns, TNS 0 | r06 placement, 632bfc3 |
 | Setup after the clock tree | WNS >= 0 | +0.004 ns (flow's repair report, both corners loaded) | r07 clock tree, 632bfc3 |
-| Setup, routed and extracted, func | WNS >= 0 at ss_100C_1v60 | -2.587 ns, 124 of 15,165 endpoints, TNS -62.0 ns (missed) | r09 signoff |
+| Setup, routed and extracted, func | WNS >= 0 at ss_100C_1v60 | -2.594 ns, 395 of 15,081 endpoints, TNS -290.8 ns, no repair after the tree (missed; r09 with repair: -2.587 ns, 124 endpoints) | r10 signoff, 02e6971 / d569ed4 |
 | Setup, shift mode (40 ns) | WNS >= 0 | +8.177 ns placed | r06 placement |
-| Hold at ss, tt and ff | WNS >= 0 | -0.081 ns at ff (14 endpoints), -0.049 ns at tt (10), met at ss (missed) | r09 signoff |
+| Hold at ss, tt and ff | WNS >= 0 | -0.422 ns at ss (26 endpoints), -0.300 ns at tt (43), -0.186 ns at ff (52) (missed) | r10 signoff |
 | Uncertainty and port budgets | as the specification | in the SDC; `signoff run --early` passes sdc, constrained, exceptions | early run on r06, 632bfc3 |
 | Standard cells | about 37,000 (at most 74,000 by the limits) | 65,478 at SAMPLE_BITS 1, 446,162 um2; `signoff --only size` passes (65,469) | r06 synthesis |
 | Utilization over the L core | 45% at the floorplan | 45.27% | r06, make check-floorplan |
@@ -48,12 +49,13 @@ derate, so such figures are estimates.
 | Global-route overflow | none before detailed routing | 0 after the tree (clocks on met1 to met4, 50 iterations allowed) | r07 global route, 632bfc3 and route.tcl |
 | Hold buffers | under 8% of cell area | 3.34% (2,468 buffers, 23,420 of 700,253 um2) | r09, make hold-area |
 | Static IR drop | at most 3% per rail, 6 mW per macro (estimate) | 0.05% on VDD and on VSS (estimate) | r09 signoff ir |
-| Clocks | skew at port registers within 0.5 ns, clock slew within 150 ps | 1.305 ns at ss, 452.8 ps at tt on 8 pins (missed) | r09 signoff clocks |
-| Slew and capacitance | Liberty and 0.5 ns | 4,279 pins over 0.5 ns at ss, 15 over capacitance (missed) | r09 signoff electrical |
+| Clocks | skew at port registers within 0.5 ns, clock slew within 150 ps | 1.022 ns at ss (77 of 602 over; r09: 1.305 ns, 302 over), 332.7 ps at tt on 31 pins (missed) | r10 signoff clocks |
+| Slew and capacitance | Liberty and 0.5 ns | 9,206 pins over 0.5 ns at ss, 54 over capacitance, no repair after the tree (missed) | r10 signoff electrical |
 | Detailed routing | no router violation | 0 violations after five antenna rounds (4,680,392 um and 604,281 vias before them; 350 diodes) | r08 |
-| LVS, antennas, router rules | clean | pass | r09 signoff lvs, antenna, routing |
+| LVS, router rules | clean | pass | r10 signoff lvs, routing |
+| Antennas | clean | 5 nets into u_cir5 din0 on met4 over the ratio (missed) | r10 signoff antenna |
 | DRC | no marker | no marker (sky130A_mr.drc, SRAMs as black boxes) | r09 signoff drc |
-| Netlist against RTL | equal | 21 of 9,081 registers differ (u_accumulator.read_address[1]) (missed) | r09 signoff rtl |
+| Netlist against RTL | equal | pass (r09: 21 registers differed, merged bank-pair addresses) | r10 signoff rtl |
 | Power | reported | 166.98 mW at tt on the workload (estimate) | r09 signoff power |
 | Equivalence, gate-level bench | pass | pass (equiv, gatesim) | r09 signoff |
 | Coverage | 90% lines and branches | 99.49% lines, 98.66% branches | signoff `--only coverage`, 35021e1 |
@@ -78,16 +80,15 @@ route without overflow; detailed route with 0 router violations after three
 antenna rounds, 4,833,552 um and 605,394 vias, 5 nets still over the antenna
 rule in the router's own check; GDS written (make final).
 
-Open, with figures in `signoff/pending` (from r09 until the r10 run is read):
-setup and hold after extraction, port-register skew and clock slew, slew and
-capacitance. Design and timing repair now wait for the routed database, so the
+Open, with figures in `signoff/pending` (run r10): setup and hold after
+extraction, port-register skew and clock slew, slew and capacitance, and 5
+antenna nets into one SRAM's data pins. Design and timing repair now wait for the routed database, so the
 r10 layout carries no repair after the tree; `make eco` (`flow/oahu_sfd/eco.tcl`)
 is written, and its trial on r09 reached detailed routing (5,420 router
 violations after ten iterations) but did not finish. The registers at the SRAM
 pins are not placed at their macros (design review, finding 20). The
 netlist-to-RTL difference of r09 had its cause in merged bank-pair registers
-(finding 21); the RTL change has not yet been judged by the rtl group on an r10
-netlist. RTL freeze is not declared. The cell count (65,078) stays above the
+(finding 21); the rtl group passes on r10. RTL freeze is not declared. The cell count (65,078) stays above the
 planned 37,000, within the limit of 74,000. CI took 3,198 s at ebf7118 against
 an aim of 20 minutes.
 
