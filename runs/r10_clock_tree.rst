@@ -104,3 +104,31 @@ overflow in 288 s, 6,122,301 um, and the whole stage took 9 minutes::
   met2            769193        212092           27.57%             0 /  0 /  0
   met3            649186        165752           25.53%             0 /  0 /  0
   met4            415632         41775           10.05%             0 /  0 /  0
+
+Detailed routing (make route, 12 threads, 2 h 15 min) ended with 0 router
+violations after three antenna rounds, 4,833,552 um of wire and 605,394 vias;
+the router's own antenna check still found 5 nets. make final wrote the GDS in
+12 minutes.
+
+The full `signoff run --record` on that database passed lock, design, size,
+structure, bench, equiv, crossings, coverage, placement, gatesim, grid, macros,
+mutants, parasitics, corners, power, constrained, exceptions, sdc, ir, routing,
+rtl and lvs. The rtl group now passes, which confirms the cause of the r09
+miss. The misses, from the tool's lines::
+
+  fail setup/func/ss_100C_1v60: -2.5935 ns, u_accumulator.add_s7[4]$_DFF_P_/Q to
+       u_accumulator.u_cir4.u_macro/din0[29]; 395 of 15081 endpoints miss, by 290.8 ns in all
+  fail hold/func/ss_100C_1v60: -0.42247 ns, u_accumulator.flop_s6[4]$_DFF_P_/Q to
+       u_accumulator.flop_s7[4]$_DFF_P_/D; 26 of 15079 endpoints miss
+  fail port_skew/func/ss_100C_1v60/clk_sample: 1.022 ns (at most 0.5); 77 of 602 port registers over
+  fail slew/func/tt_025C_1v80: 332.71 ps (at most 150), u_first_path.fp_ts[38]$_DFFE_PP_/CLK; 31 of 7309 pins over
+  fail slew/func/ss_100C_1v60: 9206 pins over; worst wire5066/A 7.551 ns (at most 0.5)
+  fail nets: 5 nets break an antenna rule: net619 on met4 at u_accumulator.u_cir5.u_macro/din0[24]
+       (ratio 13785.73, at most 8872.64)
+
+The port-register skew fell from 1.305 ns (302 registers over) to 1.022 ns (77
+over). Setup, hold and slew are worse than in r09 because nothing repaired the
+design after the tree: the repair at global route was taken out, and the ECO
+stage that is to replace it has not finished a run. The worst setup path is
+the CIR write data to din0, which had +0.02 ns after the tree (finding 20).
+DRC and the recorded figures were still running when this record was written.
