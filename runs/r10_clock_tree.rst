@@ -131,4 +131,12 @@ over). Setup, hold and slew are worse than in r09 because nothing repaired the
 design after the tree: the repair at global route was taken out, and the ECO
 stage that is to replace it has not finished a run. The worst setup path is
 the CIR write data to din0, which had +0.02 ns after the tree (finding 20).
-DRC and the recorded figures were still running when this record was written.
+DRC (sky130A_mr.drc, 33 minutes) found no marker. The run ended::
+
+  figures: ... synth_cells=65069 die_area_um2=6.5802e+06 cell_area_um2=6.6684e+05
+           wire_length_um=4.8336e+06 power_mw=162.17 setup_slack_ns=-2.5935 hold_slack_ns=-0.42247
+  SIGNOFF FAIL oahu_sfd (not signed off): 25 passed; failed: antenna; open: slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Antenna failed only because it was not yet on the pending list; it is listed
+now. The figures went to runs/signoff.csv (--record).

@@ -20,7 +20,9 @@ Run r10 (RTL 02e6971, flow d569ed4) rebuilt the block from synthesis with one
 address register per CIR bank pair and a new clock tree, and reached a routed
 database with 0 router violations and a GDS. Its full sign-off run passes rtl,
 LVS, equivalence and gate-level simulation and misses slack, clocks, electrical
-and antenna; no ECO has finished on any routed database. Figures below come
+and antenna (SIGNOFF FAIL, 25 groups pass, DRC clean; figures in
+`runs/signoff.csv`, written by `signoff run --record`); no ECO has finished on
+any routed database. Figures below come
 from the run each row names.
 
 ## Targets and measured results
@@ -54,9 +56,9 @@ derate, so such figures are estimates.
 | Detailed routing | no router violation | 0 violations after five antenna rounds (4,680,392 um and 604,281 vias before them; 350 diodes) | r08 |
 | LVS, router rules | clean | pass | r10 signoff lvs, routing |
 | Antennas | clean | 5 nets into u_cir5 din0 on met4 over the ratio (missed) | r10 signoff antenna |
-| DRC | no marker | no marker (sky130A_mr.drc, SRAMs as black boxes) | r09 signoff drc |
+| DRC | no marker | no marker (sky130A_mr.drc, SRAMs as black boxes) | r10 signoff drc |
 | Netlist against RTL | equal | pass (r09: 21 registers differed, merged bank-pair addresses) | r10 signoff rtl |
-| Power | reported | 166.98 mW at tt on the workload (estimate) | r09 signoff power |
+| Power | reported | 162.17 mW at tt on the workload (estimate) | r10 signoff power |
 | Equivalence, gate-level bench | pass | pass (equiv, gatesim) | r09 signoff |
 | Coverage | 90% lines and branches | 99.49% lines, 98.66% branches | signoff `--only coverage`, 35021e1 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | signoff `--only mutants`, 35021e1 |
