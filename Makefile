@@ -27,7 +27,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp $(MAKE) --no-print-directory -f
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: placed-exists cells check-cells sram-views synth floorplan place cts groute route final probe-groute flow timing \
-        picture picture-final congestion final-exists views check-netlists hold-area check-final-floorplan signoff \
+        picture picture-final congestion guide-map final-exists views check-netlists hold-area check-final-floorplan signoff \
         check-floorplan early ci-flow scratch clean-flow
 
 # ============================================================================
@@ -195,6 +195,13 @@ congestion:
 	@test -f $(GROUTED) || { echo "run make groute first"; exit 1; }
 	ODB=$(GROUTED) IMAGE=$(REPORTS)/congestion.png HEATMAP=1 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/lib/picture.tcl
+
+# Detours and demand of the global routes (guides), with a demand map
+guide-map:
+	@test -f $(RESULTS)/route.guide -a -f $(GROUTED) || { echo "run make groute first"; exit 1; }
+	ODB=$(GROUTED) OUT=$(REPORTS)/macro_outlines.txt $(OPENROAD) flow/lib/macro_outlines.tcl > /dev/null
+	set -o pipefail; $(PYTHON) scripts/route_guides.py $(RESULTS)/route.guide --macros $(REPORTS)/macro_outlines.txt \
+	    --map $(REPORTS)/guide_map.png | tee $(REPORTS)/guide_detours.txt
 
 check-floorplan: placed-exists
 	ODB=$(PLACED) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/oahu_sfd/config.mk \

@@ -90,7 +90,12 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/setup.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
-export PLACE_DENSITY                ?= 0.40
+# At 0.40 the hub was packed so tightly that global routing cleared its overflow
+# by sending 2-pin nets of 300 um round the SRAM rows (up to 4.7 mm routed), and
+# the extracted setup fell to -2.6 ns. With the flow's route settings on the
+# placed databases (ideal clocks), 0.25 gave -1.09 ns against -2.02 at 0.40,
+# and 145 mm of detours on 2-pin nets against 282 (run r11).
+export PLACE_DENSITY                ?= 0.25
 export GPL_ROUTABILITY_DRIVEN        = 0
 # Timing-driven placement took 34 minutes in its first repair at this size.
 export GPL_TIMING_DRIVEN             = 0
@@ -121,11 +126,11 @@ export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# Design and timing repair wait for the routed database (make eco): at global
-# route, repair_design took 54 minutes over 2,557 slew misses and its new
-# buffers left the incremental route congested. The ECO repeats antenna repair,
-# so three rounds serve here.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Design and timing repair on the global routes' parasitics, which carry the
+# detours that placement cannot foresee: at r10 the repair waited for the routed
+# database, and the extracted slew and setup misses then needed a second
+# detailed route. route.tcl gives this repair a slew and capacitance margin.
+export SKIP_INCREMENTAL_REPAIR      = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ============================================================================

@@ -17,6 +17,13 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# Margins for the design repair on the global routes
+# Routed and extracted, r10 had 3,575 pins between 0.50 and 0.55 ns of slew and
+# 2,808 between 0.55 and 0.70 ns, so the repair on the global routes aims 10%
+# under the limits.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+
 # Clock nets without non-default rules
 # The tree's double-spaced rules leave the global router disabling them one net
 # at a time, fifty iterations each, in the hub's congested channels.
