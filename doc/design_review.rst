@@ -25,7 +25,7 @@ excluded).
 
 The findings are listed in the following table. Findings 1 to 10 come from the
 first review, 11 to 16 from the second, 17 and 18 from the first runs of the
-model and the testbench, and 19 to 22 from the layout and sign-off runs. The
+model and the testbench, and 19 to 23 from the layout and sign-off runs. The
 last column names the testbench run (+test=NAME), the reference model case or
 the implementation run that covers each finding.
 Their results are recorded with the runs.
@@ -213,4 +213,17 @@ Their results are recorded with the runs.
 |     | balancing them as a separate tree  |          | gate enables keep over 2.3 ns of   |                        |
 |     | cost 86 delay buffers and 7 to 8   |          | slack.                             |                        |
 |     | ns of insertion delay.             |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 23  | At a placement density of 0.40 the | serious  | Placement density 0.25, and design | run r11 (global-route  |
+|     | hub's horizontal routing was       |          | and timing repair on the global    | probes, then the full  |
+|     | saturated, and global routing      |          | routes' parasitics, which carry    | flow from placement)   |
+|     | cleared its overflow by sending    |          | the detours, ahead of detailed     |                        |
+|     | short nets round the SRAM rows:    |          | routing. make guide-map counts     |                        |
+|     | 2-pin nets of 300 um were routed   |          | the detours of each global route.  |                        |
+|     | at up to 4.7 mm, and at r10 232    |          |                                    |                        |
+|     | such nets took 407 mm beyond their |          |                                    |                        |
+|     | pins. The placement estimate could |          |                                    |                        |
+|     | not see it; the extracted setup    |          |                                    |                        |
+|     | fell to -2.6 ns and 9,206 pins     |          |                                    |                        |
+|     | broke the slew limit.              |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+

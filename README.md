@@ -21,8 +21,13 @@ address register per CIR bank pair and a new clock tree, and reached a routed
 database with 0 router violations and a GDS. Its full sign-off run passes rtl,
 LVS, equivalence and gate-level simulation and misses slack, clocks, electrical
 and antenna (SIGNOFF FAIL, 25 groups pass, DRC clean; figures in
-`runs/signoff.csv`, written by `signoff run --record`); no ECO has finished on
-any routed database. Figures below come
+`runs/signoff.csv`, written by `signoff run --record`). Its misses came from
+global-route detours round the SRAM rows in a packed hub (design review,
+finding 23). Run r11 (flow 2a584e0, same netlist and floorplan) places at
+density 0.25 and repairs design and timing on the global routes' parasitics:
+at global route it has 0 overflow, setup -0.165 ns on 10 endpoints and a
+quarter of r10's detours (record `runs/r11_placement_density.rst`); its
+detailed route and sign-off are not yet in this README. Figures below come
 from the run each row names.
 
 ## Targets and measured results
