@@ -140,7 +140,7 @@ $(FINAL_GDS): $(ROUTED) $(STAMPS)/finish.sha
 # ECO on the routed database, written as the variant eco beside base
 ECO_RESULTS       := $(WORK)/results/sky130hd/oahu_sfd/eco
 ECO_GDS           := $(ECO_RESULTS)/6_final.gds
-ECO_ROUTE_THREADS ?= 12
+ECO_ROUTE_THREADS ?= 8
 ECO_THREADS       ?= 4
 
 .PHONY: eco
@@ -148,7 +148,7 @@ eco: $(ECO_GDS)
 
 # The ECO starts from the final database as it stands and never runs the flow
 # again; the stamp holds that database, so a new one brings a new ECO. Only
-# detailed routing takes ECO_ROUTE_THREADS.
+# detailed routing takes ECO_ROUTE_THREADS (8, so that a sign-off run fits beside it).
 $(ECO_GDS): $(STAMPS)/eco.sha | final-exists
 	$(ORFS) FLOW_VARIANT=eco clean_finish
 	NUM_CORES=$(ECO_ROUTE_THREADS) ECO_THREADS=$(ECO_THREADS) ECO_BASE=$(FINAL) \

@@ -134,3 +134,16 @@ margins in route.tcl), netlist and floorplan of r10.
 
 The approved-cell check passes on the synthesis, placement, tree and
 global-route netlists of r11 (scripts/approved_cells.py check).
+
+Detailed routing (make route, 12 threads) took 33 minutes in all, against
+2 h 15 min at r10: the first pass ended with 0 violations in 21 minutes, and
+three antenna rounds followed (172, 8 and 2 nets in the router's check). It
+left 5,230,336 um of wire and 587,020 vias, and one net still over the antenna
+ratio in the router's own check (net652 on met4 into u_cir3 din0[0], side-area
+ratio 18,568 against 10,964). make final wrote the GDS in 13 minutes.
+
+A trial for the ECO stage read the r10 final database, cleared the wires of one
+net (the input of wire5066), and ran the incremental global route and detailed
+routing on 3 threads: the router kept every other net's wires, started from 2
+violations and ended with 0 in 12 minutes. The ECO script now clears only the
+changed nets' wires instead of every signal wire.

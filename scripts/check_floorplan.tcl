@@ -257,6 +257,7 @@ foreach a $roles {
 verdict [expr {$clash == 0}] "macros do not overlap"
 
 # Scan chains
+# A chain may pass through plain, clock and hold (dlygate4sd) buffers.
 proc chain_next {net} {
     set seen {}
     set queue [list $net]
@@ -272,7 +273,7 @@ proc chain_next {net} {
             }
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate4sd[123])_\d+$} [[[$iterm getInst] getMaster] getName]]} {
                 lappend queue [[[$iterm getInst] findITerm X] getNet]
             }
         }
@@ -294,7 +295,7 @@ proc chain_output {net} {
             }
         }
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate4sd[123])_\d+$} [[[$iterm getInst] getMaster] getName]]} {
                 lappend queue [[[$iterm getInst] findITerm X] getNet]
             }
         }

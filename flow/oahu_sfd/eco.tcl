@@ -349,15 +349,13 @@ foreach net [$block getNets] {
 }
 puts "eco changed [dict size $changed] nets"
 
-# Detailed routing cannot start from the wires stored in this database. It
-# reads a wire point that carries an extension as the end of a diagonal
-# segment (DRT-1010), and with those nets and the changed ones cleared it still
-# found 787,404 violations after its first pass over the kept wires. Every
-# signal net is therefore routed again from its guides, which the incremental
-# global route has replaced only on the changed nets.
-foreach net [$block getNets] {
+# Only the changed nets lose their wires; the router keeps every other net's
+# wires and routes the changed ones on the guides of the incremental global
+# route. A trial on the r10 final database with one net cleared started from 2
+# violations and ended clean in 12 minutes on 3 threads (run r11).
+foreach net [dict values $changed] {
     set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
+    if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
