@@ -96,7 +96,7 @@ $(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock.tcl flow/oahu_sfd/clock_g
 $(eval $(call stage-inputs,groute,cat flow/oahu_sfd/route.tcl flow/oahu_sfd/antenna.tcl; $(call settings,Routing)))
 $(eval $(call stage-inputs,route,$(call settings,Routing)))
 $(eval $(call stage-inputs,finish,$(call settings,Finish)))
-$(eval $(call stage-inputs,eco,cat flow/oahu_sfd/eco.tcl flow/oahu_sfd/route.tcl flow/oahu_sfd/setup.tcl \
+$(eval $(call stage-inputs,eco,cat flow/oahu_sfd/eco.tcl flow/oahu_sfd/eco_extract.tcl flow/oahu_sfd/route.tcl flow/oahu_sfd/setup.tcl \
     constraints/oahu_sfd.sdc $(CELLS)/dont_use.txt $(FINAL); $(call settings,Libraries|Routing|Finish|ECO)))
 
 .PHONY: FORCE

@@ -59,26 +59,21 @@ step_done load
 # Extraction
 # ============================================================================
 
-# The tech LEF gives the cuts no resistance, so the kit's values per cut are
-# set for OpenRCX.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [$tech findLayer $layer] setResistance $ohms
-}
-
-# The RC network OpenRCX leaves on each net is dropped once the SPEF is
-# written, so that it never reaches the written database.
-proc extract {tag} {
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-    foreach {corner model} {slow max fast min} {
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $rules.$model.calibre
-        write_spef $::env(RESULTS_DIR)/${tag}_$corner.spef
-        foreach net [$::block getNets] {
-            $net destroyParasitics
-        }
+# Extraction runs in a session of its own (eco_extract.tcl), since OpenRCX
+# reorders the wires of the database it extracts and detailed routing then
+# stops on some of them (DRT-1010, seen in the first ECO on r11).
+proc extract {tag odb} {
+    set prefix $::env(RESULTS_DIR)/$tag
+    set log $::env(LOG_DIR)/5_eco_extract_$tag.log
+    if {[catch {exec env EXTRACT_ODB=$odb EXTRACT_PREFIX=$prefix openroad -no_init -no_splash \
+                    -threads $::env(ECO_THREADS) -exit $::env(FLOW_DIR)/eco_extract.tcl > $log 2>@1} message]} {
+        utl::error FLW 904 "extraction of $odb failed: $message (log $log)"
     }
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/${tag}_$corner.spef
+        if {![file exists ${prefix}_$corner.spef]} {
+            utl::error FLW 905 "extraction of $odb wrote no ${prefix}_$corner.spef (log $log)"
+        }
+        read_spef -corner $corner ${prefix}_$corner.spef
     }
 }
 
@@ -104,7 +99,7 @@ proc figure_text {name value} {
     return [format [expr {[string match "*(ns)" $name] ? "%12.3f" : "%12.0f"}] $value]
 }
 
-extract base
+extract base $::env(ECO_BASE)
 
 # The SDC sets port budgets against the extracted clock arrival, so it is read
 # once the SPEF is in.
@@ -402,7 +397,7 @@ step_done write
 # Figures after the ECO
 # ============================================================================
 
-extract eco
+extract eco $::env(RESULTS_DIR)/6_1_fill.odb
 set eco_figures [figures]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_checks.rpt
 step_done extract_eco
