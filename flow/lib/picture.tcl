@@ -2,6 +2,7 @@
 # picture.tcl : small layout picture of a database
 # ============================================================================
 
+# RESOLUTION is in microns per pixel (4 unless set).
 # save_image only draws once the viewer has started, so the view is set up in
 # a script that the viewer runs.
 read_db $::env(ODB)
@@ -19,6 +20,6 @@ set view {
         gui::set_display_controls "Heat Maps/Routing Congestion" visible true
     }
     gui::fit
-    save_image -resolution 4 $::env(IMAGE)
+    save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 4}] $::env(IMAGE)
 }
 gui::show $view false
