@@ -146,8 +146,19 @@ crosses a macro is an estimate.
      - see its record
      - 65,078 (119,192 after the tree)
      - 445,301 (synthesis)
+   * - r11 density 0.25, repair on the global routes
+     - 02e6971 (flow 2a584e0)
+     - 1
+     - signoff run, both modes, three corners
+     - -0.440 (extracted, 37 endpoints)
+     - -4.26
+     - -0.055 (tt, one input)
+     - 0
+     - no marker
+     - 65,078 (126,484 at global route)
+     - 718,553 (final)
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
-r10_clock_tree.rst.
+r10_clock_tree.rst, r11_placement_density.rst.

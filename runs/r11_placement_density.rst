@@ -147,3 +147,71 @@ net (the input of wire5066), and ran the incremental global route and detailed
 routing on 3 threads: the router kept every other net's wires, started from 2
 violations and ended with 0 in 12 minutes. The ECO script now clears only the
 changed nets' wires instead of every signal wire.
+
+Sign-off
+========
+
+The full `signoff run --record` on the r11 final database (both modes, three
+corners; the figures went to runs/signoff.csv) ended::
+
+  SIGNOFF OPEN oahu_sfd (not signed off): 25 passed; open: antenna, slack, clocks,
+    electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its lines for the open items::
+
+  fail nets: 1 nets break an antenna rule: net652 on met4 at u_accumulator.u_cir3.u_macro/din0[0]
+       (ratio 18567.60, at most 10963.52)
+  fail slew/func/ss_100C_1v60: 1418 pins over; worst u_accumulator.u_cir3.u_macro/din0[1] 1.192 ns (at most 0.5)
+  fail capacitance/func/ss_100C_1v60: 9 pins over; worst u_delay.u_dly1.u_macro/dout1[15] 125.9 fF (at most 27.56)
+  fail setup/func/ss_100C_1v60: -0.43962 ns (at least 0), u_accumulator.add_s7[5]$_DFF_P_/Q to
+       u_accumulator.u_cir5.u_macro/din0[5]; 37 of 15081 endpoints miss, by 4.26 ns in all
+  fail hold/func/tt_025C_1v80: -0.054841 ns (at least 0), tb_time[32] to u_input.in_time[32]$_DFF_P_/D;
+       1 of 15079 endpoints miss
+  fail port_skew/func/ss_100C_1v60/clk_sample: 0.58835 ns (at most 0.5), u_bridge.active_bundle[7]$_SDFFE_PN0P_/CLK
+       at 5.283, mean 4.695; 66 of 602 port registers over
+  fail slew/func/tt_025C_1v80: 504.41 ps (at most 150), u_correlator.g_phase[4].u_tree_q.stage2_rows_q[12]$_DFF_P_/CLK;
+       112 of 7309 pins over
+
+.. list-table:: Sign-off figures, r10 and r11
+   :header-rows: 1
+
+   * - Figure
+     - r10
+     - r11
+   * - Setup at ss, func (ns)
+     - -2.594 (395 endpoints)
+     - -0.440 (37 endpoints)
+   * - Hold, worst corner (ns)
+     - -0.422 (ss)
+     - -0.055 (tt, one input)
+   * - Slew pins over 0.5 ns at ss
+     - 9,206
+     - 1,418
+   * - Port-register skew at ss (ns)
+     - 1.022 (77 over)
+     - 0.588 (66 over)
+   * - Clock slew at tt (ps)
+     - 332.7 (31 pins)
+     - 504.4 (112 pins)
+   * - Antenna nets
+     - 5
+     - 1
+   * - Wire (um)
+     - 4,833,552
+     - 5,230,336
+   * - Power at tt (mW, estimate)
+     - 162.17
+     - 165.92
+   * - DRC (33 minutes and 32 minutes)
+     - no marker
+     - no marker
+
+The clock slew is the one figure that got worse. A probe at tt on the signoff
+parasitics traced every register clock pin over 150 ps to its driver: all sit
+behind the clock gates, on leaf nets of the gated subtrees (clk_stage2,
+clk_stage3, clk_lanes; clkbuf_8 driving up to 22 sinks at up to 504 ps) and on
+the nets from the clkgate_feed buffers to the gates (171 to 294 ps). At density
+0.25 these subtrees spread wider, and the tree builder gave them the same
+clusters. The own checks on the final database: make check-netlists, hold-area
+(0.70%), check-final-floorplan, scan-sim (and scan-sim-bad failing as it must)
+pass.

@@ -13,7 +13,7 @@ corner is left to the front end.
 
 ![Routed oahu_sfd, run r11](runs/r11_routed.png)
 
-The block is **not signed off**. Run r11 (RTL 02e6971, flow b1e15a3, record
+The block is **not signed off**. Run r11 (RTL 02e6971, flow 2a584e0, record
 `runs/r11_placement_density.rst`) places the r10 netlist at density 0.25 and
 repairs design and timing on the global routes' parasitics; r10's misses came
 from global-route detours round the SRAM rows in a packed hub (design review,
@@ -40,7 +40,7 @@ derate, so such figures are estimates.
 | Timestamp record after strobe | within 240 cycles | 133 | bench workload, r11 signoff |
 | Setup at ss_100C_1v60, 5% OCV, func, placed | within 5% of 12.019 ns (WNS >= -0.60 ns) | -0.162 ns, TNS -0.329 ns (density 0.25) | r11 placement, make timing, 02e6971 / 2a584e0 |
 | Setup after the clock tree | WNS >= 0 | -0.100 ns on 1 endpoint (the rst_sample_n port budget path); after repair on the global routes -0.165 ns on 10 endpoints | r11 clock tree and global route |
-| Setup, routed and extracted, func | WNS >= 0 at ss_100C_1v60 | -0.440 ns, 37 of 15,081 endpoints, TNS -4.26 ns, CIR write data into the SRAMs (estimate; missed; r10: -2.594 ns on 395) | r11 signoff, 02e6971 / b1e15a3 |
+| Setup, routed and extracted, func | WNS >= 0 at ss_100C_1v60 | -0.440 ns, 37 of 15,081 endpoints, TNS -4.26 ns, CIR write data into the SRAMs (estimate; missed; r10: -2.594 ns on 395) | r11 signoff, 02e6971 / 2a584e0 |
 | Setup, shift mode (40 ns) | WNS >= 0 | +8.471 ns at ss, routed | r11 signoff |
 | Hold at ss, tt and ff | WNS >= 0 | -0.038 ns at ss, -0.055 ns at tt, -0.033 ns at ff, one endpoint (input tb_time[32]) (missed; r10: -0.422 ns on 26) | r11 signoff |
 | Uncertainty and port budgets | as the specification | in the SDC; sdc, constrained and exceptions pass | r11 signoff |
