@@ -27,7 +27,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp $(MAKE) --no-print-directory -f
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: placed-exists cells check-cells sram-views synth floorplan place cts groute route final probe-groute flow timing \
-        picture picture-final congestion guide-map final-exists views check-netlists hold-area check-final-floorplan signoff \
+        picture picture-final congestion guide-map final-exists signed-exists views check-netlists hold-area check-final-floorplan signoff \
         check-floorplan early ci-flow scratch clean-flow
 
 # ============================================================================
@@ -188,8 +188,8 @@ picture: placed-exists
 	ODB=$(PLACED) IMAGE=$(REPORTS)/placed.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) flow/lib/picture.tcl
 
-picture-final: final-exists
-	ODB=$(FINAL) IMAGE=$(REPORTS)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
+picture-final: signed-exists
+	ODB=$(SIGNED) IMAGE=$(REPORTS)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
 
 congestion:
 	@test -f $(GROUTED) || { echo "run make groute first"; exit 1; }
@@ -222,17 +222,24 @@ CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 final-exists:
 	@test -f $(FINAL) -a -f $(FINAL_GDS) || { echo "no final database $(FINAL): run make final"; exit 1; }
 
-views: final-exists
+# The hand-off database is the ECO's: sign-off, the own checks and the views read it.
+SIGNED     := $(ECO_RESULTS)/6_final.odb
+SIGNED_GDS := $(ECO_GDS)
+
+signed-exists:
+	@test -f $(SIGNED) -a -f $(SIGNED_GDS) || { echo "no ECO database $(SIGNED): run make eco"; exit 1; }
+
+views: signed-exists
 	@mkdir -p $(VIEWS)
-	cp $(FINAL_GDS) $(VIEWS)/oahu_sfd.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/oahu_sfd.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/oahu_sfd.spef
+	cp $(SIGNED_GDS) $(VIEWS)/oahu_sfd.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/oahu_sfd.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/oahu_sfd.spef
 	cp constraints/oahu_sfd.sdc constraints/oahu_sfd.func.sdc constraints/oahu_sfd.shift.sdc $(VIEWS)/
-	ODB=$(FINAL) OUT=$(VIEWS)/oahu_sfd_bloated.lef $(OPENROAD) flow/views/abstract.tcl > $(VIEWS)/abstract.log 2>&1
+	ODB=$(SIGNED) OUT=$(VIEWS)/oahu_sfd_bloated.lef $(OPENROAD) flow/views/abstract.tcl > $(VIEWS)/abstract.log 2>&1
 	$(PYTHON) flow/views/lef_notch.py $(VIEWS)/oahu_sfd_bloated.lef --notch $(NOTCH) --out $(VIEWS)/oahu_sfd.lef
 	grep -v set_driving_cell constraints/oahu_sfd.sdc > $(VIEWS)/model.sdc
 	for corner in $(CORNERS); do \
-	    CORNER=$$corner ODB=$(FINAL) SPEF=$(RESULTS)/6_final.spef MODEL_SDC=$(VIEWS)/model.sdc \
+	    CORNER=$$corner ODB=$(SIGNED) SPEF=$(ECO_RESULTS)/6_final.spef MODEL_SDC=$(VIEWS)/model.sdc \
 	        OUT=$(VIEWS)/oahu_sfd_$$corner.lib $(OPENROAD) flow/views/timing_model.tcl \
 	        > $(VIEWS)/timing_model_$$corner.log 2>&1 || exit 1; \
 	    test -s $(VIEWS)/oahu_sfd_$$corner.lib || exit 1; done
@@ -242,7 +249,7 @@ views: final-exists
 # Own checks on the final database
 # ============================================================================
 
-NETLISTS := $(RESULTS)/1_2_yosys.v $(PLACED) $(CTS) $(GROUTED) $(FINAL)
+NETLISTS := $(RESULTS)/1_2_yosys.v $(PLACED) $(CTS) $(GROUTED) $(FINAL) $(wildcard $(SIGNED))
 
 check-netlists: cells
 	@if $(PYTHON) scripts/approved_cells.py check tests/cases/approved_bad.v; then \
@@ -250,25 +257,26 @@ check-netlists: cells
 	$(PYTHON) scripts/approved_cells.py check $(NETLISTS)
 
 # The check must fail on a database whose hold buffers exceed a 0.1% share.
-hold-area: final-exists
-	@if ODB=$(FINAL) LIMIT_PCT=0.1 $(OPENROAD) scripts/hold_area.tcl > /dev/null 2>&1; then \
+hold-area: signed-exists
+	@if ODB=$(SIGNED) LIMIT_PCT=0.1 $(OPENROAD) scripts/hold_area.tcl > /dev/null 2>&1; then \
 	    echo "hold-area: a 0.1% limit passed, so the check is broken"; exit 1; fi
-	ODB=$(FINAL) $(OPENROAD) scripts/hold_area.tcl
+	ODB=$(SIGNED) $(OPENROAD) scripts/hold_area.tcl
 
-check-final-floorplan: final-exists
-	ODB=$(FINAL) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/oahu_sfd/config.mk \
+check-final-floorplan: signed-exists
+	ODB=$(SIGNED) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/oahu_sfd/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# Everything from a clean checkout to GDS, then the command and the own checks.
+# Everything from a clean checkout to GDS and the ECO, then the command and the
+# own checks on the ECO database.
 # Each step runs even when an earlier one fails, and the target fails at the end.
-signoff: final
+signoff: eco
 	@failed=""; \
 	signoff run signoff/oahu_sfd.toml --out build/signoff/oahu_sfd || failed="$$failed signoff"; \
-	for target in check-netlists hold-area check-floorplan scan-sim reset-sim views; do \
+	for target in check-netlists hold-area check-floorplan check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad views; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
 
@@ -294,12 +302,12 @@ ci:
 # Scan shift and reset simulations
 # ============================================================================
 
-ODB         ?= $(RESULTS)/6_final.odb
+ODB         ?= $(SIGNED)
 SCAN_DIR    := build/scan_sim
 SCAN_CELLS  := $(SCAN_DIR)/cells.v
-SCAN_TAG     = $(notdir $(patsubst %/results/sky130hd/oahu_sfd/base/,%,$(dir $(abspath $(ODB)))))_$(basename $(notdir $(ODB)))
+SCAN_TAG     = $(subst /,_,$(patsubst $(CURDIR)/build/flow/%,%,$(basename $(abspath $(ODB)))))
 SCAN_NET     = $(SCAN_DIR)/$(SCAN_TAG).v
-SCAN_REPORT  = $(subst /results/,/reports/,$(dir $(ODB)))scan_chains.txt
+SCAN_REPORT  = $(REPORTS)/scan_chains.txt
 SCAN_SIM     = $(PYTHON) scripts/scan_sim.py --netlist $(SCAN_NET) --cells $(SCAN_CELLS) --report $(SCAN_REPORT)
 LIBERTY_TT  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 RESET_DIR   := build/reset_sim

@@ -11,8 +11,8 @@ patience = 4
 
 [files]
 synth = "build/flow/main/results/sky130hd/oahu_sfd/base/1_2_yosys.v"
-odb   = "build/flow/main/results/sky130hd/oahu_sfd/base/6_final.odb"
-gds   = "build/flow/main/results/sky130hd/oahu_sfd/base/6_final.gds"
+odb   = "build/flow/main/results/sky130hd/oahu_sfd/eco/6_final.odb"
+gds   = "build/flow/main/results/sky130hd/oahu_sfd/eco/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -171,6 +171,104 @@ global_route -start_incremental
 grt::have_routes
 est::set_parasitics_src detailed_routing
 
+# ============================================================================
+# Clock leaves
+# ============================================================================
+
+# The gated subtrees of r11 drove up to 22 register clock pins from one
+# clkbuf_8 over a wide area, and the clock gates' feed nets ran up to 790 um,
+# so 112 clock pins broke the 150 ps limit at tt. Each clock buffer that drives
+# a register clock pin slower than ECO_CLOCK_SLEW at the slow corner (about
+# the tt limit scaled to ss) gets a twin on its input net: the twin takes the
+# half of the loads on the far side of the median along the longer side of
+# their box and sits at their centre. A buffer with a single load gets a
+# repeater half-way instead. Hold repair below then sees the new arrivals.
+proc clock_loads {net driver} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc centre {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    list [expr {int($sx / [llength $iterms])}] [expr {int($sy / [llength $iterms])}]
+}
+
+set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set slow_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $::env(ECO_CLOCK_SLEW)} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [string match *clkbuf_* [[[$candidate getInst] getMaster] getName]]} {
+            dict set slow_drivers [[$candidate getInst] getName] $candidate
+        }
+    }
+}
+set clock_split 0
+set clock_repeated 0
+dict for {name driver} $slow_drivers {
+    set net [$driver getNet]
+    set source [[[$driver getInst] findITerm A] getNet]
+    set loads [clock_loads $net $driver]
+    set twin_name "eco_clk_[incr clock_split]_[string map {\\ {} [ _ ] _ . _ / _} $name]"
+    set twin [odb::dbInst_create $block $clock_master $twin_name]
+    set twin_net [odb::dbNet_create $block "${twin_name}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm X] connect $twin_net
+    if {[llength $loads] == 1} {
+        # repeater half-way along the single load's net
+        incr clock_split -1
+        incr clock_repeated
+        [$twin findITerm A] connect $net
+        set load [lindex $loads 0]
+        $load disconnect
+        $load connect $twin_net
+        lassign [[$driver getInst] getLocation] ax ay
+        lassign [[$load getInst] getLocation] bx by
+        $twin setLocation [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]
+    } else {
+        [$twin findITerm A] connect $source
+        set xs {}
+        set ys {}
+        foreach load $loads {
+            lassign [[$load getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+        set sorted [lsort -integer -index 1 [lmap load $loads { list $load [lindex [[$load getInst] getLocation] $axis] }]]
+        set far [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $pair 0 }]
+        foreach load $far {
+            $load disconnect
+            $load connect $twin_net
+        }
+        $twin setLocation {*}[centre $far]
+    }
+    $twin setPlacementStatus PLACED
+}
+puts "eco split [dict size $slow_drivers] clock nets: $clock_split twin buffers, $clock_repeated repeaters"
+step_done clock_leaves
+
 # Buffers planned on the old routes see new routes once the incremental global
 # route has placed them, often as long, so repair runs again while the count
 # of slew and capacitance violations keeps falling.
@@ -397,34 +495,43 @@ step_done write
 # Figures after the ECO
 # ============================================================================
 
-extract eco $::env(RESULTS_DIR)/6_1_fill.odb
-set eco_figures [figures]
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_checks.rpt
-step_done extract_eco
+# The database is written by now. The first full ECO on r11 stopped in this
+# part on 'invalid command name "diodes"', which none of these lines explains
+# when run alone with stand-in values, so a failure here prints its whole Tcl
+# trace before the run fails.
+if {[catch {
+    extract eco $::env(RESULTS_DIR)/6_1_fill.odb
+    set eco_figures [figures]
+    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_checks.rpt
+    step_done extract_eco
 
-set report [open $::env(REPORTS_DIR)/eco.rpt w]
-puts $report [format "%-26s %12s %12s" figure base eco]
-dict for {name value} $base_figures {
-    puts $report [format "%-26s %s %s" $name [figure_text $name $value] [figure_text $name [dict get $eco_figures $name]]]
-}
-puts $report ""
-foreach {name count} [list "cells added" [llength $added] "cells resized" [llength $resized] \
-                          "cells moved" [llength $moved] "cells removed" $removed \
-                          "hold buffers removed" $removed_holds "nets changed" [dict size $changed] \
-                          "route violations" $route_violations "antenna violations" $antennas \
-                          "antenna rounds" $antenna_rounds] {
-    puts $report [format "%-26s %12d" $name $count]
-}
-puts $report ""
-foreach {name seconds} $step_times {
-    puts $report [format "step %-21s %12d s" $name $seconds]
-}
-close $report
-
-set report [open $::env(REPORTS_DIR)/eco_cells.rpt w]
-foreach {kind cells} [list added $added resized $resized moved $moved] {
-    foreach inst $cells {
-        puts $report [format "%-8s %-40s %s" $kind [$inst getName] [[$inst getMaster] getName]]
+    set report [open $::env(REPORTS_DIR)/eco.rpt w]
+    puts $report [format "%-26s %12s %12s" figure base eco]
+    dict for {name value} $base_figures {
+        puts $report [format "%-26s %s %s" $name [figure_text $name $value] [figure_text $name [dict get $eco_figures $name]]]
     }
+    puts $report ""
+    foreach {name count} [list "cells added" [llength $added] "cells resized" [llength $resized] \
+                              "cells moved" [llength $moved] "cells removed" $removed \
+                              "hold buffers removed" $removed_holds "nets changed" [dict size $changed] \
+                              "route violations" $route_violations "antenna violations" $antennas \
+                              "antenna rounds" $antenna_rounds] {
+        puts $report [format "%-26s %12d" $name $count]
+    }
+    puts $report ""
+    foreach {name seconds} $step_times {
+        puts $report [format "step %-21s %12d s" $name $seconds]
+    }
+    close $report
+
+    set report [open $::env(REPORTS_DIR)/eco_cells.rpt w]
+    foreach {kind cells} [list added $added resized $resized moved $moved] {
+        foreach inst $cells {
+            puts $report [format "%-8s %-40s %s" $kind [$inst getName] [[$inst getMaster] getName]]
+        }
+    }
+    close $report
+} message]} {
+    puts "eco: figures after the ECO failed: $::errorInfo"
+    exit 1
 }
-close $report
