@@ -25,7 +25,8 @@ excluded).
 
 The findings are listed in the following table. Findings 1 to 10 come from the
 first review, 11 to 16 from the second, 17 and 18 from the first runs of the
-model and the testbench, and 19 to 23 from the layout and sign-off runs. The
+model and the testbench, 19 to 23 from the layout and sign-off runs, and 24
+and 25 from extending the testbench against surviving mutants. The
 last column names the testbench run (+test=NAME), the reference model case or
 the implementation run that covers each finding.
 Their results are recorded with the runs.
@@ -226,4 +227,22 @@ Their results are recorded with the runs.
 |     | not see it; the extracted setup    |          |                                    |                        |
 |     | fell to -2.6 ns and 9,206 pins     |          |                                    |                        |
 |     | broke the slew limit.              |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 24  | After a reset of the sample domain | moderate | Open. The RTL frozen at 02e6971    | bench run              |
+|     | alone, STATUS still reads          |          | keeps the miss. The bench run      | sample_reset_cir_valid |
+|     | CIR_VALID 1 with the old CIR_FRAME |          | sample_reset_cir_valid shows it    | (make bench-misses),   |
+|     | (a bench probe read STATUS         |          | and stays out of the sign-off      | failing                |
+|     | 0x02040038). The interface         |          | bench list. The fix is to clear    |                        |
+|     | (section 5.4) and the reset table  |          | cir_valid in sfd_regs while the    |                        |
+|     | of the specification want          |          | hclk side sees SAMPLE_IN_RESET, in |                        |
+|     | CIR_VALID 0 until a later frame    |          | the next RTL revision.             |                        |
+|     | swaps pages. sfd_regs changes      |          |                                    |                        |
+|     | cir_valid only at hresetn and at a |          |                                    |                        |
+|     | status return.                     |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 25  | The register map of the interface  | minor    | The register map now reads         | interface register map |
+|     | gave SEED_CFG the reset value      |          | 0x0000_0008.                       | against the RTL and    |
+|     | 0x0000_0018, while the field       |          |                                    | the model              |
+|     | table, the RTL, the model and the  |          |                                    |                        |
+|     | bench use 8.                       |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+

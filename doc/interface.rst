@@ -156,7 +156,7 @@ Address         Name            Access   Reset        Meaning
 0x008           STATUS          RO, W1C  0x0000_0001  Status and sticky flags (bits 2:1 live)
 0x00C           CODE_INDEX      RW       0x0000_0009  Expected preamble code index
 0x010 to 0x02C  CODE0 to CODE7  RW       0x0000_0000  Ternary preamble code
-0x030           SEED_CFG        RW       0x0000_0018  Seed test
+0x030           SEED_CFG        RW       0x0000_0008  Seed test
 0x034           DET_CFG         RW       0x0008_0620  Windows and classification
 0x038           FP_CFG          RW       0x4020_0040  First-path search
 0x03C           FRAME_LIMIT     RW       0x0000_4000  Frame time-out

@@ -392,9 +392,21 @@ def case_edge_paths():
     return case
 
 
+# Peak on tap 100 with DET_PRE 98, so that every window opens on tap 2 of its
+# slot. The regions of the zero symbols 8 and 11 of the SFD then begin in the
+# block that crosses from taps 504 to 507 into taps 0 and 1. Sixteen idle
+# cycles and the lead-in give the 85 cycles of warm-up before the start.
+def case_slot_edge():
+    case = Case("slot_edge", 112, det_pre=98)
+    case.idle(16)
+    case.frame(100, 2, [Path(40, 1.0, 0.7)], n_after=5)
+    case.build(tail=0)
+    return case
+
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
-         case_code_mismatch, case_gap, case_edge_paths]
+         case_code_mismatch, case_gap, case_edge_paths, case_slot_edge]
 
 
 # ============================================================================

@@ -1383,6 +1383,94 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // Time-out on the final close
+  // ==========================================================================
+  // The limit ends the frame at edge start + 16 * FRAME_LIMIT - 1, and the block
+  // holding the final close sample enters S4 three edges after that sample's
+  // cycle, hence CLOSE_TO_LIMIT. Gap cycles after the start make the two edges
+  // one, so the block is never decided and its window is left open. The strobe
+  // would come 8 cycles after the limit, so the frame must end as TIMEOUT, and
+  // the next frame must not see the open window.
+  localparam string EDGE_CASE      = "slot_edge";
+  localparam int    STROBE_LATENCY = 11;
+  localparam int    CLOSE_TO_LIMIT = 4;
+
+  task automatic drive_stream_line(input int index);
+    @(negedge clk_sample);
+    fe_valid      = stream[index].valid;
+    fe_start      = stream[index].start;
+    fe_code_index = stream[index].code_index;
+    fe_sample     = stream[index].sample;
+    tb_time       = stream[index].timebase;
+  endtask
+
+  task automatic timeout_on_close();
+    int          start_line = -1;
+    int          close_line;
+    int          span;
+    int          limit;
+    int          gaps;
+    logic [31:0] status;
+
+    foreach (stream[i])
+      if (stream[i].valid && stream[i].start) begin
+        start_line = i;
+        break;
+      end
+    close_line = frames[0].strobe - STROBE_LATENCY;
+    span       = close_line - start_line + CLOSE_TO_LIMIT;
+    limit      = (span + 15) / 16;
+    gaps       = 16 * limit - span;
+
+    ahb_write(ADDR_FRAME_LIMIT, 32'(limit));
+    wait_config();
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    manual_inputs = 1'b1;
+    for (int i = 0; i <= close_line + 16; i++) begin
+      drive_stream_line(i);
+      if (i == start_line)
+        repeat (gaps)
+          sample_cycle(1'b0, 1'b0, stream[i].code_index);
+    end
+    sample_cycle(1'b0, 1'b0, 5'h0);
+    manual_inputs = 1'b0;
+    frame_offset = (frame_offset + 1) & 8'hFF;
+    note($sformatf("FRAME_LIMIT %0d with %0d gap cycles ends the frame on its final close", limit, gaps));
+
+    for (int i = 0; i < 100; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[BIT_FRAME_DONE])
+        break;
+    end
+    if (status[6:4] != RESULT_TIMEOUT || status[23:16] != 8'(frame_offset) || !status[BIT_FRAME_DONE] ||
+        status[BIT_GAP] != (gaps != 0) || status[BIT_START_DURING] || status[BIT_OVERRUN])
+      fail($sformatf("time-out on the final close: STATUS 0x%08h, expected TIMEOUT of frame %0d, GAP %0d",
+                     status, frame_offset, gaps != 0));
+    if (status[BIT_CIR_VALID] !== cir_valid_model || (cir_valid_model && status[31:24] !== 8'(cir_frame_model)))
+      fail($sformatf("time-out on the final close: STATUS 0x%08h, CIR_VALID %0d and CIR_FRAME %0d expected", status,
+                     cir_valid_model, cir_frame_model));
+
+    ahb_write(ADDR_FRAME_LIMIT, case_register(ADDR_FRAME_LIMIT));
+    wait_config();
+  endtask
+
+  // Row 0 of every bank, written by the block that crosses into a slot beside the tap flip-flops
+  task automatic check_first_row(input int index, input string what);
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    if (!cir_valid_model || cir_page_frame != index) begin
+      fail($sformatf("%s: host page not from this frame", what));
+      return;
+    end
+    for (int t = 0; t < 6; t++) begin
+      ahb_access(1'b0, ADDR_CIR + 13'(4 * t), 32'h0, OKAY, data, error, aborted);
+      if (data !== expected_tap(index, t))
+        fail($sformatf("%s: CIR[%0d] reads %h, expected %h", what, t, data, expected_tap(index, t)));
+    end
+  endtask
+
+  // ==========================================================================
   // Time-out of a waiting CIR read
   // ==========================================================================
   task automatic timeout_read(input int limit, input int tap, input int page_frame);
@@ -1466,6 +1554,15 @@ module oahu_sfd_tb;
     manual_inputs = 1'b0;
     page_after_sample_reset();
     wait_config();
+
+    // a frame cut at its final close, then the same frame in full
+    load_case(EDGE_CASE);
+    write_case_registers();
+    wait_config();
+    ready_mode = case_ready;
+    timeout_on_close();
+    play(1, CIR_SPOT, 1'b1);
+    check_first_row(0, "slot_edge frame 1");
   endtask
 
   // ==========================================================================
