@@ -239,7 +239,9 @@ views: signed-exists
 	$(PYTHON) flow/views/lef_notch.py $(VIEWS)/oahu_sfd_bloated.lef --notch $(NOTCH) --out $(VIEWS)/oahu_sfd.lef
 	grep -v set_driving_cell constraints/oahu_sfd.sdc > $(VIEWS)/model.sdc
 	for corner in $(CORNERS); do \
-	    CORNER=$$corner ODB=$(SIGNED) SPEF=$(ECO_RESULTS)/6_final.spef MODEL_SDC=$(VIEWS)/model.sdc \
+	    case $$corner in ss_*) spef=$(ECO_RESULTS)/eco_slow.spef;; ff_*) spef=$(ECO_RESULTS)/eco_fast.spef;; \
+	        *) spef=$(ECO_RESULTS)/6_final.spef;; esac; \
+	    CORNER=$$corner ODB=$(SIGNED) SPEF=$$spef MODEL_SDC=$(VIEWS)/model.sdc \
 	        OUT=$(VIEWS)/oahu_sfd_$$corner.lib $(OPENROAD) flow/views/timing_model.tcl \
 	        > $(VIEWS)/timing_model_$$corner.log 2>&1 || exit 1; \
 	    test -s $(VIEWS)/oahu_sfd_$$corner.lib || exit 1; done
@@ -346,3 +348,29 @@ reset-sim-bad:
 	    echo "reset-sim-bad: reset_ts_valid.sed changed nothing"; exit 1; fi
 	@bash scripts/reset_sim.sh $(RESET_DIR)/bad_rtl $(RESET_DIR)/bad; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "reset-sim-bad: expected RESET FAIL, got status $$status"; exit 1; fi
+
+# ============================================================================
+# Bench runs of known RTL misses
+# ============================================================================
+
+# These runs fail on the frozen RTL, so they stay out of the sign-off bench
+# list. RTL_DIR points the build at another copy of the sources to try a fix.
+RTL_DIR     ?= rtl
+MISSES_DIR  := build/bench_misses
+MISSES      := sample_reset_cir_valid
+
+.PHONY: bench-misses
+
+bench-misses:
+	@mkdir -p $(MISSES_DIR)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module oahu_sfd_tb --Mdir $(MISSES_DIR)/obj -o bench \
+	    $(RTL_DIR)/oahu_sfd.sv $(RTL_DIR)/sfd_*.sv tb/models/$(SRAM).v tb/scan/sky130_fd_sc_hd__sdlclkp.v \
+	    tb/oahu_sfd_tb.sv > $(MISSES_DIR)/build.log 2>&1 || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
+	@failed=""; for test in $(MISSES); do \
+	    log=$(MISSES_DIR)/$$test.log; \
+	    $(MISSES_DIR)/obj/bench +test=$$test +period_ns=12.019 > $$log 2>&1; \
+	    grep -v "^- " $$log | tail -n 8; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+	        failed="$$failed $$test"; fi; done; \
+	echo "bench-misses on $(RTL_DIR): failed:$${failed:- none}"; test -z "$$failed"

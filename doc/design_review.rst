@@ -228,17 +228,18 @@ Their results are recorded with the runs.
 |     | fell to -2.6 ns and 9,206 pins     |          |                                    |                        |
 |     | broke the slew limit.              |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 24  | After a reset of the sample domain | moderate | Open. The RTL frozen at 02e6971    | bench run              |
-|     | alone, STATUS still reads          |          | keeps the miss. The bench run      | sample_reset_cir_valid |
-|     | CIR_VALID 1 with the old CIR_FRAME |          | sample_reset_cir_valid shows it    | (make bench-misses),   |
-|     | (a bench probe read STATUS         |          | and stays out of the sign-off      | failing                |
-|     | 0x02040038). The interface         |          | bench list. The fix is to clear    |                        |
-|     | (section 5.4) and the reset table  |          | cir_valid in sfd_regs while the    |                        |
-|     | of the specification want          |          | hclk side sees SAMPLE_IN_RESET, in |                        |
-|     | CIR_VALID 0 until a later frame    |          | the next RTL revision.             |                        |
-|     | swaps pages. sfd_regs changes      |          |                                    |                        |
-|     | cir_valid only at hresetn and at a |          |                                    |                        |
-|     | status return.                     |          |                                    |                        |
+| 24  | During and after a reset of the    | moderate | Open. The RTL frozen at 02e6971    | bench run              |
+|     | sample domain alone, STATUS still  |          | keeps the miss. The bench run      | sample_reset_cir_valid |
+|     | reads CIR_VALID 1 with the old     |          | sample_reset_cir_valid shows it    | (make bench-misses),   |
+|     | CIR_FRAME (0x0101001a while        |          | and stays out of the sign-off      | failing                |
+|     | SAMPLE_IN_RESET reads 1), until    |          | bench list. The fix, in the next   |                        |
+|     | the next status return. The        |          | RTL revision, clears cir_valid in  |                        |
+|     | interface (section 5.4) and the    |          | sfd_regs while the hclk side sees  |                        |
+|     | reset table of the specification   |          | SAMPLE_IN_RESET and keeps a status |                        |
+|     | want CIR_VALID 0 until a later     |          | return in flight whole or drops    |                        |
+|     | frame swaps pages. sfd_regs        |          | it. A copy of the RTL with only    |                        |
+|     | changes cir_valid only at hresetn  |          | the clear passes the run.          |                        |
+|     | and at a status return.            |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 25  | The register map of the interface  | minor    | The register map now reads         | interface register map |
 |     | gave SEED_CFG the reset value      |          | 0x0000_0008.                       | against the RTL and    |

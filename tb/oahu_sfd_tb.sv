@@ -2251,6 +2251,91 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // Host page across a sample reset
+  // ==========================================================================
+  // The reset is held far past its minimum, so that STATUS can be read several
+  // times while SAMPLE_IN_RESET is seen.
+  localparam int LONG_SAMPLE_RESET_CYCLES = 64;
+  localparam int STATUS_READ_LIMIT        = 200;
+
+  function automatic void expect_no_page(input logic [31:0] status, input string what);
+    if (status[BIT_CIR_VALID] !== 1'b0)
+      fail($sformatf("%s: STATUS 0x%08h reads CIR_VALID %b with CIR_FRAME %0d, expected CIR_VALID 0 until a frame swaps pages",
+                     what, status, status[BIT_CIR_VALID], status[31:24]));
+  endfunction
+
+  task automatic run_sample_reset_cir_valid();
+    logic [31:0] status;
+    logic [31:0] first_stale;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          old_frame;
+    int          reads_in_reset = 0;
+    int          stale_reads    = 0;
+
+    // host page of the first frame
+    fresh_case(FOLLOW_CASE);
+    page_after_sample_reset();
+    play(1, CIR_SPOT, 1'b1);
+    ahb_read(ADDR_STATUS, status);
+    old_frame = status[31:24];
+    if (!status[BIT_CIR_VALID] || status[31:24] !== 8'(cir_frame_model))
+      fail($sformatf("before the sample reset: STATUS 0x%08h, host page of frame %0d expected", status, cir_frame_model));
+
+    // rst_sample_n alone
+    manual_inputs = 1'b1;
+    fork
+      sample_reset(LONG_SAMPLE_RESET_CYCLES, 1'b0, 1'b0);
+      begin
+        for (int i = 0; i < STATUS_READ_LIMIT && !status[BIT_SAMPLE_IN_RESET]; i++)
+          ahb_read(ADDR_STATUS, status);
+        for (int i = 0; i < STATUS_READ_LIMIT && status[BIT_SAMPLE_IN_RESET]; i++) begin
+          reads_in_reset++;
+          if (status[BIT_CIR_VALID] !== 1'b0) begin
+            if (stale_reads == 0)
+              first_stale = status;
+            stale_reads++;
+          end
+          ahb_read(ADDR_STATUS, status);
+        end
+      end
+    join
+    manual_inputs = 1'b0;
+    if (reads_in_reset == 0)
+      fail("SAMPLE_IN_RESET never read 1 during a sample reset");
+    note($sformatf("%0d STATUS reads with SAMPLE_IN_RESET, host page of frame %0d before the reset", reads_in_reset,
+                   old_frame));
+    if (stale_reads > 0)
+      expect_no_page(first_stale, $sformatf("during the sample reset (%0d of %0d reads with SAMPLE_IN_RESET)",
+                                            stale_reads, reads_in_reset));
+
+    // after the reset, with no frame yet
+    recover(1'b0, 1'b1);
+    ahb_read(ADDR_STATUS, status);
+    expect_no_page(status, "after the sample reset");
+    ahb_access(1'b0, ADDR_CIR + 13'h14, 32'h0, OKAY, data, error, aborted);
+    ahb_read(ADDR_STATUS, status);
+    expect_no_page(status, "after a CIR read that follows the sample reset");
+
+    // a frame that does not swap pages
+    config_probe(1'b1, "code mismatch after the sample reset");
+    ahb_read(ADDR_STATUS, status);
+    expect_no_page(status, "after a code mismatch that follows the sample reset");
+
+    // a frame with a record swaps pages again
+    play(1, CIR_SPOT, 1'b1);
+    ahb_read(ADDR_STATUS, status);
+    if (status[BIT_CIR_VALID] !== 1'b1 || status[31:24] !== 8'(cir_frame_model))
+      fail($sformatf("after the first record since the sample reset: STATUS 0x%08h, host page of frame %0d expected",
+                     status, cir_frame_model));
+    else if (status[31:24] == old_frame)
+      fail($sformatf("CIR_FRAME %0d before and after the sample reset, so the swap is not shown", old_frame));
+    else
+      note($sformatf("host page of frame %0d after the sample reset", status[31:24]));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : watchdog
@@ -2297,6 +2382,7 @@ module oahu_sfd_tb;
       "resets":       run_resets();
       "registers":    run_registers();
       "hold":         run_hold();
+      "sample_reset_cir_valid": run_sample_reset_cir_valid();
       default:        fail({"unknown test ", test_name});
     endcase
 
