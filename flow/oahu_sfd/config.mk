@@ -151,11 +151,7 @@ export SKIP_REPORT_METRICS = 1
 # ECO
 # ============================================================================
 
-# Repair margins on the routed database. Slew and capacitance keep 10% in hand
-# because the repaired nets are timed on global routes until they are
-# extracted again.
-export ECO_SLEW_MARGIN  = 10
-export ECO_CAP_MARGIN   = 10
+# Repair margins on the routed database
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN  = 0.05
 export ECO_TNS_PERCENT  = 100

@@ -182,7 +182,11 @@ est::set_parasitics_src detailed_routing
 # the tt limit scaled to ss) gets a twin on its input net: the twin takes the
 # half of the loads on the far side of the median along the longer side of
 # their box and sits at their centre. A buffer with a single load gets a
-# repeater half-way instead. Hold repair below then sees the new arrivals.
+# repeater half-way instead, and a buffer that stands further from its loads'
+# centre than their box is wide (at least 100 um) gets a repeater at that
+# centre: the first ECO found leaf buffers of clk_stage2 520 um from all their
+# registers, where a split left the near half on the long wire. Hold repair
+# below then sees the new arrivals.
 proc clock_loads {net driver} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -233,28 +237,34 @@ dict for {name driver} $slow_drivers {
     set twin_net [odb::dbNet_create $block "${twin_name}_net"]
     $twin_net setSigType CLOCK
     [$twin findITerm X] connect $twin_net
-    if {[llength $loads] == 1} {
-        # repeater half-way along the single load's net
+    set xs {}
+    set ys {}
+    foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    lassign [[$driver getInst] getLocation] ax ay
+    lassign [centre $loads] cx cy
+    set offset [expr {abs($ax - $cx) + abs($ay - $cy)}]
+    if {[llength $loads] == 1 || $offset > max($width, 100 * [$block getDbUnitsPerMicron])} {
         incr clock_split -1
         incr clock_repeated
         [$twin findITerm A] connect $net
-        set load [lindex $loads 0]
-        $load disconnect
-        $load connect $twin_net
-        lassign [[$driver getInst] getLocation] ax ay
-        lassign [[$load getInst] getLocation] bx by
-        $twin setLocation [expr {($ax + $bx) / 2}] [expr {($ay + $by) / 2}]
+        foreach load $loads {
+            $load disconnect
+            $load connect $twin_net
+        }
+        if {[llength $loads] == 1} {
+            $twin setLocation [expr {($ax + $cx) / 2}] [expr {($ay + $cy) / 2}]
+        } else {
+            $twin setLocation $cx $cy
+        }
     } else {
         [$twin findITerm A] connect $source
-        set xs {}
-        set ys {}
-        foreach load $loads {
-            lassign [[$load getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set xs [lsort -integer $xs]
-        set ys [lsort -integer $ys]
         set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
         set sorted [lsort -integer -index 1 [lmap load $loads { list $load [lindex [[$load getInst] getLocation] $axis] }]]
         set far [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $pair 0 }]
@@ -269,20 +279,11 @@ dict for {name driver} $slow_drivers {
 puts "eco split [dict size $slow_drivers] clock nets: $clock_split twin buffers, $clock_repeated repeaters"
 step_done clock_leaves
 
-# Buffers planned on the old routes see new routes once the incremental global
-# route has placed them, often as long, so repair runs again while the count
-# of slew and capacitance violations keeps falling.
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-for {set pass 1} {$pass <= 5} {incr pass} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) {*}$footprint
-    set previous $violations
-    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "eco repair_design pass $pass leaves $violations slew and capacitance violations"
-    if {$violations == 0 || $violations >= $previous} {
-        break
-    }
-}
-step_done repair_design
+# No repair_design here. In the first full ECO on r11 it buffered 472 nets
+# and reported none left, but its wire buffers ended up beside their
+# drivers (wire13026, a buf_1, 790 um from its load with 13 diodes), and the
+# extraction after routing found 1,537 slew and 106 capacitance violations
+# against 1,418 and 9 before.
 
 # Hold buffers on failing setup paths
 # A hold buffer goes only where the hold slack through it, less its own
