@@ -157,8 +157,19 @@ crosses a macro is an estimate.
      - no marker
      - 65,078 (126,484 at global route)
      - 718,553 (final)
+   * - r12 r11 rebuilt, ECO on the routed database
+     - 02e6971 (flow ae85519)
+     - 1
+     - signoff run, both modes, three corners
+     - -0.233 (extracted, 16 endpoints)
+     - -1.29
+     - -0.039 (ff, three endpoints)
+     - 0
+     - no marker
+     - 65,078
+     - 719,643 (ECO)
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
-r10_clock_tree.rst, r11_placement_density.rst.
+r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst.
