@@ -168,6 +168,37 @@ repair_antennas stopped before its first pass::
 
 No database came out of it, and the flow's eco.tcl does not carry the change.
 
+Trial with moved clock drivers
+==============================
+
+A second trial on the same base moved clock drivers instead of adding a
+level: a driver far from all its loads went to their centre (8 drivers), and
+after a split the original driver went to the centre of the near half. It
+rerouted 343 nets to 0 violations in 836 s with no antenna net left, and its
+own extraction gave no register clock pin over 0.5 ns at ss, but worse timing
+than the second ECO:
+
+.. list-table:: Second ECO and the moved-driver trial, extracted
+   :header-rows: 1
+
+   * - Figure
+     - Second ECO
+     - Moved drivers
+   * - Setup WNS / TNS at ss (ns)
+     - -0.148 / -0.834 (12 endpoints)
+     - -0.261 / -1.505 (19 endpoints)
+   * - Hold WNS at ss / ff (ns)
+     - +0.006 / -0.039
+     - -0.134 / -0.022 (7 endpoints)
+   * - Slew violations
+     - 1,381
+     - 1,379
+
+The moved drivers lengthen their input nets, which the hold repair had timed
+on the old positions. Its clock slew at tt and port-register skew were not
+measured, since sign-off ran only on the second ECO. The flow keeps the
+second ECO's form.
+
 Sign-off
 ========
 
