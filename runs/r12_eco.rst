@@ -194,8 +194,8 @@ than the second ECO:
      - 1,381
      - 1,379
 
-The moved drivers lengthen their input nets, which the hold repair had timed
-on the old positions. Its clock slew at tt and port-register skew were not
+The moved drivers lengthen their input nets, which probably explains the hold
+misses at ss (not traced). Its clock slew at tt and port-register skew were not
 measured, since sign-off ran only on the second ECO. The flow keeps the
 second ECO's form.
 
