@@ -113,8 +113,8 @@ Open, with figures in `signoff/pending` (run r12):
   outside accumulation that the next frame start clears), and 26 needs a
   frame of 2^19 samples, about 40 s of simulation.
 - The cell count (65,078) stays above the planned 37,000, within the limit of
-  74,000. CI took 3,375 s at d616d8c against an aim of 20 minutes, most of it
-  placement, which takes about 56 minutes at density 0.25. The bench runs take
+  74,000. CI took about 55 minutes at 4fba9d8 against an aim of 20 minutes,
+  most of it placement at density 0.25. The bench runs take
   about 41 s together under load, just over the 40 s that sign-off asks for.
 
 ## Use
@@ -138,8 +138,9 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make signoff` | Everything to GDS and the ECO, then `signoff run` and the own checks on the ECO database |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
-`build/` holds every generated result and can be a link to a cache folder. The CI run
-took 3,375 s at commit d616d8c, most of it placement, against an aim of 20
+`build/` holds every generated result and can be a link to a cache folder. `.ci/run`
+on a clean clone of commit 4fba9d8 with an empty HOME passed in about 55
+minutes, most of it placement, against an aim of 20
 minutes.
 
 ## Layout of the repository
