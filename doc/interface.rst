@@ -66,14 +66,22 @@ scan_out       out  8                         Tied low in the RTL, chain outputs
 =============  ===  =====  ==========  =====  ==================================
 
 rst_sample_n has no budget in the requirements. It enters at the notch beside
-the sample ports and takes their 4.2 ns, which leaves the rest of the period for
-its fan-out to every reset flop of the sample domain in the same cycle. In shift
+the sample ports and takes their 4.2 ns. Inside, it reaches only the S1 pin
+registers of fe_valid and fe_start and one register without reset beside them;
+that registered copy resets the rest of the sample domain a cycle later, with a
+whole period to spread across the block. In shift
 mode every port has 40% of the 40 ns period as input and output delay, and each
 chain shifts on its own clock. Inputs are driven by sky130_fd_sc_hd__buf_2,
 outputs see 20 fF, and the notch ports are modelled with 10 fF.
 
-Outputs take their reset values from the first rising edge with the reset low,
-and the clocks run during reset. hreadyout is high during an hclk reset, as
+hreadyout, hresp and hrdata take their reset values from the first rising edge
+of hclk with hresetn low. sfd_strobe, ts_valid and ts_record take theirs from the
+second rising edge of clk_sample with rst_sample_n low (a reset latency of one
+cycle) and leave them one edge after the pin is sampled high; fe_valid and
+fe_start are not taken from the first edge with rst_sample_n low, and are taken
+again from the edge at which it is sampled high. A record handshake at the first
+edge with rst_sample_n low completes as usual. The minimum reset lengths stay 8
+clk_sample cycles and 4 hclk cycles. The clocks run during reset. hreadyout is high during an hclk reset, as
 AHB-Lite requires, so an interconnect that selects the block in reset sees no
 wait state.
 

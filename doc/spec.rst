@@ -62,6 +62,8 @@ WINDOW          510    Samples held by the correlator window (85 cycles)
 DELAY           1016   Delay of the correlator output ahead of the
                        accumulator (two symbols)
 STROBE_LATENCY  11     Cycles from the pins to the strobe (section 3.4)
+SAMPLE_RESET_   1      Cycles from the first edge with rst_sample_n low
+LATENCY                to the outputs' reset values (section 11)
 ==============  =====  ==================================================
 
 A cycle k is the clk_sample period that ends at rising edge k. An input in cycle
@@ -496,20 +498,35 @@ transparent in shift.
 
 Each domain has its own reset input, active low and synchronous to its clock at
 the pin. hresetn is released synchronously to hclk by the system, and
-rst_sample_n by the chip's reset controller. Both are used directly as
-synchronous resets, because a two-stage reset synchronizer would hold the logic
-in reset for two cycles after release and drop a transfer that starts in the
-first cycle. A reset is pipelined inside only where the pipeline releases in
-step with the data that it guards. Every flop has a synchronous reset or none,
+rst_sample_n by the chip's reset controller. Neither passes through a two-stage
+reset synchronizer, which would hold the logic in reset for two cycles after
+release and drop a transfer that starts in the first cycle. A reset is pipelined
+inside only where the pipeline releases in step with the data that it guards.
+hresetn is used directly. rst_sample_n is used directly only by the S1 pin
+registers of sfd_input (in_valid, in_start); it is registered once beside them
+at the notch (rst_sample_registered_n, without reset), and that registered copy
+resets every other register of the sample domain and feeds the hclk side's
+synchronizer. The pin's 4.2 ns input budget (section 17) need then reach only
+the pin registers, and the copy has a whole cycle to reach the far side of the
+block. The copy releases one cycle after the pin, in step with the S1
+registers' data, so a sample presented in the cycle of release is taken. Every flop has a synchronous reset or none,
 and only control state is reset, because every scan flop with an asynchronous
 reset has five inputs and is excluded.
 
-A reset acts at the first rising edge with the pin low, and the outputs take their
-reset values from that edge. The clocks must run during reset. No port accepts a
-transfer while the logic behind it is in reset.
+hresetn acts at the first rising edge with the pin low, and the outputs take
+their reset values from that edge. rst_sample_n acts on the S1 pin registers at
+the first rising edge with the pin low, so no sample or start is taken from that
+edge, and on the rest of the sample domain one edge later: sfd_strobe, ts_valid
+and ts_record take their reset values from the second rising edge with the pin
+low (SAMPLE_RESET_LATENCY, 1 cycle after the pin's first low edge) and keep them
+until one edge after the pin is sampled high again. A record handshake
+(ts_valid and ts_ready both high) at the first edge with the pin low completes as
+usual. The clocks must run during reset. No port accepts a transfer while the
+logic behind it is in reset.
 
 The minimum lengths are 8 clk_sample cycles for rst_sample_n and 4 hclk cycles
-for hresetn. Each is long enough for the other domain's two-flop synchronizer to
+for hresetn, unchanged by the registered copy, which keeps the pin's length in
+cycles. Each is long enough for the other domain's two-flop synchronizer to
 see it. 8 x 12.019 ns = 96 ns covers more than four hclk periods, and
 4 x 20 ns = 80 ns covers more than six clk_sample periods, so the far side sees
 the reset for at least two of its own cycles. The pipelines and handshakes that

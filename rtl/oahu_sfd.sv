@@ -180,12 +180,21 @@ module oahu_sfd #(
   logic           hresetn_registered;
 
   // ==========================================================================
-  // Reset copies for the crossings
+  // Reset copies
   // ==========================================================================
-  // Each reset pin is registered once in its own domain, without reset, and
-  // only that register feeds the other domain's synchronizer. The pin itself
-  // arrives late in shift mode and could not meet the crossing bound. A reset
-  // pulse keeps its length in cycles of its own clock.
+  // Each reset pin is registered once in its own domain, without reset. The
+  // pin itself arrives late in shift mode and could not meet the crossing
+  // bound, so only that register feeds the other domain's synchronizer. A
+  // reset pulse keeps its length in cycles of its own clock.
+  //
+  // rst_sample_n comes with a 4.2 ns input budget, too little to reach every
+  // sample-domain register across the block. Only the S1 pin registers of
+  // u_input take the pin; every other sample-domain register takes the
+  // registered copy, which is placed beside them at the notch and has a whole
+  // cycle to spread. The copy releases one cycle after the pin, in step with
+  // the S1 registers' data, so a sample presented in the release cycle is
+  // taken. The outputs take their reset values from the second rising edge
+  // with the pin low (specification, section on resets).
   always_ff @(posedge clk_sample) begin
     rst_sample_registered_n <= rst_sample_n;
   end
@@ -201,7 +210,8 @@ module oahu_sfd #(
     .SAMPLE_BITS (B)
   ) u_input (
     .clk           (clk_sample),
-    .rst_n         (rst_sample_n),
+    .rst_pin_n     (rst_sample_n),
+    .rst_n         (rst_sample_registered_n),
     .fe_sample     (fe_sample),
     .fe_valid      (fe_valid),
     .fe_start      (fe_start),
@@ -223,7 +233,7 @@ module oahu_sfd #(
     .SAMPLE_BITS (B)
   ) u_correlator (
     .clk       (clk_sample),
-    .rst_n     (rst_sample_n),
+    .rst_n     (rst_sample_registered_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .code      (cfg_code),
@@ -236,7 +246,7 @@ module oahu_sfd #(
 
   sfd_delay_buffer u_delay (
     .clk        (clk_sample),
-    .rst_n      (rst_sample_n),
+    .rst_n      (rst_sample_registered_n),
     .y_lanes    (y_lanes),
     .y_valid    (y_valid),
     .read_valid (valid_s4),
@@ -248,7 +258,7 @@ module oahu_sfd #(
   // ==========================================================================
   sfd_accumulator u_accumulator (
     .clk            (clk_sample),
-    .rst_n          (rst_sample_n),
+    .rst_n          (rst_sample_registered_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .frame_active   (frame_active),
@@ -280,7 +290,7 @@ module oahu_sfd #(
 
   sfd_detector u_detector (
     .clk                  (clk_sample),
-    .rst_n                (rst_sample_n),
+    .rst_n                (rst_sample_registered_n),
     .frame_begin          (frame_begin),
     .accumulating         (accumulating),
     .cfg_seed_ratio       (cfg_seed_ratio),
@@ -309,7 +319,7 @@ module oahu_sfd #(
 
   sfd_frame_ctrl u_frame_ctrl (
     .clk                       (clk_sample),
-    .rst_n                     (rst_sample_n),
+    .rst_n                     (rst_sample_registered_n),
     .lvl_valid                 (lvl_valid),
     .start_s2                  (start_s2),
     .code_index_s2             (code_index_s2),
@@ -376,7 +386,7 @@ module oahu_sfd #(
 
   sfd_first_path u_first_path (
     .clk           (clk_sample),
-    .rst_n         (rst_sample_n),
+    .rst_n         (rst_sample_registered_n),
     .fp_start      (fp_start),
     .fp_window     (cfg_fp_window),
     .fp_noise_gain (cfg_noise_gain),
@@ -475,7 +485,7 @@ module oahu_sfd #(
 
   sfd_host_bridge u_bridge (
     .clk                       (clk_sample),
-    .rst_n                     (rst_sample_n),
+    .rst_n                     (rst_sample_registered_n),
     .hresetn                   (hresetn_registered),
     .copy_request              (copy_request),
     .copy_acknowledge          (copy_acknowledge),

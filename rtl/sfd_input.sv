@@ -6,7 +6,8 @@ module sfd_input #(
   parameter int SAMPLE_BITS = 2
 ) (
   input  logic                     clk,
-  input  logic                     rst_n,
+  input  logic                     rst_pin_n,  // reset pin, S1 registers only
+  input  logic                     rst_n,      // registered copy, one cycle later
 
   input  logic [47:0]              fe_sample,
   input  logic                     fe_valid,
@@ -34,9 +35,12 @@ module sfd_input #(
   // ==========================================================================
   // S1 pin registers
   // ==========================================================================
+  // These take the reset pin itself, so a sample presented in the release
+  // cycle is taken; S2 and every later stage take the registered copy, which
+  // releases one cycle later, together with the S1 data.
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       in_valid <= 1'b0;
       in_start <= 1'b0;
     end else begin

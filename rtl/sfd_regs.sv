@@ -382,7 +382,9 @@ module sfd_regs (
     end
   end
 
-  // Frame summary
+  // Frame summary. A status return captured while SAMPLE_IN_RESET reads 1 is
+  // taken whole but for CIR_VALID, which a sample-domain reset clears: the
+  // host page is undefined from then until a later frame swaps pages.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       last_result <= 3'd0;
@@ -393,7 +395,9 @@ module sfd_regs (
       last_result <= return_result;
       last_frame  <= return_frame;
       cir_frame   <= return_cir_frame;
-      cir_valid   <= return_cir_valid;
+      cir_valid   <= return_cir_valid & ~sample_in_reset;
+    end else if (sample_in_reset) begin
+      cir_valid   <= 1'b0;
     end
   end
 
