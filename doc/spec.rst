@@ -62,8 +62,8 @@ WINDOW          510    Samples held by the correlator window (85 cycles)
 DELAY           1016   Delay of the correlator output ahead of the
                        accumulator (two symbols)
 STROBE_LATENCY  11     Cycles from the pins to the strobe (section 3.4)
-SAMPLE_RESET_   1      Cycles from the first edge with rst_sample_n low
-LATENCY                to the outputs' reset values (section 11)
+RESET_LATENCY   1      Cycles from the first edge with rst_sample_n low
+                       to the outputs' reset values (section 11)
 ==============  =====  ==================================================
 
 A cycle k is the clk_sample period that ends at rising edge k. An input in cycle
@@ -518,7 +518,7 @@ their reset values from that edge. rst_sample_n acts on the S1 pin registers at
 the first rising edge with the pin low, so no sample or start is taken from that
 edge, and on the rest of the sample domain one edge later: sfd_strobe, ts_valid
 and ts_record take their reset values from the second rising edge with the pin
-low (SAMPLE_RESET_LATENCY, 1 cycle after the pin's first low edge) and keep them
+low (RESET_LATENCY, one cycle after the pin's first low edge) and keep them
 until one edge after the pin is sampled high again. A record handshake
 (ts_valid and ts_ready both high) at the first edge with the pin low completes as
 usual. The clocks must run during reset. No port accepts a transfer while the
