@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# lef_notch.py : clear the notch from a LEF abstract's obstructions
+# lef_notch.py : clear the notch and free layers in a LEF abstract
 # ============================================================================
 """Cut every obstruction rectangle of the abstract against the notch, the
-northeast corner left free for the chip, so that the top can route there."""
+northeast corner left free for the chip, so that the top can route there.
+Layers named with --free lose their obstruction altogether: the block's met5
+holds only the supply straps, which are pins, and the rest is the chip's."""
 
 import argparse
 import re
@@ -35,19 +37,29 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--notch", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--free", nargs="*", default=[], metavar="LAYER")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     text = open(args.lef).read().splitlines()
     out = []
     in_obs = False
+    layer = None
     cut = 0
+    freed = 0
     for line in text:
         stripped = line.strip()
         if stripped == "OBS":
             in_obs = True
         elif in_obs and stripped == "END":
             in_obs = False
+        elif in_obs and stripped.startswith("LAYER "):
+            layer = stripped.split()[1]
+            if layer in args.free:
+                freed += 1
+                continue
+        if in_obs and layer in args.free:
+            continue
         match = RECT.match(line) if in_obs else None
         if match is None:
             out.append(line)
@@ -64,8 +76,10 @@ def main():
     # had none to cut, or the notch coordinates are wrong.
     if cut == 0:
         sys.exit(f"lef_notch: no obstruction of {args.lef} crosses the notch")
+    if freed != len(set(args.free)):
+        sys.exit(f"lef_notch: {args.lef} has no obstruction on some of {' '.join(args.free)}")
     open(args.out, "w").write("\n".join(out) + "\n")
-    print(f"lef_notch: {cut} obstructions cut at the notch")
+    print(f"lef_notch: {cut} obstructions cut at the notch, {freed} layers freed")
 
 
 if __name__ == "__main__":

@@ -10,7 +10,10 @@ read_liberty build/flow/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lib
 read_db $::env(ODB)
 read_spef $::env(SPEF)
 
-# The model SDC has no driving cells, which would be counted into every arc.
+# The model SDC has no driving cells, which would be counted into every arc,
+# and no port loads. A port load changed after the first timing update, which
+# the SDC itself runs, no longer reaches the delays, so write_timing_model
+# cannot set it aside and the chip would count it a second time.
 set sdc_mode func
 set ::clock_tree_built 1
 source $::env(MODEL_SDC)
