@@ -25,8 +25,10 @@ excluded).
 
 The findings are listed in the following table. Findings 1 to 10 come from the
 first review, 11 to 16 from the second, 17 and 18 from the first runs of the
-model and the testbench, 19 to 23 from the layout and sign-off runs, and 24
-and 25 from extending the testbench against surviving mutants. The
+model and the testbench, 19 to 23 from the layout and sign-off runs, 24
+and 25 from extending the testbench against surviving mutants, and 26 to 36
+from a third review, which worked the registered sample reset through the
+requirements and the specification alone. The
 last column names the testbench run (+test=NAME), the reference model case or
 the implementation run that covers each finding.
 Their results are recorded with the runs.
@@ -228,22 +230,105 @@ Their results are recorded with the runs.
 |     | fell to -2.6 ns and 9,206 pins     |          |                                    |                        |
 |     | broke the slew limit.              |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 24  | During and after a reset of the    | moderate | Open. The RTL frozen at 02e6971    | bench run              |
-|     | sample domain alone, STATUS still  |          | keeps the miss. The bench run      | sample_reset_cir_valid |
-|     | reads CIR_VALID 1 with the old     |          | sample_reset_cir_valid shows it    | (make bench-misses),   |
-|     | CIR_FRAME (0x0101001a while        |          | and stays out of the sign-off      | failing                |
-|     | SAMPLE_IN_RESET reads 1), until    |          | bench list. The fix, in the next   |                        |
-|     | the next status return. The        |          | RTL revision, clears cir_valid in  |                        |
-|     | interface (section 5.4) and the    |          | sfd_regs while the hclk side sees  |                        |
-|     | reset table of the specification   |          | SAMPLE_IN_RESET and keeps a status |                        |
-|     | want CIR_VALID 0 until a later     |          | return in flight whole or drops    |                        |
-|     | frame swaps pages. sfd_regs        |          | it. A copy of the RTL with only    |                        |
-|     | changes cir_valid only at hresetn  |          | the clear passes the run.          |                        |
-|     | and at a status return.            |          |                                    |                        |
+| 24  | During and after a reset of the    | moderate | RTL after freeze (4111e9a):        | +test=sample_reset_cir |
+|     | sample domain alone, STATUS still  |          | sfd_regs clears cir_valid while    | _valid; make bench-    |
+|     | read CIR_VALID 1 with the old      |          | SAMPLE_IN_RESET reads 1, and a     | misses                 |
+|     | CIR_FRAME (0x0101001a while        |          | status return captured then is     |                        |
+|     | SAMPLE_IN_RESET read 1), until the |          | taken whole but for CIR_VALID. The |                        |
+|     | next status return. The interface  |          | run sample_reset_cir_valid failed  |                        |
+|     | (section 5.4) and the reset table  |          | on 02e6971 and joins the sign-off  |                        |
+|     | of the specification want          |          | bench list.                        |                        |
+|     | CIR_VALID 0 until a later frame    |          |                                    |                        |
+|     | swaps pages.                       |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 25  | The register map of the interface  | minor    | The register map now reads         | interface register map |
 |     | gave SEED_CFG the reset value      |          | 0x0000_0008.                       | against the RTL and    |
 |     | 0x0000_0018, while the field       |          |                                    | the model              |
 |     | table, the RTL, the model and the  |          |                                    |                        |
 |     | bench use 8.                       |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 26  | The sample domain runs for one     | serious  | Section 11 of the specification    | +test=reset_latency    |
+|     | cycle after the first edge with    |          | now gives that cycle: a strobe or  | (one reset against a   |
+|     | rst_sample_n low (RESET_LATENCY),  |          | record may show, a handshake at    | held record, with      |
+|     | and the specification said nothing |          | the second edge completes, and     | ts_ready low and       |
+|     | of sfd_strobe, ts_valid and a      |          | with ts_ready low the record is    | high); no sweep of     |
+|     | record handshake in that cycle,    |          | dropped there, the only fall of    | reset offsets around   |
+|     | nor when ts_valid may fall without |          | ts_valid without a transfer.       | every output event     |
+|     | a transfer.                        |          | Resetting the outputs from the pin |                        |
+|     |                                    |          | was not taken, since it brings     |                        |
+|     |                                    |          | back the port budget path.         |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 27  | The minimum reset lengths were     | serious  | Open. The specification keeps 8    | +test=resets at        |
+|     | derived from the far side seeing   |          | and 4 cycles; the round-trip       | minimum length in each |
+|     | the reset, not from a handshake's  |          | derivation and a longer minimum    | cycle of a crossing;   |
+|     | round trip. Worked through with    |          | (10 and 5 cycles) are not yet      | no run sweeps the hclk |
+|     | the specification's figures, the   |          | taken.                             | phase                  |
+|     | margin is 4 ns for rst_sample_n at |          |                                    |                        |
+|     | 8 cycles and 8 ns for hresetn at   |          |                                    |                        |
+|     | 4, and one more register in either |          |                                    |                        |
+|     | reaction path would let a stale    |          |                                    |                        |
+|     | request or acknowledge through.    |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 28  | hresetn resets the configuration   | serious  | Open. Holding the bundle in        | none yet               |
+|     | registers that form the copy       |          | registers that hresetn does not    |                        |
+|     | bundle while a copy may be in      |          | reset needs another RTL change.    |                        |
+|     | flight, so the sample side can     |          |                                    |                        |
+|     | capture a mix of old and reset     |          |                                    |                        |
+|     | values and apply it to a frame     |          |                                    |                        |
+|     | that starts before it sees the     |          |                                    |                        |
+|     | hclk reset. The fault predates the |          |                                    |                        |
+|     | reset change.                      |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 29  | A status return requested at the   | serious  | Open. The specification (section   | none yet               |
+|     | first edge with rst_sample_n low   |          | 11) now says so; holding each      |                        |
+|     | is withdrawn at the second, so the |          | return in registers that           |                        |
+|     | hclk side may miss it or capture   |          | rst_sample_n does not reset needs  |                        |
+|     | its bundle after the sample side   |          | another RTL change.                |                        |
+|     | has reset the live fields          |          |                                    |                        |
+|     | (LAST_FRAME 0 with LAST_RESULT     |          |                                    |                        |
+|     | RECORD).                           |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 30  | The CIR readout of the interface   | minor    | The readout compares CIR_FRAME and | +test=sample_reset_cir |
+|     | (section 7.2) compared CIR_FRAME   |          | CIR_VALID of two STATUS reads.     | _valid shows CIR_VALID |
+|     | alone, which a sample-domain reset |          |                                    | 0 through the reset    |
+|     | between the reads leaves           |          |                                    |                        |
+|     | unchanged.                         |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 31  | The hclk side's view of            | minor    | Section 12 gives the synchronizer  | +test=resets (both     |
+|     | SAMPLE_IN_RESET was not defined    |          | without reset, fed from            | resets, either order)  |
+|     | through an hclk reset.             |          | rst_sample_registered_n, so an     |                        |
+|     |                                    |          | hclk reset never hides a sample    |                        |
+|     |                                    |          | reset.                             |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 32  | A pulse on rst_sample_n shorter    | minor    | Section 12 states the outcome and  | none (outside the      |
+|     | than the minimum can reset the     |          | puts such a pulse outside the      | specification)         |
+|     | sample domain unseen by the hclk   |          | specification.                     |                        |
+|     | side, and fe_start is then ignored |          |                                    |                        |
+|     | until the next copy, with nothing  |          |                                    |                        |
+|     | visible to the host.               |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 33  | The sources of the two reset       | minor    | Section 12 names                   | signoff crossings      |
+|     | crossings were not named.          |          | rst_sample_registered_n and        |                        |
+|     |                                    |          | hresetn_registered, both registers |                        |
+|     |                                    |          | without reset.                     |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 34  | The unit interface of sfd_input    | minor    | Section 18.3 lists rst_pin_n and   | signoff rtl and equiv  |
+|     | listed one reset, and the source   |          | rst_n and where each comes from.   |                        |
+|     | of the registered copy was not     |          |                                    |                        |
+|     | given.                             |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 35  | Some lines contradicted the        | editoria | The interface, sections 2.2 and    | +test=resets           |
+|     | change: the hclk registers 'not    | l        | 8.2, now read so. The Levels row   |                        |
+|     | reset by rst_sample_n' (CIR_VALID  |          | of 8.1 and the wording of the      |                        |
+|     | and dirty change), and an access   |          | reset of both domains were not     |                        |
+|     | that 'never waits' on a sample     |          | changed.                           |                        |
+|     | domain in reset (a waiting CIR     |          |                                    |                        |
+|     | read ends with ERROR only once     |          |                                    |                        |
+|     | SAMPLE_IN_RESET is seen).          |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 36  | 'First cycle after the reset' was  | editoria | Section 11 defines it as the cycle | +test=resets (first    |
+|     | ambiguous for rst_sample_n, whose  | l        | that ends at the first edge with   | cycle after each       |
+|     | release reaches the S1 registers   |          | the pin high, in which fe_valid    | reset),                |
+|     | one edge before the rest of the    |          | and fe_start are taken and the     | +test=reset_latency    |
+|     | domain.                            |          | outputs are still 0.               |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+

@@ -12,3 +12,6 @@ hardened as one flat block in sky130_fd_sc_hd. Its documents are listed below.
   meet.
 * `oahu_sfd design review <design_review.rst>`_ lists the findings of the
   reviews of the plan and the test or run that covers each.
+* `oahu_sfd integration notes <integration.rst>`_ give the placement of the two
+  copies in the chip, their supplies, clocks, resets, port budgets, scan, views
+  and open items.

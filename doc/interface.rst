@@ -91,8 +91,10 @@ wait state.
 Every access is a word access. Register accesses complete with no wait state,
 with two exceptions. A read of a CIR tap waits until the sample domain has served
 it (section 7). A write to a configuration register waits while a configuration
-copy is in flight. An access that needs the sample domain while it is in reset
-gets the two-cycle ERROR response and never waits on it. Only CIR reads need the
+copy is in flight. An access that needs the sample domain while the hclk side
+sees it in reset (SAMPLE_IN_RESET) gets the two-cycle ERROR response; a CIR read
+that is already waiting when the reset arrives ends with ERROR once
+SAMPLE_IN_RESET is seen. Only CIR reads need the
 sample domain.
 
 3 Sample stream
@@ -417,8 +419,9 @@ address or resource, and the order where it is free.
 ---------------
 
 A readout that must come from one frame is made with HOST_HOLD set. The host
-writes CTRL.HOST_HOLD = 1, reads CIR_FRAME, reads the taps and reads CIR_FRAME
-again. Equal values show that every tap came from that frame. A frame that ended
+writes CTRL.HOST_HOLD = 1, reads STATUS, reads the taps and reads STATUS
+again. Equal CIR_FRAME with CIR_VALID 1 in both reads shows that every tap came
+from that frame; a sample-domain reset between the reads clears CIR_VALID. A frame that ended
 shortly before HOST_HOLD reached the sample domain may still have swapped, and
 its status return can reach the hclk side after the first read of CIR_FRAME,
 which is why the second read is needed. The host then writes
@@ -496,7 +499,9 @@ rst_sample_n  ts_ready             No effect, ts_valid is 0
 rst_sample_n  CIR read             ERROR while SAMPLE_IN_RESET still reads 1, then
                                    served with CIR_VALID 0
 rst_sample_n  Register access      As usual. The hclk registers are not reset by
-                                   rst_sample_n.
+                                   rst_sample_n, but CIR_VALID reads 0 from
+                                   SAMPLE_IN_RESET on and dirty is set when
+                                   the reset ends.
 Both          Any                  As after each reset alone. One copy of the reset
                                    values follows once both are over.
 ============  ===================  ==================================================

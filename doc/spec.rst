@@ -521,8 +521,18 @@ and ts_record take their reset values from the second rising edge with the pin
 low (RESET_LATENCY, one cycle after the pin's first low edge) and keep them
 until one edge after the pin is sampled high again. A record handshake
 (ts_valid and ts_ready both high) at the first edge with the pin low completes as
-usual. The clocks must run during reset. No port accepts a transfer while the
-logic behind it is in reset.
+usual. In the cycle between the first and second edges with the pin low the
+sample domain still runs: sfd_strobe may be high in it, and ts_valid may be high
+with a held record or one formed at the first edge. ts_valid and ts_ready both
+high at the second edge is a completed transfer, and with ts_ready low the record
+is dropped there, the only case in which ts_valid falls without a transfer. A
+status return requested at the first edge is withdrawn at the second, so the
+hclk side may miss it or capture it with fields already reset (design review,
+finding 29). The first cycle after
+a sample-domain reset is the cycle that ends at the first edge with the pin
+high; fe_valid and fe_start are taken in it, and sfd_strobe and ts_valid are 0
+in it and in the next. The clocks must run during reset. No port accepts a
+transfer while the logic behind it is in reset.
 
 The minimum lengths are 8 clk_sample cycles for rst_sample_n and 4 hclk cycles
 for hresetn, unchanged by the registered copy, which keeps the pin's length in
@@ -566,7 +576,13 @@ stable behind a synchronized request. Multi-bit values never pass through
 synchronizers. Every crossing path is bounded by set_max_delay
 -ignore_clock_latency of 12.0 ns. The single-bit levels HOST_HOLD, FRAME_ACTIVE,
 SAMPLE_IN_RESET and the hclk reset seen by the sample side cross by two-flop
-synchronizers. The request and acknowledge bits of the three four-phase
+synchronizers, each fed from a register without reset: SAMPLE_IN_RESET from
+rst_sample_registered_n, inverted after the second stage, through a
+synchronizer that no reset clears, so that an hclk reset never hides a sample
+reset; the hclk reset from hresetn_registered. A pulse on rst_sample_n shorter
+than the minimum length is outside this specification: it can reset the
+sample domain unseen by the hclk side, and fe_start is then ignored until the
+next configuration copy. The request and acknowledge bits of the three four-phase
 handshakes below also cross through sfd_sync, and each side's reset returns its
 half to zero. A new request is raised only after the acknowledge of the previous
 one has been seen low.
@@ -894,7 +910,11 @@ them.
 18.3 Input and correlator
 -------------------------
 
-The signals of sfd_input (clk, rst_n) are listed in the following table. Lane j
+The signals of sfd_input (clk, rst_pin_n, rst_n) are listed in the following
+table. rst_pin_n is the rst_sample_n pin and resets only in_valid and in_start.
+rst_n is rst_sample_registered_n, the pin registered once without reset in the
+top level, and resets lvl_valid and start_s2; the same register resets every
+other sample-domain unit and feeds the SAMPLE_IN_RESET synchronizer. Lane j
 of the level vectors is at [B*j+B-1 : B*j] and carries v of section 3.1 as a
 B-bit two's complement value.
 
@@ -906,8 +926,8 @@ fe_valid       in         1      Block input pin
 fe_start       in         1      Block input pin
 fe_code_index  in         5      Block input pin
 tb_time        in         40     Block input pin
-in_valid       out        1      S1 register, reset
-in_start       out        1      S1 register, reset
+in_valid       out        1      S1 register, reset by rst_pin_n
+in_start       out        1      S1 register, reset by rst_pin_n
 in_code_index  out        5      S1 register, not reset
 in_time        out        40     S1 register, not reset
 lvl_i          out        6B     Requantized I levels at S2

@@ -1,0 +1,395 @@
+==========================
+oahu_sfd integration notes
+==========================
+
+1 Design
+========
+
+The radio chip carries two copies of oahu_sfd, one per receive antenna. Both
+are the same flat block, an L whose northeast corner (the notch) is left to the
+front end, and each copy has its own front-end block placed in its notch. The
+copies are placed from the abstract and timed from the Liberty models of
+section 9.
+
+Values set by the specification or by the flow are given where they are used.
+Every figure measured on a layout is listed once, with the run that made it, in
+section 10, so that the release run's figures can replace them in one place.
+The figures given now are those of run r12.
+
+2 Placement
+===========
+
+2.1 Outline and orientation
+---------------------------
+
+The die is the L's bounding box, 3,141.80 x 2,094.40 um, which is 6,830 sites of
+0.46 um by 770 rows of 2.72 um. The notch is 1,256.72 x 943.84 um. One copy is
+placed in orientation R0, with its notch in the northeast corner, and the other
+is mirrored about the vertical axis (MY), with its notch in the northwest
+corner. Mirroring moves the west-edge pins to the east edge and runs the notch
+pins westward from the inner corner. It keeps every y coordinate, so both copies
+meet the chip's met5 supply straps alike when their origins are on the same y
+modulo 27.2 um (section 3). The shapes of each orientation are listed in the
+following table, in block coordinates.
+
+=========================  ========================  =======================
+Shape                      R0                        MY
+=========================  ========================  =======================
+Die                        (0, 0) to                 (0, 0) to
+                           (3,141.80, 2,094.40)      (3,141.80, 2,094.40)
+Notch                      (1,885.08, 1,150.56) to   (0, 1,150.56) to
+                           (3,141.80, 2,094.40)      (1,256.72, 2,094.40)
+Inner corner of the notch  (1,885.08, 1,150.56)      (1,256.72, 1,150.56)
+Placement keep-out         (1,846.90, 1,112.48) to   (0, 1,112.48) to
+                           (3,141.80, 2,094.40)      (1,294.90, 2,094.40)
+AHB-Lite and scan pins     West edge                 East edge
+Timebase and record pins   South edge                South edge
+=========================  ========================  =======================
+
+Each copy is placed with its origin on the chip's site and row grid and with
+its y chosen so that its met5 straps lie on the chip's (section 3).
+
+2.2 Notch, keep-out and halo
+----------------------------
+
+Nothing of the block lies in the notch. It has no rows, cells or grid, and the
+block's routing obstructions cover it on met1 to met5. The abstract leaves the
+notch free on every layer for the front-end block. Inside the block, rows,
+cells and straps keep a core margin of 38.18 um (x) and 38.08 um (y) from every
+edge, the two notch edges included. The block's placement keep-out
+is therefore the notch widened by that margin to the west and south, as given
+in the table above.
+
+Only the pins lie on the edge, so the block needs no placement halo from the
+chip. The chip keeps routing tracks free on met2 along the south edge and the
+notch's south-facing edge, and on met3 along the pin-carrying vertical edge, to
+reach the pins.
+
+2.3 Pins
+--------
+
+Pins on horizontal edges are on met2 and pins on vertical edges on met3
+(oahu_sfd specification, section 15.3). The 57 notch pins are placed one by one
+in a fixed order on a pitch of 2.76 um, the first 20.01 um from the inner
+corner. Every other pin is placed by the pin placer within its edge range, so
+its position is taken from the release run's abstract. The pins of R0 are
+listed in the following table.
+
+======================  =====  ===========================================  ==========================
+Edge (R0)               Layer  Ports                                        Range (um)
+======================  =====  ===========================================  ==========================
+Notch, south-facing     met2   clk_sample, rst_sample_n, fe_valid,          Centres x = 1,905.09 to
+                               fe_start, fe_code_index[0] to [4],           2,059.65 at y = 1,150.56
+                               fe_sample[0] to [47], in this order from
+                               the inner corner
+South                   met2   sfd_strobe, ts_valid, ts_ready, tb_time,     x = 58.18 to 40 um west
+                               ts_record, in the placer's order             of u_dly0
+West, lower             met3   scan_en, test_mode, scan_in, scan_out, in    y = 58.08 to 440.77
+                               the placer's order
+West, upper             met3   AHB-Lite, hclk, hresetn, in the placer's     y = 460.77 to 1,047.20
+                               order
+======================  =====  ===========================================  ==========================
+
+In MY the notch pins keep their order from the inner corner, so clk_sample is at
+x = 1,236.71 um and fe_sample[47] at 1,082.15 um. The spans that the pins take
+within their ranges are given in section 10.
+
+3 Supplies and met5
+===================
+
+VDD and VSS are the block's only supply pins. They are the met5 straps of its
+grid, horizontal, 1.6 um wide and 27.2 um (ten rows) apart for each net, with
+the two nets alternating every 13.6 um. In the grid settings this is a pitch of
+27.2 um at an offset of 13.6 um from the core's south edge (y = 38.08 um). The
+straps run from core edge to core edge. In the south arm they span x = 38.18 to
+3,103.62 um, and in the west arm they start at x = 38.18 um and end at the
+notch, at 1,884.50 um (VDD) or 1,883.48 um (VSS). Their positions are listed in
+the following table.
+
+===  ==========================  ==========  ===============
+Net  Centre y (um)               South arm   West arm
+===  ==========================  ==========  ===============
+VSS  51.68 + 27.2k, k = 0 to 73  41 straps   33 straps
+VDD  65.28 + 27.2k, k = 0 to 73  40 straps   34 straps
+===  ==========================  ==========  ===============
+
+The chip's met5 supply straps use the same pitch and run over the block's
+straps, which connects them by overlap. Every strap of both nets is to be
+connected, because the block's IR drop (section 4) is computed with all 74
+straps of each net held at the supply. The west-arm straps end 0.58 um or
+1.60 um short of the notch edge, so a met5 shape of the chip in the notch next
+to a strap end either continues that strap or keeps met5 spacing from it.
+
+Between neighbouring straps 12.0 um of met5 is clear. The chip may route met5
+there, parallel to the straps and at met5 spacing from them, but places no via
+down into the block, since met1 to met4 over the L belong to the block. The
+block's own met4 straps (1.6 um wide at a pitch of 27.14 um) and their
+connections to the SRAMs' met4 supply pins lie under met5 and are internal. The
+r12 abstract does not yet show this met5 space (section 11).
+
+4 Power and IR drop
+===================
+
+Static IR drop must stay within 3% per rail (54 mV at 1.80 V), at tt_025C_1v80
+with the activity of the sustained workload (oahu_sfd specification,
+section 16). The block is one level, so the specification gives it the whole
+3%. Sign-off computes the drop with the met5 straps held at the supply, so the
+chip's own drop up to the straps is not included. The block's measured share is
+given in section 10.
+
+Power is given per copy at tt_025C_1v80 on the sustained workload, with both
+clocks at their functional periods. Each SRAM counts its Liberty power plus
+6 mW, since the SRAM model is typical-only. The power and the IR drop are
+therefore estimates, and both overstate the SRAMs' share. The two copies at work
+draw twice the figure of one.
+
+5 Clocks
+========
+
+5.1 Clock pins and latency
+--------------------------
+
+The block has two clocks, asynchronous to each other, listed in the following
+table. Every crossing between them is synchronized inside the block (oahu_sfd
+specification, section 12).
+
+==========  ====================  ==============  ====================  ==============
+Clock pin   Functional period     Shift period    Position              Driver assumed
+==========  ====================  ==============  ====================  ==============
+clk_sample  12.019 ns (83.2 MHz)  40 ns (25 MHz)  Notch, first pin      clkbuf_8
+hclk        20 ns (50 MHz)        40 ns (25 MHz)  West (R0), AHB range  clkbuf_8
+==========  ====================  ==============  ====================  ==============
+
+The chip's clock tree treats each copy's clock pin as a sink with an insertion
+delay. The clock reaches the port registers at the latency given per corner in
+section 10, early and late with the 5% OCV of the constraints. The port budgets
+of section 7 count from the reference latency, the arrival at the register
+nearest the mean arrival over every register of the clock. The Liberty models
+give a minimum and a maximum clock tree path for each clock pin for the chip's
+clock tree synthesis. These span more than the port registers and are listed in
+section 10 beside the database figures.
+
+5.2 Two copies and their timestamps
+-----------------------------------
+
+A timestamp counts samples, not clock edges. Frame sample a arrived at
+tb_start + 128a, where tb_start is the tb_time value of the frame's start cycle
+(oahu_sfd specification, section 7). A copy's clock phase therefore enters its
+timestamps only through the cycle in which each value is taken. One unit is
+1/128 chip, 15.65 ps at 499.2 Mchip/s, and one clk_sample cycle is 768 units.
+The effect of each kind of skew between the two copies is listed in the
+following table.
+
+===================================  ===============================================
+Skew                                 Effect on the difference of the timestamps
+===================================  ===============================================
+Between the two clock pins           None, while every port budget of both copies
+                                     is met
+tb_time one cycle off in one copy    768 units (12.019 ns) for each cycle
+tb_time bits split between cycles    Unbounded, since a carry can change any of the
+                                     40 bits (only after a missed budget)
+Front-end sampling instants d apart  d in units (63.9 units per ns), added to the
+                                     difference of the path arrivals
+===================================  ===============================================
+
+Both copies therefore take tb_time from one counter, each in the cycle that
+carries its samples. A skew between the two clock pins counts against the
+6.0 ns input budget and the 0 ns minimum of tb_time at each copy.
+
+6 Resets
+========
+
+Each domain has its own reset pin, active low and synchronous to its clock at
+the pin. The block has no reset synchronizer, so the chip's reset controller
+releases each reset synchronously to its clock within the pin's input budget.
+The clocks must run during reset, and the release order of the two resets is
+free. The resets are listed in the following table.
+
+============  ==========  =================  ===============================================
+Reset pin     Clock       Minimum length     Outputs at their reset values
+============  ==========  =================  ===============================================
+rst_sample_n  clk_sample  8 cycles           sfd_strobe, ts_valid and ts_record from the
+                          (96.15 ns)         second rising edge with the pin low, until one
+                                             edge after the pin is sampled high
+hresetn       hclk        4 cycles (80 ns)   hrdata and hresp (0) and hreadyout (1) from
+                                             the first rising edge with the pin low
+============  ==========  =================  ===============================================
+
+rst_sample_n reaches only the pin registers of fe_valid and fe_start and one
+register beside them, whose output resets the rest of the sample domain a cycle
+later (oahu_sfd specification, section 11). The sample-side outputs therefore
+have a reset latency of one cycle. The sample domain still runs in the cycle
+after the first edge with the pin low, so sfd_strobe and ts_valid can still be
+high in it, and a record handshake at that edge completes as usual. fe_valid
+and fe_start are not taken from that edge. The specification gives the
+outcome at each edge. The minimum lengths are unchanged, and each is long
+enough for the other domain's synchronizer to see the reset.
+
+7 Port budgets by mode
+======================
+
+Every input and output is timed in func and in shift mode against a budget
+counted from the reference latency of its clock (section 5.1). The minimum input
+and output delay is 0 ns at every port. The budgets are listed in the following
+table.
+
+=================================  ==========  ===================  ================
+Ports                              Clock       func                 shift
+=================================  ==========  ===================  ================
+fe_*, rst_sample_n                 clk_sample  Input 4.2 ns         Input 16.0 ns
+tb_time, ts_ready                  clk_sample  Input 6.0 ns         Input 16.0 ns
+sfd_strobe, ts_valid, ts_record    clk_sample  Output 6.0 ns        Output 16.0 ns
+AHB-Lite inputs, hresetn           hclk        Input 10.0 ns        Input 16.0 ns
+hrdata, hreadyout, hresp           hclk        Output 11.0 ns       Output 16.0 ns
+scan_in[6:0], scan_out[6:0]        clk_sample  4.81 ns (40%)        16.0 ns
+scan_in[7], scan_out[7]            hclk        8.0 ns (40%)         16.0 ns
+scan_en, test_mode                 Both        Held at 0            Input 16.0 ns
+=================================  ==========  ===================  ================
+
+In shift every budget is 40% of the 40 ns period. The budgets assume inputs
+driven by sky130_fd_sc_hd__buf_2 (the clocks by clkbuf_8), 20 fF on every output
+and 10 fF on the notch inputs. The worst slacks at the budgets are given in
+section 10.
+
+8 Scan and test controls
+========================
+
+Full scan has eight chains, chain i from scan_in[i] to scan_out[i]. Chains 0 to
+6 shift on clk_sample and chain 7 on hclk. No chain crosses a clock, so the
+block has no lockup latch, and a chip that joins chains of different clocks or
+of the two copies adds its own lockup stage. The modes are set by the two test
+controls, as listed in the following table.
+
+=====  =======  =========  ==============================
+Mode   scan_en  test_mode  Clock periods
+=====  =======  =========  ==============================
+func   0        0          12.019 ns (clk_sample), 20 ns
+                           (hclk)
+shift  1        1          40 ns each
+=====  =======  =========  ==============================
+
+Only these two modes are constrained. A capture with scan_en = 0 and
+test_mode = 1 is not a mode of the constraints and is not timed.
+
+In shift the clock gates are transparent, since their test enable is scan_en or
+test_mode. scan_out is tied low in the RTL, so a chip simulation on the RTL sees
+0 there. The chains exist in the netlist and the layout only. The chain lengths
+of the run are given in section 10.
+
+9 Views
+=======
+
+`make views` writes the hand-off views from the ECO database into build/views.
+The views of r12 are listed in the following table.
+
+============  ==========================  ==========================================  ==========================
+View          File                        Made by                                     Corners
+============  ==========================  ==========================================  ==========================
+Layout        oahu_sfd.gds                Copy of the ECO database's GDS, with the    None
+                                          SRAM layouts
+Abstract      oahu_sfd.lef                write_abstract_lef with occupied layers     None
+                                          bloated, then every obstruction cut at the
+                                          notch
+Timing model  oahu_sfd_CORNER.lib         write_timing_model in func mode from the    ss_100C_1v60 (slow
+                                          netlist, the extraction and the             extraction), tt_025C_1v80
+                                          constraints without driving cells, one      (the flow's typical
+                                          OpenROAD session per corner                 extraction), ff_n40C_1v95
+                                                                                      (fast extraction)
+Netlist       oahu_sfd.v                  The ECO's netlist, with the scan chains     None
+Parasitics    oahu_sfd.spef               The flow's typical extraction               tt_025C_1v80
+Constraints   oahu_sfd.sdc, .func.sdc,    Copies of the block's constraints           Every corner
+              .shift.sdc
+============  ==========================  ==========================================  ==========================
+
+The abstract and the timing models are the views for placing and timing the
+copies in the chip. The SRAM arcs in all three timing models come from the
+typical-only SRAM model with its 10% derate, so every path through an SRAM is an
+estimate.
+
+10 Measured figures
+===================
+
+Every figure measured on a layout and used in these notes is listed in the
+following table with the run that made it. Run r12 is the ECO database of RTL
+02e6971 at flow ae85519. The OpenSTA figures read that database in func mode,
+one corner a session, with the ECO's slow and fast extractions at ss and ff and
+the sign-off's extraction at tt. The sample port registers are those at fe_*,
+tb_time, ts_ready, sfd_strobe, ts_valid and ts_record, and the AHB port
+registers those at the AHB-Lite ports other than hresetn. Latencies are early to
+late, with the 5% OCV of the constraints. Figures resting on the typical-only
+SRAM model are estimates.
+
+=================================================  ============================================  ==============================
+Figure                                             Value                                         Run and source
+=================================================  ============================================  ==============================
+clk_sample latency, sample port registers, ss      3.949 to 5.520 ns (125 registers)             r12, OpenSTA on the database
+clk_sample latency, sample port registers, tt      2.159 to 3.009 ns                             r12, OpenSTA on the database
+clk_sample latency, sample port registers, ff      1.386 to 1.917 ns                             r12, OpenSTA on the database
+clk_sample reference latency, ss, tt, ff           4.757, 2.594, 1.658 ns                        r12 sign-off
+clk_sample reference latency, tt, flow extraction  2.641 ns                                      r12, OpenSTA, the flow's
+                                                                                                 typical extraction
+hclk latency, AHB port registers, ss, tt, ff       1.553 to 1.936, 0.857 to 1.064, 0.550 to      r12, OpenSTA on the database
+                                                   0.681 ns
+hclk reference latency, ss, tt, ff                 1.750, 0.964, 0.620 ns                        r12 sign-off
+Port-register skew, clk_sample, ss                 0.774 ns, 14 of 602 registers over 0.5 ns     r12 sign-off
+                                                   (missed)
+Liberty clock tree path, clk_sample (rise)         3.597 to 5.858 ns at ss, 2.003 to 3.270 at    r12 views
+                                                   tt, 1.265 to 2.039 at ff
+Liberty clock tree path, hclk (rise)               1.323 to 1.533 ns at ss, 0.745 to 0.862 at    r12 views
+                                                   tt, 0.473 to 0.542 at ff
+Worst setup slack at the port budgets, func, ss    -0.233 ns at rst_sample_n (missed), and at    r12, OpenSTA on the database
+                                                   least +1.084 ns on every other port group
+                                                   (tb_time, ts_ready)
+Worst hold slack at the port budgets, func, ff     +0.083 ns (tb_time, ts_ready)                 r12, OpenSTA on the database
+Setup slack, func, ss                              -0.233 ns, 16 of 15,081 endpoints (missed,    r12 sign-off
+                                                   estimate)
+Hold slack, func                                   -0.025 ns at tt on 1 endpoint, -0.039 ns at   r12 sign-off
+                                                   ff on 3 (missed)
+Setup slack, shift, ss                             +8.471 ns                                     r12 sign-off
+Clock slew, register clock pins, tt                289.4 ps, 28 of 7,309 pins over 150 ps        r12 sign-off
+                                                   (missed)
+Slew over 0.5 ns, ss                               1,381 pins (missed)                           r12 sign-off
+SRAM read-data outputs over capacitance            9 (missed)                                    r12 sign-off
+rst_sample_n port registers                        535, before the registered reset copy         r12, OpenSTA on the database
+Pins, south edge                                   x = 610.19 (sfd_strobe) to 1,290.07 um        r12 views, abstract
+Pins, west edge, scan                              y = 110.50 to 439.62 um                       r12 views, abstract
+Pins, west edge, AHB-Lite                          y = 659.94 to 1,046.18 um (hclk at 691.22,    r12 views, abstract
+                                                   hresetn at 768.74)
+Static IR drop, VDD                                0.814 mV, 0.045% (estimate)                   r12 sign-off
+Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r12 sign-off
+Power at tt on the workload                        166.26 mW, of which SRAMs 82.96 mW, clock     r12 sign-off
+                                                   23.02 mW, leakage 0.09 mW (estimate)
+Scan chain lengths                                 970 or 971 flops on each of chains 0 to 6,    r12, scan shift simulation
+                                                   514 on chain 7
+=================================================  ============================================  ==============================
+
+11 Open items
+=============
+
+The items below are open at r12, with their figures in section 10. The first
+three are the sign-off's open items.
+
+* Setup misses at ss, led by the rst_sample_n budget, and hold misses at tt
+  and ff on a few endpoints. The r12 layout is of RTL 02e6971, which predates
+  the registered sample reset of section 6. The RTL after r12 takes
+  rst_sample_n to three registers at the notch, which is meant to remove that
+  path. No layout of it has been run yet.
+* The port-register skew on clk_sample misses its limit of 0.5 ns, and the
+  clock slew at tt its limit of 150 ps.
+* Slew exceeds 0.5 ns on many pins at ss, and SRAM read-data outputs exceed
+  their capacitance limit.
+* The abstract is written with occupied layers bloated, so it obstructs met5
+  over the whole L, although met5 outside the straps is left to the chip
+  (oahu_sfd specification, section 15.4). A chip router reading it keeps met5
+  off both copies.
+* No tool has read the views back. Neither a placement of two copies from the
+  abstract nor a comparison of the timing models with the layout has been run.
+* The timing models cover func mode only. The tt model and the SPEF use the
+  flow's typical extraction, while sign-off extracts its own at tt, and their
+  reference latencies differ (section 10). The SPEF is given at tt only.
+* The constraints load the sign-off's clock-arrival procedures from its
+  installed path, and the mode files load the common file by a path relative to
+  the repository. They time the block itself. The chip times the copies with
+  the timing models.
+* The r12 layout keeps CIR_VALID set through a sample-domain reset (design
+  review, finding 24). The RTL after r12 clears it.
