@@ -269,22 +269,22 @@ Their results are recorded with the runs.
 |     | reaction path would let a stale    |          |                                    |                        |
 |     | request or acknowledge through.    |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 28  | hresetn resets the configuration   | serious  | Open. Holding the bundle in        | none yet               |
-|     | registers that form the copy       |          | registers that hresetn does not    |                        |
-|     | bundle while a copy may be in      |          | reset needs another RTL change.    |                        |
-|     | flight, so the sample side can     |          |                                    |                        |
-|     | capture a mix of old and reset     |          |                                    |                        |
-|     | values and apply it to a frame     |          |                                    |                        |
+| 28  | hresetn resets the configuration   | serious  | Open, found from the specification | none yet               |
+|     | registers that form the copy       |          | and not yet checked against the    |                        |
+|     | bundle while a copy may be in      |          | RTL. Holding the bundle in         |                        |
+|     | flight, so the sample side can     |          | registers that hresetn does not    |                        |
+|     | capture a mix of old and reset     |          | reset would need another RTL       |                        |
+|     | values and apply it to a frame     |          | change.                            |                        |
 |     | that starts before it sees the     |          |                                    |                        |
 |     | hclk reset. The fault predates the |          |                                    |                        |
 |     | reset change.                      |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 29  | A status return requested at the   | serious  | Open. The specification (section   | none yet               |
-|     | first edge with rst_sample_n low   |          | 11) now says so; holding each      |                        |
-|     | is withdrawn at the second, so the |          | return in registers that           |                        |
-|     | hclk side may miss it or capture   |          | rst_sample_n does not reset needs  |                        |
-|     | its bundle after the sample side   |          | another RTL change.                |                        |
-|     | has reset the live fields          |          |                                    |                        |
+| 29  | A status return requested at the   | serious  | Open, found from the specification | none yet               |
+|     | first edge with rst_sample_n low   |          | and not yet checked against the    |                        |
+|     | is withdrawn at the second, so the |          | RTL. Section 11 now says so;       |                        |
+|     | hclk side may miss it or capture   |          | holding each return in registers   |                        |
+|     | its bundle after the sample side   |          | that rst_sample_n does not reset   |                        |
+|     | has reset the live fields          |          | would need another RTL change.     |                        |
 |     | (LAST_FRAME 0 with LAST_RESULT     |          |                                    |                        |
 |     | RECORD).                           |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
