@@ -90,9 +90,9 @@ $(eval $(call stage-inputs,synth,cat $(RTL) flow/oahu_sfd/synth.tcl constraints/
 $(eval $(call stage-inputs,floorplan,cat flow/oahu_sfd/outline.tcl flow/oahu_sfd/setup.tcl flow/oahu_sfd/floorplan.tcl \
     flow/oahu_sfd/scan_replace.tcl flow/oahu_sfd/macros.tcl flow/oahu_sfd/tapcell.tcl flow/oahu_sfd/pdn.tcl \
     flow/lib/geometry.tcl; $(call settings,Floorplan)))
-$(eval $(call stage-inputs,place,cat flow/oahu_sfd/pins.tcl flow/oahu_sfd/scan.tcl flow/oahu_sfd/place.tcl; \
+$(eval $(call stage-inputs,place,cat flow/oahu_sfd/sram_buffers.tcl flow/oahu_sfd/pins.tcl flow/oahu_sfd/scan.tcl flow/oahu_sfd/place.tcl; \
     $(call settings,Placement); echo $(PLACE_DENSITY)))
-$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock.tcl flow/oahu_sfd/clock_gates.tcl; $(call settings,Clock tree and repair)))
+$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock_setup.tcl flow/oahu_sfd/clock_tree.tcl flow/oahu_sfd/clock.tcl; $(call settings,Clock tree and repair)))
 $(eval $(call stage-inputs,groute,cat flow/oahu_sfd/route.tcl flow/oahu_sfd/antenna.tcl; $(call settings,Routing)))
 $(eval $(call stage-inputs,route,$(call settings,Routing)))
 $(eval $(call stage-inputs,finish,$(call settings,Finish)))
@@ -229,23 +229,7 @@ SIGNED_GDS := $(ECO_GDS)
 signed-exists:
 	@test -f $(SIGNED) -a -f $(SIGNED_GDS) || { echo "no ECO database $(SIGNED): run make eco"; exit 1; }
 
-views: signed-exists
-	@mkdir -p $(VIEWS)
-	cp $(SIGNED_GDS) $(VIEWS)/oahu_sfd.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/oahu_sfd.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/oahu_sfd.spef
-	cp constraints/oahu_sfd.sdc constraints/oahu_sfd.func.sdc constraints/oahu_sfd.shift.sdc $(VIEWS)/
-	ODB=$(SIGNED) OUT=$(VIEWS)/oahu_sfd_bloated.lef $(OPENROAD) flow/views/abstract.tcl > $(VIEWS)/abstract.log 2>&1
-	$(PYTHON) flow/views/lef_notch.py $(VIEWS)/oahu_sfd_bloated.lef --notch $(NOTCH) --out $(VIEWS)/oahu_sfd.lef
-	grep -v set_driving_cell constraints/oahu_sfd.sdc > $(VIEWS)/model.sdc
-	for corner in $(CORNERS); do \
-	    case $$corner in ss_*) spef=$(ECO_RESULTS)/eco_slow.spef;; ff_*) spef=$(ECO_RESULTS)/eco_fast.spef;; \
-	        *) spef=$(ECO_RESULTS)/6_final.spef;; esac; \
-	    CORNER=$$corner ODB=$(SIGNED) SPEF=$$spef MODEL_SDC=$(VIEWS)/model.sdc \
-	        OUT=$(VIEWS)/oahu_sfd_$$corner.lib $(OPENROAD) flow/views/timing_model.tcl \
-	        > $(VIEWS)/timing_model_$$corner.log 2>&1 || exit 1; \
-	    test -s $(VIEWS)/oahu_sfd_$$corner.lib || exit 1; done
-	ls -l $(VIEWS)
+include flow/views/views.mk
 
 # ============================================================================
 # Own checks on the final database
@@ -278,7 +262,8 @@ check-final-floorplan: signed-exists
 signoff: eco
 	@failed=""; \
 	signoff run signoff/oahu_sfd.toml --out build/signoff/oahu_sfd || failed="$$failed signoff"; \
-	for target in check-netlists hold-area check-floorplan check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad views; do \
+	for target in check-netlists hold-area check-floorplan check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad \
+	        views views-place-check views-place-check-bad views-timing-check views-timing-check-bad; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
 
@@ -286,14 +271,25 @@ signoff: eco
 # Continuous integration
 # ============================================================================
 
-# A constraint that matches nothing only warns in OpenSTA, so the log is read.
-ci-flow: place
+# CI runs the flow through global placement and legalizes it without design
+# repair (ci_place.tcl). A constraint that matches nothing only warns in
+# OpenSTA, so the log is read.
+CI_PLACED := $(RESULTS)/3_ci_placed.odb
+
+ci-flow: floorplan
+	$(ORFS) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	ODB=$(RESULTS)/3_3_place_gp.odb OUT=$(CI_PLACED) $(OPENROAD) flow/lib/ci_place.tcl > $(LOGS)/ci_place.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/ci_place.log; exit 1; }
 	for mode in func shift; do \
-	    MODE=$$mode ODB=$(PLACED) $(OPENROAD) flow/lib/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_$$mode.log; \
+	    MODE=$$mode ODB=$(CI_PLACED) $(OPENROAD) flow/lib/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_$$mode.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	    ! grep -E "STA-[0-9]+.*(not found|matched nothing)" $(LOGS)/ci_checks_$$mode.log || exit 1; done
-	$(MAKE) check-cells check-floorplan
-	signoff run signoff/oahu_sfd.toml --early $(PLACED)
+	@if $(PYTHON) scripts/approved_cells.py check tests/cases/approved_bad.v; then \
+	    echo "ci-flow: approved_bad.v passed, so the check is broken"; exit 1; fi
+	$(PYTHON) scripts/approved_cells.py check $(RESULTS)/1_2_yosys.v $(CI_PLACED)
+	ODB=$(CI_PLACED) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/oahu_sfd/config.mk \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/oahu_sfd.toml --early $(CI_PLACED)
 
 # Everything that runs on every landing: model tests, the sign-off groups that
 # need only the sources, and the flow through global placement

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : gated branches balanced, then repair on the built tree
+# clock.tcl : tree at its loads, gated branches flattened, repair
 # ============================================================================
 
 # Port budgets follow the built tree, so the SDC is read again once the tree
@@ -7,8 +7,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(OAHU_SDC)
 
-source $::env(FLOW_DIR)/clock_gates.tcl
-clock_gates::balance 3
+source $::env(FLOW_DIR)/clock_tree.tcl
+clock_tree::flatten_gates
+clock_tree::sram_clocks
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -104,7 +104,7 @@ export GPL_TIMING_DRIVEN             = 0
 # Clock tree and repair
 # ============================================================================
 
-export PRE_CTS_TCL            = $(FLOW_DIR)/setup.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_setup.tcl
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 # One tree for registers, gates and SRAMs: without -no_insertion_delay the
 # builder gives gates and SRAMs a tree of their own and balances it with 86
@@ -116,6 +116,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.1
+# Setup repair keeps the repeaters of design repair: in r12 its buffer
+# removal took the three buf_6 repeaters off u_cir3's din0[0] net, which then
+# ran 1,576 um from one buf_8 at 1.415 ns of slew.
+export SKIP_BUFFER_REMOVAL    = 1
 
 # ============================================================================
 # Routing

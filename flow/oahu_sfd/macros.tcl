@@ -19,7 +19,11 @@ set pitch   $geometry::site_width
 
 set top_row    [geometry::sram_y [expr {$outline::die_height - 60 - $height}]]
 set bottom_row [geometry::sram_y [expr {$top_row - 160 - $height}]]
-set south_row  $outline::margin_y
+
+# The delay buffers stand 60 um above the die edge, so that their south pins
+# (write data, port 0 address and clock) face rows for their pin registers
+# rather than the core edge.
+set south_row  [geometry::sram_y 60]
 
 set positions {}
 for {set column 0} {$column < 3} {incr column} {

@@ -7,6 +7,7 @@
 # out long; they are rebuffered and resized here. The stage's SDC is the copy
 # made at synthesis, so the current one is read first.
 read_sdc $::env(OAHU_SDC)
+source $::env(FLOW_DIR)/sram_buffers.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement

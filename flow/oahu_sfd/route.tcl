@@ -18,11 +18,13 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # Margins for the design repair on the global routes
-# Routed and extracted, r10 had 3,575 pins between 0.50 and 0.55 ns of slew and
-# 2,808 between 0.55 and 0.70 ns, so the repair on the global routes aims 10%
-# under the limits.
-set ::env(SLEW_MARGIN) 10
-set ::env(CAP_MARGIN) 10
+# The estimate on the global routes tracks the minimum extraction, while
+# sign-off times ss cells on the maximum one: on r12's slew misses the
+# extracted capacitance was 1.21 times the estimate at the median (1.31 at
+# the upper quartile), and 144 nets the repair had left under 0.45 ns came
+# out over 0.5 ns. The repair aims 25% under the limits.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 25
 
 # Clock nets without non-default rules
 # The tree's double-spaced rules leave the global router disabling them one net
