@@ -1,0 +1,15 @@
+# ============================================================================
+# sram_release.tcl : SRAM pin cells released after global placement
+# ============================================================================
+
+# The pin cells stay fixed through both global placements. Repair then must
+# be free to buffer and size them (a held cell blocks buffering of its input
+# net, RSZ-3006), and legalization moves them by a site or two at most.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbBoolProperty_find $inst sram_pin] ne "NULL"} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+utl::info FLW 23 "SRAM pin cells released after global placement: $released"

@@ -1,0 +1,142 @@
+=====================================================
+r13 Registered sample reset, tree at its loads, SRAM pins
+=====================================================
+
+Run r13 rebuilds the block from synthesis on the RTL after freeze (4111e9a)
+and a changed floorplan, placement and clock stage. It answers the classes of
+misses that the r12 sign-off left, each at the stage that owns it.
+
+RTL after freeze
+================
+
+Two changes, made as one set (commit 4111e9a):
+
+- rst_sample_n resets only the S1 pin registers of sfd_input. The register
+  rst_sample_registered_n, which already fed the hclk side's synchronizer,
+  now resets the rest of the sample domain one cycle later. The r12 worst
+  setup path was the pin's 4.2 ns budget into u_bridge.active_bundle[41]
+  (-0.233 ns at ss, 19 repair repeaters over a 3.95 mm walk). The outputs'
+  reset latency is one cycle (RESET_LATENCY in the specification).
+- sfd_regs clears CIR_VALID while SAMPLE_IN_RESET reads 1 (design review,
+  finding 24). make bench-misses passed on the new RTL.
+
+Synthesis gave 64,970 cells and 445,301 um2 (r12: 65,078).
+
+SRAM pin cells
+==============
+
+The r12 misses at the SRAM pins were 9 dout1 outputs over their 27.56 fF
+limit (worst u_dly1 dout1[15], 125.9 fF) and 18 din0 pins over 0.5 ns (worst
+u_cir3 din0[0], 1.415 ns, whose three repeaters setup repair had removed).
+The delay-buffer SRAMs stood on the core edge, so their south pins (write
+data, port 0 address and clock) faced no rows at all. They now stand 65.28 um
+above the die edge (the specification's table gives 60 um) with ten rows
+below them.
+
+Three forms of the pin cells were placed:
+
+.. list-table:: SRAM pin cells at placement
+   :header-rows: 1
+
+   * - Form
+     - Cells
+     - Result
+   * - Driver of every input pin and the dout1 mux and flop, fixed before
+       global placement (sram_pins.tcl)
+     - 897
+     - Stopped. After design repair the placed setup was -5.95 ns at ss
+       (ideal clocks), against -0.16 ns in r11: the CIR write-data muxes,
+       fixed at six banks, dragged the accumulator's adders across the hub,
+       with repair buffers between the carry gates.
+   * - Only flops whose output reaches nothing but SRAM pins and scan
+       inputs (addresses, the read-data registers and their enable muxes),
+       fixed through both global placements, then a buf_4 at each pin whose
+       net still reaches beyond 30 um (kept)
+     - 503 fixed, 442 pin buffers
+     - Setup met after the placement's setup repair (172 endpoints before
+       it); design repair 46 min 54 s.
+   * - No fixed cells; a buf_4 outside the macro at every pin whose net
+       reaches beyond 30 um, after design repair (sram_buffers.tcl)
+     - 574 pin buffers
+     - -0.343 ns on 5 endpoints after the setup repair. The worst is the
+       half-cycle read path from u_dly2 dout1[19] to u_delay.y_delayed[19],
+       which the placer put by its loads: 23 repair buffers, 5.1 ns of
+       transport after the falling edge.
+
+Both placements ran side by side from the same floorplan (8 threads
+between them, about 1.6 cores each in design repair). The read-data register
+belongs at the pin, where the half cycle after the falling edge holds only
+the pin wire and the full cycle after it carries the transport.
+
+Clock tree
+==========
+
+The r12 tree hung each of the 13 clock gates on a leaf of the sample tree and
+fed it early from a trunk net (clock_gates.tcl). The gates stood where the
+placer put them, up to 1,064 um from their registers, their branches ran 1.0
+to 3.6 ns deep, their feed nets ran up to 785 um, and legalization had pushed
+leaf buffers that the builder left on a macro up to 560 um from every load
+(clk_stage2 beside u_dly0). Trials on the r12 placement, each the tree alone
+before repair, timed at ss on placement parasitics (build probes, ss Liberty
+and the SRAM view):
+
+.. list-table:: Tree trials on the r12 placement (arrival in ns at ss)
+   :header-rows: 1
+
+   * - Tree
+     - Free registers
+     - Gated registers
+     - SRAM clock pins
+     - Clock-net pins over 0.4 ns
+   * - r12 (after its repair)
+     - 4.10 to 5.49, mean 4.78
+     - 4.16 to 5.45, mean 5.05; 111 clock pins over 0.22 ns
+     - 4.24 to 5.16, slew up to 1.04
+     - 729 (up to 1.04)
+   * - gates moved to their registers, trunk feeds, leaf buffers moved back
+       to their loads
+     - mean 5.34
+     - 1 to 2 ns behind (feeds of 400 to 630 um)
+     - not measured
+     - not measured
+   * - gates cloned per 16 registers, builder subtrees
+     - mean 4.48 (hclk included)
+     - 5.24 to 6.21, mean 5.75
+     - slew up to 1.06
+     - not measured
+   * - the same, leaf buffers moved back, subtrees flattened, gates fed one
+       level up
+     - 4.75 to 6.65, mean 5.55
+     - mean 6.10; 848 clock pins over 0.22 ns
+     - 4.75 to 6.09
+     - not measured
+   * - gates cloned per 16 registers within 120 um, builder balancing (no
+       -no_insertion_delay)
+     - 5.42 to 6.52, mean 5.96
+     - 4.63 to 6.93, mean 5.49
+     - 5.10 to 7.56
+     - not measured
+   * - gates cloned per 8 within 80 um, subtrees flattened, gates and SRAM
+       buffers fed one level up
+     - 4.16 to 5.44, mean 4.74
+     - 4.16 to 5.58, mean 5.07
+     - 4.18 to 5.43
+     - 728 (the gates' new feed nets reached 0.95 ns)
+   * - the same with -distance_between_buffers 300
+     - mean 6.65
+     - mean 7.01
+     - up to 8.71
+     - 768 (up to 2.16 ns)
+   * - gates cloned per 8 within 80 um, subtrees flattened, gates and SRAM
+       buffers where the builder hung them (kept)
+     - 4.04 to 5.10, mean 4.62
+     - 4.53 to 5.48, mean 5.02; none over 0.22 ns
+     - 4.63 to 5.39, slew up to 0.10
+     - 188 (up to 0.69, SRAM buffer inputs and two leaf inputs)
+
+The kept tree has 703 clock gates (13 before), 2,733 clock buffers and
+44,107 um2 of clock cells (r12: 2,983 and 32,009 um2).
+
+Moving leaf buffers back to their loads after the tree made every register
+about 0.5 ns later (measured on its own on the flattened tree: free mean 4.67
+to 5.15 ns), since each move lengthened the parent's wire, and was dropped.
