@@ -349,11 +349,12 @@ reset-sim-bad:
 # Bench runs of known RTL misses
 # ============================================================================
 
-# These runs fail on the frozen RTL, so they stay out of the sign-off bench
-# list. RTL_DIR points the build at another copy of the sources to try a fix.
+# Runs that fail on the current RTL stay out of the sign-off bench list and
+# are listed here until a fix lands; sample_reset_cir_valid left the list with
+# 4111e9a. RTL_DIR points the build at another copy of the sources.
 RTL_DIR     ?= rtl
 MISSES_DIR  := build/bench_misses
-MISSES      := sample_reset_cir_valid
+MISSES      :=
 
 .PHONY: bench-misses
 

@@ -64,7 +64,9 @@
       "+test=timeout_read",
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=registers",
-      "+test=hold"
+      "+test=hold",
+      "+test=reset_latency",
+      "+test=sample_reset_cir_valid"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,6 +20,10 @@ PREAMBLE  = 1
 MAX_LATENCY = 14
 SAMPLE_BITS = 1
 
+# Noise cycles ahead of the first frame, the warm-up that a start needs after
+# a sample-domain reset
+LEAD_IN   = model.WARM_UP_CYCLES
+
 # Seed ratios that separate this generator's preamble from its noise. The reset
 # value (24) rejects nearly every preamble made here, so the cases program their own.
 SEED_RATIO  = {1: 5, 2: 8, 3: 8}
@@ -62,12 +66,13 @@ class Transmission:
 # ============================================================================
 
 class Case:
-    def __init__(self, name, seed, amplitude=5.0, sigma=1.0, ready=None, **settings):
+    def __init__(self, name, seed, amplitude=5.0, sigma=1.0, ready=None, tail=0, **settings):
         self.name       = name
         self.rng        = np.random.default_rng(seed)
         self.amplitude  = amplitude
         self.sigma      = sigma
         self.ready      = ready
+        self.tail       = tail
         code_index      = int(self.rng.integers(9, 25))
         settings.setdefault("seed_ratio", SEED_RATIO[SAMPLE_BITS])
         settings.setdefault("sample_bits", SAMPLE_BITS)
@@ -147,7 +152,8 @@ class Case:
         self.gaps[cycle] = count
 
     # stream synthesis
-    def build(self, tail=300):
+    def build(self, tail=None):
+        tail = self.tail if tail is None else tail
         valid_count = max(self.next_cycle + tail, -(-self.tx_end // LANES) + 10)
         signal = np.zeros(LANES * valid_count, dtype=np.complex128)
         symbol_wave = np.zeros(SYMBOL)
@@ -287,7 +293,7 @@ def random_paths(rng, extra):
 
 
 def case_workload():
-    case = Case("workload", 101)
+    case = Case("workload", 101, tail=300)
     case.idle(120)
     taps   = [3, 505, 120, 251, 377, 460, 506, 1]
     phases = [1, 3, 0, 5, 3, 4, 2, 1]
@@ -301,32 +307,36 @@ def case_workload():
 
 def case_latency_phases():
     case = Case("latency_phases", 102)
-    case.idle(120)
+    case.idle(LEAD_IN)
     for phase, tap in zip(range(6), [200, 201, 202, 203, 204, 205]):
         case.frame(tap, phase, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))])
     return case
 
 
+# Peaks on the first and last taps of the CIR, with the final close sample on
+# every lane phase
 def case_peak_edges():
     case = Case("peak_edges", 103)
-    case.idle(120)
-    for tap in [0, 1, 2, 3, 504, 505, 506, 507]:
-        phase = (tap % 2) + 2 * int(case.rng.integers(0, 3))
+    case.idle(LEAD_IN)
+    for tap, phase in zip([0, 1, 2, 3, 504, 505, 506, 507], [0, 1, 2, 3, 4, 5, 2, 1]):
         case.frame(tap, phase, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))])
     return case
 
 
 def case_multipath_late():
     case = Case("multipath_late", 104, det_post=12)
-    case.idle(120)
+    case.idle(LEAD_IN)
     for tap, phase in [(150, 2), (495, 3)]:
         angle = case.rng.uniform(0, 2 * math.pi)
         case.frame(tap, phase, [Path(40, 1.0, angle), Path(60, 0.9, angle + 1.0)])
     return case
 
 
+# The second path overtakes the first while the windows follow it. With other
+# noise the final decision can fall past the latency bound, so this stream
+# keeps a lead-in of 120 cycles and a tail of 300.
 def case_peak_moves():
-    case = Case("peak_moves", 105, det_pre=48, det_post=6)
+    case = Case("peak_moves", 105, tail=300, det_pre=48, det_post=6)
     case.idle(120)
     angle = 0.4
     paths = [Path(40, 1.0, angle), Path(70, 0.97, angle)]
@@ -336,7 +346,7 @@ def case_peak_moves():
 
 def case_false_start():
     case = Case("false_start", 106)
-    case.idle(120)
+    case.idle(LEAD_IN)
     case.noise_start()
     case.frame(311, 3, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))])
     return case
@@ -344,7 +354,7 @@ def case_false_start():
 
 def case_timeout():
     case = Case("timeout", 107, frame_limit=40)
-    case.idle(120)
+    case.idle(LEAD_IN)
     start = case.frame(220, 0, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))],
                        n_after=4, sfd=False, kind="timeout", flags=(0, 1, 0))
     case.extra_start(start + 400)
@@ -353,7 +363,7 @@ def case_timeout():
 
 def case_overrun():
     case = Case("overrun", 108, ready=0)
-    case.idle(120)
+    case.idle(LEAD_IN)
     case.frame(150, 0, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))])
     case.frame(420, 4, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))], flags=(1, 0, 0))
     case.build(tail=800)
@@ -364,7 +374,7 @@ def case_overrun():
 
 def case_code_mismatch():
     case = Case("code_mismatch", 109)
-    case.idle(120)
+    case.idle(LEAD_IN)
     case.mismatch_start(case.next_cycle)
     case.frame(77, 5, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))], n_pre=8)
     return case
@@ -372,7 +382,7 @@ def case_code_mismatch():
 
 def case_gap():
     case = Case("gap", 110)
-    case.idle(120)
+    case.idle(LEAD_IN)
     start = case.frame(333, 1, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))],
                        n_after=6, flags=(0, 0, 1))
     case.gap(start + 30, 1)
@@ -385,7 +395,7 @@ def case_gap():
 # apart, so that the earlier one is the first path in the same row as the peak.
 def case_edge_paths():
     case = Case("edge_paths", 111)
-    case.idle(120)
+    case.idle(LEAD_IN)
     case.frame(506, 2, [Path(40, 1.0, 0.3)], fades={2: {0: 0.0}})
     case.frame(123, 1, [Path(40, 1.0, 0.3), Path(39, 0.7, 0.3)])
     case.frame(249, 5, [Path(40, 1.0, 1.2), Path(39, 0.5, 1.2)])
@@ -404,9 +414,18 @@ def case_slot_edge():
     return case
 
 
+# One short frame, four preamble symbols after the start, replayed after the
+# resets that the bench injects
+def case_follow():
+    case = Case("follow", 113)
+    case.idle(LEAD_IN)
+    case.frame(200, 4, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))], n_after=4)
+    return case
+
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
-         case_code_mismatch, case_gap, case_edge_paths, case_slot_edge]
+         case_code_mismatch, case_gap, case_edge_paths, case_slot_edge, case_follow]
 
 
 # ============================================================================

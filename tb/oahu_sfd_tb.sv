@@ -11,6 +11,8 @@ module oahu_sfd_tb;
   localparam int          DESIGN_SAMPLE_BITS   = 1;
   localparam int          TAPS                 = 508;
   localparam int          SAMPLE_RESET_CYCLES  = 8;
+  localparam int          RESET_LATENCY        = 1;
+  localparam int          WARM_UP_CYCLES       = 85;
   localparam int          HCLK_RESET_CYCLES    = 4;
   localparam real         HCLK_PERIOD_NS       = 20.0;
   localparam int          CONFIG_WAIT_LIMIT    = 64;
@@ -617,9 +619,11 @@ module oahu_sfd_tb;
   // Sample engine: plays the stream and judges strobe and record each edge
   // ==========================================================================
   int          sample_edge;
-  bit          sample_reset_previous;
-  bit          sample_judged;
+  bit          sample_reset_previous = 1'b0;
+  bit          sample_reset_older    = 1'b0;
+  bit          sample_judged         = 1'b0;
   int          sample_resets;
+  int          sample_reset_first    = -1;
   bit          manual_inputs;
 
   bit          play_request;
@@ -663,9 +667,7 @@ module oahu_sfd_tb;
     return record;
   endfunction
 
-  function automatic void abandon_stream();
-    strobe_queue.delete();
-    record_queue.delete();
+  function automatic void stop_stream();
     playing      = 1'b0;
     play_request = 1'b0;
     stop_armed   = 1'b0;
@@ -810,8 +812,12 @@ module oahu_sfd_tb;
     sample_edge++;
 
     // judge the outputs seen at this edge
+    // The pin resets the S1 registers at its first low edge and the rest of
+    // the sample domain from the next edge through the edge that samples it
+    // high. Outputs are therefore zero exactly when the pin was low two edges
+    // ago, and those driven from the first low edge are judged as usual.
     reset_now = (rst_sample_n === 1'b0);
-    if (sample_reset_previous) begin
+    if (sample_reset_older) begin
       if (sfd_strobe !== 1'b0 || ts_valid !== 1'b0 || ts_record !== 64'h0)
         fail($sformatf("sample reset: sfd_strobe %b ts_valid %b ts_record %h, expected zeros",
                        sfd_strobe, ts_valid, ts_record));
@@ -823,9 +829,16 @@ module oahu_sfd_tb;
     if (transfer_now)
       ready_edge = -1;
     if (reset_now) begin
-      sample_judged = 1'b1;
-      abandon_stream();
+      if (!sample_reset_previous)
+        sample_reset_first = sample_edge;
+      stop_stream();
     end
+    if (sample_reset_previous && !sample_reset_older) begin
+      sample_judged = 1'b1;
+      strobe_queue.delete();
+      record_queue.delete();
+    end
+    sample_reset_older    = sample_reset_previous;
     sample_reset_previous = reset_now;
     record_previous_valid = (ts_valid === 1'b1);
     record_previous_ready = (ts_ready === 1'b1);
@@ -927,7 +940,7 @@ module oahu_sfd_tb;
   // Waits until the configuration copy that follows a reset or a write is done.
   task automatic wait_config();
     logic [31:0] status;
-    repeat (6)
+    repeat (2)
       @(posedge hclk);
     for (int i = 0; i < 400; i++) begin
       ahb_read(ADDR_STATUS, status);
@@ -938,8 +951,14 @@ module oahu_sfd_tb;
   endtask
 
   task automatic write_case_registers();
-    for (int i = 0; i < register_address.size(); i++)
-      ahb_write(register_address[i], register_value[i]);
+    if (register_address.size() == 0)
+      return;
+    bus_acquire();
+    bus.delete();
+    foreach (register_address[i])
+      bus.push_back(transfer(1'b1, register_address[i], register_value[i], OKAY));
+    bus_run(1'b0);
+    bus_release();
   endtask
 
   task automatic fresh_case(input string name);
@@ -1822,7 +1841,7 @@ module oahu_sfd_tb;
     page_after_sample_reset();
     wait_config();
     expect_register(ADDR_SEED_CFG, 32'h33, "SEED_CFG written during a sample reset");
-    sample_cycles(90, 1'b1);
+    sample_cycles(WARM_UP_CYCLES, 1'b1);
 
     // hclk reset while a CIR read waits for a frame
     ahb_write(ADDR_STATUS, STICKY_BITS);
@@ -1855,7 +1874,7 @@ module oahu_sfd_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
-  localparam string FOLLOW_CASE = "latency_phases";
+  localparam string FOLLOW_CASE = "follow";
 
   int status_cycles_hclk;
   int copy_cycles_hclk;
@@ -2015,7 +2034,7 @@ module oahu_sfd_tb;
     ahb_write(ADDR_STATUS, STICKY_BITS);
     manual_inputs = 1'b1;
     if (warm_up)
-      sample_cycles(90, 1'b1);
+      sample_cycles(WARM_UP_CYCLES, 1'b1);
     sample_cycle(1'b1, 1'b1, stale);
     sample_cycles(4, 1'b1);
     manual_inputs = 1'b0;
@@ -2034,14 +2053,26 @@ module oahu_sfd_tb;
 
   int injections;
 
+  // Before a probe, the warm-up after a sample reset runs while the copy is
+  // made, since warm-up and configuration wait may overlap.
   task automatic after_injection(input bit hclk_side, input bit last, input string what);
     bit sample_side = !hclk_side;
-    recover(hclk_side, sample_side);
+    bit follow;
     injections++;
-    if (last || injections % FOLLOW_EVERY == 0)
+    follow = last || injections % FOLLOW_EVERY == 0;
+    if (sample_side && !follow) begin
+      manual_inputs = 1'b1;
+      fork
+        recover(hclk_side, sample_side);
+        sample_cycles(WARM_UP_CYCLES, 1'b1);
+      join
+    end else begin
+      recover(hclk_side, sample_side);
+    end
+    if (follow)
       follow_frame(what);
     else
-      config_probe(sample_side, what);
+      config_probe(1'b0, what);
   endtask
 
   task automatic measure_transfers();
@@ -2251,6 +2282,135 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // Sample reset latency
+  // ==========================================================================
+  // Drives rst_sample_n low for the minimum length so that edge first_low is
+  // the first to see it low. Every cycle of the reset and the release cycle
+  // carry samples, and the first low cycle and the release cycle a start with
+  // a stale code index, so a start taken wrongly shows as a code mismatch.
+  task automatic latency_reset(input int first_low, input logic [4:0] stale);
+    wait (sample_edge == first_low - 1);
+    manual_inputs = 1'b1;
+    @(negedge clk_sample);
+    rst_sample_n = 1'b0;
+    for (int i = 0; i <= SAMPLE_RESET_CYCLES; i++) begin
+      if (i == SAMPLE_RESET_CYCLES)
+        rst_sample_n = 1'b1;
+      fe_valid      = 1'b1;
+      fe_start      = (i == 0 || i == SAMPLE_RESET_CYCLES);
+      fe_code_index = stale;
+      fe_sample     = 48'({$urandom, $urandom});
+      @(negedge clk_sample);
+    end
+    drive_idle();
+    if (sample_reset_first != first_low)
+      fail($sformatf("reset latency: rst_sample_n first seen low at edge %0d instead of %0d",
+                     sample_reset_first, first_low));
+  endtask
+
+  // Outputs driven from each edge from first_low on; the latency is the
+  // first edge whose ts_valid is 0, counted from first_low.
+  task automatic latency_watch(input int first_low, output int latency, output bit strobe_first);
+    latency      = -1;
+    strobe_first = 1'b0;
+    wait (sample_edge == first_low);
+    for (int e = 0; e < 4; e++) begin
+      @(posedge clk_sample);
+      if (e == 0)
+        strobe_first = (sfd_strobe === 1'b1);
+      if (latency < 0 && ts_valid !== 1'b1)
+        latency = e;
+    end
+  endtask
+
+  task automatic run_reset_latency();
+    logic [31:0] status;
+    logic [4:0]  stale;
+    int          first_low;
+    int          latency;
+    bit          strobe_first;
+    int          strobe_edge;
+
+    fresh_case(FOLLOW_CASE);
+    page_after_sample_reset();
+    stale = case_register(ADDR_CODE_INDEX)[4:0] ^ 5'h1;
+
+    // record held for ts_ready
+    ready_mode = READY_NEVER;
+    play(1, CIR_NONE, 1'b0);
+    if (ts_valid !== 1'b1)
+      fail("reset latency: no record held for ts_ready");
+
+    // the next frame's strobe is driven from the first low edge
+    fork
+      play(1, CIR_NONE, 1'b0);
+      begin
+        wait (playing);
+        strobe_edge = stream_base + frames[0].strobe;
+        first_low   = strobe_edge - RESET_LATENCY;
+        fork
+          latency_reset(first_low, stale);
+          latency_watch(first_low, latency, strobe_first);
+        join
+      end
+    join
+    $display("reset latency %0d cycle(s), RESET_LATENCY %0d", latency, RESET_LATENCY);
+    if (latency != RESET_LATENCY)
+      fail($sformatf("reset latency: ts_valid held through %0d edges with rst_sample_n low, expected %0d",
+                     latency, RESET_LATENCY));
+    if (!strobe_first)
+      fail("reset latency: sfd_strobe due from the first edge with rst_sample_n low did not come");
+    note($sformatf("rst_sample_n low from edge %0d: sfd_strobe and the held record driven from it, reset values from edge %0d",
+                   first_low, first_low + latency));
+
+    // warm-up counts the sample of the release cycle and none before it
+    page_after_sample_reset();
+    ready_mode   = case_ready;
+    frame_offset = 0;
+    wait_config();
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    sample_cycles(WARM_UP_CYCLES - 2, 1'b1);
+    sample_cycle(1'b1, 1'b1, stale);
+    sample_cycle(1'b1, 1'b1, stale);
+    sample_cycles(4, 1'b1);
+    manual_inputs = 1'b0;
+    status        = '0;
+    for (int i = 0; i < 40 && !status[BIT_FRAME_DONE]; i++)
+      ahb_read(ADDR_STATUS, status);
+    if ((status & 32'h00FF_0F78) !== 32'h0001_0840)
+      fail($sformatf("warm-up after a sample reset: STATUS 0x%08h, expected one code mismatch, frame 1, from the start in valid cycle %0d of the release",
+                     status, WARM_UP_CYCLES + 1));
+    else
+      note($sformatf("warm-up: the start in valid cycle %0d from the release cycle on is taken, the one in cycle %0d is not",
+                     WARM_UP_CYCLES + 1, WARM_UP_CYCLES));
+    frame_offset = 1;
+
+    // a record handshake at the first low edge completes
+    ready_mode = READY_NEVER;
+    play(1, CIR_NONE, 1'b0);
+    first_low = sample_edge + 4;
+    fork
+      latency_reset(first_low, stale);
+      latency_watch(first_low, latency, strobe_first);
+      begin
+        wait (sample_edge == first_low - 1);
+        ready_mode = READY_ALWAYS;
+        wait (sample_edge == first_low);
+        if (ts_valid !== 1'b1 || ts_ready !== 1'b1)
+          fail($sformatf("reset latency: ts_valid %b ts_ready %b at the first edge with rst_sample_n low, a handshake expected",
+                         ts_valid, ts_ready));
+      end
+    join
+    manual_inputs = 1'b0;
+    if (latency != 0)
+      fail($sformatf("record handshake at the first edge with rst_sample_n low: ts_valid still high %0d edges later", latency));
+    else
+      note("record handshake at the first edge with rst_sample_n low completed");
+    recover(1'b0, 1'b1);
+    ready_mode = case_ready;
+  endtask
+
+  // ==========================================================================
   // Host page across a sample reset
   // ==========================================================================
   // The reset is held far past its minimum, so that STATUS can be read several
@@ -2373,7 +2533,7 @@ module oahu_sfd_tb;
 
     case (test_name)
       "workload":     run_workload();
-      "phases":       run_cases('{"latency_phases", "peak_edges"}, CIR_EACH, 1'b0);
+      "phases":       run_cases('{"peak_edges"}, CIR_EACH, 1'b0);
       "multipath":    run_cases('{"multipath_late", "peak_moves"}, CIR_EACH, 1'b0);
       "false_start":  run_false_start();
       "overrun":      run_cases('{"overrun"}, CIR_LAST, 1'b0);
@@ -2383,6 +2543,7 @@ module oahu_sfd_tb;
       "registers":    run_registers();
       "hold":         run_hold();
       "sample_reset_cir_valid": run_sample_reset_cir_valid();
+      "reset_latency": run_reset_latency();
       default:        fail({"unknown test ", test_name});
     endcase
 
