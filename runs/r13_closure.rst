@@ -140,3 +140,62 @@ The kept tree has 703 clock gates (13 before), 2,733 clock buffers and
 Moving leaf buffers back to their loads after the tree made every register
 about 0.5 ns later (measured on its own on the flattened tree: free mean 4.67
 to 5.15 ns), since each move lengthened the parent's wire, and was dropped.
+
+The r13 tree
+------------
+
+On the r13 placement the kept tree gave (same probes, before its repair):
+free registers 4.09 to 5.38 ns (mean 4.58), gated registers 4.42 to 5.78 ns
+(mean 5.09), SRAM clock pins 4.56 to 5.64 ns with at most 0.10 ns of slew,
+and no register clock pin over 0.23 ns at ss. 778 clock gates, 2,787 clock
+buffers, 46,592 um2 of clock cells. The builder's upper levels, though, left
+274 clock-net inputs over 0.4 ns at ss (up to 1.0 ns at leaf-buffer inputs
+behind level-7 buffers with 800 to 1,100 um of wire). Trials against them on
+that tree:
+
+.. list-table:: Slow clock nets of the r13 tree (ss, placement parasitics)
+   :header-rows: 1
+
+   * - Change
+     - Inputs over 0.4 ns
+     - Free registers (ns)
+     - Gated registers (ns)
+   * - none (kept)
+     - 274 (up to 1.00)
+     - 4.09 to 5.38
+     - 4.42 to 5.78
+   * - -distance_between_buffers 600
+     - 376 (up to 1.93)
+     - 5.19 to 6.62
+     - 5.36 to 7.04
+   * - -branching_point_buffers_distance 400
+     - 274 (no change)
+     - 4.09 to 5.38
+     - 4.42 to 5.78
+   * - -obstruction_aware
+     - 274 (no change)
+     - 4.09 to 5.38
+     - 4.42 to 5.78
+   * - a twin on the driver's input for nets over 0.35 ns, two passes
+     - 26 (up to 0.91, one level up)
+     - 3.24 to 5.07
+     - 3.73 to 5.98
+   * - a repeater on the net for its far half or all its loads, two passes
+     - 20 (up to 0.59)
+     - 4.41 to 6.95
+     - 4.59 to 7.71
+   * - the same, one pass
+     - 58 (up to 0.71)
+     - 4.29 to 6.42
+     - 4.59 to 6.82
+
+Every repair of the slow upper nets at this stage widened the spread of
+arrivals from 1.7 ns to 2.5 to 3.3 ns, which would cost hold buffers and
+port-register skew, so the tree went on as built and the slow upper nets are
+left to the ECO's clock step on extracted parasitics, which now also takes
+clock inputs other than register pins over ECO_CLOCK_NET_SLEW (0.45 ns).
+
+After the tree, its repair met setup to -0.011 ns on one endpoint
+(u_detector.rail_q_s8[4][22]) from 451 endpoints (r11: -0.100 ns on one),
+and inserted 190 hold buffers for 226 endpoints to hold at the 0.1 ns margin
+(r11: 208); the stage took 118 s.
