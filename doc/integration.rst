@@ -280,7 +280,7 @@ of the run are given in section 10.
 =======
 
 `make views` writes the hand-off views from the ECO database into build/views.
-The views of r12 are listed in the following table.
+The views are listed in the following table.
 
 ============  ==========================  ==========================================  ==========================
 View          File                        Made by                                     Corners
@@ -288,18 +288,36 @@ View          File                        Made by                               
 Layout        oahu_sfd.gds                Copy of the ECO database's GDS, with the    None
                                           SRAM layouts
 Abstract      oahu_sfd.lef                write_abstract_lef with occupied layers     None
-                                          bloated, then every obstruction cut at the
-                                          notch
-Timing model  oahu_sfd_CORNER.lib         write_timing_model in func mode from the    ss_100C_1v60 (slow
-                                          netlist, the extraction and the             extraction), tt_025C_1v80
-                                          constraints without driving cells, one      (the flow's typical
-                                          OpenROAD session per corner                 extraction), ff_n40C_1v95
-                                                                                      (fast extraction)
-Netlist       oahu_sfd.v                  The ECO's netlist, with the scan chains     None
-Parasitics    oahu_sfd.spef               The flow's typical extraction               tt_025C_1v80
-Constraints   oahu_sfd.sdc, .func.sdc,    Copies of the block's constraints           Every corner
-              .shift.sdc
+                                          bloated, every obstruction cut at the
+                                          notch, and met5 free but for the VDD and
+                                          VSS straps, which are the supply pins
+Timing model  oahu_sfd_CORNER.lib         write_timing_model in func mode from the    ss_100C_1v60, tt_025C_1v80,
+                                          netlist, the corner's extraction and the    ff_n40C_1v95
+                                          constraints without driving cells and
+                                          port loads, one OpenROAD session per
+                                          corner
+Netlist       oahu_sfd.v                  Written from the ECO database with the      None
+                                          antenna diodes, which the extraction
+                                          names on their nets; taps, fill and decap
+                                          left out
+Parasitics    oahu_sfd_CORNER.spef        ss from the slow extraction, ff from the    ss_100C_1v60, tt_025C_1v80,
+                                          fast one, tt from the typical one           ff_n40C_1v95
+Constraints   oahu_sfd.sdc, .func.sdc,    The block's constraints; each mode file     Every corner
+              .shift.sdc                  reads the oahu_sfd.sdc beside it
 ============  ==========================  ==========================================  ==========================
+
+Two checks read the views back. `make views-place-check` places two copies of
+the abstract in a chip floorplan, in R0 and MY, on the site grid and the met5
+supply pitch, with a keep-out of the notch's size in each notch, and checks
+the pin edges, the obstructions and the supply pins. `make views-timing-check`
+times every port through the model and through the netlist with its
+extraction at ss_100C_1v60 and ff_n40C_1v95, and requires them to agree within
+0.020 ns. The model must be timed with propagated clocks, since with ideal
+clocks OpenSTA takes its clock-tree-path arcs off the arcs. Its setup and hold
+arcs are scalars at an ideal input slew, its early clock-to-output equals the
+late one, and it carries no OCV or SRAM derate, so the chip applies its own.
+The constraints read the port-budget helper of the sign-off installation
+(sdc.tcl), which the chip team must replace by the arrival it uses.
 
 The abstract and the timing models are the views for placing and timing the
 copies in the chip. The SRAM arcs in all three timing models come from the
