@@ -165,3 +165,6 @@ export ECO_TNS_PERCENT  = 100
 # twin (eco.tcl); the sign-off limit is 150 ps at tt, where slews run about
 # two thirds of their ss values.
 export ECO_CLOCK_SLEW   = 0.2
+# Other clock inputs (buffers, gates, SRAM clock pins) are held under the
+# 0.5 ns limit at ss with 10% to spare.
+export ECO_CLOCK_NET_SLEW = 0.45

@@ -179,7 +179,9 @@ est::set_parasitics_src detailed_routing
 # clkbuf_8 over a wide area, and the clock gates' feed nets ran up to 790 um,
 # so 112 clock pins broke the 150 ps limit at tt. Each clock buffer that drives
 # a register clock pin slower than ECO_CLOCK_SLEW at the slow corner (about
-# the tt limit scaled to ss) gets a twin on its input net: the twin takes the
+# the tt limit scaled to ss), or any other clock input slower than
+# ECO_CLOCK_NET_SLEW (the 0.5 ns limit less a margin), gets a twin on its
+# input net: the twin takes the
 # half of the loads on the far side of the median along the longer side of
 # their box and sits at their centre. A buffer with a single load gets a
 # repeater half-way instead, and a buffer that stands further from its loads'
@@ -210,16 +212,32 @@ proc centre {iterms} {
 
 set clock_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set slow_drivers {}
+set clock_inputs {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend clock_inputs $iterm
+        }
+    }
+}
 foreach pin [get_pins -hierarchical */CLK] {
+    lappend clock_inputs [sta::sta_to_db_pin $pin]
+}
+foreach iterm [lsort -unique $clock_inputs] {
+    if {[$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set pin  [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $::env(ECO_CLOCK_SLEW)} {
+    set register [string match *df* [[[$iterm getInst] getMaster] getName]]
+    set limit [expr {$register ? $::env(ECO_CLOCK_SLEW) : $::env(ECO_CLOCK_NET_SLEW)}]
+    if {![string is double -strict $slew] || $slew <= $limit} {
         continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
     foreach candidate [$net getITerms] {
         if {[$candidate isOutputSignal] && [string match *clkbuf_* [[[$candidate getInst] getMaster] getName]]} {
             dict set slow_drivers [[$candidate getInst] getName] $candidate
