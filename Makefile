@@ -146,10 +146,13 @@ ECO_THREADS       ?= 4
 .PHONY: eco
 eco: $(ECO_GDS)
 
-# The ECO starts from the final database as it stands and never runs the flow
-# again; the stamp holds that database, so a new one brings a new ECO. Only
-# detailed routing takes ECO_ROUTE_THREADS (8, so that a sign-off run fits beside it).
-$(ECO_GDS): $(STAMPS)/eco.sha | final-exists
+# The ECO starts from the final database, which the flow builds first where it
+# is missing or out of date; the stamp holds that database, so a new one
+# brings a new ECO. Only detailed routing takes ECO_ROUTE_THREADS (8, so that a
+# sign-off run fits beside it).
+$(STAMPS)/eco.sha: | $(FINAL_GDS)
+
+$(ECO_GDS): $(STAMPS)/eco.sha $(FINAL_GDS)
 	$(ORFS) FLOW_VARIANT=eco clean_finish
 	NUM_CORES=$(ECO_ROUTE_THREADS) ECO_THREADS=$(ECO_THREADS) ECO_BASE=$(FINAL) \
 	    $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/oahu_sfd/eco.tcl RUN_LOG_NAME_STEM=5_eco run
