@@ -168,3 +168,5 @@ export ECO_CLOCK_SLEW   = 0.2
 # Other clock inputs (buffers, gates, SRAM clock pins) are held under the
 # 0.5 ns limit at ss with 10% to spare.
 export ECO_CLOCK_NET_SLEW = 0.45
+# Signal nets with a load over this at ss get a repeater (eco.tcl)
+export ECO_SLEW           = 0.48

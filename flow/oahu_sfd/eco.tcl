@@ -297,6 +297,84 @@ dict for {name driver} $slow_drivers {
 puts "eco split [dict size $slow_drivers] clock nets: $clock_split twin buffers, $clock_repeated repeaters"
 step_done clock_leaves
 
+# ============================================================================
+# Slow signal nets
+# ============================================================================
+
+# The repair before routing sets its margin against an estimate that tracks
+# the minimum extraction, and r12 left 1,381 pins over 0.5 ns at ss on 295
+# nets, most of them long transport nets whose drivers were already buf_8.
+# Each signal net with a load over the limit gets a buf_8 on the net: half-way
+# from its driver to the load nearest its loads' centre, taking every load,
+# or, where the driver stands among its loads, at the centre of the far half,
+# taking that half. The limit (ECO_SLEW) is the sign-off's 0.5 ns less a
+# little, since the ECO times the same maximum extraction; at 0.45 ns the
+# r12 database gave 859 nets, which would have tripled the reroute.
+set_max_transition $::env(ECO_SLEW) [current_design]
+set check_file $::env(REPORTS_DIR)/eco_slew_violators.rpt
+report_check_types -max_slew -violators > $check_file
+set_max_transition 0.5 [current_design]
+set slow_nets {}
+set channel [open $check_file]
+while {[gets $channel line] >= 0} {
+    if {![string match "*(VIOLATED)*" $line]} {
+        continue
+    }
+    if {![regexp {^\s*(\S+)} $line -> name] || [set pin [get_pins -quiet $name]] eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![string match *sram* [[[$driver getInst] getMaster] getName]]} {
+        dict set slow_nets [$net getName] $driver
+    }
+}
+close $channel
+set signal_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set signal_all 0
+set signal_half 0
+dict for {name driver} $slow_nets {
+    set net   [$driver getNet]
+    set loads [clock_loads $net $driver]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set xs [lsort -integer [lmap load $loads { lindex [[$load getInst] getLocation] 0 }]]
+    set ys [lsort -integer [lmap load $loads { lindex [[$load getInst] getLocation] 1 }]]
+    set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    lassign [[$driver getInst] getLocation] ax ay
+    lassign [centre $loads] cx cy
+    set buffer [odb::dbInst_create $block $signal_master "eco_slew_[expr {$signal_all + $signal_half + 1}]"]
+    set out [odb::dbNet_create $block "eco_slew_[expr {$signal_all + $signal_half + 1}]_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    if {abs($ax - $cx) + abs($ay - $cy) > max($spread, 50 * [$block getDbUnitsPerMicron])} {
+        set moved $loads
+        $buffer setLocation [expr {($ax + $cx) / 2}] [expr {($ay + $cy) / 2}]
+        incr signal_all
+    } else {
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+        set sorted [lsort -integer -index 1 [lmap load $loads { list $load [lindex [[$load getInst] getLocation] $axis] }]]
+        set moved [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $pair 0 }]
+        $buffer setLocation {*}[centre $moved]
+        incr signal_half
+    }
+    foreach load $moved {
+        $load disconnect
+        $load connect $out
+    }
+    $buffer setPlacementStatus PLACED
+}
+puts "eco slow signal nets: [dict size $slow_nets], $signal_all buffers for every load, $signal_half for the far half"
+step_done slow_signals
+
 # No repair_design here. In the first full ECO on r11 it buffered 472 nets
 # and reported none left, but its wire buffers ended up beside their
 # drivers (wire13026, a buf_1, 790 um from its load with 13 diodes), and the
