@@ -22,11 +22,12 @@ set_global_routing_layer_adjustment met4 0.1
 # sign-off times ss cells on the maximum one: on r12's slew misses the
 # extracted capacitance was 1.21 times the estimate at the median (1.31 at
 # the upper quartile), and 144 nets the repair had left under 0.45 ns came
-# out over 0.5 ns. At 25% under the limits the repair ran at a sixth of its
-# speed at 10% (3,000 of 82,654 nets in five minutes on r13), so it aims 15%
-# under them and leaves the rest to the ECO.
-set ::env(SLEW_MARGIN) 15
-set ::env(CAP_MARGIN) 15
+# out over 0.5 ns. A wider margin costs hours here: on r13 the repair did
+# 3,000 of 82,654 nets in five minutes at 25% and slowed to 600 a minute at
+# 15%, against about 3,700 a minute at 10% on r12. It aims 10% under the
+# limits, and the ECO's slow-net step takes what extraction shows beyond.
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
 
 # Clock nets without non-default rules
 # The tree's double-spaced rules leave the global router disabling them one net
