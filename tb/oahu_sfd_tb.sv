@@ -1391,11 +1391,12 @@ module oahu_sfd_tb;
     full_at    = -1;
   endtask
 
+  // Frames 5 and 6 follow the interrupted readout as usual
   task automatic run_hold();
     fresh_case("latency_phases");
     page_after_sample_reset();
     hold_scenario = 1;
-    play(4, CIR_EACH, 1'b1);
+    play(-1, CIR_EACH, 1'b1);
     hold_scenario = 0;
     if (host_hold)
       fail("HOST_HOLD still set at the end of the hold run");
@@ -2559,3 +2560,12 @@ module oahu_sfd_tb;
   end
 
 endmodule
+
+// Simulation hint: the carry-save rows of sfd_csa_reduce form one variable
+// with a false combinational loop (UNOPTFLAT), evaluated many times per edge.
+// Split, the bench needs about a twentieth of the instructions.
+`ifdef VERILATOR
+`verilator_config
+split_var -module "sfd_csa_reduce" -var "row"
+`verilog
+`endif
