@@ -1,6 +1,6 @@
-=====================================================
+=========================================================
 r13 Registered sample reset, tree at its loads, SRAM pins
-=====================================================
+=========================================================
 
 Run r13 rebuilds the block from synthesis on the RTL after freeze (4111e9a)
 and a changed floorplan, placement and clock stage. It answers the classes of
@@ -199,3 +199,59 @@ After the tree, its repair met setup to -0.011 ns on one endpoint
 (u_detector.rail_q_s8[4][22]) from 451 endpoints (r11: -0.100 ns on one),
 and inserted 190 hold buffers for 226 endpoints to hold at the 0.1 ns margin
 (r11: 208); the stage took 118 s.
+
+The release run
+===============
+
+The whole flow then ran from a clean checkout of 7928004 (make signoff, build
+folder empty), side by side with the first r13 stages; it was brought to
+27de945 during its placement, and the commits between changed only the
+repair margin on the global routes and the ECO, which it had not reached.
+Its own figures, from its logs:
+
+.. list-table:: Release run, flow stages (ss, 5% OCV)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis, floorplan
+     - 1 min 20 s, 23 s
+     - 64,970 cells; SRAMs as placed by macros.tcl
+   * - Placement
+     - 46 min (design repair 43 min 55 s)
+     - 503 pin registers fixed, 438 pin buffers; setup +0.020 ns after the
+       setup repair (142 endpoints before it)
+   * - Tree
+     - 1 min 22 s
+     - 1,764 builder buffers removed under the gates; setup +0.002 ns after
+       repair (437 endpoints before), 162 hold buffers
+   * - Global route
+     - 28 min 44 s
+     - 0 overflow; design repair found 4,882 slew and 4 capacitance
+       violations (901 buffers); setup repair left -1.556 ns, TNS -374 ns,
+       590 endpoints, worst u_detector.rail_q_s8[4][21]; antennas 1,941 to 0
+
+The setup miss at global route is new. On placement parasitics the same
+database reads -0.723 ns on 135 endpoints, worst
+u_accumulator.bank_pins[3][2] to u_cir3 din0[8]:
+
+::
+
+     7    0.329    0.854    0.958    4.735 ^ clkbuf_7_42_0_clk_sample/X
+     1    0.004    0.066    0.315    5.682 ^ u_accumulator.u_gate_lanes.u_cell_clone_88/GCLK
+     2    0.048    0.238    0.884    6.566 ^ u_accumulator.bank_pins[3][2]$_DFF_P_/Q
+     ...  eight repair buffers to the adder, 2.7 ns
+     ...  the add-and-saturate chain, 5.0 ns
+     ...  ten repair buffers back to the bank, 3.5 ns
+     1    0.009    0.054    0.260   17.801 v sram_pin_u_accumulator_u_cir3_u_macro_din0_8/X
+                                    17.801   data arrival time
+
+Each bank's read-modify-write loop runs from its read data (dout1, north
+edge) through the lane adder to its write data (din0, south edge). Fixing
+the read-data registers at the north edge put the macro's height and half
+its width into the loop twice, once to the adder and once back, about 6 ns
+of transport against 3.0 to 3.5 ns in r12. The delay buffers' read path,
+for which the registers were fixed, needs them at the pin; the banks' loop
+does not. A placement that fixes the pin registers of the three delay
+buffers alone (96 cells) ran next, to be judged at global route.
