@@ -410,9 +410,17 @@ step_done remove_hold_buffers
 
 # Buffer removal in setup repair merges routed nets, which the incremental
 # global route cannot follow (GRT-0013), so it is left out. remove_buffers
-# above does not hit this.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
-    -skip_buffer_removal {*}$footprint -verbose
+# above does not hit this. The ECO repairs the last few misses only: with 662
+# failing endpoints on r13, setup repair ran for more than half an hour
+# without finishing one reporting interval, so beyond ECO_SETUP_ENDPOINTS the
+# miss goes back to the stages before routing.
+set setup_failing [sta::endpoint_violation_count max]
+if {$setup_failing <= $::env(ECO_SETUP_ENDPOINTS)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
+        -skip_buffer_removal {*}$footprint -verbose
+} else {
+    puts "eco left setup repair out: $setup_failing endpoints fail, more than ECO_SETUP_ENDPOINTS ($::env(ECO_SETUP_ENDPOINTS))"
+}
 step_done repair_setup
 
 repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) {*}$footprint -verbose
