@@ -84,8 +84,12 @@ module reset_tb;
   // is a protocol failure. With idle inputs each must also hold its reset
   // value. ts_record is qualified by ts_valid and hrdata by the AHB data phase,
   // and scan_out carries chain data only in shift mode; these are reported but
-  // not checked. Checks start at the falling edge after the first reset edge.
-  localparam int CONTROLS = 4;
+  // not checked. The hclk outputs are checked from the falling edge after the
+  // first reset edge, the sample-domain ones one edge later, since the
+  // sample domain takes its reset from a registered copy of the pin
+  // (RESET_LATENCY in the specification).
+  localparam int RESET_LATENCY = 1;
+  localparam int CONTROLS      = 4;
 
   string names    [CONTROLS] = '{"sfd_strobe", "ts_valid", "hreadyout", "hresp"};
   logic  expected [CONTROLS] = '{1'b0, 1'b0, 1'b1, 1'b0};
@@ -107,7 +111,7 @@ module reset_tb;
   endtask
 
   always @(negedge clk_sample)
-    if (sample_edges >= 1) begin
+    if (sample_edges >= 1 + RESET_LATENCY) begin
       watch(0, sfd_strobe);
       watch(1, ts_valid);
     end
