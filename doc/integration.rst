@@ -335,7 +335,11 @@ the sign-off's extraction at tt. The sample port registers are those at fe_*,
 tb_time, ts_ready, sfd_strobe, ts_valid and ts_record, and the AHB port
 registers those at the AHB-Lite ports other than hresetn. Latencies are early to
 late, with the 5% OCV of the constraints. Figures resting on the typical-only
-SRAM model are estimates.
+SRAM model are estimates. The later run r13 (RTL 4111e9a, with the registered
+sample reset) was signed off only before its ECO and missed setup by 2.47 ns,
+so its views are not for hand-off and these figures stay r12's until a
+database of the current RTL signs off; r13's own figures are in its run
+record.
 
 =================================================  ============================================  ==============================
 Figure                                             Value                                         Run and source

@@ -168,8 +168,20 @@ crosses a macro is an estimate.
      - no marker
      - 65,078
      - 719,643 (ECO)
+   * - r13 registered sample reset, cloned gates, SRAM pin registers
+     - 4111e9a (flow c9bf8ce)
+     - 1
+     - signoff run on the routed database before the ECO, which did not finish
+     - -2.470 (extracted, 661 endpoints)
+     - -617.6
+     - -0.030 (ff, two endpoints)
+     - 0
+     - no marker
+     - 64,961
+     - 751,830 (before the ECO)
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
-r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst.
+r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
+r13_closure.rst.

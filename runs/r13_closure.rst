@@ -255,3 +255,103 @@ of transport against 3.0 to 3.5 ns in r12. The delay buffers' read path,
 for which the registers were fixed, needs them at the pin; the banks' loop
 does not. A placement that fixes the pin registers of the three delay
 buffers alone (96 cells) ran next, to be judged at global route.
+
+Routing and the ECO
+-------------------
+
+Detailed routing ended clean in 31 min 41 s (12 threads). The ECO
+(flow/oahu_sfd/eco.tcl) extracted the routed database and read, before any
+change::
+
+  eco figure setup WNS slow (ns)              -2.470
+  eco figure setup TNS slow (ns)            -617.611
+  eco figure hold WNS fast (ns)               -0.030
+  eco figure setup endpoints failing             662
+  eco figure max slew violations                 992
+  eco figure max cap violations                    0
+  eco split 19 clock nets: 15 twin buffers, 4 repeaters
+  eco slow signal nets: 459, 272 buffers for every load, 179 for the far half
+
+Its setup repair on 542 endpoints ran for 26 minutes without finishing one
+reporting interval and was stopped; the ECO now repairs setup only where at
+most ECO_SETUP_ENDPOINTS (100) fail. Run again from the ECO at c9bf8ce, it
+left setup out (532 endpoints after the clock and slow-net steps), and its
+hold repair then ran for 27 minutes at its first interval on 108 endpoints
+(-0.647 ns, scan inputs behind the new clock twins) and was stopped too, since
+the session had no time left for its rerouting and a sign-off after it.
+
+Sign-off
+========
+
+The routed database before the ECO was signed off by a copy of the sign-off
+configuration that names base/6_final.odb and its GDS (`signoff run` of that
+copy, -j 4, 29 min 55 s, both modes, three corners). The copy carries another
+name, so the pending rows did not apply to it and it has no row in
+runs/signoff.csv. The tool's lines::
+
+  fail setup/func/ss_100C_1v60: -2.4701 ns (at least 0), u_accumulator.bank_pins[4][9]$_DFF_P_/Q
+       to u_detector.rail_i_s8[4][13]$_DFF_P_/D; 661 of 15818 endpoints miss, by 617.6 ns in all
+  fail hold/func/ff_n40C_1v95: -0.03039 ns (at least 0), u_accumulator.flop_s6_data[0][30]$_DFF_P_/Q
+       to u_accumulator.bank_pins[0][30]$_DFF_P_/D; 2 of 15816 endpoints miss
+  fail port_skew/func/ss_100C_1v60/clk_sample: 1.8055 ns (at most 0.5),
+       u_accumulator.flop_s6_data[5][7]$_DFF_P_/CLK at 6.854, mean 5.048; 7 of 140 port registers over
+  fail slew/func/tt_025C_1v80: 372.16 ps (at most 150), u_delay.y_delayed[32]$_DFF_P_/CLK; 1 of 7309 pins over
+  fail slew/func/ss_100C_1v60: 992 pins over; worst _056175_/A 1.623 ns (at most 0.5)
+  PASS  drc          3 of 3 items passed, 1786 s
+  figures: synth_cells=64961 cell_area_um2=7.5183e+05 wire_length_um=5.8517e+06 power_mw=171.7
+           setup_slack_ns=-2.4701 hold_slack_ns=-0.03039
+  SIGNOFF FAIL oahu_sfd_base (not signed off): 26 passed; failed: slack, clocks, electrical, record
+
+.. list-table:: r12 and r13 at sign-off (ss unless given)
+   :header-rows: 1
+
+   * - Figure
+     - r12 (ECO database)
+     - r13 (before the ECO)
+   * - Setup WNS, failing endpoints
+     - -0.233 ns, 16
+     - -2.470 ns, 661
+   * - Hold at ff
+     - -0.039 ns, 3
+     - -0.030 ns, 2
+   * - Port-register skew, clk_sample
+     - 0.774 ns, 14 over
+     - 1.806 ns, 7 of 140 over
+   * - Register clock pins over 150 ps at tt
+     - 28 (289.4 ps)
+     - 1 (372.2 ps)
+   * - Pins over 0.5 ns of slew at ss / tt / ff
+     - 1,381 / 122 / 2
+     - 992 / 75 / 32
+   * - SRAM outputs over their capacitance limit
+     - 9
+     - 0
+   * - Cell area, wire
+     - 719,643 um2, 5.23 m
+     - 751,830 um2, 5.85 m
+   * - Power at tt, IR drop (estimates)
+     - 166.3 mW, 0.045%
+     - 171.7 mW, 0.045%
+
+Own checks and views
+====================
+
+On the same database: check-netlists passes on the synthesis, placement,
+tree, global-route and final netlists (0 of 2,006 clock-net cells off the
+clock list); check-final-floorplan passes (45.18% of the L core, 970 or 971
+flops per clk_sample chain, 514 on hclk); scan-sim shifts 2,000 bits through
+each chain with no mismatch and scan-sim-bad fails as it must; hold-area gives
+0.39% (306 buffers, 2,944 um2) and fails at a 0.1% limit as it must.
+reset-sim failed first: sfd_strobe and ts_valid were unknown at 12 ns, one
+edge before the registered reset reaches them, which the check had not been
+told; it now judges the sample outputs from the second reset edge and passes,
+and reset-sim-bad still fails.
+
+make views wrote the views from the database. views-timing-check passes at
+ss and ff (every port within 0.020 ns) and views-timing-check-bad fails on its
+shifted arc. views-place-check fails on both copies: 151 met5 straps, VDD at
+162.86 um, off the 27.2 um supply pitch, where the grid over the raised delay
+buffers now lies; its bad inputs still fail on their own items.
+
+Not done in this run: the ECO, the record of the sign-off figures, signoff
+run --release, and a complete make signoff from one clean checkout.
