@@ -55,7 +55,7 @@ database, for comparison.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r13 sign-off |
 | Bench runs | under 40 s together | 2.5 s (rtl_simulation_s) | about 41 s | signoff --only bench, b80d055 |
 | Hand-off views read back | two copies placed; model against layout | timing check passes (within 0.020 ns at ss and ff); place check fails on 151 met5 straps, VDD at 162.86 um off the 27.2 um supply pitch | not read back | r13 make views-*, c9bf8ce |
-| CI on a clean clone, empty HOME | 20 minutes | 6 min 46 s | about 55 min | .ci/run on f176a96 |
+| CI on a clean clone, empty HOME | 20 minutes | 5 min 35 s | about 55 min | .ci/run on 736a24c |
 
 ## Closed and open
 
@@ -66,7 +66,7 @@ the bench under its time (2.5 s) with every earlier frame played; the clock tree
 with cloned gates at their registers, each SRAM clock pin on its own buffer and
 no register clock pin over 0.23 ns at ss before routing on the first r13
 placement; SRAM pins behind buffers,
-with no SRAM pin over its capacitance; CI in under 7 minutes; the hand-off views
+with no SRAM pin over its capacitance; CI in under 6 minutes; the hand-off views
 per corner with two read-back checks; integration notes (`doc/integration.rst`);
 the classification of r12's misses and area (`runs/r12_classes.rst`).
 
@@ -114,8 +114,8 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit f176a96 with an empty HOME passed in 6 min
-46 s: the sign-off groups on the sources ran beside the flow through global
+`.ci/run` on a clean clone of commit 736a24c with an empty HOME passed in 5 min
+35 s: the sign-off groups on the sources ran beside the flow through global
 placement, which legalizes the global placement without design repair.
 
 ## Layout of the repository
