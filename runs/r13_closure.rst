@@ -355,3 +355,31 @@ buffers now lies; its bad inputs still fail on their own items.
 
 Not done in this run: the ECO, the record of the sign-off figures, signoff
 run --release, and a complete make signoff from one clean checkout.
+
+Trials after the sign-off
+=========================
+
+A placement that fixed only the delay buffers' pin registers (96 cells, the
+banks' read-data registers left to the placer) was run from the r13
+floorplan through global route, 4 threads, on the same flow otherwise:
+
+.. list-table:: Delay-buffer pin registers only (ss)
+   :header-rows: 1
+
+   * - Stage
+     - Setup after the stage's repair
+   * - Placement
+     - -2.120 ns on 4 endpoints (u_detector.block_sum_s10[18])
+   * - Tree
+     - -2.184 ns on 7 endpoints; hold met at the 0.1 ns margin
+   * - Global route
+     - -3.309 ns on 386 endpoints, TNS -325.7 ns (u_detector.reference_scaled[19]);
+       6.99 m of global routes, 5,048 slew violations repaired
+
+So the banks' read-data registers are not the whole cause: with them free
+the detector's arithmetic paths miss by more. Not yet tested: SKIP_BUFFER_REMOVAL,
+which r13 set for the setup repair at placement, tree and global route to keep
+design repair's repeaters (the r12 din0 slew cause), takes away the repair's
+move that shortens buffered critical paths; it is the other change common to
+both placements, and the first to undo in the next trial, for the setup
+repairs before routing only.
