@@ -383,3 +383,29 @@ design repair's repeaters (the r12 din0 slew cause), takes away the repair's
 move that shortens buffered critical paths; it is the other change common to
 both placements, and the first to undo in the next trial, for the setup
 repairs before routing only.
+
+The tree was then judged on its own: the first r13 placement (the same pin
+registers as the release run, built with 6 threads, 456 global-route
+overflows left after 50 iterations) was routed globally with the r13 tree and
+with the r12 tree (clock_gates.tcl, trunk feeds), 3 threads each, the rest of
+the flow as r13. Failing endpoints on global-route parasitics, before the
+stage's setup repair:
+
+.. list-table:: r13 and r12 trees on one placement (ss, global routes)
+   :header-rows: 1
+
+   * - Tree
+     - Setup after the tree's repair (placement parasitics)
+     - Endpoints failing at global route, WNS, TNS
+   * - r13, cloned gates
+     - -0.011 ns, 1 endpoint; 190 hold buffers
+     - 833, -4.29 ns, -1,392 ns
+   * - r12, trunk feeds
+     - -0.454 ns, 14 endpoints; 486 hold buffers
+     - 1,154, -5.06 ns, -2,557 ns
+
+The new tree is the better of the two, so the setup miss comes from the
+placement and its repair, not from the tree. A third trial, the release
+placement's setup repairs with buffer removal allowed again, met setup after
+the placement (18 buffers removed) and after the tree, and had not finished
+its global route when the session ended.

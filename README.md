@@ -75,9 +75,11 @@ Open, with figures in `signoff/pending` and causes in `runs/r13_closure.rst`:
 - Setup (-2.47 ns, 661 endpoints). The read-data registers fixed at the banks'
   dout1 pins stretch each bank's read-modify-write loop around the macro, but a
   placement with only the delay buffers' registers fixed missed by more at
-  global route (-3.31 ns, 386 endpoints, detector arithmetic), so setup repair
-  without buffer removal (set in r13 to keep design repair's repeaters) is the
-  next suspect. The gated registers sit about 0.5 ns behind the free ones.
+  global route (-3.31 ns, 386 endpoints, detector arithmetic), and the r12 tree
+  on the r13 placement did worse than the r13 tree (1,154 against 833 failing
+  endpoints at global route). Setup repair without buffer removal (set in r13 to
+  keep design repair's repeaters) is the next suspect; its trial had not finished
+  at the end of the session.
 - Port-register skew (1.806 ns) and one register clock pin at 372 ps, behind the
   builder's slow upper nets that the tree stage leaves to the ECO.
 - Slew on 992 pins at ss, which the ECO's new slow-net step was to take; the ECO
