@@ -405,7 +405,7 @@ stage's setup repair:
      - 1,154, -5.06 ns, -2,557 ns
 
 The new tree is the better of the two, so the setup miss comes from the
-placement and its repair, not from the tree. A third trial, the release
+placement and its repair, not from the tree. A third trial, the same
 placement's setup repairs with buffer removal allowed again, met setup after
 the placement (18 buffers removed) and after the tree, and had not finished
 its global route when the session ended.
