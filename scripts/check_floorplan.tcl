@@ -236,10 +236,10 @@ dict for {role inst} $macros {
             if {$x1 > $outline::notch_x || abs($height - $y1 - 60) > 10} { lappend problems "not 60 um below the north edge" }
         }
         dly0 {
-            if {$x1 > $outline::notch_x || $y0 - $outline::margin_y < 14 || $y0 > 70} { lappend problems "not on the south edge of the west arm above a pin channel" }
+            if {$x1 > $outline::notch_x || $y0 - $outline::margin_y < 14 || $y0 > 90} { lappend problems "not on the south edge of the west arm above a pin channel" }
         }
         dly1 - dly2 {
-            if {$x0 < $outline::notch_x || $y0 - $outline::margin_y < 14 || $y0 > 70} { lappend problems "not on the south edge under the notch above a pin channel" }
+            if {$x0 < $outline::notch_x || $y0 - $outline::margin_y < 14 || $y0 > 90} { lappend problems "not on the south edge under the notch above a pin channel" }
         }
     }
     verdict [expr {[llength $problems] == 0}] "macro $role at [format "%.2f %.2f" $x0 $y0] R0 in its region [join $problems {, }]"

@@ -20,10 +20,14 @@ set pitch   $geometry::site_width
 set top_row    [geometry::sram_y [expr {$outline::die_height - 60 - $height}]]
 set bottom_row [geometry::sram_y [expr {$top_row - 160 - $height}]]
 
-# The delay buffers stand 60 um above the die edge, so that their south pins
-# (write data, port 0 address and clock) face rows for their pin registers
-# rather than the core edge.
-set south_row  [geometry::sram_y 60]
+# The delay buffers stand about 49 um above the core edge, so that their south
+# pins (write data, port 0 address and clock) face rows for their pin
+# registers rather than the core edge. At 65.28 um the met5 VDD strap at
+# 65.28 um met the SRAM halo and pdngen drew three short VDD straps at
+# 45.9 um, off the 27.2 um supply pitch that the chip shares; at 87.04 um
+# (the nearest row meeting the SRAM edge rule above 82 um) both halo edges
+# clear the straps.
+set south_row  [geometry::sram_y 82]
 
 set positions {}
 for {set column 0} {$column < 3} {incr column} {
