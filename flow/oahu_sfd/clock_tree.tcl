@@ -73,9 +73,9 @@ proc clock_tree::spread {loads} {
 # 80 um, and each group gets a gate of its own (sdlclkp_4) at its centre,
 # with the same enable and test enable. The gates are then leaves of one
 # tree.
-proc clock_tree::groups {loads limit} {
+proc clock_tree::groups {loads limit {reach 80}} {
     variable dbu
-    if {[llength $loads] <= $limit && ([llength $loads] == 1 || [spread $loads] <= 80 * $dbu)} {
+    if {[llength $loads] <= $limit && ([llength $loads] == 1 || [spread $loads] <= $reach * $dbu)} {
         return [list $loads]
     }
     set xs {}
@@ -90,8 +90,8 @@ proc clock_tree::groups {loads limit} {
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
     set sorted [lsort -integer -index 1 [lmap load $loads { list $load [lindex [[$load getInst] getLocation] $axis] }]]
     set half [expr {[llength $sorted] / 2}]
-    concat [groups [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }] $limit] \
-           [groups [lmap pair [lrange $sorted $half end] { lindex $pair 0 }] $limit]
+    concat [groups [lmap pair [lrange $sorted 0 [expr {$half - 1}]] { lindex $pair 0 }] $limit $reach] \
+           [groups [lmap pair [lrange $sorted $half end] { lindex $pair 0 }] $limit $reach]
 }
 
 proc clock_tree::clone_gates {limit} {
@@ -245,4 +245,322 @@ proc clock_tree::sram_clocks {} {
     }
     utl::info FLW 33 "SRAM clock pins with a buffer of their own: $added"
     return $added
+}
+
+# Far leaves grafted onto trunks of their own
+# The builder's H-tree has few taps over the SRAM rows of the west arm, and
+# it hangs the leaves of the registers at the SRAM pins (the strip along the
+# north edge, the channels between the banks) on level-7 buffers south of the
+# rows: on r13 17 such nets ran 750 to 1,280 um, the bank read-data
+# registers' clock came 2.6 ns after their capture registers' at sign-off,
+# and 561 of the 661 failing setup endpoints started there. Each leaf input
+# (leaf buffer, gate, register or SRAM clock buffer) more than FAR um from
+# its tree driver is taken off that net; the far inputs are grouped (at most
+# 6 within 250 um), and each group gets a chain of clkbuf_8 stages, at most
+# SEGMENT um apart, along a path round the SRAMs, from the tree buffer whose
+# arrival plus the chain's delay comes nearest the median arrival of the
+# other inputs of the same kind. Two more passes rebuild each chain whose
+# arrival misses that median by more than 0.15 ns, with the stage delay that
+# the first pass measured for it.
+namespace eval clock_tree {
+    variable grafts {}
+}
+
+proc clock_tree::tree_buffer {inst} {
+    regexp {^clkbuf_[0-9]+_[0-9_]+_clk_sample$} [$inst getName]
+}
+
+proc clock_tree::arrival {iterm} {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+        return ""
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
+proc clock_tree::median {values} {
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+
+# Obstacles: SRAM boxes with a margin, and the notch
+proc clock_tree::obstacles {} {
+    variable block
+    variable dbu
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[string match *sram* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - 5 * $dbu}] [expr {[$box yMin] - 5 * $dbu}] \
+                                [expr {[$box xMax] + 5 * $dbu}] [expr {[$box yMax] + 5 * $dbu}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set rows [$block getRows]
+    # The notch: the part of the core box with no rows at its northeast corner
+    set top 0
+    set right 0
+    foreach row $rows {
+        set rbox [$row getBBox]
+        if {[$rbox yMax] > $top} { set top [$rbox yMax] }
+        if {[$rbox xMax] > $right} { set right [$rbox xMax] }
+    }
+    set notch_x 0
+    set notch_y 0
+    foreach row $rows {
+        set rbox [$row getBBox]
+        if {[$rbox yMax] == $top && [$rbox xMax] > $notch_x} { set notch_x [$rbox xMax] }
+        if {[$rbox xMax] == $right && [$rbox yMax] > $notch_y} { set notch_y [$rbox yMax] }
+    }
+    if {$notch_x < $right && $notch_y < $top} {
+        lappend boxes [list $notch_x $notch_y [expr {$right + 100 * $dbu}] [expr {$top + 100 * $dbu}]]
+    }
+    return $boxes
+}
+
+proc clock_tree::crosses {x0 y0 x1 y1 boxes} {
+    set lx [expr {min($x0, $x1)}]
+    set hx [expr {max($x0, $x1)}]
+    set ly [expr {min($y0, $y1)}]
+    set hy [expr {max($y0, $y1)}]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$hx > $bx0 && $lx < $bx1 && $hy > $by0 && $ly < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clock_tree::length {points} {
+    set total 0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set total [expr {$total + abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    }
+    return $total
+}
+
+# Shortest Manhattan path of up to three legs that crosses no obstacle
+proc clock_tree::route {sx sy gx gy boxes} {
+    variable dbu
+    set candidates [list [list [list $sx $sy] [list $gx $sy] [list $gx $gy]] \
+                         [list [list $sx $sy] [list $sx $gy] [list $gx $gy]]]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        foreach x [list [expr {$bx0 - 20 * $dbu}] [expr {$bx1 + 20 * $dbu}]] {
+            lappend candidates [list [list $sx $sy] [list $x $sy] [list $x $gy] [list $gx $gy]]
+        }
+        foreach y [list [expr {$by0 - 20 * $dbu}] [expr {$by1 + 20 * $dbu}]] {
+            lappend candidates [list [list $sx $sy] [list $sx $y] [list $gx $y] [list $gx $gy]]
+        }
+    }
+    set best {}
+    foreach path $candidates {
+        set clear 1
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            if {[crosses {*}$a {*}$b $boxes]} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} {
+            continue
+        }
+        set len [length $path]
+        if {$best eq "" || $len < [lindex $best 0]} {
+            set best [list $len $path]
+        }
+    }
+    if {$best eq ""} {
+        set path [lindex $candidates 0]
+        return [list [length $path] $path]
+    }
+    return $best
+}
+
+# Point at distance d along a path
+proc clock_tree::along {path d} {
+    foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$d <= $leg} {
+            if {$leg == 0} {
+                return [list $ax $ay]
+            }
+            set f [expr {double($d) / $leg}]
+            return [list [expr {int($ax + $f * ($bx - $ax))}] [expr {int($ay + $f * ($by - $ay))}]]
+        }
+        set d [expr {$d - $leg}]
+    }
+    return [lindex $path end]
+}
+
+proc clock_tree::build_chain {name source_net loads path stages} {
+    variable block
+    variable buffer
+    set len [length $path]
+    set net $source_net
+    set cells {}
+    for {set k 0} {$k < $stages} {incr k} {
+        lassign [along $path [expr {$len * $k / $stages}]] x y
+        set cell [odb::dbInst_create $block $buffer "${name}_$k"]
+        set out [odb::dbNet_create $block "${name}_${k}_net"]
+        $out setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $out
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend cells $cell
+        set net $out
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    return $cells
+}
+
+proc clock_tree::unbuild_chain {cells loads} {
+    set first [[lindex $cells 0] findITerm A]
+    set source [$first getNet]
+    foreach load $loads {
+        $load disconnect
+        $load connect $source
+    }
+    foreach cell [lreverse $cells] {
+        remove $cell
+    }
+    return $source
+}
+
+proc clock_tree::kind {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        return leaf
+    }
+    if {[string match clk_sram_* [$inst getName]]} {
+        return sram
+    }
+    return $master
+}
+
+proc clock_tree::graft_far {far segment} {
+    variable block
+    variable dbu
+    variable grafts
+    estimate_parasitics -placement
+    set far_dbu [expr {$far * $dbu}]
+    # Tree buffers, their output arrivals, and the far and near leaf inputs
+    set sources {}
+    set far_loads {}
+    array set near {}
+    foreach inst [$block getInsts] {
+        if {![tree_buffer $inst]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] bx by
+        lappend sources [list $inst [arrival $output] $bx $by]
+        foreach load [loads $net $output] {
+            if {[tree_buffer [$load getInst]]} {
+                continue
+            }
+            lassign [[$load getInst] getLocation] lx ly
+            if {abs($lx - $bx) + abs($ly - $by) > $far_dbu} {
+                lappend far_loads $load
+            } else {
+                set a [arrival $load]
+                if {$a ne ""} {
+                    lappend near([kind $load]) $a
+                }
+            }
+        }
+    }
+    array set target {}
+    foreach k [array names near] {
+        set target($k) [median $near($k)]
+    }
+    utl::info FLW 36 [format "clock tree: %d leaf inputs over %d um from their tree driver; median arrival of the others: %s" \
+        [llength $far_loads] $far [join [lmap k [lsort [array names target]] { format "%s %.3f" $k $target($k) }] ", "]]
+    if {[llength $far_loads] == 0} {
+        return 0
+    }
+    set boxes [obstacles]
+    set parts [groups $far_loads 6 250]
+    set grafts {}
+    set index 0
+    foreach part $parts {
+        set k [kind [lindex $part 0]]
+        set goal [expr {[info exists target($k)] ? $target($k) : [median [concat {*}[lmap t [array names near] { set near($t) }]]]}]
+        lassign [centre $part] cx cy gx gy
+        lappend grafts [dict create name "clk_graft_$index" loads $part goal $goal gx $gx gy $gy stage 0.30 cells {}]
+        incr index
+    }
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set rebuilt 0
+        set updated {}
+        foreach graft $grafts {
+            set stage [dict get $graft stage]
+            if {[llength [dict get $graft cells]] > 0} {
+                if {abs([dict get $graft error]) <= 0.15} {
+                    lappend updated $graft
+                    continue
+                }
+                unbuild_chain [dict get $graft cells] [dict get $graft loads]
+                # Measured delay per stage of this chain
+                set stage [expr {max(0.15, ([dict get $graft arrival] - [dict get $graft from]) / [llength [dict get $graft cells]])}]
+            }
+            set best {}
+            foreach source $sources {
+                lassign $source inst from bx by
+                lassign [route $bx $by [dict get $graft gx] [dict get $graft gy] $boxes] len path
+                set stages [expr {max(1, int(ceil(double($len) / ($segment * $dbu))))}]
+                set miss [expr {abs($from + $stages * $stage - [dict get $graft goal])}]
+                if {$best eq "" || $miss < [lindex $best 0]} {
+                    set best [list $miss $inst $from $path $stages]
+                }
+            }
+            lassign $best miss inst from path stages
+            set cells [build_chain "[dict get $graft name]_$pass" [[$inst findITerm X] getNet] [dict get $graft loads] $path $stages]
+            dict set graft cells $cells
+            dict set graft from $from
+            dict set graft stage $stage
+            dict set graft source [$inst getName]
+            lappend updated $graft
+            incr rebuilt
+        }
+        set grafts $updated
+        detailed_placement
+        estimate_parasitics -placement
+        set updated {}
+        set worst 0
+        foreach graft $grafts {
+            set arrivals [lmap load [dict get $graft loads] { set a [arrival $load]; if {$a eq ""} continue; set a }]
+            if {[llength $arrivals] == 0} {
+                utl::error FLW 39 "no arrival at the inputs of [dict get $graft name]"
+            }
+            set arrival [tcl::mathfunc::max {*}$arrivals]
+            dict set graft arrival $arrival
+            dict set graft error [expr {$arrival - [dict get $graft goal]}]
+            if {abs([dict get $graft error]) > abs($worst)} {
+                set worst [dict get $graft error]
+            }
+            lappend updated $graft
+        }
+        set grafts $updated
+        utl::info FLW 37 [format "clock tree graft pass %d: %d chains built, %d in all, worst miss of the median %+.3f ns" \
+            $pass $rebuilt [llength $grafts] $worst]
+    }
+    foreach graft $grafts {
+        utl::info FLW 38 [format "  %s: %d inputs from %s, %d stages, arrival %.3f for %.3f" [dict get $graft name] \
+            [llength [dict get $graft loads]] [dict get $graft source] [llength [dict get $graft cells]] \
+            [dict get $graft arrival] [dict get $graft goal]]
+    }
+    return [llength $grafts]
 }

@@ -423,7 +423,66 @@ if {$setup_failing <= $::env(ECO_SETUP_ENDPOINTS)} {
 }
 step_done repair_setup
 
-repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) {*}$footprint -verbose
+# Hold: a delay cell on each failing endpoint's own pin
+# repair_timing -hold on r13's routed database (108 endpoints under the
+# 0.05 ns margin on extracted parasitics) ran 27 minutes without finishing
+# its first interval. Each data pin under the hold margin at either corner
+# gets a dlygate4sd1_1 beside it (Liberty, one small load: 0.33 ns at ss,
+# 0.11 ns at ff) where its setup slack exceeds 0.6 ns, a buf_1 (0.10 and
+# 0.035 ns) where it exceeds 0.25 ns, and nothing where it is less, which is
+# printed. Three rounds at most.
+proc hold_fix {margin} {
+    global block
+    set inserted 0
+    set skipped {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set failing {}
+        foreach pin [all_registers -data_pins] {
+            set hold [pin_slack $pin slack_min]
+            if {$hold < $margin} {
+                lappend failing [list $pin $hold [pin_slack $pin slack_max]]
+            }
+        }
+        puts "eco hold round $round: [llength $failing] data pins under the $margin ns margin"
+        if {[llength $failing] == 0} {
+            break
+        }
+        set skipped {}
+        foreach entry $failing {
+            lassign $entry pin hold setup
+            if {$setup > 0.6} {
+                set cell sky130_fd_sc_hd__dlygate4sd1_1
+            } elseif {$setup > 0.25} {
+                set cell sky130_fd_sc_hd__buf_1
+            } else {
+                lappend skipped [format "%s hold %.3f setup %.3f" [get_full_name $pin] $hold $setup]
+                continue
+            }
+            set name [get_full_name $pin]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                lappend skipped "$name not found in the database"
+                continue
+            }
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net
+            incr inserted
+        }
+        if {[llength $skipped] == [llength $failing]} {
+            break
+        }
+    }
+    puts "eco hold: $inserted delay cells inserted, [llength $skipped] pins left without room for one"
+    foreach line $skipped {
+        puts "eco hold left: $line"
+    }
+    return $inserted
+}
+hold_fix $::env(ECO_HOLD_MARGIN)
 step_done repair_hold
 
 # ============================================================================
