@@ -446,7 +446,85 @@ proc clock_tree::kind {iterm} {
     return $master
 }
 
-proc clock_tree::graft_far {far segment} {
+# SRAM read registers: flops fed by an SRAM output, directly or through the
+# one cell (the read-data mux) between
+proc clock_tree::read_registers {} {
+    variable block
+    set regs [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match *sram* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm || ![$load isInputSignal]} {
+                    continue
+                }
+                set cell [$load getInst]
+                if {[string match *df* [[$cell getMaster] getName]]} {
+                    dict set regs [$cell getName] $cell
+                    continue
+                }
+                set output [output_of $cell]
+                if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                foreach next [[$output getNet] getITerms] {
+                    if {$next ne $output && [[$next getMTerm] getName] eq "D" \
+                            && [string match *df* [[[$next getInst] getMaster] getName]]} {
+                        dict set regs [[$next getInst] getName] [$next getInst]
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $regs]
+}
+
+# Clock inputs (a gate's CLK or a leaf buffer's A) whose registers are all
+# SRAM read registers
+proc clock_tree::read_clock_inputs {} {
+    set reads [dict create]
+    foreach reg [read_registers] {
+        dict set reads [$reg getName] 1
+    }
+    set inputs [dict create]
+    foreach name [dict keys $reads] {
+        set reg [[ord::get_db_block] findInst $name]
+        set net [[$reg findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set cell [$driver getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm A]
+        }
+        if {$input eq "NULL" || [dict exists $inputs [$cell getName]]} {
+            continue
+        }
+        set all 1
+        foreach load [loads $net $driver] {
+            if {[string match *df* [[[$load getInst] getMaster] getName]] && ![dict exists $reads [[$load getInst] getName]]} {
+                set all 0
+                break
+            }
+        }
+        if {$all} {
+            dict set inputs [$cell getName] $input
+        }
+    }
+    return [dict values $inputs]
+}
+
+proc clock_tree::graft_far {far segment {lead 0.0}} {
     variable block
     variable dbu
     variable grafts
@@ -488,7 +566,24 @@ proc clock_tree::graft_far {far segment} {
     }
     utl::info FLW 36 [format "clock tree: %d leaf inputs over %d um from their tree driver; median arrival of the others: %s" \
         [llength $far_loads] $far [join [lmap k [lsort [array names target]] { format "%s %.3f" $k $target($k) }] ", "]]
-    if {[llength $far_loads] == 0} {
+    # SRAM read registers ahead
+    # Their read path (SRAM clock to read data) had 3.87 ns to spare at global
+    # route in r14's trial, while the paths they launch were the worst, so
+    # with LEAD their clock inputs are grafted to arrive LEAD ns before the
+    # median of their kind.
+    set lead_loads {}
+    if {$lead > 0} {
+        set lead_loads [read_clock_inputs]
+        set keep {}
+        foreach load $far_loads {
+            if {[lsearch -exact $lead_loads $load] < 0} {
+                lappend keep $load
+            }
+        }
+        set far_loads $keep
+        utl::info FLW 42 [format "clock inputs of SRAM read registers set %.2f ns ahead: %d" $lead [llength $lead_loads]]
+    }
+    if {[llength $far_loads] == 0 && [llength $lead_loads] == 0} {
         return 0
     }
     set boxes [obstacles]
@@ -498,6 +593,13 @@ proc clock_tree::graft_far {far segment} {
     foreach part $parts {
         set k [kind [lindex $part 0]]
         set goal [expr {[info exists target($k)] ? $target($k) : [median [concat {*}[lmap t [array names near] { set near($t) }]]]}]
+        lassign [centre $part] cx cy gx gy
+        lappend grafts [dict create name "clk_graft_$index" loads $part goal $goal gx $gx gy $gy stage 0.30 cells {}]
+        incr index
+    }
+    foreach part [groups $lead_loads 6 250] {
+        set k [kind [lindex $part 0]]
+        set goal [expr {([info exists target($k)] ? $target($k) : $target(leaf)) - $lead}]
         lassign [centre $part] cx cy gx gy
         lappend grafts [dict create name "clk_graft_$index" loads $part goal $goal gx $gx gy $gy stage 0.30 cells {}]
         incr index
@@ -556,6 +658,20 @@ proc clock_tree::graft_far {far segment} {
         set grafts $updated
         utl::info FLW 37 [format "clock tree graft pass %d: %d chains built, %d in all, worst miss of the median %+.3f ns" \
             $pass $rebuilt [llength $grafts] $worst]
+    }
+    set idle 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            set output [$inst findITerm X]
+            set net [$output getNet]
+            if {$net eq "NULL" || [llength [loads $net $output]] == 0} {
+                remove $inst
+                incr idle
+            }
+        }
+    }
+    if {$idle > 0} {
+        utl::info FLW 41 "leaf buffers left without loads and removed: $idle"
     }
     foreach graft $grafts {
         utl::info FLW 38 [format "  %s: %d inputs from %s, %d stages, arrival %.3f for %.3f" [dict get $graft name] \

@@ -74,3 +74,15 @@ for {set column 0} {$column < 2} {incr column} {
 set blockage [odb::dbBlockage_create $block {*}[geometry::box $x0 [expr {$y0 + $height + 10}] \
                                                    [expr {$x5 + $width}] [expr {$y5 - 10}]]]
 $blockage setSoft
+
+# The channels between the delay buffers likewise: on the placement of run r14
+# the placer put correlator adders into the one between dly0 and dly1, and
+# their nets crossed the macros (641 global-route overflows in gcells of no
+# capacity, between x = 1,600 and 2,000 um and y = 50 and 480 um).
+foreach {west east} {dly0 dly1 dly1 dly2} {
+    lassign [dict get $positions $west] xw yw
+    lassign [dict get $positions $east] xe ye
+    set blockage [odb::dbBlockage_create $block {*}[geometry::box [expr {$xw + $width + 10}] $yw \
+                                                       [expr {$xe - 10}] [expr {$yw + $height}]]]
+    $blockage setSoft
+}
