@@ -355,9 +355,14 @@ reset-sim-bad:
 # Runs that fail on the current RTL stay out of the sign-off bench list and
 # are listed here until a fix lands; sample_reset_cir_valid left the list with
 # 4111e9a. RTL_DIR points the build at another copy of the sources.
+#   hclk_reset_copy      a start runs on a bundle that the sample side took
+#                        after hresetn changed it under the copy request
+#                        (design review, finding 28)
+#   sample_reset_return  CIR_VALID still reads 1 beside SAMPLE_IN_RESET after
+#                        a status return near a sample reset (finding 29)
 RTL_DIR     ?= rtl
 MISSES_DIR  := build/bench_misses
-MISSES      :=
+MISSES      := hclk_reset_copy sample_reset_return
 
 .PHONY: bench-misses
 

@@ -2497,6 +2497,401 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // Clock phases
+  // ==========================================================================
+  // The clocks drift by about 1.6 ns per microsecond against each other, so a
+  // wanted phase comes round within a few cycles of either clock.
+  localparam int PHASE_BINS       = 3;
+  localparam int PHASE_WAIT_LIMIT = 40;
+
+  realtime sample_rise_at;
+  realtime hclk_rise_at;
+
+  always @(posedge clk_sample) sample_rise_at = $realtime;
+  always @(posedge hclk)       hclk_rise_at   = $realtime;
+
+  function automatic int phase_bin(input real phase, input real period);
+    real wrapped = phase - period * $floor(phase / period);
+    return int'($floor(PHASE_BINS * wrapped / period)) % PHASE_BINS;
+  endfunction
+
+  // Stops at a falling hclk edge whose next rising edge lies in the given
+  // third of the clk_sample period.
+  task automatic align_hclk(input int bin);
+    for (int i = 0; i < PHASE_WAIT_LIMIT; i++) begin
+      @(negedge hclk);
+      if (phase_bin(hclk_rise_at + HCLK_PERIOD_NS - sample_rise_at, sample_period_ns) == bin)
+        return;
+    end
+    fail($sformatf("hclk phase bin %0d not reached", bin));
+  endtask
+
+  // Stops at a rising clk_sample edge whose next hclk edge lies in the given
+  // third of the hclk period.
+  task automatic align_sample(input int bin);
+    for (int i = 0; i < PHASE_WAIT_LIMIT; i++) begin
+      @(posedge clk_sample);
+      if (phase_bin(hclk_rise_at + HCLK_PERIOD_NS - $realtime, HCLK_PERIOD_NS) == bin)
+        return;
+    end
+    fail($sformatf("clk_sample phase bin %0d not reached", bin));
+  endtask
+
+  // ==========================================================================
+  // Configuration copy across an hclk reset
+  // ==========================================================================
+  // Bundle A is active and bundle B in flight when hresetn comes. Both keep
+  // CODE_INDEX 3 with a time-out of 16 or 32 cycles, so a start with index 3
+  // ends as TIMEOUT under either, and as CODE_MISMATCH only under the reset
+  // values. A start decided before hresetn is released, when no copy of the
+  // reset values can have been made, may use A or B and nothing else.
+  localparam logic [4:0] COPY_PROBE_INDEX = 5'd3;
+  localparam int         COPY_WORDS       = 13;
+  localparam int         COPY_PROBES      = 4;
+  localparam int         PROBE_READS      = 40;
+
+  function automatic logic [31:0] copy_value(input bit second, input int index);
+    logic [31:0] chips = 32'h0101_0101 * index;
+    case (index)
+      0:       return 32'(COPY_PROBE_INDEX);
+      9:       return second ? 32'd24 : 32'd16;
+      10:      return second ? 32'h000C_0830 : 32'h0004_0410;
+      11:      return second ? 32'h5030_0080 : 32'h3010_0020;
+      12:      return second ? 32'd2 : 32'd1;
+      default: return second ? ~chips : chips;
+    endcase
+  endfunction
+
+  task automatic write_copy_bundle(input bit second, input bit now);
+    bus_acquire();
+    bus.delete();
+    for (int i = 0; i < COPY_WORDS; i++)
+      bus.push_back(transfer(1'b1, ADDR_CODE_INDEX + 13'(4 * i), copy_value(second, i), OKAY));
+    bus_run(now);
+    bus_release();
+  endtask
+
+  // STATUS and the configuration in the first cycle after hresetn
+  task automatic copy_first_reads(input string what);
+    logic [31:0] status;
+    logic [12:0] address;
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(1'b0, ADDR_STATUS, 32'h0, OKAY));
+    for (int i = 0; i < COPY_WORDS; i++)
+      bus.push_back(transfer(1'b0, ADDR_CODE_INDEX + 13'(4 * i), 32'h0, OKAY));
+    bus_run(1'b1);
+    status = bus[0].rdata;
+    if (status[BIT_CFG_PENDING] !== 1'b1 || (status & 32'hFFFF_0FFA) !== 32'h0)
+      fail($sformatf("%s: STATUS 0x%08h in the first cycle after hresetn, expected reset values with CFG_PENDING 1",
+                     what, status));
+    for (int i = 0; i < COPY_WORDS; i++) begin
+      address = ADDR_CODE_INDEX + 13'(4 * i);
+      if (bus[i + 1].rdata !== reset_value(address))
+        fail($sformatf("%s: register 0x%03h reads 0x%08h after hresetn, expected 0x%08h", what, address,
+                       bus[i + 1].rdata, reset_value(address)));
+    end
+    bus_release();
+  endtask
+
+  // Frame number and result of the next status return, or -1 if none comes
+  task automatic next_return(output int number, output int result);
+    logic [31:0] status;
+    number = -1;
+    result = -1;
+    for (int i = 0; i < PROBE_READS; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[BIT_FRAME_DONE]) begin
+        number = status[23:16];
+        result = status[6:4];
+        ahb_write(ADDR_STATUS, STICKY_BITS);
+        return;
+      end
+    end
+  endtask
+
+  int copy_cases;
+  int copy_judged;
+  int copy_started;
+  int copy_on_reset_values;
+
+  task automatic copy_case(input int phase, input int offset, input int probe, inout int frame);
+    realtime probe_at;
+    realtime release_at;
+    bit      judged;
+    int      number;
+    int      result;
+    string   what = $sformatf("hresetn %0d hclk cycles after the last write of a copy, phase %0d, start %0d", offset,
+                              phase, probe);
+
+    // A active, then B in flight
+    write_copy_bundle(1'b0, 1'b0);
+    wait_config();
+    align_hclk(phase);
+    fork
+      begin
+        write_copy_bundle(1'b1, 1'b1);
+        repeat (offset)
+          @(negedge hclk);
+        hclk_reset(HCLK_RESET_CYCLES, 1'b1);
+        release_at = $realtime;
+        copy_first_reads(what);
+      end
+      begin
+        @(negedge hresetn);
+        repeat (probe)
+          @(negedge clk_sample);
+        sample_cycle(1'b1, 1'b1, COPY_PROBE_INDEX);
+        probe_at = $realtime;
+        sample_cycle(1'b0, 1'b0, 5'h0);
+      end
+    join
+    copy_cases++;
+
+    // The start is decided two edges after its pin edge.
+    judged = probe_at + 2.5 * sample_period_ns < release_at;
+    if (judged)
+      copy_judged++;
+    wait_config();
+    next_return(number, result);
+    if (number >= 0) begin
+      copy_started++;
+      if (number != ((frame + 1) & 8'hFF))
+        fail($sformatf("%s: status return of frame %0d, expected frame %0d", what, number, (frame + 1) & 8'hFF));
+      if (result == RESULT_CODE_MISMATCH && judged) begin
+        copy_on_reset_values++;
+        fail({$sformatf("%s: frame %0d ended as CODE_MISMATCH, so it started on the reset values", what, number),
+              " before hresetn was released and before any copy of them; the sample side took the bundle after hresetn",
+              " changed it under the copy request, a capture that can mix old and reset values (specification 12 and",
+              " 13.1, interface 8.1)"});
+      end else if (result != RESULT_TIMEOUT && result != RESULT_CODE_MISMATCH) begin
+        fail($sformatf("%s: frame %0d ended with result %0d, expected TIMEOUT", what, number, result));
+      end
+      frame = number;
+    end
+
+    // the copy of the reset values is active
+    sample_cycle(1'b1, 1'b1, COPY_PROBE_INDEX);
+    sample_cycle(1'b0, 1'b0, 5'h0);
+    next_return(number, result);
+    if (number != ((frame + 1) & 8'hFF) || result != RESULT_CODE_MISMATCH)
+      fail($sformatf("%s: after the copy of the reset values a start gave frame %0d result %0d, expected CODE_MISMATCH of frame %0d (interface 8.1)",
+                     what, number, result, (frame + 1) & 8'hFF));
+    if (number >= 0)
+      frame = number;
+  endtask
+
+  task automatic run_hclk_reset_copy();
+    int frame = 0;
+    int copy_cycles;
+    int span;
+
+    reset_both();
+    manual_inputs = 1'b1;
+    fork
+      wait_config();
+      sample_cycles(WARM_UP_CYCLES, 1'b1);
+    join
+    sample_cycle(1'b0, 1'b0, 5'h0);
+
+    // copy length, from the last write to CFG_PENDING low
+    write_copy_bundle(1'b0, 1'b0);
+    wait_config();
+    bus_acquire();
+    bus.delete();
+    for (int i = 0; i < COPY_WORDS; i++)
+      bus.push_back(transfer(1'b1, ADDR_CODE_INDEX + 13'(4 * i), copy_value(1'b1, i), OKAY));
+    for (int i = 0; i < PROBE_READS; i++)
+      bus.push_back(transfer(1'b0, ADDR_STATUS, 32'h0, OKAY));
+    bus_run(1'b0);
+    copy_cycles = PROBE_READS;
+    for (int i = 0; i < PROBE_READS; i++)
+      if (!bus[COPY_WORDS + i].rdata[BIT_CFG_PENDING]) begin
+        copy_cycles = i + 1;
+        break;
+      end
+    bus_release();
+    span = copy_cycles + 2;
+    note($sformatf("configuration copy of %0d words: CFG_PENDING low %0d hclk cycles after the last write",
+                   COPY_WORDS, copy_cycles));
+
+    for (int phase = 0; phase < PHASE_BINS; phase++)
+      for (int offset = 0; offset <= span; offset++)
+        for (int probe = 0; probe < COPY_PROBES; probe++)
+          copy_case(phase, offset, probe, frame);
+    manual_inputs = 1'b0;
+
+    $display("hclk reset across a copy: %0d cases, %0d starts decided before release, %0d frames started, %0d on the reset values",
+             copy_cases, copy_judged, copy_started, copy_on_reset_values);
+  endtask
+
+  // ==========================================================================
+  // Status return across a sample reset
+  // ==========================================================================
+  // The first edge with rst_sample_n low is swept from the edge before the
+  // record is seen through the whole return handshake. Each case starts from
+  // both resets, so every STATUS read must show the reset values or the frame's
+  // return whole, the result registers must agree, and CIR_VALID must read 0
+  // once SAMPLE_IN_RESET has read 1.
+  localparam int RETURN_FIRST = -1;
+  localparam int RETURN_LAST  = 12;
+  localparam int RETURN_POLLS = 200;
+  localparam int RETURN_QUIET = 20;
+
+  localparam int RETURN_NONE  = 0;
+  localparam int RETURN_WHOLE = 1;
+  localparam int RETURN_MIXED = 2;
+
+  int return_mixed;
+  int return_cir_valid;
+
+  function automatic int return_state(input logic [31:0] status);
+    logic [7:0] number = 8'(frame_number(0));
+    if (status[23:16] == 8'h0 && status[6:4] == 3'h0 && status[11:8] == 4'h0 && status[31:24] == 8'h0 &&
+        !status[BIT_CIR_VALID])
+      return RETURN_NONE;
+    if (status[23:16] == number && status[6:4] == 3'(frames[0].result) && status[BIT_FRAME_DONE] &&
+        status[10:8] == frames[0].flags && status[31:24] == number)
+      return RETURN_WHOLE;
+    return RETURN_MIXED;
+  endfunction
+
+  task automatic return_reset(input int first_low);
+    wait (sample_edge == first_low - 1);
+    manual_inputs = 1'b1;
+    @(negedge clk_sample);
+    drive_idle();
+    rst_sample_n = 1'b0;
+    repeat (SAMPLE_RESET_CYCLES)
+      @(negedge clk_sample);
+    rst_sample_n  = 1'b1;
+    manual_inputs = 1'b0;
+    if (sample_reset_first != first_low)
+      fail($sformatf("rst_sample_n first seen low at edge %0d instead of %0d", sample_reset_first, first_low));
+  endtask
+
+  function automatic void judge_return(input logic [31:0] status, input bit reset_seen, input string what,
+                                       inout int state, inout bit cir_valid_failed);
+    int now = return_state(status);
+    if (reset_seen && status[BIT_CIR_VALID] && !cir_valid_failed) begin
+      cir_valid_failed = 1'b1;
+      return_cir_valid++;
+      fail($sformatf("%s: STATUS 0x%08h reads CIR_VALID 1 once SAMPLE_IN_RESET has read 1 (interface 5.4, specification 11)",
+                     what, status));
+    end
+    if (state != RETURN_MIXED && (now == RETURN_MIXED || now == RETURN_NONE && state == RETURN_WHOLE)) begin
+      return_mixed++;
+      fail({$sformatf("%s: STATUS 0x%08h (LAST_FRAME %0d, LAST_RESULT %0d, CIR_FRAME %0d)", what, status, status[23:16],
+                      status[6:4], status[31:24]),
+            $sformatf(" is neither the reset values nor the return of frame %0d whole (interface 8.1, specification 13.2)",
+                      frame_number(0))});
+      now = RETURN_MIXED;
+    end
+    if (state != RETURN_MIXED)
+      state = now;
+  endfunction
+
+  task automatic watch_return(input int from_edge, input string what, output int state, output bit cir_valid_failed);
+    logic [31:0] status;
+    bit          reset_seen = 1'b0;
+    int          quiet      = 0;
+    state            = RETURN_NONE;
+    cir_valid_failed = 1'b0;
+    wait (sample_edge >= from_edge);
+    for (int i = 0; i < RETURN_POLLS && quiet < RETURN_QUIET; i++) begin
+      ahb_read(ADDR_STATUS, status);
+      if (status[BIT_SAMPLE_IN_RESET])
+        reset_seen = 1'b1;
+      else if (reset_seen)
+        quiet++;
+      judge_return(status, reset_seen, what, state, cir_valid_failed);
+    end
+    if (!reset_seen)
+      fail($sformatf("%s: SAMPLE_IN_RESET never read 1", what));
+  endtask
+
+  task automatic return_results(input int state, input logic [31:0] status, input string what);
+    logic [31:0] data;
+    if (state == RETURN_WHOLE) begin
+      check_results(0, status);
+      return;
+    end
+    for (logic [12:0] address = ADDR_TS_LO; address <= ADDR_NOISE_FLOOR; address += 4) begin
+      ahb_read(address, data);
+      if (data !== 32'h0)
+        fail($sformatf("%s: register 0x%03h reads 0x%08h while STATUS shows no return (interface 8.1)", what, address,
+                       data));
+    end
+  endtask
+
+  task automatic run_sample_reset_return();
+    logic [31:0] status;
+    int          record_cycle;
+    int          first_low;
+    int          state;
+    bit          cir_valid_failed;
+    int          whole = 0;
+    int          none  = 0;
+    string       outcome;
+    string       outcomes;
+    string       what;
+
+    // edge of the record, counted from the start of the stream
+    fresh_case(FOLLOW_CASE);
+    page_after_sample_reset();
+    play(1, CIR_NONE, 1'b0);
+    record_cycle = record_seen[0] - stream_base;
+    if (record_seen[0] < 0)
+      fail("no record from the follow case");
+
+    for (int phase = 0; phase < PHASE_BINS; phase++) begin
+      outcomes = "";
+      for (int offset = RETURN_FIRST; offset <= RETURN_LAST; offset++) begin
+        what = $sformatf("rst_sample_n low from %0d edges after the record, phase %0d", offset, phase);
+        reset_both();
+        write_case_registers();
+        wait_config();
+        page_after_sample_reset();
+        frame_offset = 0;
+        align_sample(phase);
+        fork
+          play(1, CIR_NONE, 1'b0);
+          begin
+            wait (playing);
+            first_low = stream_base + record_cycle + offset;
+            fork
+              return_reset(first_low);
+              watch_return(stream_base + record_cycle - 4, what, state, cir_valid_failed);
+            join
+          end
+        join
+
+        // after the reset
+        wait_config();
+        ahb_read(ADDR_STATUS, status);
+        judge_return(status, 1'b1, what, state, cir_valid_failed);
+        if (state != RETURN_MIXED)
+          return_results(state, status, what);
+        if (state == RETURN_WHOLE) begin
+          whole++;
+          outcome = "whole";
+        end else if (state == RETURN_NONE) begin
+          none++;
+          outcome = "none";
+        end else begin
+          outcome = "mixed";
+        end
+        if (cir_valid_failed)
+          outcome = {outcome, "*"};
+        outcomes = {outcomes, $sformatf(" %0d %s", offset, outcome)};
+      end
+      note($sformatf("phase %0d, first low edge after the record (* CIR_VALID late):%s", phase, outcomes));
+    end
+    $display("status return across a sample reset: %0d cases, %0d whole, %0d not applied, %0d mixed, %0d with CIR_VALID 1 after SAMPLE_IN_RESET",
+             PHASE_BINS * (RETURN_LAST - RETURN_FIRST + 1), whole, none, return_mixed, return_cir_valid);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin : watchdog
@@ -2504,6 +2899,7 @@ module oahu_sfd_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "resets":    limit_us = 3000.0;
+      "hclk_reset_copy", "sample_reset_return": limit_us = 3000.0;
       "registers": limit_us = 200.0;
       default:     limit_us = 800.0;
     endcase
@@ -2545,6 +2941,8 @@ module oahu_sfd_tb;
       "hold":         run_hold();
       "sample_reset_cir_valid": run_sample_reset_cir_valid();
       "reset_latency": run_reset_latency();
+      "hclk_reset_copy": run_hclk_reset_copy();
+      "sample_reset_return": run_sample_reset_return();
       default:        fail({"unknown test ", test_name});
     endcase
 
