@@ -196,14 +196,14 @@ buffers, like those between the banks.
 Two trials on the r14 placement, both stopped by the same shutdown during
 their global route's repair:
 
-- Read registers ahead (READ_LEAD = 1.0): the clock inputs of the 49 SRAM
-  read-register groups grafted to arrive 1.0 ns before the median leaf
+- Read registers ahead (READ_LEAD = 1.0): the 49 clock inputs of the SRAM
+  read registers grafted to arrive 1.0 ns before the median leaf
   (worst chain +1.523 ns off its goal); setup +0.006 ns after the tree's
   repair with 425 hold buffers; 985 global-route overflows (the same channel).
 - Pin registers only at the delay buffers (sram_pins.tcl restricted to
   u_dly*, a placement of its own): 16 grafted chains, setup 0.000 ns after
   the tree's repair with 140 hold buffers; 37 global-route overflows, and a
-  wire demand of 747,000 against 857,000 gcell edges with every SRAM's
-  registers fixed.
+  global-route wire demand of 747,000 against 857,000 for the placement with
+  every SRAM's registers fixed.
 
 Both were carried into run r15, on the blockage floorplan.
