@@ -226,7 +226,13 @@ foreach net [$block getNets] {
 foreach pin [get_pins -hierarchical */CLK] {
     lappend clock_inputs [sta::sta_to_db_pin $pin]
 }
-foreach iterm [lsort -unique $clock_inputs] {
+# By name, since handles sort differently in every run
+set by_name {}
+foreach iterm $clock_inputs {
+    dict set by_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm
+}
+foreach name [lsort [dict keys $by_name]] {
+    set iterm [dict get $by_name $name]
     if {[$iterm getNet] eq "NULL"} {
         continue
     }

@@ -231,10 +231,13 @@ proc sram_pins::place {} {
             incr sy $y
         }
         set count [llength $targets($cell)]
-        lappend order [list [expr {$sx / $count}] [expr {$sy / $count}] $cell]
+        lappend order [list [expr {$sx / $count}] [expr {$sy / $count}] $cell [$cell getName]]
     }
     set placed 0
     set worst 0
+    # The array is keyed by object handles, whose order changes from run to
+    # run, so ties are broken by y and then by name to repeat placements.
+    set order [lsort -integer -index 1 [lsort -index 3 $order]]
     foreach entry [lsort -integer -index 0 $order] {
         lassign $entry x y cell
         set master [$cell getMaster]
