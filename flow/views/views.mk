@@ -6,7 +6,7 @@ VIEWS_CHECK   := build/views_check
 MODEL_CORNERS := ss_100C_1v60 ff_n40C_1v95
 STA            = sta -no_init -no_splash -exit
 
-.PHONY: views views-place-check views-place-check-bad views-timing-check views-timing-check-bad
+.PHONY: views views-figures views-place-check views-place-check-bad views-timing-check views-timing-check-bad
 
 # ============================================================================
 # Views
@@ -35,6 +35,16 @@ views: signed-exists sram-views
 	        > $(VIEWS)/timing_model_$$corner.log 2>&1 || exit 1; \
 	    test -s $(VIEWS)/oahu_sfd_$$corner.lib || exit 1; done
 	ls -l $(VIEWS)
+
+# Clock latency and port slack by port group, one corner a session, for the
+# integration notes
+views-figures: signed-exists sram-views
+	@mkdir -p $(VIEWS_CHECK)
+	for corner in $(CORNERS); do \
+	    CORNER=$$corner ODB=$(SIGNED) SPEF=$(VIEWS)/oahu_sfd_$$corner.spef OUT=$(VIEWS_CHECK)/figures_$$corner.txt \
+	        $(OPENROAD) flow/views/figures.tcl > $(VIEWS_CHECK)/figures_$$corner.log 2>&1 \
+	        || { tail -n 5 $(VIEWS_CHECK)/figures_$$corner.log; exit 1; }; \
+	    cat $(VIEWS_CHECK)/figures_$$corner.txt; done
 
 # ============================================================================
 # Two copies placed from the abstract
