@@ -122,6 +122,11 @@ export HOLD_SLACK_MARGIN      = 0.1
 # removal took the three buf_6 repeaters off u_cir3's din0[0] net, which then
 # ran 1,576 um from one buf_8 at 1.415 ns of slew.
 export SKIP_BUFFER_REMOVAL    = 1
+# The clock inputs of the SRAM read-data registers are grafted to arrive
+# READ_LEAD ns before the median leaf, so that the paths they launch into the
+# accumulator and detector gain it; the read path from the macro has over
+# 3 ns to spare at ss.
+export READ_LEAD              = 1.0
 
 # ============================================================================
 # Routing
