@@ -75,6 +75,9 @@ proc clock_tree::spread {loads} {
 # tree.
 proc clock_tree::groups {loads limit {reach 80}} {
     variable dbu
+    if {[llength $loads] == 0} {
+        return {}
+    }
     if {[llength $loads] <= $limit && ([llength $loads] == 1 || [spread $loads] <= $reach * $dbu)} {
         return [list $loads]
     }
