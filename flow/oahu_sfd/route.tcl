@@ -29,6 +29,12 @@ set_global_routing_layer_adjustment met4 0.1
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 
+# Setup repair on the global routes takes the worst fifth of the failing
+# endpoints. On r15 it took 25 minutes over all 483 for 3% of the TNS, with
+# the worst slack held by the first-path search's placement; the ECO repairs
+# the routed database.
+set ::env(TNS_END_PERCENT) 20
+
 # Clock nets without non-default rules
 # The tree's double-spaced rules leave the global router disabling them one net
 # at a time, fifty iterations each, in the hub's congested channels.
