@@ -29,11 +29,20 @@ set_global_routing_layer_adjustment met4 0.1
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 
-# Setup repair on the global routes takes the worst fifth of the failing
-# endpoints. On r15 it took 25 minutes over all 483 for 3% of the TNS, with
-# the worst slack held by the first-path search's placement; the ECO repairs
+# Timing repair on the global routes
+# On r15's tree database the setup repair over all 483 failing endpoints ran
+# 25 minutes for 3% of the TNS, and over the worst fifth 33 minutes and 1,640
+# iterations for 0.004 ns of worst slack and 5% of the TNS, which the
+# first-path search's placement holds. It takes the worst fifth and stops
+# after 200 iterations; hold repair follows as before, and the ECO repairs
 # the routed database.
 set ::env(TNS_END_PERCENT) 20
+if {[info commands repair_timing_helper] ne "" && [info commands orfs_repair_timing_helper] eq ""} {
+    rename repair_timing_helper orfs_repair_timing_helper
+    proc repair_timing_helper {args} {
+        orfs_repair_timing_helper -max_iterations 200 {*}$args
+    }
+}
 
 # Clock nets without non-default rules
 # The tree's double-spaced rules leave the global router disabling them one net
