@@ -179,9 +179,31 @@ crosses a macro is an estimate.
      - no marker
      - 64,961
      - 751,830 (before the ECO)
+   * - r14 grafted clock islands, release attempt
+     - 4111e9a (flow 987aef4)
+     - 1
+     - global route (914 overflows), stopped by a machine shutdown
+     - +0.001 (after the tree's repair)
+     - n/a
+     - n/a
+     - 914
+     - n/a
+     - n/a
+     - n/a
+   * - r15 release run, read-register lead, blockages between the delay buffers
+     - 4111e9a (flow a7abded)
+     - 1
+     - global route (in progress when this row was written)
+     - -1.157 (after the tree's repair), -2.708 (global route, before its timing repair)
+     - -571.1 (global route)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
-r13_closure.rst.
+r13_closure.rst, r14_release.rst, r15_release.rst.

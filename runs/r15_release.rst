@@ -1,0 +1,104 @@
+=========================================================
+r15 Release run
+=========================================================
+
+Run r15 is ``make signoff`` from a clean clone, build folder empty, on the
+frozen RTL (4111e9a) with the floorplan of df044bf, and is the run of release
+1.0. It started at 9609ba8 and its clone was advanced twice, each time to a
+commit that changes only inputs of stages not yet run: to 524ea59 during
+placement (clock_tree.tcl, read by the tree stage), and to a7abded during the
+global route's setup repair (route.tcl, read from global route on), after
+which the global route stage ran again from the tree database. A clean run of
+a7abded repeats it, since placement now repeats exactly (below). Two clean
+runs of df044bf before it found two faults of the flow, both fixed there.
+
+Faults found before the run
+===========================
+
+Placement did not repeat
+------------------------
+
+Two clean runs of df044bf (the second with a trial setting that only the tree
+stage reads) placed differently. Global placement saw 9,920 and 9,922
+placement blockages, and legalised HPWL differed by 0.7%. sram_pins.tcl ordered
+the SRAM pin cells by x alone before legalising them one by one, and cells
+with the same x kept the order of a Tcl array keyed by object handles, which
+changes from run to run. The ECO sorted clock inputs by handle in the same
+way. Since 3c30466 ties are broken by y and name, and the ECO takes clock
+inputs by pin name. r15 and a clean run without the lead, started
+together, then wrote identical databases at every placement step (3_1 to 3_place, the
+same MD5 sums).
+
+The tree stage stopped without READ_LEAD
+----------------------------------------
+
+The read-register lead of df044bf called clock_tree::groups on an empty list
+when READ_LEAD is 0, and its spread subtracted empty strings::
+
+    Error: cts.tcl, 90 can't use empty string as operand of "-"
+
+Every run without the lead stopped at the tree stage. 524ea59 returns no
+groups for an empty list.
+
+Tree stage
+==========
+
+r15 and the run without the lead share one placement. r15 takes the
+read-register lead of 9609ba8 (READ_LEAD = 1.0: the 37 clock inputs of the
+SRAM read registers grafted 1.0 ns ahead of the median leaf), committed as a
+trial and kept for the release because its global route finished first with
+fewer failing endpoints at the tree stage. The tree stage of both:
+
+.. list-table:: Tree stage of r15, ss, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Without lead (trial)
+     - With lead (r15)
+   * - Leaf inputs over 350 um from their driver
+     - 59
+     - 59
+   * - Grafted chains, worst miss of the goal after pass 3
+     - 32, +0.500 ns
+     - 53, +1.039 ns
+   * - Setup after the tree's repair
+     - -1.076 ns, 45 endpoints
+     - -1.157 ns, 27 endpoints
+   * - Hold buffers
+     - 182
+     - 267
+
+The worst endpoints of both are the same path inside the first-path search,
+u_first_path.fp_rd_row[6] to u_first_path.anchor[16] (-1.086 ns on the tree
+stage's database without lead, OpenSTA, placement parasitics): 35 repeaters
+carry the row match from x = 2,141 um to 453 um, back to 2,012 um and again
+to 444 um, about 5.9 ns of wire. The placer spread the first-path search over
+the south arm under the notch: 690 of its 779 registers stand east of
+x = 1,900 um, while its inputs come from the CIR banks' read registers in the
+west arm (x = 358 to 1,526 um) and its anchor registers stay there. The
+floorplan plans it in the hub below the bank rows; at a placement density of
+0.25 (chosen in r11 against route detours in the hub) the global placer
+fills the empty south arm too, and with timing-driven placement off (34
+minutes for its first repair at this size) nothing pulls the search back.
+
+Global route
+============
+
+With the soft blockages between the delay buffers the global route of the
+tree database ended without overflow (r14: 914 overflows after 50
+iterations, 641 of them over and beside dly0 and dly1). Its repair on the
+global routes' parasitics::
+
+  [INFO RSZ-0034] Found 4981 slew violations.
+  [INFO RSZ-0036] Found 6 capacitance violations.
+  [INFO RSZ-0039] Resized 4660 instances.
+  [INFO RSZ-0038] Inserted 822 buffers in 2329 nets.
+  Took 989 seconds: repair_design -verbose -cap_margin 10 -slew_margin 10
+  [INFO RSZ-0094] Found 483 endpoints with setup violations.
+
+Setup before the timing repair was -2.708 ns (TNS -571.1 ns, worst
+u_detector.rail_i_s8[5][23]). The first setup repair took all 483 endpoints
+and ran 25 minutes and 1,220 iterations for 3% of the TNS, with the worst
+slack held at -1.563 ns on the first-path search's anchor registers; it was
+stopped, and the stage ran again with the repair on the worst fifth
+(a7abded).

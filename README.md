@@ -13,18 +13,23 @@ corner is left to the front end.
 
 ![Routed oahu_sfd after the ECO, run r13](runs/r13_routed.png)
 
-The block is **not signed off**, and release 1.0 is not made. Run r13 (RTL 4111e9a after freeze, flow c9bf8ce, record `runs/r13_closure.rst`)
-ran the whole flow from a clean checkout (`make signoff`, build folder empty); its
-ECO did not finish (its hold repair ran for 27 minutes on 108 endpoints and was
-stopped), so its routed database before the ECO was signed off instead, by a copy
-of the configuration that names that database (`signoff run`, both modes, three
-corners): **SIGNOFF FAIL**, 26 groups pass, DRC, LVS, antennas, rtl, equiv and
-gatesim clean; slack, clocks and electrical fail, and record fails because that
-copy has no row in `runs/signoff.csv`. Setup regressed to -2.47 ns on 661
-endpoints: the CIR read-data registers that r13 fixes at the banks' pins lengthen
-each bank's read-modify-write loop (cause and trials in the record). Release 1.0
-is not made: it needs that fixed, an ECO that completes, and `make signoff` from a
-clean checkout with nothing open, which `signoff run --release` requires.
+The block is **not signed off**, and release 1.0 is not made. The latest
+sign-off figures are still those of run r13 (RTL 4111e9a after freeze, flow
+c9bf8ce, record `runs/r13_closure.rst`), whose routed database before the ECO
+was signed off by a copy of the configuration that names it (`signoff run`,
+both modes, three corners): **SIGNOFF FAIL**, 26 groups pass, DRC, LVS,
+antennas, rtl, equiv and gatesim clean; slack, clocks and electrical fail, and
+record fails because that copy has no row in `runs/signoff.csv`.
+
+Run r15, the release run (`make signoff` from a clean clone, flow a7abded,
+record `runs/r15_release.rst`), follows r14 (`runs/r14_release.rst`), which was
+cut off by a machine shutdown at global route. r15 routed globally with no
+overflow, against r14's 914, after soft blockages in the channels between the
+delay buffers. Its tree stage ended at -1.157 ns on 27 endpoints at ss
+(placement parasitics), led by the first-path search, which the placer spread
+over the south arm under the notch, far from the CIR banks that feed it.
+Release 1.0 needs that run's sign-off with nothing open, which
+`signoff run --release` requires.
 
 ## Targets and measured results
 
@@ -55,40 +60,48 @@ database, for comparison.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r13 sign-off |
 | Bench runs | under 40 s together | 2.5 s (rtl_simulation_s) | about 41 s | signoff --only bench, b80d055 |
 | Hand-off views read back | two copies placed; model against layout | timing check passes (within 0.020 ns at ss and ff); place check fails on 151 met5 straps, VDD at 162.86 um off the 27.2 um supply pitch | not read back | r13 make views-*, c9bf8ce |
-| CI on a clean clone, empty HOME | 20 minutes | 5 min 35 s | about 55 min | .ci/run on 736a24c |
+| CI on a clean clone, empty HOME | 20 minutes | 7 min 50 s beside five flow runs (5 min 35 s alone on 736a24c) | about 55 min | .ci/run on 2f68a07 |
 
 ## Closed and open
 
-Closed in this round: the outline locked as a goal; the registered sample reset
+Closed before r13: the outline locked as a goal; the registered sample reset
 and the CIR_VALID fix (design review, finding 24) with the specification, a new
 bench run of the reset latency and a review of the change (findings 26 to 36);
-the bench under its time (2.5 s) with every earlier frame played; the clock tree
-with cloned gates at their registers, each SRAM clock pin on its own buffer and
-no register clock pin over 0.23 ns at ss before routing on the first r13
-placement; SRAM pins behind buffers,
-with no SRAM pin over its capacitance; CI in under 6 minutes; the hand-off views
-per corner with two read-back checks; integration notes (`doc/integration.rst`);
-the classification of r12's misses and area (`runs/r12_classes.rst`).
+the bench under its time (2.5 s) with every earlier frame played; cloned clock
+gates at their registers and each SRAM clock pin on its own buffer; SRAM pins
+behind buffers, with no SRAM pin over its capacitance; CI in under 6 minutes;
+the hand-off views per corner with two read-back checks; integration notes
+(`doc/integration.rst`); the classification of r12's misses and area
+(`runs/r12_classes.rst`).
 
-Open, with figures in `signoff/pending` and causes in `runs/r13_closure.rst`:
+Closed since r13 (records r14 and r15): the tree's far leaves grafted onto
+latency-matched chains along the channels (on r13's placement, setup at global
+route after repair from -1.556 ns on 590 endpoints to -1.090 ns on 424); the
+delay-buffer SRAMs moved clear of the met5 straps (every strap on the 27.2 um
+pitch in the floorplan); soft blockages between the delay buffers (global
+route overflow from 914 to 0); placement and ECO that repeat exactly from a
+clean clone; an ECO hold step by delay cells; bench runs for design review
+findings 28 and 29.
 
-- Setup (-2.47 ns, 661 endpoints). The read-data registers fixed at the banks'
-  dout1 pins stretch each bank's read-modify-write loop around the macro, but a
-  placement with only the delay buffers' registers fixed missed by more at
-  global route (-3.31 ns, 386 endpoints, detector arithmetic), and the r12 tree
-  on the r13 placement did worse than the r13 tree (1,154 against 833 failing
-  endpoints at global route). Setup repair without buffer removal (set in r13 to
-  keep design repair's repeaters) is the next suspect; its trial had not finished
-  at the end of the session.
-- Port-register skew (1.806 ns) and one register clock pin at 372 ps, behind the
-  builder's slow upper nets that the tree stage leaves to the ECO.
-- Slew on 992 pins at ss, which the ECO's new slow-net step was to take; the ECO
-  did not finish on this database (its hold repair was stopped after 27 minutes).
-- The abstract's met5 straps over the raised delay buffers are off the 27.2 um
-  supply pitch, so the two-copy placement check fails.
-- Design review findings 27 to 29 (minimum reset lengths against handshake round
-  trips, an hclk reset during a configuration copy, a status return withdrawn by
-  a sample reset) are open, found from the specification alone.
+Open, with figures in `signoff/pending` (r13's) and causes in the records:
+
+- Setup. r13 signed off at -2.47 ns on 661 endpoints, led by the CIR
+  read-data registers, whose late clock over the SRAM rows the grafted tree
+  answers. r15's tree stage ends at -1.157 ns on 27 endpoints, led by the
+  first-path search that placement spreads under the notch
+  (`runs/r15_release.rst`); a timing-driven placement trial of it is running.
+- Port-register skew (r13: 1.806 ns) and one register clock pin at 372 ps.
+- Slew on 992 pins at ss (r13); the ECO's slow-net step has not yet run to
+  the end on a routed database.
+- The two-copy placement check failed on r13's abstract (met5 straps off
+  pitch); the floorplan now puts every strap on pitch, not yet read back from
+  a routed database.
+- Design review finding 27 (minimum reset lengths against handshake round
+  trips) is open. Findings 28 and 29 fail their new bench runs
+  (`hclk_reset_copy`: 2 of 108 starts run on a bundle taken after hresetn
+  changed it; `sample_reset_return`: STATUS reads CIR_VALID 1 beside
+  SAMPLE_IN_RESET for one hclk cycle in 9 of 42 cases), listed in
+  `make bench-misses`; each needs an RTL change after freeze.
 - Mutants 11 (the tool's number for what was 12), 26 and 27 survive: read
   against the RTL, not proved (11 and 27 change values no output uses, 26 needs a
   frame of 2^19 samples).
@@ -113,13 +126,14 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make scan-sim ODB=...`, `make reset-sim` | Scan shift through all eight chains; four-state reset check (each has a `-bad` target that must fail) |
 | `make bench-misses [RTL_DIR=...]` | Bench runs of known RTL misses, kept out of the sign-off bench list (now hclk_reset_copy and sample_reset_return, design review findings 28 and 29) |
 | `make check-netlists hold-area check-final-floorplan picture-final` | Approved cells in every stage's netlist, hold-buffer area, floorplan and scan check and picture, on the ECO database |
-| `make views`, `views-place-check`, `views-timing-check` (each check with a `-bad` target) | Hand-off views (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode); two copies placed from the abstract; the timing model against the netlist with SPEF |
+| `make views`, `views-place-check`, `views-timing-check` (each check with a `-bad` target), `views-figures` | Hand-off views (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode); two copies placed from the abstract; the timing model against the netlist with SPEF; clock latency and port slack by port group for the integration notes |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit 736a24c with an empty HOME passed in 5 min
-35 s: the sign-off groups on the sources ran beside the flow through global
-placement, which legalizes the global placement without design repair.
+`.ci/run` on a clean clone of commit 2f68a07 with an empty HOME passed in 7 min
+50 s, beside five flow runs on the machine: the sign-off groups on the sources
+ran beside the flow through global placement, which legalizes the global
+placement without design repair.
 
 ## Layout of the repository
 
