@@ -191,7 +191,7 @@ crosses a macro is an estimate.
      - n/a
      - n/a
    * - r15 release run, read-register lead, blockages between the delay buffers
-     - 4111e9a (flow a7abded)
+     - 4111e9a (flow 0c5ef5c)
      - 1
      - global route (in progress when this row was written)
      - -1.157 (after the tree's repair), -2.708 (global route, before its timing repair)

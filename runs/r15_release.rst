@@ -4,12 +4,13 @@ r15 Release run
 
 Run r15 is ``make signoff`` from a clean clone, build folder empty, on the
 frozen RTL (4111e9a) with the floorplan of df044bf, and is the run of release
-1.0. It started at 9609ba8 and its clone was advanced twice, each time to a
-commit that changes only inputs of stages not yet run: to 524ea59 during
-placement (clock_tree.tcl, read by the tree stage), and to a7abded during the
-global route's setup repair (route.tcl, read from global route on), after
-which the global route stage ran again from the tree database. A clean run of
-a7abded repeats it, since placement now repeats exactly (below). Two clean
+1.0. It started at 9609ba8 and its clone was advanced three times, each time
+to a commit that changes only inputs of stages not yet run: to 524ea59 during
+placement (clock_tree.tcl, read by the tree stage), and to a7abded and then
+0c5ef5c during the global route's setup repair (route.tcl, read from global
+route on), after each of which the global route stage ran again from the tree
+database. A clean run of 0c5ef5c repeats it, since placement now repeats
+exactly (below). Two clean
 runs of df044bf before it found two faults of the flow, both fixed there.
 
 Faults found before the run
@@ -97,8 +98,12 @@ global routes' parasitics::
   [INFO RSZ-0094] Found 483 endpoints with setup violations.
 
 Setup before the timing repair was -2.708 ns (TNS -571.1 ns, worst
-u_detector.rail_i_s8[5][23]). The first setup repair took all 483 endpoints
-and ran 25 minutes and 1,220 iterations for 3% of the TNS, with the worst
-slack held at -1.563 ns on the first-path search's anchor registers; it was
-stopped, and the stage ran again with the repair on the worst fifth
-(a7abded).
+u_detector.rail_i_s8[5][23]); the run without the lead read -2.938 ns on 541
+endpoints (TNS -607.7 ns) at the same point, which confirms the lead. The
+first setup repair took all 483 endpoints and ran 25 minutes and 1,220
+iterations for 3% of the TNS, with the worst slack held at -1.563 ns on the
+first-path search's anchor registers. It was stopped, and the stage ran again
+with the repair on the worst fifth (a7abded), which after 33 minutes and
+1,640 iterations stood at -1.559 ns and TNS -529.0 ns. That was stopped too,
+and the stage ran a third time with the repair held to 200 iterations
+(0c5ef5c), leaving the rest to the ECO.

@@ -21,7 +21,7 @@ both modes, three corners): **SIGNOFF FAIL**, 26 groups pass, DRC, LVS,
 antennas, rtl, equiv and gatesim clean; slack, clocks and electrical fail, and
 record fails because that copy has no row in `runs/signoff.csv`.
 
-Run r15, the release run (`make signoff` from a clean clone, flow a7abded,
+Run r15, the release run (`make signoff` from a clean clone, flow 0c5ef5c,
 record `runs/r15_release.rst`), follows r14 (`runs/r14_release.rst`), which was
 cut off by a machine shutdown at global route. r15 routed globally with no
 overflow, against r14's 914, after soft blockages in the channels between the
