@@ -100,7 +100,7 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
 export PLACE_DENSITY                ?= 0.25
 export GPL_ROUTABILITY_DRIVEN        = 0
 # Timing-driven placement took 34 minutes in its first repair at this size.
-export GPL_TIMING_DRIVEN             = 0
+export GPL_TIMING_DRIVEN             = 1
 
 # ============================================================================
 # Clock tree and repair
