@@ -279,8 +279,11 @@ signoff: eco
 # OpenSTA, so the log is read.
 CI_PLACED := $(RESULTS)/3_ci_placed.odb
 
+# Without timing-driven placement, whose virtual repair takes most of the
+# 48 minutes of global placement: the checks below judge constraints, cells,
+# floorplan and scan, not timing.
 ci-flow: floorplan
-	$(ORFS) clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) GPL_TIMING_DRIVEN=0 clean_place do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	ODB=$(RESULTS)/3_3_place_gp.odb OUT=$(CI_PLACED) $(OPENROAD) flow/lib/ci_place.tcl > $(LOGS)/ci_place.log 2>&1 \
 	    || { tail -n 20 $(LOGS)/ci_place.log; exit 1; }
 	for mode in func shift; do \
