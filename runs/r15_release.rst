@@ -2,16 +2,21 @@
 r15 Release run
 =========================================================
 
-Run r15 is ``make signoff`` from a clean clone, build folder empty, on the
-frozen RTL (4111e9a) with the floorplan of df044bf, and is the run of release
-1.0. It started at 9609ba8 and its clone was advanced three times, each time
-to a commit that changes only inputs of stages not yet run: to 524ea59 during
-placement (clock_tree.tcl, read by the tree stage), and to a7abded and then
-0c5ef5c during the global route's setup repair (route.tcl, read from global
-route on), after each of which the global route stage ran again from the tree
-database. A clean run of 0c5ef5c repeats it, since placement now repeats
-exactly (below). Two clean
-runs of df044bf before it found two faults of the flow, both fixed there.
+Run r15 is the run of release 1.0, on the frozen RTL (4111e9a) with the
+floorplan of df044bf and the flow of 2c7d25d. Its build folder started empty
+in a clean clone of 524ea59 whose checkout set GPL_TIMING_DRIVEN to 1, as a
+trial of timing-driven placement, and ran `make groute`. The trial's figures
+at global route were better in every respect than those of the placement
+without it (below), so the setting was committed (2c7d25d, with the
+placement settings byte for byte those of the trial, which the stage stamps
+confirm) and the clone was advanced to it. `make signoff` then ran the global
+route stage again, since 2c7d25d holds the route.tcl of 0c5ef5c, and went on
+to the sign-off. A clean run of 2c7d25d repeats it, since placement now
+repeats exactly.
+
+Two clean runs of df044bf before it found two faults of the flow, both fixed
+before r15, and a first placement of r15's sources without timing-driven mode
+showed the cause of the setup miss.
 
 Faults found before the run
 ===========================
@@ -26,8 +31,8 @@ the SRAM pin cells by x alone before legalising them one by one, and cells
 with the same x kept the order of a Tcl array keyed by object handles, which
 changes from run to run. The ECO sorted clock inputs by handle in the same
 way. Since 3c30466 ties are broken by y and name, and the ECO takes clock
-inputs by pin name. r15 and a clean run without the lead, started
-together, then wrote identical databases at every placement step (3_1 to 3_place, the
+inputs by pin name. Two clean runs of the same placement sources,
+started together, then wrote identical databases at every placement step (3_1 to 3_place, the
 same MD5 sums).
 
 The tree stage stopped without READ_LEAD
@@ -41,21 +46,24 @@ when READ_LEAD is 0, and its spread subtracted empty strings::
 Every run without the lead stopped at the tree stage. 524ea59 returns no
 groups for an empty list.
 
-Tree stage
-==========
+First placement, without timing-driven mode
+============================================
 
-r15 and the run without the lead share one placement. r15 takes the
-read-register lead of 9609ba8 (READ_LEAD = 1.0: the 37 clock inputs of the
-SRAM read registers grafted 1.0 ns ahead of the median leaf), committed as a
-trial and kept for the release because its global route finished first with
-fewer failing endpoints at the tree stage. The tree stage of both:
+Tree stage
+----------
+
+Two clean runs of the sources of 524ea59 shared one placement (their
+databases had the same MD5 sums), one with the read-register lead of 9609ba8 (READ_LEAD = 1.0: the
+37 clock inputs of the SRAM read registers grafted 1.0 ns ahead of the median
+leaf) and one without. The lead, committed as a trial, is kept for the
+release. The tree stage of both:
 
 .. list-table:: Tree stage of r15, ss, placement parasitics
    :header-rows: 1
 
    * - Figure
-     - Without lead (trial)
-     - With lead (r15)
+     - Without lead
+     - With lead
    * - Leaf inputs over 350 um from their driver
      - 59
      - 59
@@ -83,7 +91,7 @@ fills the empty south arm too, and with timing-driven placement off (34
 minutes for its first repair at this size) nothing pulls the search back.
 
 Global route
-============
+------------
 
 With the soft blockages between the delay buffers the global route of the
 tree database ended without overflow (r14: 914 overflows after 50
@@ -107,3 +115,41 @@ with the repair on the worst fifth (a7abded), which after 33 minutes and
 1,640 iterations stood at -1.559 ns and TNS -529.0 ns. That was stopped too,
 and the stage ran a third time with the repair held to 200 iterations
 (0c5ef5c), leaving the rest to the ECO.
+
+Timing-driven placement (the run)
+=================================
+
+Global placement in timing-driven mode took 47 min 50 s, with a virtual
+repair that grew the cell area by 34.8% (GPL-1013) and left the design
+repair after it 43 s (781 buffers, against about 50 minutes before). The
+search still lies under the notch (689 of its 779 registers east of
+x = 2,000 um), but the row-match path no longer crosses the arm. The two
+placements compared (both with the lead, the tree stage and the global route
+of the same commits):
+
+.. list-table:: r15 placement against the first placement, ss
+   :header-rows: 1
+
+   * - Figure
+     - First placement
+     - Timing-driven (r15)
+   * - Setup after the tree's repair (placement parasitics)
+     - -1.157 ns, 27 endpoints (first-path anchor)
+     - -0.917 ns, 42 endpoints (enables of u_gate_lanes' cloned gates)
+   * - Hold buffers at the tree
+     - 267
+     - 331
+   * - Global route overflow, wire length
+     - 0, 7,196,838 um
+     - 0, 6,719,164 um
+   * - Design repair on the global routes
+     - 4,981 slew and 6 capacitance misses, 822 buffers, 989 s
+     - 1,463 slew and 5 capacitance misses, 678 buffers, 428 s
+   * - Setup before the global route's timing repair
+     - -2.708 ns, 483 endpoints, TNS -571.1 ns
+     - -1.507 ns, 321 endpoints, TNS -477.2 ns (worst u_cir3 din0[30])
+
+At the tree stage the worst endpoints are the GATE pins of the 301 cloned
+gates of u_accumulator.u_gate_lanes, whose one enable reaches gates spread
+over the accumulator lanes (-0.916 ns at clone 85, OpenSTA on the tree
+database, placement parasitics).
