@@ -149,7 +149,7 @@ of the same commits):
      - -2.708 ns, 483 endpoints, TNS -571.1 ns
      - -1.507 ns, 321 endpoints, TNS -477.2 ns (worst u_cir3 din0[30])
 
-At the tree stage the worst endpoints are the GATE pins of the 301 cloned
+At the tree stage the worst endpoints are the GATE pins of the 278 cloned
 gates of u_accumulator.u_gate_lanes, whose one enable reaches gates spread
 over the accumulator lanes (-0.916 ns at clone 85, OpenSTA on the tree
 database, placement parasitics).
