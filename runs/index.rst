@@ -190,12 +190,23 @@ crosses a macro is an estimate.
      - n/a
      - n/a
      - n/a
-   * - r15 release run, read-register lead, blockages between the delay buffers
-     - 4111e9a (flow 0c5ef5c)
+   * - r15 first placement, without timing-driven mode (read-register lead)
+     - 4111e9a (flow 524ea59)
      - 1
-     - global route (in progress when this row was written)
+     - global route (its timing repair stopped twice)
      - -1.157 (after the tree's repair), -2.708 (global route, before its timing repair)
      - -571.1 (global route)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - r15 release run, timing-driven placement
+     - 4111e9a (flow 2c7d25d)
+     - 1
+     - global route (in progress when this row was written)
+     - -0.917 (after the tree's repair), -1.507 (global route, before its timing repair)
+     - -477.2 (global route)
      - n/a
      - 0
      - n/a

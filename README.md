@@ -21,15 +21,15 @@ both modes, three corners): **SIGNOFF FAIL**, 26 groups pass, DRC, LVS,
 antennas, rtl, equiv and gatesim clean; slack, clocks and electrical fail, and
 record fails because that copy has no row in `runs/signoff.csv`.
 
-Run r15, the release run (`make signoff` from a clean clone, flow 0c5ef5c,
+Run r15, the release run (`make signoff` from a clean clone, flow 2c7d25d,
 record `runs/r15_release.rst`), follows r14 (`runs/r14_release.rst`), which was
 cut off by a machine shutdown at global route. r15 routed globally with no
 overflow, against r14's 914, after soft blockages in the channels between the
-delay buffers. Its tree stage ended at -1.157 ns on 27 endpoints at ss
-(placement parasitics), led by the first-path search, which the placer spread
-over the south arm under the notch, far from the CIR banks that feed it.
-Release 1.0 needs that run's sign-off with nothing open, which
-`signoff run --release` requires.
+delay buffers. A first placement of its sources spread the first-path search
+under the notch, far from the CIR banks that feed it, and missed by 2.708 ns
+on 483 endpoints at global route; r15's timing-driven placement missed there
+by 1.507 ns on 321. Release 1.0 needs that run's sign-off with nothing open,
+which `signoff run --release` requires.
 
 ## Targets and measured results
 
@@ -74,7 +74,7 @@ the hand-off views per corner with two read-back checks; integration notes
 (`doc/integration.rst`); the classification of r12's misses and area
 (`runs/r12_classes.rst`).
 
-Closed since r13 (records r14 and r15): the tree's far leaves grafted onto
+Closed since r13 (records r14 and r15): timing-driven placement; the tree's far leaves grafted onto
 latency-matched chains along the channels (on r13's placement, setup at global
 route after repair from -1.556 ns on 590 endpoints to -1.090 ns on 424); the
 delay-buffer SRAMs moved clear of the met5 straps (every strap on the 27.2 um
@@ -87,9 +87,8 @@ Open, with figures in `signoff/pending` (r13's) and causes in the records:
 
 - Setup. r13 signed off at -2.47 ns on 661 endpoints, led by the CIR
   read-data registers, whose late clock over the SRAM rows the grafted tree
-  answers. r15's tree stage ends at -1.157 ns on 27 endpoints, led by the
-  first-path search that placement spreads under the notch
-  (`runs/r15_release.rst`); a timing-driven placement trial of it is running.
+  answers. r15 reads -1.507 ns on 321 endpoints at global route before its
+  timing repair (`runs/r15_release.rst`).
 - Port-register skew (r13: 1.806 ns) and one register clock pin at 372 ps.
 - Slew on 992 pins at ss (r13); the ECO's slow-net step has not yet run to
   the end on a routed database.
