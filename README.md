@@ -60,7 +60,7 @@ database, for comparison.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r13 sign-off |
 | Bench runs | under 40 s together | 2.5 s (rtl_simulation_s) | about 41 s | signoff --only bench, b80d055 |
 | Hand-off views read back | two copies placed; model against layout | timing check passes (within 0.020 ns at ss and ff); place check fails on 151 met5 straps, VDD at 162.86 um off the 27.2 um supply pitch | not read back | r13 make views-*, c9bf8ce |
-| CI on a clean clone, empty HOME | 20 minutes | 7 min 50 s beside five flow runs (5 min 35 s alone on 736a24c) | about 55 min | .ci/run on 2f68a07 |
+| CI on a clean clone, empty HOME | 20 minutes | 7 min 58 s beside one flow run (5 min 35 s alone on 736a24c) | about 55 min | .ci/run on 220b852 |
 
 ## Closed and open
 
@@ -129,8 +129,8 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit 2f68a07 with an empty HOME passed in 7 min
-50 s, beside five flow runs on the machine: the sign-off groups on the sources
+`.ci/run` on a clean clone of commit 220b852 with an empty HOME passed in 7 min
+58 s, beside one flow run on the machine: the sign-off groups on the sources
 ran beside the flow through global placement, which legalizes the global
 placement without design repair.
 
