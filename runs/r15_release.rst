@@ -153,3 +153,7 @@ At the tree stage the worst endpoints are the GATE pins of the 278 cloned
 gates of u_accumulator.u_gate_lanes, whose one enable reaches gates spread
 over the accumulator lanes (-0.916 ns at clone 85, OpenSTA on the tree
 database, placement parasitics).
+
+The global route's timing repair, held to 200 iterations on the worst fifth,
+took 74 s and ended at -0.987 ns on 306 endpoints (TNS -462.9 ns, worst
+u_cir3 din0[19]), with 9 hold buffers.
