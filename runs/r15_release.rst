@@ -157,3 +157,24 @@ database, placement parasitics).
 The global route's timing repair, held to 200 iterations on the worst fifth,
 took 74 s and ended at -0.987 ns on 306 endpoints (TNS -462.9 ns, worst
 u_cir3 din0[19]), with 9 hold buffers.
+
+Detailed route and the ECO
+==========================
+
+Detailed routing ended with no violation in 44 min 54 s (12 threads), after
+antenna repair rounds. The ECO read the routed database, extracted at the
+slow and fast corners, before any change::
+
+  eco figure setup WNS slow (ns)              -1.490
+  eco figure setup TNS slow (ns)             -64.133
+  eco figure hold WNS slow (ns)                0.292
+  eco figure hold WNS fast (ns)                0.081
+  eco figure setup endpoints failing             205
+  eco figure hold endpoints failing                0
+  eco figure max slew violations                1652
+  eco figure max cap violations                    1
+  eco split 6 clock nets: 6 twin buffers, 0 repeaters
+  eco slow signal nets: 410, 332 buffers for every load, 76 for the far half
+
+With 205 failing endpoints, more than ECO_SETUP_ENDPOINTS (100), the ECO
+leaves setup repair out.
