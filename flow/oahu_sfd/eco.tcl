@@ -396,7 +396,10 @@ proc pin_slack {pin property} {
     return [expr {[string is double -strict $slack] ? $slack : 1.0e30}]
 }
 
-set removed_holds 0
+# All are removed in one call: each remove_buffers updates the parasitics of
+# its nets by an incremental global route, and one call per buffer ran over
+# 30 minutes on r15.
+set removable {}
 foreach inst [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dlygate4sd*" *] {
     set output [get_pins -of_objects $inst -filter "direction == output"]
     if {[pin_slack $output slack_max] >= 0} {
@@ -407,11 +410,13 @@ foreach inst [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dlygate4sd*
         set delay [expr {max($delay, [get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
     }
     if {[pin_slack $output slack_min] - $delay > $::env(ECO_HOLD_MARGIN)} {
-        remove_buffers $inst
-        incr removed_holds
+        lappend removable $inst
     }
 }
-puts "eco removed $removed_holds hold buffers from failing setup paths"
+if {[llength $removable] > 0} {
+    remove_buffers {*}$removable
+}
+puts "eco removed [llength $removable] hold buffers from failing setup paths"
 step_done remove_hold_buffers
 
 # Buffer removal in setup repair merges routed nets, which the incremental
