@@ -178,3 +178,12 @@ slow and fast corners, before any change::
 
 With 205 failing endpoints, more than ECO_SETUP_ENDPOINTS (100), the ECO
 leaves setup repair out.
+
+The ECO's first run stopped in its step that takes hold buffers off failing
+setup paths: after 30 minutes a backtrace showed the process in FastRoute's
+maze routing under Resizer::removeBuffers, since every remove_buffers call
+updates the parasitics of its nets by an incremental global route, and the
+step called it once per buffer. It was stopped; 061b0e0 removes them in one
+call, and the ECO ran again from the routed database. In the meantime the
+routed database before the ECO was signed off by a copy of the configuration
+that names it (below).
