@@ -14,13 +14,18 @@ STA            = sta -no_init -no_splash -exit
 
 # Each corner gets its own extraction: ss the slow one, ff the fast one and tt
 # the typical. The mode files in the views read the copy of the SDC beside them.
+# For the routed database before the ECO, give SIGNED, SIGNED_GDS and these
+# three (the ECO's extraction of its base and the flow's typical one).
+SPEF_SLOW    ?= $(ECO_RESULTS)/eco_slow.spef
+SPEF_FAST    ?= $(ECO_RESULTS)/eco_fast.spef
+SPEF_TYPICAL ?= $(ECO_RESULTS)/6_final.spef
 views: signed-exists sram-views
 	@mkdir -p $(VIEWS)
 	cp $(SIGNED_GDS) $(VIEWS)/oahu_sfd.gds
 	ODB=$(SIGNED) OUT=$(VIEWS)/oahu_sfd.v $(OPENROAD) flow/views/netlist.tcl > $(VIEWS)/netlist.log 2>&1
 	for corner in $(CORNERS); do \
-	    case $$corner in ss_*) spef=eco_slow;; ff_*) spef=eco_fast;; tt_*) spef=6_final;; *) exit 1;; esac; \
-	    cp $(ECO_RESULTS)/$$spef.spef $(VIEWS)/oahu_sfd_$$corner.spef || exit 1; done
+	    case $$corner in ss_*) spef=$(SPEF_SLOW);; ff_*) spef=$(SPEF_FAST);; tt_*) spef=$(SPEF_TYPICAL);; *) exit 1;; esac; \
+	    cp $$spef $(VIEWS)/oahu_sfd_$$corner.spef || exit 1; done
 	cp constraints/oahu_sfd.sdc $(VIEWS)/
 	for mode in func shift; do \
 	    sed 's#constraints/oahu_sfd.sdc#[file dirname [info script]]/oahu_sfd.sdc#' constraints/oahu_sfd.$$mode.sdc \
