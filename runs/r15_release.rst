@@ -187,3 +187,63 @@ step called it once per buffer. It was stopped; 061b0e0 removes them in one
 call, and the ECO ran again from the routed database. In the meantime the
 routed database before the ECO was signed off by a copy of the configuration
 that names it (below).
+
+The ECO ran again with 061b0e0 and stopped in the same step: the single
+remove_buffers call sat for 33 minutes in the same incremental global route
+(FastRoute maze routing under Resizer::removeBuffers). The first timing
+update after the slow-net step routes the nets of its 408 new buffers
+incrementally, and on this database that route does not end in useful time.
+The ECO was stopped, and r15 has no ECO database. Its sign-off, own checks
+and views are those of the routed database before the ECO.
+
+Sign-off
+========
+
+The routed database before the ECO was signed off by a copy of the
+configuration with the same name that names base/6_final.odb and its GDS
+(`signoff run`, -j 4, both modes, three corners, 35 min)::
+
+  fail antenna: net49300 on met1 at u_frame_ctrl.fp_anchor[17]$_DFFE_PP_/SCD (ratio 599.89, at most 400.00)
+  fail setup/func/ss_100C_1v60: -1.4896 ns (at least 0), u_accumulator.bank_pins[3][17]$_DFF_P_/Q
+       to u_accumulator.u_cir3.u_macro/din0[19]; 205 of 15828 endpoints miss, by 64.13 ns in all
+  fail pending/*: nothing fails under the pending row oahu_sfd:clocks: remove the row
+  fail slew/func/ss_100C_1v60: 1652 pins over; worst ANTENNA_493/DIODE 0.7902 ns (at most 0.5)
+  fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_delay.u_dly1.u_macro/dout1[2] 44.93 fF (at most 27.56)
+  SIGNOFF FAIL oahu_sfd (not signed off): 25 passed; failed: antenna, clocks, record; open: slack, electrical
+
+Clocks pass in full (port-register skew 0.473 ns on clk_sample at ss, clock
+slew 119.5 ps at tt), hold passes at every corner (+0.081 ns at ff), and DRC,
+LVS, IR, power, rtl, equiv and gatesim pass. Record failed against r12's
+figures; runs/signoff.csv now holds this run's (scripts/record_figures.py).
+The pending list now carries slack, electrical and antenna with these
+figures, and no clocks row.
+
+.. list-table:: Failing setup endpoints of r15 by launch unit and capture group (ss)
+   :header-rows: 1
+
+   * - Launch to capture
+     - Endpoints
+     - Worst (ns)
+   * - u_accumulator to u_accumulator tap registers (g_flop)
+     - 54
+     - -0.957
+   * - u_accumulator to the banks' write data (u_cir3, u_cir4, u_cir5, u_cir0)
+     - 53
+     - -1.490
+   * - u_accumulator to the detector rails
+     - 51
+     - -0.765
+   * - u_accumulator to the first-path magnitudes
+     - 20
+     - -0.823
+   * - others (bridge and detector to detector)
+     - 27
+     - -0.544
+
+The own checks ran on that database (make with SIGNED, SIGNED_GDS and the
+three SPEF sources set to it): check-netlists, hold-area, check-floorplan,
+check-final-floorplan, scan-sim, scan-sim-bad, reset-sim and reset-sim-bad
+passed. The views were built from it and read back: views-place-check passes
+(two copies, 148 met5 straps each on the chip's supply tracks), its two bad
+abstracts fail as they must, views-timing-check passes at ss and ff, and its
+shifted arc fails as it must.

@@ -1,5 +1,5 @@
 # ============================================================================
-# figures.tcl : clock and port figures for the integration notes
+# figures.tcl : clock latency of the port registers, one corner
 # ============================================================================
 
 set corner $::env(CORNER)
@@ -20,44 +20,33 @@ set groups {
     ahb_out     {hclk {hrdata* hreadyout hresp}}
 }
 
-proc clock_pin {inst} {
-    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-        if {[get_property $pin is_clock]} {
-            return $pin
-        }
-    }
-    return ""
-}
-
-# Early and late arrival of a clock pin, in ns
+# Early and late arrival of the rising clock at a register, in ns
 proc arrival {pin side} {
-    set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
-    set path [sta::vertex_worst_arrival_path $vertex $side]
-    return [expr {[$path arrival] * 1e9}]
+    return [get_property $pin arrival_${side}_rise]
 }
 
 set out [open $::env(OUT) w]
 puts $out "corner $corner"
 foreach clock {clk_sample hclk} {
-    puts $out [format "reference %s %.3f" $clock [expr {[mean_clock_arrival $clock] * 1e9}]]
+    puts $out [format "reference %s %.3f" $clock [mean_clock_arrival $clock]]
 }
 
 foreach {group spec} $groups {
     lassign $spec clock patterns
     set ports [get_ports $patterns]
     if {[string match *_in $group]} {
-        set pins [all_fanout -from $ports -endpoints_only -flat]
+        set pins [get_fanout -from $ports -endpoints_only -flat]
     } else {
-        set pins [all_fanin -to $ports -startpoints_only -flat]
+        set pins [get_fanin -to $ports -startpoints_only -flat]
     }
     set registers [dict create]
     foreach pin $pins {
-        set inst [get_property $pin instance]
-        if {$inst eq "" || [get_property [get_property $inst liberty_cell] is_sequential] ne "1"} {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || ![string match *__*df* [[$inst liberty_cell] name]]} {
             continue
         }
-        set clock_input [clock_pin $inst]
-        if {$clock_input ne ""} {
+        set clock_input [$inst find_pin CLK]
+        if {$clock_input ne "NULL"} {
             dict set registers [get_full_name $clock_input] $clock_input
         }
     }
@@ -72,18 +61,7 @@ foreach {group spec} $groups {
         lappend late [arrival $clock_input max]
     }
 
-    set setup 1e30
-    set hold 1e30
-    foreach port $ports {
-        foreach property {slack_max_rise slack_max_fall} {
-            set setup [expr {min($setup, [get_property $port $property])}]
-        }
-        foreach property {slack_min_rise slack_min_fall} {
-            set hold [expr {min($hold, [get_property $port $property])}]
-        }
-    }
     puts $out [format "latency %s %s %d %.3f %.3f" $group $clock [dict size $registers] \
                    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
-    puts $out [format "port_slack %s setup %.3f hold %.3f" $group $setup $hold]
 }
 close $out

@@ -41,7 +41,7 @@ views: signed-exists sram-views
 	    test -s $(VIEWS)/oahu_sfd_$$corner.lib || exit 1; done
 	ls -l $(VIEWS)
 
-# Clock latency and port slack by port group, one corner a session, for the
+# Clock latency of the port registers by port group, one corner a session, for the
 # integration notes
 views-figures: signed-exists sram-views
 	@mkdir -p $(VIEWS_CHECK)
