@@ -204,14 +204,14 @@ crosses a macro is an estimate.
    * - r15 release run, timing-driven placement
      - 4111e9a (flow 2c7d25d)
      - 1
-     - global route (in progress when this row was written)
-     - -0.917 (after the tree's repair), -1.507 (global route, before its timing repair)
-     - -477.2 (global route)
-     - n/a
+     - signoff run on the routed database before the ECO, which did not finish
+     - -1.490 (extracted, 205 endpoints)
+     - -64.1
+     - +0.081 (ff)
      - 0
-     - n/a
-     - n/a
-     - n/a
+     - no marker
+     - 64,961
+     - 760,449 (before the ECO)
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,

@@ -236,7 +236,7 @@ figures, and no clocks row.
    * - u_accumulator to the first-path magnitudes
      - 20
      - -0.823
-   * - others (bridge and detector to detector)
+   * - others, all into the detector
      - 27
      - -0.544
 

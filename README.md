@@ -11,56 +11,56 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd after the ECO, run r13](runs/r13_routed.png)
+![Routed oahu_sfd before the ECO, run r15](runs/r15_routed.png)
 
-The block is **not signed off**, and release 1.0 is not made. The latest
-sign-off figures are still those of run r13 (RTL 4111e9a after freeze, flow
-c9bf8ce, record `runs/r13_closure.rst`), whose routed database before the ECO
-was signed off by a copy of the configuration that names it (`signoff run`,
-both modes, three corners): **SIGNOFF FAIL**, 26 groups pass, DRC, LVS,
-antennas, rtl, equiv and gatesim clean; slack, clocks and electrical fail, and
-record fails because that copy has no row in `runs/signoff.csv`.
-
-Run r15, the release run (`make signoff` from a clean clone, flow 2c7d25d,
-record `runs/r15_release.rst`), follows r14 (`runs/r14_release.rst`), which was
-cut off by a machine shutdown at global route. r15 routed globally with no
-overflow, against r14's 914, after soft blockages in the channels between the
-delay buffers. A first placement of its sources spread the first-path search
-under the notch, far from the CIR banks that feed it, and missed by 2.708 ns
-on 483 endpoints at global route; r15's timing-driven placement missed there
-by 1.507 ns on 321. Release 1.0 needs that run's sign-off with nothing open,
-which `signoff run --release` requires.
+The block is **not signed off**, and release 1.0 is not made. Run r15
+(RTL 4111e9a after freeze, flow 2c7d25d, record `runs/r15_release.rst`) ran
+the flow from a clean clone to a routed database with no DRC, LVS or router
+violation, but its ECO did not finish (its first timing update after the
+slow-net step sat in an incremental global route for over 30 minutes, twice),
+so the routed database before the ECO was signed off by a copy of the
+configuration that names it (`signoff run`, both modes, three corners):
+**SIGNOFF FAIL**, 25 groups pass; slack and electrical are open (on
+`signoff/pending`), antenna fails on one net, and clocks and record failed
+only on the old pending row and the old recorded figures, which now follow
+this run. `signoff run --release` on the same database: **SIGNOFF FAIL**
+(antenna, slack, clocks, electrical, record), run from the checkout with the
+old pending row and figures. The own checks and the views' read-back checks
+pass on that database. Release 1.0 needs setup met, the ECO completed and the
+antenna net mended, then `make signoff` from a clean checkout with nothing
+open.
 
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
-derate, so such figures are estimates. r13 is the routed database before the ECO
-(commit c9bf8ce); r12 (RTL 02e6971, flow ae85519) is the last signed-off ECO
-database, for comparison.
+derate, so such figures are estimates. r15 is the routed database before the
+ECO (flow 2c7d25d; the ECO's edits in cb1c446 and the figures script in
+b03ccc1 came after it); r13 (flow c9bf8ce) is the previous sign-off, for
+comparison.
 
-| Target | Specification | r13 measured | r12 | Run, commit |
+| Target | Specification | r15 measured | r13 | Run, commit |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 | the same | bench workload, r13 sign-off, c9bf8ce |
-| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -2.470 ns, 661 of 15,818 endpoints, TNS -617.6 ns (estimate) | -0.233 ns, 16 endpoints | r13 sign-off |
-| Setup, shift mode | WNS >= 0 | met (one scan_out output path -0.001 ns in func) | +8.471 ns | r13 sign-off |
-| Hold at ss, tt and ff | WNS >= 0 | met at ss; -0.025 ns at tt (1), -0.030 ns at ff (2) | -0.039 ns at ff (3) | r13 sign-off |
-| Port-register skew, clk_sample | within 0.5 ns of the mean | 1.806 ns at ss (7 of 140 over) | 0.774 ns (14 over) | r13 sign-off clocks |
-| Clock slew at tt | 150 ps on register and SRAM clock pins | 372.2 ps on 1 of 7,309 pins | 289.4 ps on 28 | r13 sign-off clocks |
-| Slew and capacitance | 0.5 ns and Liberty | 992 pins over 0.5 ns at ss, 75 at tt, 32 at ff; no capacitance miss | 1,381 at ss; 9 SRAM dout1 over capacitance | r13 sign-off electrical |
-| Standard cells | about 37,000 (at most 74,000) | 64,961 at synthesis; cell area 751,830 um2 routed | 65,078; 719,643 um2 | r13 sign-off size |
-| Outline | 6,580,186 um2, frozen | 6,580,186 um2, 45.18% of the L core | the same | r13 sign-off, make check-final-floorplan |
-| Approved cells | no excluded instance | 0 off the list in every stage's netlist (0 of 2,006 clock-net cells) | the same | r13 make check-netlists |
-| Scan | 8 chains, 7 on clk_sample within 10% | 970 or 971 per clk_sample chain, 514 on hclk; 2,000 bits shifted through each, none wrong | the same | r13 make check-final-floorplan, scan-sim |
-| Four-state reset | no control output unknown | pass (sample outputs judged from the second reset edge, RESET_LATENCY 1) | pass | make reset-sim, 4111e9a |
-| Hold buffers | under 8% of cell area | 0.39% (306 buffers, 2,944 um2) | 0.75% | r13 make hold-area |
-| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 171.7 mW at tt on the workload (estimates) | 0.045%; 166.3 mW | r13 sign-off ir, power |
-| DRC, LVS, antennas, router rules | clean | clean | clean | r13 sign-off |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r13 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r13 sign-off |
-| Bench runs | under 40 s together | 2.5 s (rtl_simulation_s) | about 41 s | signoff --only bench, b80d055 |
-| Hand-off views read back | two copies placed; model against layout | timing check passes (within 0.020 ns at ss and ff); place check fails on 151 met5 straps, VDD at 162.86 um off the 27.2 um supply pitch | not read back | r13 make views-*, c9bf8ce |
-| CI on a clean clone, empty HOME | 20 minutes | 7 min 58 s beside one flow run (5 min 35 s alone on 736a24c) | about 55 min | .ci/run on 220b852 |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 | the same | bench workload, r15 sign-off |
+| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -1.490 ns, 205 of 15,828 endpoints, TNS -64.1 ns (estimate); +3.551 at tt, +4.144 at ff | -2.470 ns, 661 endpoints | r15 sign-off |
+| Setup, shift mode | WNS >= 0 | +6.410 ns at ss | met | r15 sign-off |
+| Hold at ss, tt and ff | WNS >= 0 | +0.298, +0.160, +0.081 ns | -0.030 ns at ff | r15 sign-off |
+| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | clk_sample 0.473 ns at ss, hclk 0.168 ns; 0 registers over | 1.806 ns | r15 sign-off clocks |
+| Clock slew at tt | 150 ps on register and SRAM clock pins | 119.5 ps | 372.2 ps | r15 sign-off clocks |
+| Slew and capacitance | 0.5 ns and Liberty | 1,652 pins over 0.5 ns at ss, none at tt or ff; u_dly1 dout1[2] 44.9 fF against 27.56 | 992 at ss, 75 at tt, 32 at ff | r15 sign-off electrical |
+| Antennas | clean | 1 net (ratio 599.9 against 400) | clean | r15 sign-off antenna |
+| Standard cells | about 37,000 (at most 74,000) | 64,961 at synthesis; cell area 760,449 um2 routed | 64,961; 751,830 um2 | r15 sign-off size |
+| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r15 sign-off, make check-final-floorplan |
+| Approved cells | no excluded instance | 0 off the list in every stage's netlist | the same | r15 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 970 or 971 flops per clk_sample chain; scan-sim and reset-sim pass | pass | r15 make check-final-floorplan, scan-sim, reset-sim |
+| Hold buffers | under 8% of cell area | 0.43% (340 buffers, 3,306 um2) | 0.39% | r15 make hold-area |
+| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 173.9 mW at tt on the workload (estimates) | 0.045%; 171.7 mW | r15 sign-off ir, power |
+| DRC, LVS, router rules | clean | clean | clean | r15 sign-off |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r15 sign-off rtl, equiv, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r15 sign-off |
+| Bench runs | under 40 s together | 3.5 s (rtl_simulation_s) | 2.5 s | r15 sign-off bench |
+| Hand-off views read back | two copies placed; model against layout | both pass (148 met5 straps on the chip's tracks in each copy; model within the tolerance at ss and ff) | place check failed | r15 make views-*, on the database before the ECO |
+| CI on a clean clone, empty HOME | 20 minutes | 7 min 58 s beside one flow run | 5 min 35 s | .ci/run on 220b852 |
 
 ## Closed and open
 
@@ -74,27 +74,29 @@ the hand-off views per corner with two read-back checks; integration notes
 (`doc/integration.rst`); the classification of r12's misses and area
 (`runs/r12_classes.rst`).
 
-Closed since r13 (records r14 and r15): timing-driven placement; the tree's far leaves grafted onto
-latency-matched chains along the channels (on r13's placement, setup at global
-route after repair from -1.556 ns on 590 endpoints to -1.090 ns on 424); the
-delay-buffer SRAMs moved clear of the met5 straps (every strap on the 27.2 um
-pitch in the floorplan); soft blockages between the delay buffers (global
-route overflow from 914 to 0); placement and ECO that repeat exactly from a
-clean clone; an ECO hold step by delay cells; bench runs for design review
-findings 28 and 29.
+Closed since r13 (records r14 and r15): timing-driven placement (setup at
+global route before repair from -2.708 ns on 483 endpoints to -1.507 ns on
+321); the tree's far leaves grafted onto latency-matched chains, with the SRAM
+read registers 1.0 ns ahead; port-register skew (0.473 ns) and clock slew
+(119.5 ps) within their limits; hold met at every corner; the delay-buffer
+SRAMs clear of the met5 straps, so the two-copy placement check passes; soft
+blockages between the delay buffers (global route overflow from 914 to 0);
+placement that repeats exactly from a clean clone; global-route timing repair
+held to 200 iterations; bench runs for design review findings 28 and 29.
 
-Open, with figures in `signoff/pending` (r13's) and causes in the records:
+Open, with figures in `signoff/pending` and causes in `runs/r15_release.rst`:
 
-- Setup. r13 signed off at -2.47 ns on 661 endpoints, led by the CIR
-  read-data registers, whose late clock over the SRAM rows the grafted tree
-  answers. r15 reads -1.507 ns on 321 endpoints at global route before its
-  timing repair (`runs/r15_release.rst`).
-- Port-register skew (r13: 1.806 ns) and one register clock pin at 372 ps.
-- Slew on 992 pins at ss (r13); the ECO's slow-net step has not yet run to
-  the end on a routed database.
-- The two-copy placement check failed on r13's abstract (met5 straps off
-  pitch); the floorplan now puts every strap on pitch, not yet read back from
-  a routed database.
+- Setup at ss: -1.490 ns on 205 endpoints, all but 27 launched in the
+  accumulator (its bank read data into the tap registers, the detector rails,
+  the first-path magnitudes and the banks' write data). Met at tt and ff.
+- Slew over 0.5 ns on 1,652 pins at ss, and one delay-buffer read-data pin
+  (u_dly1 dout1[2]) at 44.9 fF against 27.56 fF: the ECO's slow-net step was
+  to take them.
+- One antenna net (net49300 at u_frame_ctrl.fp_anchor[17] SCD), for the ECO's
+  antenna step.
+- The ECO does not finish: its first timing update after the slow-net step
+  sits in an incremental global route (seen in a backtrace), so no ECO
+  database exists and the hand-off views are of the database before it.
 - Design review finding 27 (minimum reset lengths against handshake round
   trips) is open. Findings 28 and 29 fail their new bench runs
   (`hclk_reset_copy`: 2 of 108 starts run on a bundle taken after hresetn
@@ -106,6 +108,10 @@ Open, with figures in `signoff/pending` (r13's) and causes in the records:
   frame of 2^19 samples).
 - The cell count (64,961) stays above the planned 37,000, within the limit of
   74,000; SRAM timing, power and IR are estimates on the typical-only model.
+- The stage stamps hash each stage's config.mk section, so a comment there
+  reruns the stage, while a few settings that the floorplan and placement
+  repairs read from other sections (SKIP_BUFFER_REMOVAL) are not in their
+  stamps.
 
 ## Use
 
