@@ -247,3 +247,56 @@ passed. The views were built from it and read back: views-place-check passes
 (two copies, 148 met5 straps each on the chip's supply tracks), its two bad
 abstracts fail as they must, views-timing-check passes at ss and ff, and its
 shifted arc fails as it must.
+
+`signoff run --release` on the same database, from the run's checkout (which
+still held the pending row for clocks and r12's recorded figures), 21 min::
+
+  SIGNOFF FAIL oahu_sfd (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, record
+
+Release 1.0 is therefore not made. What it needs: setup at ss met (the
+accumulator's paths above), an ECO that finishes, whose slow-net and antenna
+steps take the slew, capacitance and antenna misses, and then `make signoff`
+from a clean checkout with nothing open.
+
+Figures for the integration notes
+=================================
+
+`make views-figures` on the same database and the views' extractions (one
+OpenSTA session a corner, func mode), rising clock, early to late:
+
+.. list-table:: Clock latency of the port registers (ns)
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Sample inputs (fe_*, tb_time, ts_ready)
+     - 60
+     - 4.211 to 5.193
+     - 2.367 to 2.905
+     - 1.486 to 1.830
+   * - Sample outputs (sfd_strobe, ts_valid, ts_record)
+     - 66
+     - 4.538 to 5.229
+     - 2.548 to 2.924
+     - 1.604 to 1.843
+   * - AHB inputs
+     - 381
+     - 1.918 to 2.442
+     - 1.085 to 1.381
+     - 0.669 to 0.852
+   * - AHB outputs
+     - 34
+     - 1.960 to 2.419
+     - 1.100 to 1.358
+     - 0.681 to 0.838
+   * - Reference (mean arrival), clk_sample and hclk
+     - 
+     - 4.859, 2.187
+     - 2.716, 1.232 (flow's typical extraction)
+     - 1.706, 0.761
+
+The sign-off's reference latencies at tt, from its own extraction, are 2.662
+and 1.201 ns.
