@@ -14,7 +14,8 @@ section 9.
 Values set by the specification or by the flow are given where they are used.
 Every figure measured on a layout is listed once, with the run that made it, in
 section 10, so that the release run's figures can replace them in one place.
-The figures given now are those of run r12.
+The figures given now are those of run r15, on its routed database before
+the ECO, which did not finish.
 
 2 Placement
 ===========
@@ -125,7 +126,7 @@ there, parallel to the straps and at met5 spacing from them, but places no via
 down into the block, since met1 to met4 over the L belong to the block. The
 block's own met4 straps (1.6 um wide at a pitch of 27.14 um) and their
 connections to the SRAMs' met4 supply pins lie under met5 and are internal. The
-r12 abstract does not yet show this met5 space (section 11).
+abstract leaves met5 free but for these straps.
 
 4 Power and IR drop
 ===================
@@ -328,90 +329,73 @@ estimate.
 ===================
 
 Every figure measured on a layout and used in these notes is listed in the
-following table with the run that made it. Run r12 is the ECO database of RTL
-02e6971 at flow ae85519. The OpenSTA figures read that database in func mode,
-one corner a session, with the ECO's slow and fast extractions at ss and ff and
-the sign-off's extraction at tt. The sample port registers are those at fe_*,
-tb_time, ts_ready, sfd_strobe, ts_valid and ts_record, and the AHB port
-registers those at the AHB-Lite ports other than hresetn. Latencies are early to
-late, with the 5% OCV of the constraints. Figures resting on the typical-only
-SRAM model are estimates. The later run r13 (RTL 4111e9a, with the registered
-sample reset) was signed off only before its ECO and missed setup by 2.47 ns,
-so its views are not for hand-off and these figures stay r12's until a
-database of the current RTL signs off; r13's own figures are in its run
-record.
+following table with the run that made it. Run r15 is the routed database of
+RTL 4111e9a at flow 2c7d25d before the ECO, which did not finish. The latency
+figures come from `make views-figures` (OpenSTA, func mode, one corner a
+session, the views' extractions: slow at ss, fast at ff, the flow's typical at
+tt), with the rising clock, early to late and with the 5% OCV of the
+constraints. The sample port registers are those at fe_*, tb_time, ts_ready,
+sfd_strobe, ts_valid and ts_record, and the AHB port registers those at the
+AHB-Lite ports other than hresetn. Figures resting on the typical-only SRAM
+model are estimates.
 
 =================================================  ============================================  ==============================
 Figure                                             Value                                         Run and source
 =================================================  ============================================  ==============================
-clk_sample latency, sample port registers, ss      3.949 to 5.520 ns (125 registers)             r12, OpenSTA on the database
-clk_sample latency, sample port registers, tt      2.159 to 3.009 ns                             r12, OpenSTA on the database
-clk_sample latency, sample port registers, ff      1.386 to 1.917 ns                             r12, OpenSTA on the database
-clk_sample reference latency, ss, tt, ff           4.757, 2.594, 1.658 ns                        r12 sign-off
-clk_sample reference latency, tt, flow extraction  2.641 ns                                      r12, OpenSTA, the flow's
-                                                                                                 typical extraction
-hclk latency, AHB port registers, ss, tt, ff       1.553 to 1.936, 0.857 to 1.064, 0.550 to      r12, OpenSTA on the database
-                                                   0.681 ns
-hclk reference latency, ss, tt, ff                 1.750, 0.964, 0.620 ns                        r12 sign-off
-Port-register skew, clk_sample, ss                 0.774 ns, 14 of 602 registers over 0.5 ns     r12 sign-off
-                                                   (missed)
-Liberty clock tree path, clk_sample (rise)         3.597 to 5.858 ns at ss, 2.003 to 3.270 at    r12 views
-                                                   tt, 1.265 to 2.039 at ff
-Liberty clock tree path, hclk (rise)               1.323 to 1.533 ns at ss, 0.745 to 0.862 at    r12 views
-                                                   tt, 0.473 to 0.542 at ff
-Worst setup slack at the port budgets, func, ss    -0.233 ns at rst_sample_n (missed), and at    r12, OpenSTA on the database
-                                                   least +1.084 ns on every other port group
-                                                   (tb_time, ts_ready)
-Worst hold slack at the port budgets, func, ff     +0.083 ns (tb_time, ts_ready)                 r12, OpenSTA on the database
-Setup slack, func, ss                              -0.233 ns, 16 of 15,081 endpoints (missed,    r12 sign-off
-                                                   estimate)
-Hold slack, func                                   -0.025 ns at tt on 1 endpoint, -0.039 ns at   r12 sign-off
-                                                   ff on 3 (missed)
-Setup slack, shift, ss                             +8.471 ns                                     r12 sign-off
-Clock slew, register clock pins, tt                289.4 ps, 28 of 7,309 pins over 150 ps        r12 sign-off
-                                                   (missed)
-Slew over 0.5 ns, ss                               1,381 pins (missed)                           r12 sign-off
-SRAM read-data outputs over capacitance            9 (missed)                                    r12 sign-off
-rst_sample_n port registers                        535, before the registered reset copy         r12, OpenSTA on the database
-Pins, south edge                                   x = 610.19 (sfd_strobe) to 1,290.07 um        r12 views, abstract
-Pins, west edge, scan                              y = 110.50 to 439.62 um                       r12 views, abstract
-Pins, west edge, AHB-Lite                          y = 659.94 to 1,046.18 um (hclk at 691.22,    r12 views, abstract
-                                                   hresetn at 768.74)
-Static IR drop, VDD                                0.814 mV, 0.045% (estimate)                   r12 sign-off
-Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r12 sign-off
-Power at tt on the workload                        166.26 mW, of which SRAMs 82.96 mW, clock     r12 sign-off
-                                                   23.02 mW, leakage 0.09 mW (estimate)
-Scan chain lengths                                 970 or 971 flops on each of chains 0 to 6,    r12, scan shift simulation
-                                                   514 on chain 7
+clk_sample latency, sample input registers         4.211 to 5.193 ns at ss, 2.367 to 2.905 at    r15, make views-figures
+                                                   tt, 1.486 to 1.830 at ff (60 registers)
+clk_sample latency, sample output registers        4.538 to 5.229 ns at ss, 2.548 to 2.924 at    r15, make views-figures
+                                                   tt, 1.604 to 1.843 at ff (66 registers)
+clk_sample reference latency, ss, tt, ff           4.859, 2.662, 1.706 ns                        r15 sign-off
+clk_sample reference latency, tt, flow extraction  2.716 ns                                      r15, make views-figures
+hclk latency, AHB input registers                  1.918 to 2.442 ns at ss, 1.085 to 1.381 at    r15, make views-figures
+                                                   tt, 0.669 to 0.852 at ff (381 registers)
+hclk latency, AHB output registers                 1.960 to 2.419 ns at ss, 1.100 to 1.358 at    r15, make views-figures
+                                                   tt, 0.681 to 0.838 at ff (34 registers)
+hclk reference latency, ss, tt, ff                 2.187, 1.201, 0.761 ns                        r15 sign-off
+Port-register skew, ss                             clk_sample 0.473 ns, hclk 0.168 ns, no        r15 sign-off
+                                                   register over its limit
+Port budgets                                       Met in both modes at every corner; no         r15 sign-off
+                                                   failing setup endpoint is a port register
+Model against layout, every port group             Within 0.020 ns at ss and ff                  r15, make views-timing-check
+Setup slack, func, ss                              -1.490 ns, 205 of 15,828 endpoints (missed,   r15 sign-off
+                                                   estimate); +3.551 ns at tt, +4.144 at ff
+Hold slack, func                                   +0.298 ns at ss, +0.160 at tt, +0.081 at ff   r15 sign-off
+Setup slack, shift, ss                             +6.410 ns                                     r15 sign-off
+Clock slew, register and SRAM clock pins, tt       119.5 ps                                      r15 sign-off
+Slew over 0.5 ns                                   1,652 pins at ss (missed), none at tt or ff   r15 sign-off
+SRAM read-data outputs over capacitance            1, u_dly1 dout1[2] at 44.9 fF (missed)        r15 sign-off
+Antenna                                            1 net over its ratio (missed)                 r15 sign-off
+met5 straps on the chip's supply tracks            148 of 148 in each copy                       r15, make views-place-check
+Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r15 sign-off
+Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r15 sign-off
+Power at tt on the workload                        173.93 mW, of which SRAMs 82.86 mW, clock     r15 sign-off
+                                                   30.98 mW, leakage 0.09 mW (estimate)
+Scan chain lengths                                 970 or 971 flops on each of chains 0 to 6     r15, make check-final-floorplan
 =================================================  ============================================  ==============================
 
 11 Open items
 =============
 
-The items below are open at r12, with their figures in section 10. The first
-three are the sign-off's open items.
+The items below are open at r15, with their figures in section 10. The first
+four are the sign-off's open or failing items.
 
-* Setup misses at ss, led by the rst_sample_n budget, and hold misses at tt
-  and ff on a few endpoints. The r12 layout is of RTL 02e6971, which predates
-  the registered sample reset of section 6. The RTL after r12 takes
-  rst_sample_n to three registers at the notch, which is meant to remove that
-  path. No layout of it has been run yet.
-* The port-register skew on clk_sample misses its limit of 0.5 ns, and the
-  clock slew at tt its limit of 150 ps.
-* Slew exceeds 0.5 ns on many pins at ss, and SRAM read-data outputs exceed
-  their capacitance limit.
-* The abstract is written with occupied layers bloated, so it obstructs met5
-  over the whole L, although met5 outside the straps is left to the chip
-  (oahu_sfd specification, section 15.4). A chip router reading it keeps met5
-  off both copies.
-* No tool has read the views back. Neither a placement of two copies from the
-  abstract nor a comparison of the timing models with the layout has been run.
-* The timing models cover func mode only. The tt model and the SPEF use the
+* Setup misses at ss on 205 internal endpoints, launched in the accumulator.
+  The ports' budgets are met.
+* Slew exceeds 0.5 ns on 1,652 pins at ss, and one delay-buffer read-data
+  output exceeds its capacitance limit.
+* One net breaks the antenna rule.
+* The ECO, which was to repair slew, capacitance and antennas on the routed
+  database, does not finish, so the views are written from the routed
+  database before it (`make views` with SIGNED, SIGNED_GDS and the three
+  extraction sources set to it).
+* The timing models cover func mode only. The tt model and its SPEF use the
   flow's typical extraction, while sign-off extracts its own at tt, and their
-  reference latencies differ (section 10). The SPEF is given at tt only.
+  reference latencies differ by 0.054 ns on clk_sample (section 10).
 * The constraints load the sign-off's clock-arrival procedures from its
   installed path, and the mode files load the common file by a path relative to
   the repository. They time the block itself. The chip times the copies with
   the timing models.
-* The r12 layout keeps CIR_VALID set through a sample-domain reset (design
-  review, finding 24). The RTL after r12 clears it.
+* Design review findings 28 and 29: a start can run on a configuration bundle
+  taken after hresetn changed it, and STATUS can read CIR_VALID 1 beside
+  SAMPLE_IN_RESET for one hclk cycle. Both need an RTL change after freeze.
