@@ -60,7 +60,7 @@ comparison.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r15 sign-off |
 | Bench runs | under 40 s together | 3.5 s (rtl_simulation_s) | 2.5 s | r15 sign-off bench |
 | Hand-off views read back | two copies placed; model against layout | both pass (148 met5 straps on the chip's tracks in each copy; model within the tolerance at ss and ff) | place check failed | r15 make views-*, on the database before the ECO |
-| CI on a clean clone, empty HOME | 20 minutes | 7 min 58 s beside one flow run | 5 min 35 s | .ci/run on 220b852 |
+| CI on a clean clone, empty HOME | 20 minutes | 7 min 36 s | 5 min 35 s | .ci/run on 71ea3c2 |
 
 ## Closed and open
 
@@ -135,8 +135,8 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit 220b852 with an empty HOME passed in 7 min
-58 s, beside one flow run on the machine: the sign-off groups on the sources
+`.ci/run` on a clean clone of commit 71ea3c2 with an empty HOME passed in 7 min
+36 s, with the machine otherwise idle: the sign-off groups on the sources
 ran beside the flow through global placement, which legalizes the global
 placement without design repair.
 
