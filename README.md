@@ -35,7 +35,7 @@ open.
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
 derate, so such figures are estimates. r15 is the routed database before the
-ECO (flow 2c7d25d; the ECO's edits in cb1c446 and the figures script in
+ECO (flow 2c7d25d; the ECO fix 061b0e0, the view SPEF settings cb1c446 and the figures script in
 b03ccc1 came after it); r13 (flow c9bf8ce) is the previous sign-off, for
 comparison.
 
