@@ -164,12 +164,16 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/base_$corner.spef
 }
 
-# Repair builds its buffer trees on global routes. The routed nets get theirs
-# from the guides kept in the database, and the changed nets take their
-# parasitics from the incremental global route.
+# The incremental global route follows every change and routes the changed
+# nets once, at its end below. In between, the unchanged nets keep the
+# extracted parasitics and each changed net gets a placement estimate. With
+# the incremental global route as the parasitics source, every timing update
+# rerouted the changed nets: on r15 the first update after the slow-net step
+# (under remove_buffers) sat in FastRoute's maze routing for over 30 minutes,
+# twice.
 global_route -start_incremental
 grt::have_routes
-est::set_parasitics_src detailed_routing
+est::set_parasitics_src placement
 
 # ============================================================================
 # Clock leaves
@@ -688,7 +692,7 @@ if {[catch {
     puts $report ""
     foreach {name count} [list "cells added" [llength $added] "cells resized" [llength $resized] \
                               "cells moved" [llength $moved] "cells removed" $removed \
-                              "hold buffers removed" $removed_holds "nets changed" [dict size $changed] \
+                              "hold buffers removed" [llength $removable] "nets changed" [dict size $changed] \
                               "route violations" $route_violations "antenna violations" $antennas \
                               "antenna rounds" $antenna_rounds] {
         puts $report [format "%-26s %12d" $name $count]
