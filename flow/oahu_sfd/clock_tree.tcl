@@ -72,7 +72,12 @@ proc clock_tree::spread {loads} {
 # by halving along the longer side into groups of at most LIMIT within
 # 80 um, and each group gets a gate of its own (sdlclkp_4) at its centre,
 # with the same enable and test enable. The gates are then leaves of one
-# tree.
+# tree. The SRAM read registers are grouped apart from the gate's other
+# registers, so that each clone drives read registers only or none: on r15,
+# 111 of the 192 bank read registers shared a clone with the tap-data
+# registers beside them (flop_s6_data), the read lead (graft_far) passed
+# those clones over, and the registers were clocked 0.3 ns after the median
+# register instead of ahead of it.
 proc clock_tree::groups {loads limit {reach 80}} {
     variable dbu
     if {[llength $loads] == 0} {
@@ -106,7 +111,12 @@ proc clock_tree::clone_gates {limit} {
             lappend gates $inst
         }
     }
+    set reads [dict create]
+    foreach reg [read_registers] {
+        dict set reads [$reg getName] 1
+    }
     set clones 0
+    set read_parts 0
     foreach gate $gates {
         set output [$gate findITerm GCLK]
         set loads  [loads [$output getNet] $output]
@@ -114,7 +124,18 @@ proc clock_tree::clone_gates {limit} {
             continue
         }
         $gate swapMaster $master
-        set parts [groups $loads $limit]
+        set read_loads {}
+        set other_loads {}
+        foreach load $loads {
+            if {[dict exists $reads [[$load getInst] getName]]} {
+                lappend read_loads $load
+            } else {
+                lappend other_loads $load
+            }
+        }
+        set read_groups [groups $read_loads $limit]
+        incr read_parts [llength $read_groups]
+        set parts [concat $read_groups [groups $other_loads $limit]]
         set index 0
         foreach part $parts {
             if {$index == 0} {
@@ -139,8 +160,10 @@ proc clock_tree::clone_gates {limit} {
             $cell setPlacementStatus PLACED
             incr index
         }
-        utl::info FLW 31 [format "clock gate %s: %d registers, %d gates" [$gate getName] [llength $loads] [llength $parts]]
+        utl::info FLW 31 [format "clock gate %s: %d registers, %d gates, %d of them for %d SRAM read registers" \
+            [$gate getName] [llength $loads] [llength $parts] [llength $read_groups] [llength $read_loads]]
     }
+    utl::info FLW 43 [format "SRAM read registers: %d, on %d gate clones of their own" [dict size $reads] $read_parts]
     detailed_placement
     return $clones
 }

@@ -124,9 +124,14 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SKIP_BUFFER_REMOVAL    = 1
 # The clock inputs of the SRAM read-data registers are grafted to arrive
 # READ_LEAD ns before the median leaf, so that the paths they launch into the
-# accumulator and detector gain it; the read path from the macro has over
-# 3 ns to spare at ss.
-export READ_LEAD              = 1.0
+# accumulator and detector gain it. On r15's routed database (ss, extracted)
+# the read path from the macros had 3.53 ns to spare at worst, while the
+# paths that the read registers launch missed by up to 1.490 ns (into the
+# banks' write data), 0.957 (tap registers), 0.823 (first-path magnitudes)
+# and 0.765 (detector rails), with 111 of the 192 registers 0.3 ns late
+# rather than ahead; 1.5 ns covers the write data and leaves the read path
+# about 2 ns.
+export READ_LEAD              = 1.5
 
 # ============================================================================
 # Routing
