@@ -11,7 +11,8 @@ source $::env(FLOW_DIR)/clock_tree.tcl
 clock_tree::flatten_gates
 clock_tree::sram_clocks
 detailed_placement
-clock_tree::graft_far 350 300 [expr {[info exists ::env(READ_LEAD)] ? $::env(READ_LEAD) : 0.0}]
+clock_tree::graft_far 350 300 [expr {[info exists ::env(READ_LEAD)] ? $::env(READ_LEAD) : 0.0}] \
+    [expr {[info exists ::env(WRITE_LAG)] ? $::env(WRITE_LAG) : 0.0}]
 estimate_parasitics -placement
 report_clock_skew -setup
 

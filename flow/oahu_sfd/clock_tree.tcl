@@ -550,7 +550,7 @@ proc clock_tree::read_clock_inputs {} {
     return [dict values $inputs]
 }
 
-proc clock_tree::graft_far {far segment {lead 0.0}} {
+proc clock_tree::graft_far {far segment {lead 0.0} {lag 0.0}} {
     variable block
     variable dbu
     variable grafts
@@ -609,7 +609,30 @@ proc clock_tree::graft_far {far segment {lead 0.0}} {
         set far_loads $keep
         utl::info FLW 42 [format "clock inputs of SRAM read registers set %.2f ns ahead: %d" $lead [llength $lead_loads]]
     }
-    if {[llength $far_loads] == 0 && [llength $lead_loads] == 0} {
+    # SRAM write clocks behind
+    # Port 0 only writes, so its clock (clk0) times only the write inputs. On
+    # r16's global route u_cir3's clk0 came 0.5 ns before its read registers
+    # and 0.8 ns before the median SRAM clock, and its write data missed by
+    # 1.6 ns. With LAG each clk0 buffer is grafted to arrive LAG ns after
+    # the median SRAM clock; hold repair pads the short write paths.
+    set lag_loads {}
+    if {$lag > 0} {
+        foreach inst [$block getInsts] {
+            if {[string match clk_sram_*_clk0 [$inst getName]]} {
+                lappend lag_loads [$inst findITerm A]
+            }
+        }
+        set lag_loads [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $lag_loads]
+        set keep {}
+        foreach load $far_loads {
+            if {[lsearch -exact $lag_loads $load] < 0} {
+                lappend keep $load
+            }
+        }
+        set far_loads $keep
+        utl::info FLW 44 [format "SRAM write clocks set %.2f ns behind: %d" $lag [llength $lag_loads]]
+    }
+    if {[llength $far_loads] == 0 && [llength $lead_loads] == 0 && [llength $lag_loads] == 0} {
         return 0
     }
     set boxes [obstacles]
@@ -628,6 +651,12 @@ proc clock_tree::graft_far {far segment {lead 0.0}} {
         set goal [expr {([info exists target($k)] ? $target($k) : $target(leaf)) - $lead}]
         lassign [centre $part] cx cy gx gy
         lappend grafts [dict create name "clk_graft_$index" loads $part goal $goal gx $gx gy $gy stage 0.30 cells {}]
+        incr index
+    }
+    foreach load $lag_loads {
+        set goal [expr {([info exists target(sram)] ? $target(sram) : $target(leaf)) + $lag}]
+        lassign [centre [list $load]] cx cy gx gy
+        lappend grafts [dict create name "clk_graft_$index" loads [list $load] goal $goal gx $gx gy $gy stage 0.30 cells {}]
         incr index
     }
     for {set pass 1} {$pass <= 3} {incr pass} {
