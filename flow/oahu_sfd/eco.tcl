@@ -117,10 +117,13 @@ step_done extract_base
 remove_fillers
 
 # Placed cells and net pins before any change
-set placed {}
-foreach inst [$block getInsts] {
-    dict set placed [$inst getName] \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+proc snapshot_cells {} {
+    set placed {}
+    foreach inst [$::block getInsts] {
+        dict set placed [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $placed
 }
 
 proc net_pins {net} {
@@ -134,12 +137,18 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set pins_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
+proc snapshot_pins {} {
+    set pins {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [net_pins $net]
+        }
     }
+    return $pins
 }
+
+set placed [snapshot_cells]
+set pins_before [snapshot_pins]
 step_done snapshot
 
 # Antenna diodes
@@ -446,7 +455,7 @@ step_done repair_setup
 # 0.11 ns at ff) where its setup slack exceeds 0.6 ns, a buf_1 (0.10 and
 # 0.035 ns) where it exceeds 0.25 ns, and nothing where it is less, which is
 # printed. Three rounds at most.
-proc hold_fix {margin} {
+proc hold_fix {margin {prefix eco_hold}} {
     global block
     set inserted 0
     set skipped {}
@@ -484,7 +493,7 @@ proc hold_fix {margin} {
             set dbu [$block getDbUnitsPerMicron]
             insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name eco_hold_$inserted -net_name eco_hold_${inserted}_net
+                -buffer_name ${prefix}_$inserted -net_name ${prefix}_${inserted}_net
             incr inserted
         }
         if {[llength $skipped] == [llength $failing]} {
@@ -506,41 +515,46 @@ step_done repair_hold
 
 # Cells the repair left alone are locked, so legalization moves only the new
 # and resized ones.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} {
-        continue
+proc legalize_changes {placed} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            continue
+        }
+        lassign [dict get $placed $name] master location orient status
+        if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-    lassign [dict get $placed $name] master location orient status
-    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master && [$inst getLocation] eq $location} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-puts "eco legalized with [llength $locked] cells locked"
+    puts "eco legalized with [llength $locked] cells locked"
 
-set added {}
-set resized {}
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name]} {
-        lappend added $inst
-        continue
+    set added {}
+    set resized {}
+    set moved {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} {
+            lappend added $inst
+            continue
+        }
+        lassign [dict get $placed $name] master location orient
+        if {[[$inst getMaster] getName] ne $master} {
+            lappend resized $inst
+        } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+            lappend moved $inst
+        }
     }
-    lassign [dict get $placed $name] master location orient
-    if {[[$inst getMaster] getName] ne $master} {
-        lappend resized $inst
-    } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-        lappend moved $inst
-    }
+    set removed [expr {[dict size $placed] + [llength $added] - [llength [$::block getInsts]]}]
+    return [list $added $resized $moved $removed]
 }
-set removed [expr {[dict size $placed] + [llength $added] - [llength [$block getInsts]]}]
+
+lassign [legalize_changes $placed] added resized moved removed
 step_done legalize
 
 # ============================================================================
@@ -601,36 +615,44 @@ dict for {name connection} $diodes {
 puts "eco removed $dropped_diodes antenna diodes without a net"
 
 # Nets on a changed cell or with a changed pin set
-set changed {}
-foreach inst [concat $added $resized $moved] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
+proc changed_nets {pins_before cells} {
+    set changed {}
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
         }
     }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial] || [dict exists $changed $name]} {
-        continue
+    foreach net [$::block getNets] {
+        set name [$net getName]
+        if {[$net isSpecial] || [dict exists $changed $name]} {
+            continue
+        }
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
     }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
+    puts "eco changed [dict size $changed] nets"
+    return $changed
 }
-puts "eco changed [dict size $changed] nets"
 
 # Only the changed nets lose their wires; the router keeps every other net's
 # wires and routes the changed ones on the guides of the incremental global
 # route. A trial on the r10 final database with one net cleared started from 2
 # violations and ended clean in 12 minutes on 3 threads (run r11).
-foreach net [dict values $changed] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc clear_wires {changed} {
+    foreach net [dict values $changed] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
+
+set changed [changed_nets $pins_before [concat $added $resized $moved]]
+clear_wires $changed
 step_done global_route
 
 proc route {} {
@@ -639,23 +661,63 @@ proc route {} {
     set_thread_count $::env(ECO_THREADS)
 }
 
-route
-set antenna_rounds 0
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
-while {$antennas > 0 && $antenna_rounds < 3} {
-    repair_antennas
+# Detailed route, then antenna repair and route again, three rounds at most
+proc route_clean {} {
     route
-    incr antenna_rounds
+    set rounds 0
     set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
-}
-if {![design_is_routed]} {
-    utl::error FLW 903 "the ECO left unrouted nets"
+    while {$antennas > 0 && $rounds < 3} {
+        repair_antennas
+        route
+        incr rounds
+        set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 903 "the ECO left unrouted nets"
+    }
+    set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    return [list $antennas $rounds $violations]
 }
 
-set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set route_violations [regexp -all -line {^violation type:} [read $report]]
-close $report
+lassign [route_clean] antennas antenna_rounds route_violations
 step_done detailed_route
+
+# ============================================================================
+# Hold on the extracted routing
+# ============================================================================
+
+# The repair above times its changed nets on placement estimates. On r15's
+# routed database the result then missed hold by up to 0.225 ns at ss on
+# 11 scan inputs of the bank read registers, behind the clock twins and
+# despite their delay cells. A second round reads the extraction of the
+# routed database and pads what is left.
+write_db $::env(RESULTS_DIR)/5_eco_round1.odb
+extract round1 $::env(RESULTS_DIR)/5_eco_round1.odb
+set placed_round1 [snapshot_cells]
+set pins_round1 [snapshot_pins]
+step_done extract_round1
+
+global_route -start_incremental
+est::set_parasitics_src placement
+set hold_round2 [hold_fix $::env(ECO_HOLD_MARGIN) eco_hold2]
+if {$hold_round2 > 0} {
+    lassign [legalize_changes $placed_round1] added2 resized2 moved2 removed2
+    global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+    set changed2 [changed_nets $pins_round1 [concat $added2 $resized2 $moved2]]
+    clear_wires $changed2
+    lassign [route_clean] antennas rounds2 route_violations
+    incr antenna_rounds $rounds2
+    lappend added {*}$added2
+    lappend resized {*}$resized2
+    lappend moved {*}$moved2
+    incr removed $removed2
+    set changed [dict merge $changed $changed2]
+} else {
+    global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+step_done repair_hold_extracted
 
 # ============================================================================
 # Fill and write
@@ -692,7 +754,8 @@ if {[catch {
     puts $report ""
     foreach {name count} [list "cells added" [llength $added] "cells resized" [llength $resized] \
                               "cells moved" [llength $moved] "cells removed" $removed \
-                              "hold buffers removed" [llength $removable] "nets changed" [dict size $changed] \
+                              "hold buffers removed" [llength $removable] "hold cells, second round" $hold_round2 \
+                              "nets changed" [dict size $changed] \
                               "route violations" $route_violations "antenna violations" $antennas \
                               "antenna rounds" $antenna_rounds] {
         puts $report [format "%-26s %12d" $name $count]
