@@ -231,18 +231,6 @@ module sfd_regs (
     end
   end
 
-  // Copy bundle, held by the registers themselves
-  assign copy_code        = code[253:0];
-  assign copy_code_index  = code_index;
-  assign copy_seed_ratio  = seed_ratio;
-  assign copy_det_pre     = det_pre;
-  assign copy_det_post    = det_post;
-  assign copy_class_thr   = class_thr;
-  assign copy_fp_window   = fp_window;
-  assign copy_noise_gain  = noise_gain;
-  assign copy_peak_frac   = peak_frac;
-  assign copy_frame_limit = frame_limit;
-
   // ==========================================================================
   // Configuration copy
   // ==========================================================================
@@ -256,8 +244,11 @@ module sfd_regs (
   assign sample_reset_end = sample_in_reset_delayed & ~sample_in_reset;
 
   // A copy never starts while a configuration write is in its address or
-  // data phase, because the bundle must not change under the request.
-  assign copy_start = config_dirty
+  // data phase, because the bundle must not change under the request. Nor
+  // does it start during hresetn, which would load the reset values into the
+  // bundle while the sample side may still capture it.
+  assign copy_start = hresetn
+                    & config_dirty
                     & ~copy_request
                     & ~copy_acknowledge_sync
                     & ~sample_in_reset
@@ -297,6 +288,24 @@ module sfd_regs (
   end
 
   assign config_copy_busy = copy_request;
+
+  // Copy bundle
+  // Loaded when a copy starts and left without reset, because the sample
+  // side can still capture it after hresetn has reset the registers above.
+  always_ff @(posedge hclk) begin
+    if (copy_start) begin
+      copy_code        <= code[253:0];
+      copy_code_index  <= code_index;
+      copy_seed_ratio  <= seed_ratio;
+      copy_det_pre     <= det_pre;
+      copy_det_post    <= det_post;
+      copy_class_thr   <= class_thr;
+      copy_fp_window   <= fp_window;
+      copy_noise_gain  <= noise_gain;
+      copy_peak_frac   <= peak_frac;
+      copy_frame_limit <= frame_limit;
+    end
+  end
 
   // ==========================================================================
   // CIR read request
