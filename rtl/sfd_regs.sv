@@ -435,7 +435,9 @@ module sfd_regs (
   // Host-written fields are read from their next-state values, so a read in
   // the address phase after a write returns the written value. The sticky
   // flags show a clear at once but a status return only from the next cycle,
-  // so one read never mixes two returns.
+  // so one read never mixes two returns. CIR_VALID is masked with
+  // SAMPLE_IN_RESET, because its register is cleared only one edge after the
+  // level rises.
   logic [31:0] status_word;
 
   always_comb begin
@@ -443,7 +445,7 @@ module sfd_regs (
     status_word[0]     = config_dirty_next | copy_request_next;
     status_word[1]     = sample_in_reset;
     status_word[2]     = frame_active_sync;
-    status_word[3]     = cir_valid;
+    status_word[3]     = cir_valid & ~sample_in_reset;
     status_word[6:4]   = last_result;
     status_word[8]     = overrun_flag & ~flag_clear[0];
     status_word[9]     = start_during_frame_flag & ~flag_clear[1];
