@@ -356,22 +356,21 @@ reset-sim-bad:
 # ============================================================================
 
 # Runs that fail on the current RTL stay out of the sign-off bench list and
-# are listed here until a fix lands; sample_reset_cir_valid left the list with
-# 4111e9a. RTL_DIR points the build at another copy of the sources.
-#   hclk_reset_copy      a start runs on a bundle that the sample side took
-#                        after hresetn changed it under the copy request
-#                        (design review, finding 28)
-#   sample_reset_return  CIR_VALID still reads 1 beside SAMPLE_IN_RESET after
-#                        a status return near a sample reset (finding 29)
+# are listed here until a fix lands. The list is empty: sample_reset_cir_valid
+# left it with 4111e9a, hclk_reset_copy (design review, finding 28) with
+# 3cb665f and sample_reset_return (finding 29) with 43bd323. The bench is still
+# built, so an empty list checks that it compiles. RTL_DIR points the build at
+# another copy of the sources.
 RTL_DIR     ?= rtl
+BENCH_JOBS  ?= 4
 MISSES_DIR  := build/bench_misses
-MISSES      := hclk_reset_copy sample_reset_return
+MISSES      :=
 
 .PHONY: bench-misses
 
 bench-misses:
 	@mkdir -p $(MISSES_DIR)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module oahu_sfd_tb --Mdir $(MISSES_DIR)/obj -o bench \
 	    $(RTL_DIR)/oahu_sfd.sv $(RTL_DIR)/sfd_*.sv tb/models/$(SRAM).v tb/scan/sky130_fd_sc_hd__sdlclkp.v \
 	    tb/oahu_sfd_tb.sv > $(MISSES_DIR)/build.log 2>&1 || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
