@@ -66,7 +66,9 @@
       "+test=registers",
       "+test=hold",
       "+test=reset_latency",
-      "+test=sample_reset_cir_valid"
+      "+test=sample_reset_cir_valid",
+      "+test=hclk_reset_copy",
+      "+test=sample_reset_return"
     ]
   },
   "spec": "doc/spec.rst",
