@@ -225,9 +225,9 @@ Bits   Field               Access  Reset  Meaning
 =====  ==================  ======  =====  ==================================================
 
 The flags are sticky and are set by the status return of the frame in which the
-event happened. CIR_VALID reads 0 from the time the hclk side sees a
-sample-domain reset until a later frame swaps pages. While it is 0 the CIR data
-are undefined.
+event happened. CIR_VALID reads 0 from the first read in which SAMPLE_IN_RESET
+reads 1 until a later frame swaps pages. While it is 0 the CIR data are
+undefined.
 
 5.5 Code and configuration registers
 ------------------------------------
@@ -443,14 +443,18 @@ a new request is raised only after the previous acknowledge is seen low.
 +====================+======================================+================================+
 | Configuration copy | The hclk side abandons the copy and  | The request returns to zero    |
 |                    | a waiting write completes. Dirty is  | and dirty is set with the      |
-|                    | set when the reset ends. The sample  | reset values. The sample side  |
-|                    | side keeps nothing staged, takes the | sets its configuration wait    |
-|                    | register reset values as active and  | and drops its acknowledge.     |
-|                    | waits for the next copy.             | Whether a bundle staged before |
-|                    |                                      | the reset is applied is free,  |
-|                    |                                      | because the copy of the reset  |
-|                    |                                      | values replaces it before any  |
-|                    |                                      | frame starts.                  |
+|                    | set when the reset ends. The sample  | reset values. The bundle in    |
+|                    | side keeps nothing staged, takes the | flight has no reset and stays  |
+|                    | register reset values as active and  | unchanged, so a frame that     |
+|                    | waits for the next copy.             | starts before the sample side  |
+|                    |                                      | sees the reset uses the values |
+|                    |                                      | active before the copy or that |
+|                    |                                      | bundle, whole. The sample side |
+|                    |                                      | then sets its configuration    |
+|                    |                                      | wait and drops its             |
+|                    |                                      | acknowledge, and later frames  |
+|                    |                                      | wait for the copy of the reset |
+|                    |                                      | values.                        |
 +--------------------+--------------------------------------+--------------------------------+
 | Status return      | The abandoned frame sends no return. | A return in flight is applied  |
 |                    | A return in flight is applied whole  | before the reset or again      |

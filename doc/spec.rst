@@ -527,8 +527,9 @@ with a held record or one formed at the first edge. ts_valid and ts_ready both
 high at the second edge is a completed transfer, and with ts_ready low the record
 is dropped there, the only case in which ts_valid falls without a transfer. A
 status return requested at the first edge is withdrawn at the second, so the
-hclk side may miss it or capture it with fields already reset (design review,
-finding 29). The first cycle after
+hclk side may miss it. A return that it captures is whole, because the return
+bundle is held in registers without reset, and CIR_VALID reads 0 in every read
+in which SAMPLE_IN_RESET reads 1. The first cycle after
 a sample-domain reset is the cycle that ends at the first edge with the pin
 high; fe_valid and fe_start are taken in it, and sfd_strobe and ts_valid are 0
 in it and in the next. The clocks must run during reset. No port accepts a
@@ -556,13 +557,14 @@ rst_sample_n alone  The active frame is abandoned without a status return. sfd_s
                     SAMPLE_IN_RESET, abandons a copy in flight, ends a waiting CIR read
                     with ERROR and sets dirty when the reset ends.
 hresetn alone       Registers take their reset values, hreadyout goes to 1, hresp and
-                    hrdata to 0, and any transfer is dropped. The hclk halves of the
-                    handshakes return to zero and dirty is set, so a copy of the reset
-                    values follows. The sample domain continues the active frame and its
-                    record output. Its configuration wait is set while it sees the hclk
-                    reset and is cleared by the next applied copy. Status and result
-                    registers read their reset values (LAST_RESULT 0, CIR_VALID 0) until
-                    the next status return.
+                    hrdata to 0, and any transfer is dropped. The copy bundle has no
+                    reset and keeps the values of the last copy (section 13.1). The hclk
+                    halves of the handshakes return to zero and dirty is set, so a copy
+                    of the reset values follows. The sample domain continues the active
+                    frame and its record output. Its configuration wait is set while it
+                    sees the hclk reset and is cleared by the next applied copy. Status
+                    and result registers read their reset values (LAST_RESULT 0,
+                    CIR_VALID 0) until the next status return.
 Both                Each side does as above. The release order is free. One copy of the
                     reset values follows once both resets are over, and fe_start is
                     accepted after warm-up and that copy.
@@ -595,11 +597,15 @@ one has been seen low.
 
 CODE_INDEX, CODE0 to CODE7, SEED_CFG, DET_CFG, FP_CFG and FRAME_LIMIT cross from
 hclk to the sample domain by a four-phase request and acknowledge. The bundle is
-held stable in hclk registers while the request is high.
+loaded into hclk registers of its own when a copy starts and is held there until
+the next copy starts. These registers have no reset, so an hclk reset during a
+copy leaves the bundle unchanged while the sample side may still capture it. A
+frame that starts before the sample side sees the hclk reset therefore uses the
+values active before the copy or the whole bundle in flight.
 
 * A write to any of these registers sets dirty.
-* A copy starts when dirty is set, no copy is in flight and the sample domain is
-  not seen in reset.
+* A copy starts when dirty is set, no copy is in flight, hresetn is high and the
+  sample domain is not seen in reset.
 * A write to a configuration register while a copy is in flight waits
   (hreadyout low) until the copy ends.
 * A copy in flight is abandoned when the sample domain is seen in reset, and a
