@@ -269,42 +269,42 @@ Their results are recorded with the runs.
 |     | reaction path would let a stale    |          |                                    |                        |
 |     | request or acknowledge through.    |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 28  | hresetn resets the configuration   | serious  | Open. The run fails on the RTL in  | +test=hclk_reset_copy  |
-|     | registers that form the copy       |          | 2 of its 108 cases, each with      | (hresetn in each hclk  |
-|     | bundle while a copy may be in      |          | hresetn one hclk cycle after the   | cycle of a copy at     |
-|     | flight, so the sample side can     |          | last write of the copy: "frame 9   | three phases, a start  |
-|     | capture a mix of old and reset     |          | ended as CODE_MISMATCH, so it      | in each of the four    |
-|     | values and apply it to a frame     |          | started on the reset values before | clk_sample cycles      |
-|     | that starts before it sees the     |          | hresetn was released and before    | after it); make        |
-|     | hclk reset. The fault predates the |          | any copy of them". The sample side | bench-misses           |
-|     | reset change.                      |          | took the bundle after hresetn had  |                        |
-|     |                                    |          | changed it and applied it before   |                        |
-|     |                                    |          | it saw the reset. A copy of the    |                        |
-|     |                                    |          | RTL that holds the bundle in       |                        |
-|     |                                    |          | registers without reset, loaded    |                        |
-|     |                                    |          | when a copy starts, passes. The    |                        |
-|     |                                    |          | run is listed in make              |                        |
-|     |                                    |          | bench-misses.                      |                        |
+| 28  | hresetn resets the configuration   | serious  | RTL after freeze (3cb665f):        | +test=hclk_reset_copy  |
+|     | registers that form the copy       |          | sfd_regs holds the bundle in       | (hresetn in each hclk  |
+|     | bundle while a copy may be in      |          | registers of its own without reset | cycle of a copy at     |
+|     | flight, so the sample side can     |          | (copy_code to copy_frame_limit),   | three phases, a start  |
+|     | capture a mix of old and reset     |          | loaded when a copy starts, and no  | in each of the four    |
+|     | values and apply it to a frame     |          | copy starts during hresetn, so an  | clk_sample cycles      |
+|     | that starts before it sees the     |          | hclk reset leaves a bundle that    | after it)              |
+|     | hclk reset. The fault predates the |          | the sample side may still capture  |                        |
+|     | reset change.                      |          | unchanged. Section 13.1 of the     |                        |
+|     |                                    |          | specification and section 8.1 of   |                        |
+|     |                                    |          | the interface now say so. The run  |                        |
+|     |                                    |          | passes ("hclk reset across a copy: |                        |
+|     |                                    |          | 108 cases, 108 starts decided      |                        |
+|     |                                    |          | before release, 38 frames started, |                        |
+|     |                                    |          | 0 on the reset values") and joins  |                        |
+|     |                                    |          | the sign-off bench list. The 323   |                        |
+|     |                                    |          | flip-flops add 1,341 cells and     |                        |
+|     |                                    |          | 10,940 um2 in synthesis.           |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 29  | A status return requested at the   | serious  | Open. The run fails on the RTL,    | +test=sample_reset     |
-|     | first edge with rst_sample_n low   |          | but not on the return itself. In   | _return (first low     |
-|     | is withdrawn at the second, so the |          | its 42 cases the return was whole  | edge from the edge     |
-|     | hclk side may miss it or capture   |          | (38) or not applied (4), and a     | before the record      |
-|     | its bundle after the sample side   |          | return requested at the first low  | through the return     |
-|     | has reset the live fields          |          | edge was missed in one phase of    | handshake, three       |
-|     | (LAST_FRAME 0 with LAST_RESULT     |          | three and whole in the others. The | phases); make          |
-|     | RECORD).                           |          | failure is CIR_VALID, which lags   | bench-misses           |
-|     |                                    |          | SAMPLE_IN_RESET by one hclk cycle  |                        |
-|     |                                    |          | when a return lands near the       |                        |
-|     |                                    |          | reset: "STATUS 0x0101081a reads    |                        |
-|     |                                    |          | CIR_VALID 1 once SAMPLE_IN_RESET   |                        |
-|     |                                    |          | has read 1", in 9 cases. A copy of |                        |
-|     |                                    |          | the RTL that masks CIR_VALID with  |                        |
-|     |                                    |          | SAMPLE_IN_RESET passes. Section 11 |                        |
-|     |                                    |          | still allows a return with its     |                        |
-|     |                                    |          | fields reset, which the interface  |                        |
-|     |                                    |          | (section 8.1) forbids. The run is  |                        |
-|     |                                    |          | listed in make bench-misses.       |                        |
+| 29  | A status return requested at the   | serious  | RTL after freeze (43bd323): STATUS | +test=sample_reset     |
+|     | first edge with rst_sample_n low   |          | masks CIR_VALID with               | _return (first low     |
+|     | is withdrawn at the second, so the |          | SAMPLE_IN_RESET, because the       | edge from the edge     |
+|     | hclk side may miss it or capture   |          | cir_valid register is cleared one  | before the record      |
+|     | its bundle after the sample side   |          | edge after the level rises, and a  | through the return     |
+|     | has reset the live fields          |          | return captured just before the    | handshake, three       |
+|     | (LAST_FRAME 0 with LAST_RESULT     |          | rise set it. The return bundle has | phases)                |
+|     | RECORD).                           |          | no reset, so a return that the     |                        |
+|     |                                    |          | hclk side captures is whole, and   |                        |
+|     |                                    |          | section 11 of the specification    |                        |
+|     |                                    |          | now says so instead of allowing    |                        |
+|     |                                    |          | reset fields. The run passes       |                        |
+|     |                                    |          | ("status return across a sample    |                        |
+|     |                                    |          | reset: 42 cases, 38 whole, 4 not   |                        |
+|     |                                    |          | applied, 0 mixed, 0 with CIR_VALID |                        |
+|     |                                    |          | 1 after SAMPLE_IN_RESET") and      |                        |
+|     |                                    |          | joins the sign-off bench list.     |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 30  | The CIR readout of the interface   | minor    | The readout compares CIR_FRAME and | +test=sample_reset_cir |
 |     | (section 7.2) compared CIR_FRAME   |          | CIR_VALID of two STATUS reads.     | _valid shows CIR_VALID |
