@@ -231,18 +231,6 @@ module sfd_regs (
     end
   end
 
-  // Copy bundle, held by the registers themselves
-  assign copy_code        = code[253:0];
-  assign copy_code_index  = code_index;
-  assign copy_seed_ratio  = seed_ratio;
-  assign copy_det_pre     = det_pre;
-  assign copy_det_post    = det_post;
-  assign copy_class_thr   = class_thr;
-  assign copy_fp_window   = fp_window;
-  assign copy_noise_gain  = noise_gain;
-  assign copy_peak_frac   = peak_frac;
-  assign copy_frame_limit = frame_limit;
-
   // ==========================================================================
   // Configuration copy
   // ==========================================================================
@@ -256,8 +244,11 @@ module sfd_regs (
   assign sample_reset_end = sample_in_reset_delayed & ~sample_in_reset;
 
   // A copy never starts while a configuration write is in its address or
-  // data phase, because the bundle must not change under the request.
-  assign copy_start = config_dirty
+  // data phase, because the bundle must not change under the request. Nor
+  // does it start during hresetn, which would load the reset values into the
+  // bundle while the sample side may still capture it.
+  assign copy_start = hresetn
+                    & config_dirty
                     & ~copy_request
                     & ~copy_acknowledge_sync
                     & ~sample_in_reset
@@ -297,6 +288,24 @@ module sfd_regs (
   end
 
   assign config_copy_busy = copy_request;
+
+  // Copy bundle
+  // Loaded when a copy starts and left without reset, because the sample
+  // side can still capture it after hresetn has reset the registers above.
+  always_ff @(posedge hclk) begin
+    if (copy_start) begin
+      copy_code        <= code[253:0];
+      copy_code_index  <= code_index;
+      copy_seed_ratio  <= seed_ratio;
+      copy_det_pre     <= det_pre;
+      copy_det_post    <= det_post;
+      copy_class_thr   <= class_thr;
+      copy_fp_window   <= fp_window;
+      copy_noise_gain  <= noise_gain;
+      copy_peak_frac   <= peak_frac;
+      copy_frame_limit <= frame_limit;
+    end
+  end
 
   // ==========================================================================
   // CIR read request
@@ -426,7 +435,9 @@ module sfd_regs (
   // Host-written fields are read from their next-state values, so a read in
   // the address phase after a write returns the written value. The sticky
   // flags show a clear at once but a status return only from the next cycle,
-  // so one read never mixes two returns.
+  // so one read never mixes two returns. CIR_VALID is masked with
+  // SAMPLE_IN_RESET, because its register is cleared only one edge after the
+  // level rises.
   logic [31:0] status_word;
 
   always_comb begin
@@ -434,7 +445,7 @@ module sfd_regs (
     status_word[0]     = config_dirty_next | copy_request_next;
     status_word[1]     = sample_in_reset;
     status_word[2]     = frame_active_sync;
-    status_word[3]     = cir_valid;
+    status_word[3]     = cir_valid & ~sample_in_reset;
     status_word[6:4]   = last_result;
     status_word[8]     = overrun_flag & ~flag_clear[0];
     status_word[9]     = start_during_frame_flag & ~flag_clear[1];
