@@ -92,8 +92,8 @@ reason = "each domain sees the other's registered reset level through its own sf
 # Bundles held stable while their request or acknowledge is synchronized
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.code*", "u_regs.copy_*"]
-reason = "configuration bundle, held in hclk registers while the copy request is high and captured after u_copy_request_sync"
+from   = ["u_regs.copy_*"]
+reason = "configuration bundle, loaded into its own hclk registers when a copy starts and held while the copy request is high, captured after u_copy_request_sync"
 
 [[crossing]]
 scheme = "qualified"
