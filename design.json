@@ -65,10 +65,7 @@
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=registers",
       "+test=hold",
-      "+test=reset_latency",
-      "+test=sample_reset_cir_valid",
-      "+test=hclk_reset_copy",
-      "+test=sample_reset_return"
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/spec.rst",

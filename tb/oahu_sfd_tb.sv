@@ -68,14 +68,29 @@ module oahu_sfd_tb;
   real  sample_period_ns = 12.019;
   logic clk_sample       = 1'b0;
   logic hclk             = 1'b0;
+  bit   clocks_held      = 1'b0;
 
+  // A held clock ends its half period low and starts again with the other
+  // one, so every run of a group sees the clock phases of time 0.
   initial begin
     if (!$value$plusargs("period_ns=%f", sample_period_ns))
       sample_period_ns = 12.019;
-    forever #(sample_period_ns / 2.0) clk_sample = ~clk_sample;
+    forever begin
+      #(sample_period_ns / 2.0);
+      clk_sample = clocks_held ? 1'b0 : ~clk_sample;
+      if (clocks_held)
+        wait (!clocks_held);
+    end
   end
 
-  always #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  initial begin
+    forever begin
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = clocks_held ? 1'b0 : ~hclk;
+      if (clocks_held)
+        wait (!clocks_held);
+    end
+  end
 
   // ==========================================================================
   // Design under test
@@ -145,20 +160,23 @@ module oahu_sfd_tb;
   // ==========================================================================
   // Report
   // ==========================================================================
-  int    errors;
-  string test_name = "workload";
-  int    seed      = 1;
-  bit    trace;
-  int    poll_gap  = 4;
+  int      errors;
+  string   test_name  = "workload";
+  int      seed       = 1;
+  bit      trace;
+  int      poll_gap   = 4;
+  realtime run_origin = 0;
 
+  // Times are printed from the start of the run, which is time 0 unless the
+  // run follows another one in a group.
   function automatic void fail(input string message);
     errors++;
     if (errors <= 60)
-      $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+      $display("BENCH FAIL at %0.1f ns: %s", $realtime - run_origin, message);
   endfunction
 
   function automatic void note(input string message);
-    $display("note at %0.1f ns: %s", $realtime, message);
+    $display("note at %0.1f ns: %s", $realtime - run_origin, message);
   endfunction
 
   // ==========================================================================
@@ -2892,29 +2910,192 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // Groups
+  // ==========================================================================
+  // A group runs its members one after another in one simulation. Each member
+  // starts from the time-0 state of the bench, with its own resets, seed and
+  // watchdog, and prints the lines that it prints alone. The design is not
+  // cleared, so its registers without reset hold the last member's values
+  // instead of power-on values until the member's own resets and setup.
+  string group_runs [$];
+  string failed_runs;
+  int    group_errors;
+
+  function automatic void find_group(input string name);
+    group_runs.delete();
+    case (name)
+      "reset_crossing": group_runs = '{"reset_latency", "sample_reset_cir_valid", "hclk_reset_copy", "sample_reset_return"};
+      default:          group_runs.push_back(name);
+    endcase
+  endfunction
+
+  // Declared values of every bench variable and design input
+  function automatic void clear_bench();
+    rst_sample_n          = 1'b1;
+    fe_sample             = '0;
+    fe_valid              = 1'b0;
+    fe_start              = 1'b0;
+    fe_code_index         = '0;
+    tb_time               = '0;
+    ts_ready              = 1'b0;
+    hresetn               = 1'b1;
+    hsel                  = 1'b0;
+    haddr                 = '0;
+    htrans                = 2'b00;
+    hwrite                = 1'b0;
+    hsize                 = 3'b010;
+    hwdata                = '0;
+    scan_en               = 1'b0;
+    test_mode             = 1'b0;
+    scan_in               = '0;
+    hready_forced         = 1'b0;
+
+    // report and reference case
+    errors                = 0;
+    case_name             = "";
+    case_ready            = 0;
+    stream.delete();
+    frames.delete();
+    cir_expected.delete();
+    register_address.delete();
+    register_value.delete();
+
+    // register shadow and AHB master
+    for (int i = 0; i < 16; i++)
+      shadow[i] = '0;
+    host_hold             = 1'b0;
+    frame_limit_previous  = 0;
+    bus.delete();
+    bus_busy              = 1'b0;
+    bus_data_phase        = 1'b0;
+    hclk_reset_previous   = 1'b0;
+    hclk_judged           = 1'b0;
+    bus_go                = 1'b0;
+    bus_now               = 1'b0;
+
+    // sample engine
+    sample_edge           = 0;
+    sample_reset_previous = 1'b0;
+    sample_reset_older    = 1'b0;
+    sample_judged         = 1'b0;
+    sample_resets         = 0;
+    sample_reset_first    = -1;
+    manual_inputs         = 1'b0;
+    play_request          = 1'b0;
+    playing               = 1'b0;
+    play_index            = 0;
+    play_limit            = 0;
+    play_count            = 0;
+    stream_base           = 0;
+    stream_offset         = 0;
+    frame_offset          = 0;
+    pause_after_record    = 1'b0;
+    pause_line            = 0;
+    pause_need            = 0;
+    stop_armed            = 1'b0;
+    paused                = 1'b0;
+    pause_armed           = 0;
+    host_done             = 0;
+    ready_mode            = 0;
+    ready_edge            = 0;
+    strobe_queue.delete();
+    record_queue.delete();
+    strobe_seen.delete();
+    record_seen.delete();
+    record_previous_valid = 1'b0;
+    record_previous_ready = 1'b0;
+    record_previous       = '0;
+    lines_played          = 0;
+    valid_played          = 0;
+    worst_sfd_latency     = 0;
+    worst_ts_latency      = 0;
+    manual_time           = 40'h12_3456_0000;
+
+    // host side
+    cir_policy            = 0;
+    full_at               = -1;
+    host_abort            = 1'b0;
+    host_slow             = 1'b0;
+    status_strict         = 1'b0;
+    cir_valid_model       = 1'b0;
+    cir_frame_model       = 0;
+    cir_page_frame        = 0;
+    hold_scenario         = 0;
+    cirs_checked          = 0;
+    for (int t = 0; t < TAPS; t++)
+      readout[t] = '0;
+    host_go               = 1'b0;
+
+    // directed runs
+    status_cycles_hclk    = 0;
+    copy_cycles_hclk      = 0;
+    read_cycles_hclk      = 0;
+    injections            = 0;
+    sample_rise_at        = 0;
+    hclk_rise_at          = 0;
+    copy_cases            = 0;
+    copy_judged           = 0;
+    copy_started          = 0;
+    copy_on_reset_values  = 0;
+    return_mixed          = 0;
+    return_cir_valid      = 0;
+  endfunction
+
+  // The clocks stop low, the bench is cleared and both clocks start again
+  // together, so the next member sees the clock phases of time 0.
+  task automatic restart_bench();
+    clocks_held = 1'b1;
+    #(2.0 * (sample_period_ns > HCLK_PERIOD_NS ? sample_period_ns : HCLK_PERIOD_NS));
+    clear_bench();
+    run_origin  = $realtime;
+    clocks_held = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
-  initial begin : watchdog
+  string run_name;
+  int    runs_started;
+
+  function automatic real watchdog_limit(input string name);
     real limit_us;
-    void'($value$plusargs("test=%s", test_name));
-    case (test_name)
+    case (name)
       "resets":    limit_us = 3000.0;
       "hclk_reset_copy", "sample_reset_return": limit_us = 3000.0;
       "registers": limit_us = 200.0;
       default:     limit_us = 800.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
+    return limit_us;
+  endfunction
+
+  // A limit left over from an earlier member of a group is ignored.
+  task automatic watch_run(input int number, input string name);
+    real limit_us = watchdog_limit(name);
     #(limit_us * 1000.0);
-    fail($sformatf("watchdog: run %s not finished after %0.0f us", test_name, limit_us));
-    $display("BENCH FAIL: %0d errors", errors);
+    if (runs_started != number)
+      return;
+    fail($sformatf("watchdog: run %s not finished after %0.0f us", name, limit_us));
+    if (group_runs.size() > 1)
+      $display("BENCH FAIL: %0d errors, failed runs:%s %s", group_errors + errors, failed_runs, name);
+    else
+      $display("BENCH FAIL: %0d errors", errors);
     $finish;
+  endtask
+
+  initial begin : watchdog
+    int watched = 0;
+    forever begin
+      wait (runs_started > watched);
+      watched = runs_started;
+      fork
+        watch_run(watched, run_name);
+      join_none
+    end
   end
 
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("poll_gap=%d", poll_gap));
+  task automatic run_test(input string name);
+    run_name = name;
     void'($urandom(seed));
     shadow_reset();
     page_after_sample_reset();
@@ -2924,11 +3105,12 @@ module oahu_sfd_tb;
     ready_edge         = -1;
     status_strict      = 1'b1;
     manual_inputs      = 1'b1;
-    $display("run %s, clk_sample period %0.3f ns, seed %0d", test_name, sample_period_ns, seed);
+    runs_started++;
+    $display("run %s, clk_sample period %0.3f ns, seed %0d", name, sample_period_ns, seed);
     repeat (2)
       @(posedge hclk);
 
-    case (test_name)
+    case (name)
       "workload":     run_workload();
       "phases":       run_cases('{"peak_edges"}, CIR_EACH, 1'b0);
       "multipath":    run_cases('{"multipath_late", "peak_moves"}, CIR_EACH, 1'b0);
@@ -2943,16 +3125,48 @@ module oahu_sfd_tb;
       "reset_latency": run_reset_latency();
       "hclk_reset_copy": run_hclk_reset_copy();
       "sample_reset_return": run_sample_reset_return();
-      default:        fail({"unknown test ", test_name});
+      default:        fail({"unknown test ", name});
     endcase
 
     repeat (20)
       @(posedge hclk);
-    $display("run %s: %0d CIR pages compared densely, %0d sample cycles", test_name, cirs_checked, sample_edge);
-    if (errors == 0) begin
-      $display("BENCH PASS");
+    $display("run %s: %0d CIR pages compared densely, %0d sample cycles", name, cirs_checked, sample_edge);
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("poll_gap=%d", poll_gap));
+    find_group(test_name);
+
+    if (group_runs.size() == 1) begin
+      run_test(group_runs[0]);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors", errors);
+      end
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("group %s: %0d runs", test_name, group_runs.size());
+      foreach (group_runs[i]) begin
+        if (i > 0)
+          restart_bench();
+        run_test(group_runs[i]);
+        if (errors == 0) begin
+          $display("run %s passed", group_runs[i]);
+        end else begin
+          $display("run %s failed: %0d errors", group_runs[i], errors);
+          failed_runs  = {failed_runs, " ", group_runs[i]};
+          group_errors += errors;
+        end
+      end
+      if (failed_runs == "") begin
+        $display("group %s: all %0d runs passed", test_name, group_runs.size());
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors, failed runs:%s", group_errors, failed_runs);
+      end
     end
     $finish;
   end
