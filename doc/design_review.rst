@@ -230,10 +230,10 @@ Their results are recorded with the runs.
 |     | fell to -2.6 ns and 9,206 pins     |          |                                    |                        |
 |     | broke the slew limit.              |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 24  | During and after a reset of the    | moderate | RTL after freeze (4111e9a):        | +test=sample_reset_cir |
-|     | sample domain alone, STATUS still  |          | sfd_regs clears cir_valid while    | _valid; make bench-    |
-|     | read CIR_VALID 1 with the old      |          | SAMPLE_IN_RESET reads 1, and a     | misses                 |
-|     | CIR_FRAME (0x0101001a while        |          | status return captured then is     |                        |
+| 24  | During and after a reset of the    | moderate | RTL after freeze (4111e9a):        | +test=reset_crossing,  |
+|     | sample domain alone, STATUS still  |          | sfd_regs clears cir_valid while    | run sample_reset_cir   |
+|     | read CIR_VALID 1 with the old      |          | SAMPLE_IN_RESET reads 1, and a     | _valid; make bench-    |
+|     | CIR_FRAME (0x0101001a while        |          | status return captured then is     | misses                 |
 |     | SAMPLE_IN_RESET read 1), until the |          | taken whole but for CIR_VALID. The |                        |
 |     | next status return. The interface  |          | run sample_reset_cir_valid failed  |                        |
 |     | (section 5.4) and the reset table  |          | on 02e6971 and joins the sign-off  |                        |
@@ -247,14 +247,14 @@ Their results are recorded with the runs.
 |     | table, the RTL, the model and the  |          |                                    |                        |
 |     | bench use 8.                       |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 26  | The sample domain runs for one     | serious  | Section 11 of the specification    | +test=reset_latency    |
-|     | cycle after the first edge with    |          | now gives that cycle: a strobe or  | (one reset against a   |
-|     | rst_sample_n low (RESET_LATENCY),  |          | record may show, a handshake at    | held record, with      |
-|     | and the specification said nothing |          | the second edge completes, and     | ts_ready low and       |
-|     | of sfd_strobe, ts_valid and a      |          | with ts_ready low the record is    | high); no sweep of     |
-|     | record handshake in that cycle,    |          | dropped there, the only fall of    | reset offsets around   |
-|     | nor when ts_valid may fall without |          | ts_valid without a transfer.       | every output event     |
-|     | a transfer.                        |          | Resetting the outputs from the pin |                        |
+| 26  | The sample domain runs for one     | serious  | Section 11 of the specification    | +test=reset_crossing,  |
+|     | cycle after the first edge with    |          | now gives that cycle: a strobe or  | run reset_latency (one |
+|     | rst_sample_n low (RESET_LATENCY),  |          | record may show, a handshake at    | reset against a held   |
+|     | and the specification said nothing |          | the second edge completes, and     | record, with ts_ready  |
+|     | of sfd_strobe, ts_valid and a      |          | with ts_ready low the record is    | low and high); no      |
+|     | record handshake in that cycle,    |          | dropped there, the only fall of    | sweep of reset offsets |
+|     | nor when ts_valid may fall without |          | ts_valid without a transfer.       | around every output    |
+|     | a transfer.                        |          | Resetting the outputs from the pin | event                  |
 |     |                                    |          | was not taken, since it brings     |                        |
 |     |                                    |          | back the port budget path.         |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
@@ -269,14 +269,14 @@ Their results are recorded with the runs.
 |     | reaction path would let a stale    |          |                                    |                        |
 |     | request or acknowledge through.    |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 28  | hresetn resets the configuration   | serious  | RTL after freeze (3cb665f):        | +test=hclk_reset_copy  |
-|     | registers that form the copy       |          | sfd_regs holds the bundle in       | (hresetn in each hclk  |
-|     | bundle while a copy may be in      |          | registers of its own without reset | cycle of a copy at     |
-|     | flight, so the sample side can     |          | (copy_code to copy_frame_limit),   | three phases, a start  |
-|     | capture a mix of old and reset     |          | loaded when a copy starts, and no  | in each of the four    |
-|     | values and apply it to a frame     |          | copy starts during hresetn, so an  | clk_sample cycles      |
-|     | that starts before it sees the     |          | hclk reset leaves a bundle that    | after it)              |
-|     | hclk reset. The fault predates the |          | the sample side may still capture  |                        |
+| 28  | hresetn resets the configuration   | serious  | RTL after freeze (3cb665f):        | +test=reset_crossing,  |
+|     | registers that form the copy       |          | sfd_regs holds the bundle in       | run hclk_reset_copy    |
+|     | bundle while a copy may be in      |          | registers of its own without reset | (hresetn in each hclk  |
+|     | flight, so the sample side can     |          | (copy_code to copy_frame_limit),   | cycle of a copy at     |
+|     | capture a mix of old and reset     |          | loaded when a copy starts, and no  | three phases, a start  |
+|     | values and apply it to a frame     |          | copy starts during hresetn, so an  | in each of the four    |
+|     | that starts before it sees the     |          | hclk reset leaves a bundle that    | clk_sample cycles      |
+|     | hclk reset. The fault predates the |          | the sample side may still capture  | after it)              |
 |     | reset change.                      |          | unchanged. Section 13.1 of the     |                        |
 |     |                                    |          | specification and section 8.1 of   |                        |
 |     |                                    |          | the interface now say so. The run  |                        |
@@ -288,14 +288,14 @@ Their results are recorded with the runs.
 |     |                                    |          | flip-flops add 1,341 cells and     |                        |
 |     |                                    |          | 10,940 um2 in synthesis.           |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 29  | A status return requested at the   | serious  | RTL after freeze (43bd323): STATUS | +test=sample_reset     |
-|     | first edge with rst_sample_n low   |          | masks CIR_VALID with               | _return (first low     |
-|     | is withdrawn at the second, so the |          | SAMPLE_IN_RESET, because the       | edge from the edge     |
-|     | hclk side may miss it or capture   |          | cir_valid register is cleared one  | before the record      |
-|     | its bundle after the sample side   |          | edge after the level rises, and a  | through the return     |
-|     | has reset the live fields          |          | return captured just before the    | handshake, three       |
-|     | (LAST_FRAME 0 with LAST_RESULT     |          | rise set it. The return bundle has | phases)                |
-|     | RECORD).                           |          | no reset, so a return that the     |                        |
+| 29  | A status return requested at the   | serious  | RTL after freeze (43bd323): STATUS | +test=reset_crossing,  |
+|     | first edge with rst_sample_n low   |          | masks CIR_VALID with               | run sample_reset       |
+|     | is withdrawn at the second, so the |          | SAMPLE_IN_RESET, because the       | _return (first low     |
+|     | hclk side may miss it or capture   |          | cir_valid register is cleared one  | edge from the edge     |
+|     | its bundle after the sample side   |          | edge after the level rises, and a  | before the record      |
+|     | has reset the live fields          |          | return captured just before the    | through the return     |
+|     | (LAST_FRAME 0 with LAST_RESULT     |          | rise set it. The return bundle has | handshake, three       |
+|     | RECORD).                           |          | no reset, so a return that the     | phases)                |
 |     |                                    |          | hclk side captures is whole, and   |                        |
 |     |                                    |          | section 11 of the specification    |                        |
 |     |                                    |          | now says so instead of allowing    |                        |
@@ -306,10 +306,10 @@ Their results are recorded with the runs.
 |     |                                    |          | 1 after SAMPLE_IN_RESET") and      |                        |
 |     |                                    |          | joins the sign-off bench list.     |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 30  | The CIR readout of the interface   | minor    | The readout compares CIR_FRAME and | +test=sample_reset_cir |
-|     | (section 7.2) compared CIR_FRAME   |          | CIR_VALID of two STATUS reads.     | _valid shows CIR_VALID |
-|     | alone, which a sample-domain reset |          |                                    | 0 through the reset    |
-|     | between the reads leaves           |          |                                    |                        |
+| 30  | The CIR readout of the interface   | minor    | The readout compares CIR_FRAME and | +test=reset_crossing,  |
+|     | (section 7.2) compared CIR_FRAME   |          | CIR_VALID of two STATUS reads.     | run sample_reset_cir   |
+|     | alone, which a sample-domain reset |          |                                    | _valid shows CIR_VALID |
+|     | between the reads leaves           |          |                                    | 0 through the reset    |
 |     | unchanged.                         |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 31  | The hclk side's view of            | minor    | Section 12 gives the synchronizer  | +test=resets (both     |
