@@ -150,8 +150,9 @@ S6        k+5         Rotation and transport to the bank lanes, CIR read
 S7        k+6         CIR read data registered at the macro pins (h_read),
                       y_del aligned
 S8        k+7         Per-lane rail products hI*yI and hQ*yQ, write-back data
+                      registered
+S9        k+8         Per-lane sum of the two rail products, write-back data
                       captured by the macros (port 0)
-S9        k+8         Per-lane sum of the two rail products
 S10       k+9         Masked six-way sum of products (window lanes only) and
                       peak tracking
 S11       k+10        Symbol sum D, classification, SFD match and strobe
@@ -232,8 +233,10 @@ frame clears its page without a separate pass. Saturation is to -32768..32767.
 For a < 1524 the detector does not use h. Each tap is read once per symbol on
 port 1 and written back on port 0, so both ports of every bank are busy in every
 cycle from frame sample 1016 until accumulation stops. The read data leaves the macro after the falling edge and is
-registered at the macro pins on the next rising edge (S7). The add and the
-write-back follow in the next cycle (S8).
+registered at the macro pins on the next rising edge (S7). The sum is formed in
+the next cycle and registered (S8), and the macros capture it one cycle later
+(S9). A tap is read again only one symbol later, so the later write hides
+nothing.
 
 Accumulation stops at the strobe decision. Writes after it change nothing,
 because the delayed stream then lies in the region of symbol s_f-2, whose class

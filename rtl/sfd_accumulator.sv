@@ -300,7 +300,10 @@ module sfd_accumulator (
   logic [31:0] bank_read  [6];
   logic [31:0] bank_pins  [6];
   logic [31:0] tap_sum    [6];
+  logic [31:0] tap_sum_s8 [6];
   logic [5:0]  bank_write;
+  logic [5:0]  bank_write_s8;
+  logic [7:0]  write_address_s8 [3];
   logic        commit;
 
   // Writes end with the strobe decision; the blocks still in flight then
@@ -309,9 +312,9 @@ module sfd_accumulator (
 
   sfd_sram_256x32 u_cir0 (
     .clk           (clk),
-    .write_enable  (bank_write[0]),
-    .write_address (write_address_s7[0]),
-    .write_data    (tap_sum[0]),
+    .write_enable  (bank_write_s8[0]),
+    .write_address (write_address_s8[0]),
+    .write_data    (tap_sum_s8[0]),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
     .read_data     (bank_read[0])
@@ -319,9 +322,9 @@ module sfd_accumulator (
 
   sfd_sram_256x32 u_cir1 (
     .clk           (clk),
-    .write_enable  (bank_write[1]),
-    .write_address (write_address_s7[0]),
-    .write_data    (tap_sum[1]),
+    .write_enable  (bank_write_s8[1]),
+    .write_address (write_address_s8[0]),
+    .write_data    (tap_sum_s8[1]),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[0]),
     .read_data     (bank_read[1])
@@ -329,9 +332,9 @@ module sfd_accumulator (
 
   sfd_sram_256x32 u_cir2 (
     .clk           (clk),
-    .write_enable  (bank_write[2]),
-    .write_address (write_address_s7[1]),
-    .write_data    (tap_sum[2]),
+    .write_enable  (bank_write_s8[2]),
+    .write_address (write_address_s8[1]),
+    .write_data    (tap_sum_s8[2]),
     .read_enable   (read_enable[2]),
     .read_address  (read_address[1]),
     .read_data     (bank_read[2])
@@ -339,9 +342,9 @@ module sfd_accumulator (
 
   sfd_sram_256x32 u_cir3 (
     .clk           (clk),
-    .write_enable  (bank_write[3]),
-    .write_address (write_address_s7[1]),
-    .write_data    (tap_sum[3]),
+    .write_enable  (bank_write_s8[3]),
+    .write_address (write_address_s8[1]),
+    .write_data    (tap_sum_s8[3]),
     .read_enable   (read_enable[3]),
     .read_address  (read_address[1]),
     .read_data     (bank_read[3])
@@ -349,9 +352,9 @@ module sfd_accumulator (
 
   sfd_sram_256x32 u_cir4 (
     .clk           (clk),
-    .write_enable  (bank_write[4]),
-    .write_address (write_address_s7[2]),
-    .write_data    (tap_sum[4]),
+    .write_enable  (bank_write_s8[4]),
+    .write_address (write_address_s8[2]),
+    .write_data    (tap_sum_s8[4]),
     .read_enable   (read_enable[4]),
     .read_address  (read_address[2]),
     .read_data     (bank_read[4])
@@ -359,9 +362,9 @@ module sfd_accumulator (
 
   sfd_sram_256x32 u_cir5 (
     .clk           (clk),
-    .write_enable  (bank_write[5]),
-    .write_address (write_address_s7[2]),
-    .write_data    (tap_sum[5]),
+    .write_enable  (bank_write_s8[5]),
+    .write_address (write_address_s8[2]),
+    .write_data    (tap_sum_s8[5]),
     .read_enable   (read_enable[5]),
     .read_address  (read_address[2]),
     .read_data     (bank_read[5])
@@ -376,6 +379,9 @@ module sfd_accumulator (
   logic [31:0] host_tap [4];
   logic [31:0] flop_data [4];
   logic [3:0]  flop_write;
+  logic [3:0]  flop_write_s8;
+  logic        tail_s8;
+  logic        page_s8;
 
   for (genvar f = 0; f < 4; f++) begin : g_flop
     logic source_tail;
@@ -386,7 +392,7 @@ module sfd_accumulator (
     assign source_tail   = tail_s7 && flop_s7[f] && write_s7[f];
     assign source_head   = !tail_s7 && flop_s7[f+2] && write_s7[f+2];
     assign flop_write[f] = commit && (source_tail || source_head);
-    assign flop_data[f]  = tail_s7 ? tap_sum[f] : tap_sum[f+2];
+    assign flop_data[f]  = tail_s8 ? tap_sum_s8[f] : tap_sum_s8[f+2];
     assign work_tap[f]   = working_page ? page_tap[1][f] : page_tap[0][f];
     assign host_tap[f]   = working_page ? page_tap[0][f] : page_tap[1][f];
 
@@ -396,7 +402,7 @@ module sfd_accumulator (
 
       sfd_clock_gate u_gate_tap (
         .clk         (clk),
-        .enable      (flop_write[f] && (working_page == 1'(g))),
+        .enable      (flop_write_s8[f] && (page_s8 == 1'(g))),
         .test_enable (test_enable),
         .gclk        (clk_tap)
       );
@@ -467,6 +473,33 @@ module sfd_accumulator (
 
     assign tap_sum[p]    = {added[1], added[0]};
     assign bank_write[p] = commit && write_s7[p] && !flop_s7[p];
+  end
+
+  // Write-back register S8
+  // The sum is registered before it goes back to the banks and the tap
+  // flip-flops. In one cycle the read data had to run from the read pins on
+  // the north edge of a macro through the adders to the write pins on its
+  // south edge. A tap is read again only a symbol later, so the later write
+  // hides nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_write_s8 <= 6'd0;
+      flop_write_s8 <= 4'd0;
+    end else begin
+      bank_write_s8 <= bank_write;
+      flop_write_s8 <= flop_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tail_s8 <= tail_s7;
+    page_s8 <= working_page;
+    for (int p = 0; p < 6; p++) begin
+      tap_sum_s8[p] <= tap_sum[p];
+    end
+    for (int k = 0; k < 3; k++) begin
+      write_address_s8[k] <= write_address_s7[k];
+    end
   end
 
   // ==========================================================================

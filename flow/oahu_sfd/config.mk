@@ -132,11 +132,11 @@ export SKIP_BUFFER_REMOVAL    = 1
 # rather than ahead; 1.5 ns covers the write data and leaves the read path
 # about 2 ns.
 export READ_LEAD              = 1.5
-# The SRAM write clocks (clk0) are grafted to arrive WRITE_LAG ns after the
-# median SRAM clock, which the write data needs: with the lead alone, r16's
-# global route still missed by 1.6 ns into u_cir3's din0, whose clk0 came
-# 0.8 ns before the median. Hold repair pads the short write paths.
-export WRITE_LAG              = 1.0
+# The SRAM write clocks (clk0) can be grafted to arrive WRITE_LAG ns after the
+# median SRAM clock. At 1.0 (run r17) the global route read -2.061 ns before
+# repair against -1.605 without, and the write data is now registered (S8),
+# so the lag is off.
+export WRITE_LAG              = 0.0
 
 # ============================================================================
 # Routing
