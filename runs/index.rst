@@ -213,8 +213,31 @@ crosses a macro is an estimate.
      - 64,961
      - 760,449 (before the ECO)
 
+   * - r16 read registers on clones of their own, lead 1.5 ns, from r15's placement
+     - 4111e9a (flow 07119a9)
+     - 1
+     - the ECO's extraction of the routed database (no signoff run)
+     - -1.212 (extracted, 153 endpoints)
+     - -36.1
+     - +0.047 (ff)
+     - 0
+     - n/a
+     - 64,961
+     - n/a
+   * - r17 r16 and the write clocks 1.0 ns behind, from r15's placement
+     - 4111e9a (flow c9d307c)
+     - 1
+     - global route, stopped in detailed route
+     - -2.061 (global route, before its timing repair), -0.706 (after)
+     - -161.9 (endpoints, global route)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
-r13_closure.rst, r14_release.rst, r15_release.rst.
+r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst.

@@ -13,22 +13,26 @@ corner is left to the front end.
 
 ![Routed oahu_sfd before the ECO, run r15](runs/r15_routed.png)
 
-The block is **not signed off**, and release 1.0 is not made. Run r15
-(RTL 4111e9a after freeze, flow 2c7d25d, record `runs/r15_release.rst`) ran
-the flow from a clean clone to a routed database with no DRC, LVS or router
-violation, but its ECO did not finish (its first timing update after the
-slow-net step sat in an incremental global route for over 30 minutes, twice),
-so the routed database before the ECO was signed off by a copy of the
-configuration that names it (`signoff run`, both modes, three corners):
-**SIGNOFF FAIL**, 25 groups pass; slack and electrical are open (on
-`signoff/pending`), antenna fails on one net, and clocks and record failed
-only on the old pending row and the old recorded figures, which now follow
-this run. `signoff run --release` on the same database: **SIGNOFF FAIL**
-(antenna, slack, clocks, electrical, record), run from the checkout with the
-old pending row and figures. The own checks and the views' read-back checks
-pass on that database. Release 1.0 needs setup met, the ECO completed and the
-antenna net mended, then `make signoff` from a clean checkout with nothing
-open.
+The block is **not signed off**, and release 1.0 is not made. The latest
+sign-off run is r15 (RTL 4111e9a after freeze, flow 2c7d25d, record
+`runs/r15_release.rst`) on its routed database before the ECO: **SIGNOFF
+FAIL**, with slack and electrical open and one antenna net. The figures below
+are that run's. Since then:
+
+- The ECO finishes (22c4569) and pads hold in a second round on the
+  extraction of its routed result (a5c28c6).
+- The SRAM read registers sit on gate clones of their own and are clocked
+  1.5 ns ahead (07119a9). Run r16 (record `runs/r16_read_lead.rst`) rebuilt
+  r15's layout from its placement with it: routed and extracted, setup at ss
+  reads -1.212 ns on 153 endpoints (TNS -36.1 ns) against r15's -1.490 ns on
+  205, hold is met, and no SRAM pin is over its capacitance.
+- The RTL changed after freeze three times, each for a failing check: the
+  configuration copy bundle in registers of its own (design review finding
+  28), CIR_VALID masked with SAMPLE_IN_RESET (finding 29), and the
+  accumulator's write-back data registered before the banks (68c25bb), since
+  97 of r16's 153 failing endpoints lie on the banks' read-add-write loop.
+  Every sign-off bench run passes on it. Run r19 rebuilds the block from this
+  RTL; until it is signed off, no layout matches the RTL at the head.
 
 ## Targets and measured results
 
@@ -94,15 +98,12 @@ Open, with figures in `signoff/pending` and causes in `runs/r15_release.rst`:
   to take them.
 - One antenna net (net49300 at u_frame_ctrl.fp_anchor[17] SCD), for the ECO's
   antenna step.
-- The ECO does not finish: its first timing update after the slow-net step
-  sits in an incremental global route (seen in a backtrace), so no ECO
-  database exists and the hand-off views are of the database before it.
+- The hand-off views are of r15's database before the ECO. On r15's routed
+  database the ECO of 22c4569 finished but broke hold on 11 scan inputs
+  (-0.225 ns at ss), which the second round of a5c28c6 is for.
 - Design review finding 27 (minimum reset lengths against handshake round
-  trips) is open. Findings 28 and 29 fail their new bench runs
-  (`hclk_reset_copy`: 2 of 108 starts run on a bundle taken after hresetn
-  changed it; `sample_reset_return`: STATUS reads CIR_VALID 1 beside
-  SAMPLE_IN_RESET for one hclk cycle in 9 of 42 cases), listed in
-  `make bench-misses`; each needs an RTL change after freeze.
+  trips) is open. Findings 28 and 29 are fixed in the RTL (3cb665f, 43bd323)
+  and their runs pass, but no layout of that RTL is signed off yet.
 - Mutants 11 (the tool's number for what was 12), 26 and 27 survive: read
   against the RTL, not proved (11 and 27 change values no output uses, 26 needs a
   frame of 2^19 samples).
