@@ -661,13 +661,16 @@ proc route {} {
     set_thread_count $::env(ECO_THREADS)
 }
 
-# Detailed route, then antenna repair and route again, three rounds at most
+# Detailed route, then antenna repair and route again, three rounds at most.
+# The diodes take the 30% ratio margin of the global route's repair: without
+# it the ECO on r15's routed database still left one net over after three
+# rounds.
 proc route_clean {} {
     route
     set rounds 0
     set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
     while {$antennas > 0 && $rounds < 3} {
-        repair_antennas
+        repair_antennas -ratio_margin 30
         route
         incr rounds
         set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
