@@ -28,7 +28,8 @@ first review, 11 to 16 from the second, 17 and 18 from the first runs of the
 model and the testbench, 19 to 23 from the layout and sign-off runs, 24
 and 25 from extending the testbench against surviving mutants, and 26 to 36
 from a third review, which worked the registered sample reset through the
-requirements and the specification alone. The
+requirements and the specification alone. Findings 37 and 38 come from the
+review of the accumulator's registered write-back (S8). The
 last column names the testbench run (+test=NAME), the reference model case or
 the implementation run that covers each finding.
 Their results are recorded with the runs.
@@ -349,4 +350,21 @@ Their results are recorded with the runs.
 |     | release reaches the S1 registers   |          | the pin high, in which fe_valid    | reset),                |
 |     | one edge before the rest of the    |          | and fe_start are taken and the     | +test=reset_latency    |
 |     | domain.                            |          | outputs are still 0.               |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 37  | The write-back registers added at  | minor    | Open. A block is only committed in | none yet: the clock of |
+|     | S8 (tap_sum_s8, write_address_s8,  |          | a cycle with frame_active high, so | a register is not seen |
+|     | tail_s8 and page_s8, 218 flops)    |          | clk_lanes pulses at the edge that  | at the ports. The      |
+|     | are clocked by clk_sample          |          | registers it, and the four         | ungated flops show in  |
+|     | directly, so they take every edge, |          | registers can take clk_lanes with  | the synthesized        |
+|     | between frames too. Section 10.3   |          | no change of behaviour.            | netlist.               |
+|     | places the accumulator's lane and  |          | bank_write_s8 and flop_write_s8    |                        |
+|     | write-back registers behind        |          | stay on clk_sample with their      |                        |
+|     | sfd_clock_gate.                    |          | reset.                             |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 38  | The comment on the tap flip-flop   | editoria | Open. The comment should say three | none (comment only)    |
+|     | reads in sfd_accumulator still     | l        | blocks. A tap is read again at     |                        |
+|     | says that two blocks in flight     |          | least 84 cycles after its read and |                        |
+|     | have not written back when a block |          | 81 after its write lands, so the   |                        |
+|     | reads its taps at S6. With the     |          | reads stay correct.                |                        |
+|     | write at S9 there are three.       |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
