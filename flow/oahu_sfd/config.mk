@@ -129,8 +129,7 @@ export SKIP_BUFFER_REMOVAL    = 1
 # paths that the read registers launch missed by up to 1.490 ns (into the
 # banks' write data), 0.957 (tap registers), 0.823 (first-path magnitudes)
 # and 0.765 (detector rails), with 111 of the 192 registers 0.3 ns late
-# rather than ahead; 1.5 ns covers the write data and leaves the read path
-# about 2 ns.
+# rather than ahead. At 1.5 ns the read path keeps about 2 ns.
 export READ_LEAD              = 1.5
 # The SRAM write clocks (clk0) can be grafted to arrive WRITE_LAG ns after the
 # median SRAM clock. At 1.0 (run r17) the global route read -2.061 ns before
