@@ -488,8 +488,10 @@ proc hold_fix {margin {prefix eco_hold}} {
                 lappend skipped "$name not found in the database"
                 continue
             }
-            set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
+            # At the pin itself: an SRAM's origin lies up to 480 um from its
+            # pins, and on r16 delay cells placed there drove addr1 and csb1
+            # of u_cir2 and u_cir5 at up to 3.45 ns of slew.
+            lassign [$iterm getAvgXY] found x y
             set dbu [$block getDbUnitsPerMicron]
             insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
