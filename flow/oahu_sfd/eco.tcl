@@ -329,69 +329,92 @@ step_done clock_leaves
 # taking that half. The limit (ECO_SLEW) is the sign-off's 0.5 ns less a
 # little, since the ECO times the same maximum extraction; at 0.45 ns the
 # r12 database gave 859 nets, which would have tripled the reroute.
-set_max_transition $::env(ECO_SLEW) [current_design]
-set check_file $::env(REPORTS_DIR)/eco_slew_violators.rpt
-report_check_types -max_slew -violators > $check_file
-set_max_transition 0.5 [current_design]
-set slow_nets {}
-set channel [open $check_file]
-while {[gets $channel line] >= 0} {
-    if {![string match "*(VIOLATED)*" $line]} {
-        continue
-    }
-    if {![regexp {^\s*(\S+)} $line -> name] || [set pin [get_pins -quiet $name]] eq ""} {
-        continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-    }
-    set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-        continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![string match *sram* [[[$driver getInst] getMaster] getName]]} {
-        dict set slow_nets [$net getName] $driver
-    }
+# Pin positions, since an SRAM's origin lies up to 480 um from its pins
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list $x $y
 }
-close $channel
-set signal_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
-set signal_all 0
-set signal_half 0
-dict for {name driver} $slow_nets {
-    set net   [$driver getNet]
-    set loads [clock_loads $net $driver]
-    if {[llength $loads] == 0} {
-        continue
+
+proc pin_centre {iterms} {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $iterms {
+        lassign [pin_xy $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
     }
-    set xs [lsort -integer [lmap load $loads { lindex [[$load getInst] getLocation] 0 }]]
-    set ys [lsort -integer [lmap load $loads { lindex [[$load getInst] getLocation] 1 }]]
-    set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    lassign [[$driver getInst] getLocation] ax ay
-    lassign [centre $loads] cx cy
-    set buffer [odb::dbInst_create $block $signal_master "eco_slew_[expr {$signal_all + $signal_half + 1}]"]
-    set out [odb::dbNet_create $block "eco_slew_[expr {$signal_all + $signal_half + 1}]_net"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out
-    if {abs($ax - $cx) + abs($ay - $cy) > max($spread, 50 * [$block getDbUnitsPerMicron])} {
-        set moved $loads
-        $buffer setLocation [expr {($ax + $cx) / 2}] [expr {($ay + $cy) / 2}]
-        incr signal_all
-    } else {
-        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-        set sorted [lsort -integer -index 1 [lmap load $loads { list $load [lindex [[$load getInst] getLocation] $axis] }]]
-        set moved [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $pair 0 }]
-        $buffer setLocation {*}[centre $moved]
-        incr signal_half
-    }
-    foreach load $moved {
-        $load disconnect
-        $load connect $out
-    }
-    $buffer setPlacementStatus PLACED
+    list [expr {int($sx / [llength $iterms])}] [expr {int($sy / [llength $iterms])}]
 }
-puts "eco slow signal nets: [dict size $slow_nets], $signal_all buffers for every load, $signal_half for the far half"
+
+proc slow_nets {prefix report} {
+    set_max_transition $::env(ECO_SLEW) [current_design]
+    set check_file $::env(REPORTS_DIR)/$report
+    report_check_types -max_slew -violators > $check_file
+    set_max_transition 0.5 [current_design]
+    set slow {}
+    set channel [open $check_file]
+    while {[gets $channel line] >= 0} {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+)} $line -> name] || [set pin [get_pins -quiet $name]] eq ""} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && ![string match *sram* [[[$driver getInst] getMaster] getName]]} {
+            dict set slow [$net getName] $driver
+        }
+    }
+    close $channel
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set all 0
+    set half 0
+    dict for {name driver} $slow {
+        set net   [$driver getNet]
+        set loads [clock_loads $net $driver]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set xs [lsort -integer [lmap load $loads { lindex [pin_xy $load] 0 }]]
+        set ys [lsort -integer [lmap load $loads { lindex [pin_xy $load] 1 }]]
+        set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        lassign [pin_xy $driver] ax ay
+        lassign [pin_centre $loads] cx cy
+        set index [expr {$all + $half + 1}]
+        set buffer [odb::dbInst_create $::block $master "${prefix}_$index"]
+        set out [odb::dbNet_create $::block "${prefix}_${index}_net"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        if {abs($ax - $cx) + abs($ay - $cy) > max($spread, 50 * [$::block getDbUnitsPerMicron])} {
+            set moved $loads
+            $buffer setLocation [expr {($ax + $cx) / 2}] [expr {($ay + $cy) / 2}]
+            incr all
+        } else {
+            set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+            set sorted [lsort -integer -index 1 [lmap load $loads { list $load [lindex [pin_xy $load] $axis] }]]
+            set moved [lmap pair [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $pair 0 }]
+            $buffer setLocation {*}[pin_centre $moved]
+            incr half
+        }
+        foreach load $moved {
+            $load disconnect
+            $load connect $out
+        }
+        $buffer setPlacementStatus PLACED
+    }
+    puts "eco slow signal nets ($prefix): [dict size $slow], $all buffers for every load, $half for the far half"
+    return [expr {$all + $half}]
+}
+
+set slow_round1 [slow_nets eco_slew eco_slew_violators.rpt]
 step_done slow_signals
 
 # No repair_design here. In the first full ECO on r11 it buffered 472 nets
@@ -696,8 +719,9 @@ step_done detailed_route
 # The repair above times its changed nets on placement estimates. On r15's
 # routed database the result then missed hold by up to 0.225 ns at ss on
 # 11 scan inputs of the bank read registers, behind the clock twins and
-# despite their delay cells. A second round reads the extraction of the
-# routed database and pads what is left.
+# despite their delay cells, and on r16's one buffer a net left 362 pins
+# over the slew limit. A second round reads the extraction of the routed
+# database, buffers the nets still slow and pads the hold still short.
 write_db $::env(RESULTS_DIR)/5_eco_round1.odb
 extract round1 $::env(RESULTS_DIR)/5_eco_round1.odb
 set placed_round1 [snapshot_cells]
@@ -706,8 +730,9 @@ step_done extract_round1
 
 global_route -start_incremental
 est::set_parasitics_src placement
+set slow_round2 [slow_nets eco_slew2 eco_slew_violators_round2.rpt]
 set hold_round2 [hold_fix $::env(ECO_HOLD_MARGIN) eco_hold2]
-if {$hold_round2 > 0} {
+if {$slow_round2 + $hold_round2 > 0} {
     lassign [legalize_changes $placed_round1] added2 resized2 moved2 removed2
     global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
     set changed2 [changed_nets $pins_round1 [concat $added2 $resized2 $moved2]]
@@ -759,7 +784,8 @@ if {[catch {
     puts $report ""
     foreach {name count} [list "cells added" [llength $added] "cells resized" [llength $resized] \
                               "cells moved" [llength $moved] "cells removed" $removed \
-                              "hold buffers removed" [llength $removable] "hold cells, second round" $hold_round2 \
+                              "hold buffers removed" [llength $removable] "slow-net buffers" $slow_round1 \
+                              "slow-net buffers, second round" $slow_round2 "hold cells, second round" $hold_round2 \
                               "nets changed" [dict size $changed] \
                               "route violations" $route_violations "antenna violations" $antennas \
                               "antenna rounds" $antenna_rounds] {
