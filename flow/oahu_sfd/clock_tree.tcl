@@ -472,8 +472,35 @@ proc clock_tree::kind {iterm} {
     return $master
 }
 
+# Whether a flop's output reaches a port through buffers alone
+proc clock_tree::drives_port {inst {depth 30}} {
+    set output [$inst findITerm Q]
+    if {$output eq "NULL"} {
+        set output [output_of $inst]
+    }
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+        return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {$load ne $output && [$load isInputSignal]
+                && [string match *buf* [[[$load getInst] getMaster] getName]]
+                && [drives_port [$load getInst] [expr {$depth - 1}]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # SRAM read registers: flops fed by an SRAM output, directly or through the
-# one cell (the read-data mux) between
+# one cell (the read-data mux) between. A read register that ends a scan chain
+# drives the chain's output port and stays on the median clock: on r16 two
+# such registers, 0.9 ns ahead, broke the port-register skew at ss and tt.
 proc clock_tree::read_registers {} {
     variable block
     set regs [dict create]
@@ -491,7 +518,9 @@ proc clock_tree::read_registers {} {
                 }
                 set cell [$load getInst]
                 if {[string match *df* [[$cell getMaster] getName]]} {
-                    dict set regs [$cell getName] $cell
+                    if {![drives_port $cell]} {
+                        dict set regs [$cell getName] $cell
+                    }
                     continue
                 }
                 set output [output_of $cell]
@@ -500,7 +529,8 @@ proc clock_tree::read_registers {} {
                 }
                 foreach next [[$output getNet] getITerms] {
                     if {$next ne $output && [[$next getMTerm] getName] eq "D" \
-                            && [string match *df* [[[$next getInst] getMaster] getName]]} {
+                            && [string match *df* [[[$next getInst] getMaster] getName]]
+                            && ![drives_port [$next getInst]]} {
                         dict set regs [[$next getInst] getName] [$next getInst]
                     }
                 }
