@@ -150,3 +150,69 @@ loop is a structural cause: 68c25bb registers the sums, write enables and
 write addresses (S8), and the banks and tap flip-flops take them a cycle
 later (S9), which the specification's pipeline allows. Run r19 rebuilds the
 block with it.
+
+r16 ECO and sign-off
+====================
+
+The ECO of a5c28c6 (copied into r16's clone before its ECO stage, which the
+clone's working tree shows) finished in 87 minutes, 58 of them in the first
+detailed route and its three antenna rounds. Its second round found 15 data
+pins under the hold margin on the extraction of the first round's result and
+padded them (``eco.rpt``)::
+
+  figure                             base          eco
+  setup WNS slow (ns)              -1.212       -1.281
+  setup endpoints failing             153          147
+  hold WNS fast (ns)                0.047        0.046
+  max slew violations                1497          362
+  max cap violations                    0           11
+  route violations                      0
+  antenna violations                    0
+
+`signoff run` on the ECO database (both modes, three corners, -j 4, r16's
+clone at 07119a9 with that ECO script): **SIGNOFF FAIL**, 26 groups pass.
+
+.. list-table:: r16 sign-off against r15
+   :header-rows: 1
+
+   * - Item
+     - r15 (before the ECO)
+     - r16 (after the ECO)
+   * - Setup at ss, func
+     - -1.490 ns, 205 endpoints, TNS -64.1 ns
+     - -1.281 ns, 147 endpoints, TNS -41.8 ns
+   * - Hold (ss, tt, ff)
+     - +0.298, +0.160, +0.081 ns
+     - +0.237, +0.078, +0.046 ns
+   * - Slew over 0.5 ns (ss, tt, ff)
+     - 1,652, 0, 0
+     - 362, 103, 70
+   * - Capacitance over the limit
+     - 1 (u_dly1 dout1[2])
+     - 11 (ss), 9 of them ECO delay cells
+   * - Antennas
+     - 1 net
+     - clean
+   * - Port-register skew, clk_sample
+     - 0.473 ns
+     - 0.903 ns at ss, 0.514 ns at tt (2 of 140 registers)
+   * - Clock slew at tt
+     - 119.5 ps
+     - 111.8 ps
+   * - DRC, LVS, rtl, equiv, gatesim, IR, power
+     - pass
+     - pass (IR 0.045%, power 175.8 mW at tt, estimates)
+
+Three faults of the ECO and the tree showed there, each fixed for the next
+run:
+
+- The ECO placed each hold delay cell at its pin's instance origin, which for
+  an SRAM input lies up to 480 um away: delay cells drove u_cir2's csb1 and
+  addr1 at up to 3.45 ns of slew (6418df3 places them at the pin).
+- One buffer a net left long nets slow, and the slow-net step took load
+  positions from instance origins too (f48df66 positions by pin and runs the
+  step again in the second round; on this database that round found 140
+  nets).
+- Two bank read registers end scan chains and drive scan_out ports through
+  buffers; clocked 0.9 ns ahead, they broke the port-register skew (848c0ec
+  keeps such registers on the median clock).
