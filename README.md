@@ -50,15 +50,15 @@ clone of 07119a9; r15 is the routed database before the ECO, for comparison.
 | Antennas | clean | clean | 1 net | r16 sign-off antenna |
 | Standard cells | about 37,000 (at most 74,000) | 64,961 at synthesis; cell area 768,531 um2 after the ECO | 64,961; 760,449 um2 | r16 sign-off size |
 | Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r16 sign-off |
-| Approved cells | no excluded instance | not run on r16 | 0 off the list | r15 make check-netlists |
-| Scan, reset | 8 chains shifted; no control output unknown | not run on r16 | scan-sim and reset-sim pass | r15 make scan-sim, reset-sim |
-| Hold buffers | under 8% of cell area | not run on r16 | 0.43% | r15 make hold-area |
+| Approved cells | no excluded instance | 0 off the list in every stage's netlist and the ECO database | the same | r16 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 970 or 971 flops per clk_sample chain, no chain on a synchronizer's first stage; scan-sim and reset-sim pass, their bad variants fail | the same | r16 make check-final-floorplan, scan-sim, reset-sim |
+| Hold buffers | under 8% of cell area | 0.43% (349 buffers, 3,339 um2) | 0.43% | r16 make hold-area |
 | IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 175.8 mW at tt on the workload (estimates) | 0.045%; 173.9 mW | r16 sign-off ir, power |
 | DRC, LVS, router rules | clean | clean | clean | r16 sign-off |
 | Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r16 sign-off rtl, equiv, gatesim |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r16 sign-off |
 | Bench runs | under 40 s together | 3.1 s (rtl_simulation_s, the 12 runs of 07119a9) | 3.5 s | r16 sign-off bench |
-| Hand-off views read back | two copies placed; model against layout | not built from r16 | both pass | r15 make views-*, on the database before the ECO |
+| Hand-off views read back | two copies placed; model against layout | both pass (148 met5 straps on the chip's tracks in each copy; model within 0.020 ns at ss and ff), the bad inputs fail | both pass | r16 make views-*, on the ECO database |
 | CI on a clean clone, empty HOME | 20 minutes | 6 min 21 s | 7 min 36 s | .ci/run on ca93e76 |
 
 ## Closed and open
@@ -103,8 +103,8 @@ Open, with figures in `signoff/pending` and causes in the records:
 - Port-register skew 0.903 ns at ss: two bank read registers end scan
   chains and were clocked ahead; 848c0ec keeps such registers on the median
   clock for the next run.
-- The hand-off views, own checks (check-netlists, hold-area, scan-sim,
-  reset-sim) and their read-back are of r15; none was run on r16.
+- The hand-off views and the own checks are of r16's ECO database, whose RTL
+  (4111e9a) is not the RTL at the head.
 - Design review finding 27 (minimum reset lengths against handshake round
   trips), 37 (the write-back registers on the ungated clock) and 38 (a stale
   RTL comment) are open.
