@@ -14,8 +14,9 @@ section 9.
 Values set by the specification or by the flow are given where they are used.
 Every figure measured on a layout is listed once, with the run that made it, in
 section 10, so that the release run's figures can replace them in one place.
-The figures given now are those of run r15, on its routed database before
-the ECO, which did not finish.
+The figures given now are those of run r16, on its database after the ECO.
+Its RTL (4111e9a) is not the RTL at the head, whose layout is not yet signed
+off (section 11).
 
 2 Placement
 ===========
@@ -329,73 +330,69 @@ estimate.
 ===================
 
 Every figure measured on a layout and used in these notes is listed in the
-following table with the run that made it. Run r15 is the routed database of
-RTL 4111e9a at flow 2c7d25d before the ECO, which did not finish. The latency
-figures come from `make views-figures` (OpenSTA, func mode, one corner a
-session, the views' extractions: slow at ss, fast at ff, the flow's typical at
-tt), with the rising clock, early to late and with the 5% OCV of the
-constraints. The sample port registers are those at fe_*, tb_time, ts_ready,
-sfd_strobe, ts_valid and ts_record, and the AHB port registers those at the
-AHB-Lite ports other than hresetn. Figures resting on the typical-only SRAM
-model are estimates.
+following table with the run that made it. Run r16 is the database of RTL
+4111e9a at flow 07119a9 after the ECO of a5c28c6. The latency figures come from
+`make views-figures` (OpenSTA, func mode, one corner a session, the views'
+extractions: slow at ss, fast at ff, the flow's typical at tt), with the rising
+clock, early to late and with the 5% OCV of the constraints. The sample port
+registers are those at fe_*, tb_time, ts_ready, sfd_strobe, ts_valid and
+ts_record, and the AHB port registers those at the AHB-Lite ports other than
+hresetn. Figures resting on the typical-only SRAM model are estimates.
 
 =================================================  ============================================  ==============================
 Figure                                             Value                                         Run and source
 =================================================  ============================================  ==============================
-clk_sample latency, sample input registers         4.211 to 5.193 ns at ss, 2.367 to 2.905 at    r15, make views-figures
-                                                   tt, 1.486 to 1.830 at ff (60 registers)
-clk_sample latency, sample output registers        4.538 to 5.229 ns at ss, 2.548 to 2.924 at    r15, make views-figures
-                                                   tt, 1.604 to 1.843 at ff (66 registers)
-clk_sample reference latency, ss, tt, ff           4.859, 2.662, 1.706 ns                        r15 sign-off
-clk_sample reference latency, tt, flow extraction  2.716 ns                                      r15, make views-figures
-hclk latency, AHB input registers                  1.918 to 2.442 ns at ss, 1.085 to 1.381 at    r15, make views-figures
-                                                   tt, 0.669 to 0.852 at ff (381 registers)
-hclk latency, AHB output registers                 1.960 to 2.419 ns at ss, 1.100 to 1.358 at    r15, make views-figures
-                                                   tt, 0.681 to 0.838 at ff (34 registers)
-hclk reference latency, ss, tt, ff                 2.187, 1.201, 0.761 ns                        r15 sign-off
-Port-register skew, ss                             clk_sample 0.473 ns, hclk 0.168 ns, no        r15 sign-off
-                                                   register over its limit
-Port budgets                                       Met in both modes at every corner; no         r15 sign-off
-                                                   failing setup endpoint is a port register
-Model against layout, every port group             Within 0.020 ns at ss and ff                  r15, make views-timing-check
-Setup slack, func, ss                              -1.490 ns, 205 of 15,828 endpoints (missed,   r15 sign-off
-                                                   estimate); +3.551 ns at tt, +4.144 at ff
-Hold slack, func                                   +0.298 ns at ss, +0.160 at tt, +0.081 at ff   r15 sign-off
-Setup slack, shift, ss                             +6.410 ns                                     r15 sign-off
-Clock slew, register and SRAM clock pins, tt       119.5 ps                                      r15 sign-off
-Slew over 0.5 ns                                   1,652 pins at ss (missed), none at tt or ff   r15 sign-off
-SRAM read-data outputs over capacitance            1, u_dly1 dout1[2] at 44.9 fF (missed)        r15 sign-off
-Antenna                                            1 net over its ratio (missed)                 r15 sign-off
-met5 straps on the chip's supply tracks            148 of 148 in each copy                       r15, make views-place-check
-Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r15 sign-off
-Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r15 sign-off
-Power at tt on the workload                        173.93 mW, of which SRAMs 82.86 mW, clock     r15 sign-off
-                                                   30.98 mW, leakage 0.09 mW (estimate)
-Scan chain lengths                                 970 or 971 flops on each of chains 0 to 6     r15, make check-final-floorplan
+clk_sample latency, sample input registers         4.088 to 4.905 ns at ss, 2.284 to 2.764 at    r16, make views-figures
+                                                   tt, 1.453 to 1.727 at ff (60 registers)
+clk_sample latency, sample output registers        4.111 to 4.868 ns at ss, 2.295 to 2.735 at    r16, make views-figures
+                                                   tt, 1.454 to 1.729 at ff (66 registers)
+clk_sample reference latency, ss, tt, ff           4.637, 2.543, 1.635 ns                        r16 sign-off
+clk_sample reference latency, tt, flow extraction  2.590 ns                                      r16, make views-figures
+hclk latency, AHB input registers                  1.755 to 2.296 ns at ss, 0.972 to 1.276 at    r16, make views-figures
+                                                   tt, 0.615 to 0.804 at ff (381 registers)
+hclk latency, AHB output registers                 1.755 to 2.282 ns at ss, 0.972 to 1.269 at    r16, make views-figures
+                                                   tt, 0.615 to 0.800 at ff (34 registers)
+hclk reference latency, ss, tt, ff                 2.016, 1.106, 0.709 ns                        r16 sign-off
+Port-register skew, ss                             clk_sample 0.903 ns (missed: 2 of 140         r16 sign-off
+                                                   registers, both scan-chain ends), hclk
+                                                   0.170 ns
+Model against layout, every port group             Within 0.020 ns at ss and ff                  r16, make views-timing-check
+Setup slack, func, ss                              -1.281 ns, 147 of 15,832 endpoints (missed,   r16 sign-off
+                                                   estimate); +3.898 ns at tt, +4.398 at ff
+Hold slack, func                                   +0.237 ns at ss, +0.078 at tt, +0.046 at ff   r16 sign-off
+Setup slack, shift, ss                             +6.443 ns                                     r16 sign-off
+Clock slew, register and SRAM clock pins, tt       111.8 ps                                      r16 sign-off
+Slew over 0.5 ns                                   362 pins at ss, 103 at tt, 70 at ff (missed)  r16 sign-off
+Pins over their capacitance limit                  11 at ss, 9 of them ECO delay cells (missed)  r16 sign-off
+Antenna                                            Clean                                         r16 sign-off
+met5 straps on the chip's supply tracks            148 of 148 in each copy                       r16, make views-place-check
+Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r16 sign-off
+Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r16 sign-off
+Power at tt on the workload                        175.75 mW, of which SRAMs 82.86 mW, clock     r16 sign-off
+                                                   32.35 mW, leakage 0.09 mW (estimate)
+Scan chain lengths                                 970 or 971 flops on each of chains 0 to 6     r16, make check-final-floorplan
 =================================================  ============================================  ==============================
 
 11 Open items
 =============
 
-The items below are open at r15, with their figures in section 10. The first
-four are the sign-off's open or failing items.
+The items below are open at r16, with their figures in section 10. The first
+three are the sign-off's open or failing items.
 
-* Setup misses at ss on 205 internal endpoints, launched in the accumulator.
-  The ports' budgets are met.
-* Slew exceeds 0.5 ns on 1,652 pins at ss, and one delay-buffer read-data
-  output exceeds its capacitance limit.
-* One net breaks the antenna rule.
-* The ECO, which was to repair slew, capacitance and antennas on the routed
-  database, does not finish, so the views are written from the routed
-  database before it (`make views` with SIGNED, SIGNED_GDS and the three
-  extraction sources set to it).
+* Setup misses at ss on 147 internal endpoints, about two thirds of them on
+  the accumulator's read-add-write loop, which the RTL at the head registers.
+* Slew exceeds 0.5 ns on 362 pins at ss, and 11 pins exceed their
+  capacitance limit, 9 of them driven by the ECO's delay cells.
+* The port-register skew of clk_sample is 0.903 ns at ss: two SRAM read
+  registers that end scan chains are clocked ahead of the others.
+* The RTL at the head (the configuration bundle in registers of its own, the
+  CIR_VALID mask and the write-back register) has no signed-off layout, so
+  the views describe RTL 4111e9a. Its ports and their timing budgets are
+  unchanged.
 * The timing models cover func mode only. The tt model and its SPEF use the
   flow's typical extraction, while sign-off extracts its own at tt, and their
-  reference latencies differ by 0.054 ns on clk_sample (section 10).
+  reference latencies differ by 0.047 ns on clk_sample (section 10).
 * The constraints load the sign-off's clock-arrival procedures from its
   installed path, and the mode files load the common file by a path relative to
   the repository. They time the block itself. The chip times the copies with
   the timing models.
-* Design review findings 28 and 29: a start can run on a configuration bundle
-  taken after hresetn changed it, and STATUS can read CIR_VALID 1 beside
-  SAMPLE_IN_RESET for one hclk cycle. Both need an RTL change after freeze.
