@@ -235,9 +235,20 @@ crosses a macro is an estimate.
      - n/a
      - n/a
      - n/a
+   * - r19 RTL after freeze (findings 28 and 29, write-back register), from synthesis
+     - 68c25bb (flow f48df66)
+     - 1
+     - global route (136 overflows), in its design repair at the last commit
+     - -1.392 (after the tree's repair)
+     - -40.3 (endpoints, tree stage)
+     - n/a
+     - 136
+     - n/a
+     - 66,708
+     - n/a
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
-r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst.
+r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst.

@@ -28,8 +28,11 @@ copy bundle sits in registers of its own (design review finding 28),
 CIR_VALID reads 0 beside SAMPLE_IN_RESET (finding 29), and the accumulator's
 write-back data is registered before the banks (68c25bb), since 97 of r16's
 153 failing endpoints at global route lay on the banks' read-add-write loop.
-Every sign-off bench run passes on it. Run r19 rebuilds the block from this
-RTL; until it is signed off, no layout matches the RTL at the head.
+Every sign-off bench run passes on it. Run r19 (record `runs/r19_rebuild.rst`)
+rebuilds the block from this RTL; at the last commit it was in the design
+repair of its global route, which ended with 136 overflows after a placement
+that moved the correlator into the hub. No layout matches the RTL at the
+head.
 
 ## Targets and measured results
 
