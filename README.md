@@ -108,6 +108,9 @@ Open, with figures in `signoff/pending` and causes in the records:
   clock for the next run.
 - The hand-off views and the own checks are of r16's ECO database, whose RTL
   (4111e9a) is not the RTL at the head.
+- The layout of the RTL at the head: r19's timing-driven placement moved the
+  correlator into the hub, away from where r15's placement of the same
+  floorplan had put it, and its global route ended with 136 overflows.
 - Design review finding 27 (minimum reset lengths against handshake round
   trips), 37 (the write-back registers on the ungated clock) and 38 (a stale
   RTL comment) are open.
