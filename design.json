@@ -65,7 +65,8 @@
       "+test=resets +seed=3 +verilator+rand+reset+2",
       "+test=registers",
       "+test=hold",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=long_preamble"
     ]
   },
   "spec": "doc/spec.rst",

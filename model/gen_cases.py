@@ -423,9 +423,21 @@ def case_follow():
     return case
 
 
+# A preamble of 1,030 symbols after the start puts the detector's peaks past
+# frame sample 2**19, so the upper bits of the peak position place the last
+# windows and enter the timestamp. One path keeps the saturated CIR peak on a
+# single tap.
+def case_long_preamble():
+    case = Case("long_preamble", 114)
+    case.idle(LEAD_IN)
+    case.frame(287, 5, [Path(40, 1.0, case.rng.uniform(0, 2 * math.pi))], n_after=1030)
+    return case
+
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
-         case_code_mismatch, case_gap, case_edge_paths, case_slot_edge, case_follow]
+         case_code_mismatch, case_gap, case_edge_paths, case_slot_edge, case_follow,
+         case_long_preamble]
 
 
 # ============================================================================

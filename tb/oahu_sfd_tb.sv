@@ -3063,6 +3063,7 @@ module oahu_sfd_tb;
       "resets":    limit_us = 3000.0;
       "hclk_reset_copy", "sample_reset_return": limit_us = 3000.0;
       "registers": limit_us = 200.0;
+      "long_preamble": limit_us = 1500.0;
       default:     limit_us = 800.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -3121,6 +3122,7 @@ module oahu_sfd_tb;
       "resets":       run_resets();
       "registers":    run_registers();
       "hold":         run_hold();
+      "long_preamble": run_cases('{"long_preamble"}, CIR_LAST, 1'b1);
       "sample_reset_cir_valid": run_sample_reset_cir_valid();
       "reset_latency": run_reset_latency();
       "hclk_reset_copy": run_hclk_reset_copy();
