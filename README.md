@@ -111,9 +111,18 @@ Open, with figures in `signoff/pending` and causes in the records:
 - Design review finding 27 (minimum reset lengths against handshake round
   trips), 37 (the write-back registers on the ungated clock) and 38 (a stale
   RTL comment) are open.
-- Mutants 11 (the tool's number for what was 12), 26 and 27 survive: read
-  against the RTL, not proved (11 and 27 change values no output uses, 26 needs a
-  frame of 2^19 samples).
+- Mutants 11 and 27 survive, 28 of 30 caught (the sign-off groups design,
+  bench, coverage and mutants on 676df6f, bench 7.9 s). Both are read against
+  the RTL and not proved to be equivalent. Mutant 11 (u_rotate_add.by_four[1]
+  stuck at 1) sets an add lane only where the write lane is low, because a
+  lane is written without being added only in the page's first write, and
+  that write lies in the region of seed 0, whose class is +1 whenever
+  accumulation reaches it (specification, section 6.2). Mutant 27 lets
+  class_table change outside ACCUMULATE, which can happen only in the cycle
+  after a TIMEOUT end with a decision still in flight. Every reader of the
+  table is gated by ACCUMULATE, and the next frame_begin clears it before the
+  first block of that frame reaches S4. Mutant 26 is caught by
+  +test=long_preamble, whose peaks lie past frame sample 2^19.
 - The cell count (64,961 in r16, 66,708 for the RTL at the head) stays above
   the planned 37,000, within the limit of 74,000; SRAM timing, power and IR
   are estimates on the typical-only model.
