@@ -90,8 +90,9 @@ extraction of its routed result; antennas clean after the ECO; the SRAM read
 registers on gate clones of their own and 1.5 ns ahead (setup at ss from
 -1.490 ns on 205 endpoints to -1.281 ns on 147); design review findings 28
 and 29 fixed in the RTL, their runs in the sign-off bench list, which groups
-the four reset-crossing runs into one (11 runs); the write-back register
-(68c25bb) with a review of the change (findings 37 and 38).
+the four reset-crossing runs into one; a long-preamble run that catches
+mutant 26 (12 runs, 7.9 s); the write-back register (68c25bb) with a review
+of the change (findings 37 and 38).
 
 Open, with figures in `signoff/pending` and causes in the records:
 
