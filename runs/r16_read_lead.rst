@@ -216,3 +216,6 @@ run:
 - Two bank read registers end scan chains and drive scan_out ports through
   buffers; clocked 0.9 ns ahead, they broke the port-register skew (848c0ec
   keeps such registers on the median clock).
+
+The layout picture of the ECO database is runs/r16_routed.png
+(flow/lib/picture.tcl, RESOLUTION 6).

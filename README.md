@@ -11,7 +11,7 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd before the ECO, run r15](runs/r15_routed.png)
+![Routed oahu_sfd after the ECO, run r16](runs/r16_routed.png)
 
 The block is **not signed off**, and release 1.0 is not made. The latest
 sign-off of a whole routed database is run r16 (record
@@ -26,8 +26,9 @@ left to cover. The figures below are r16's unless a row says otherwise.
 The RTL has changed since, each time for a failing check: the configuration
 copy bundle sits in registers of its own (design review finding 28),
 CIR_VALID reads 0 beside SAMPLE_IN_RESET (finding 29), and the accumulator's
-write-back data is registered before the banks (68c25bb), since 97 of r16's
-153 failing endpoints at global route lay on the banks' read-add-write loop.
+write-back data is registered before the banks (68c25bb), since 97 of the
+153 failing endpoints of r16's routed database lay on the banks'
+read-add-write loop.
 Every sign-off bench run passes on it. Run r19 (record `runs/r19_rebuild.rst`)
 rebuilds the block from this RTL; at the last commit it was in the design
 repair of its global route, which ended with 136 overflows after a placement
