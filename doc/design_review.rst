@@ -5,10 +5,10 @@ oahu_sfd design review
 1 Scope
 =======
 
-The plan was reviewed before design work by reviewers who had no part in it and
-who worked from the requirements and the plan alone. They worked concrete cases
-through it and reported only faults that they could show. A second review later
-worked six more cases through the plan. The specification settles every finding.
+The plan was reviewed before design work, apart from its writing and from the
+requirements and the plan alone. Concrete cases were worked through it, and
+only faults that a case could show were reported. A second review later worked
+six more cases through the plan. The specification settles every finding.
 
 The reviews recomputed the following and found them sound: the L outline at 45%
 utilization (4.82 mm2 of L core, 1.716 mm2 of macros), three macro columns across
