@@ -238,9 +238,9 @@ crosses a macro is an estimate.
    * - r19 RTL after freeze (findings 28 and 29, write-back register), from synthesis
      - 68c25bb (flow f48df66)
      - 1
-     - global route (136 overflows), in its design repair at the last commit
-     - -1.392 (after the tree's repair)
-     - -40.3 (endpoints, tree stage)
+     - global route (136 overflows), in its timing repair at the last commit
+     - -1.392 (after the tree's repair), -3.540 (global route, before its timing repair)
+     - -622.7 (endpoints, global route)
      - n/a
      - 136
      - n/a

@@ -61,7 +61,16 @@ y = 510 and 830 um, and 8.64 m of wire against 6.74 m. The route took
 pace. After the tree's repair, setup at ss read -1.392 ns on the enable of
 a gate clone of the lane clock (placement parasitics).
 
-At the time of the last commit of this session r19 was in the design repair
-of its global route, and no routed database of the RTL at the head exists.
-The placement, which a small change of the netlist moved this far, is the
-first thing to look at.
+The global route's design repair took 119 minutes (r16: 6). Its timing
+repair then started from -3.540 ns on 579 endpoints (endpoint TNS
+-622.7 ns, worst u_detector.rail_q_s8[3][15]) and stood at -2.573 ns after
+246 iterations, against r16's -1.605 ns on 275 endpoints before and
+-0.797 ns after. The loop that the write-back register takes out no longer
+leads the list; the detector's products and peak tracking do, with the
+correlator's trees placed among them.
+
+At the time of the last commit r19 was still in that repair, and no routed
+database of the RTL at the head exists. The placement, which a change of
+about 1,750 cells moved this far, is the first thing to look at: it should
+keep the units where r15's placement put them, by regions or guides, before
+timing-driven placement refines it.

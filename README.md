@@ -30,10 +30,10 @@ write-back data is registered before the banks (68c25bb), since 97 of the
 153 failing endpoints of r16's routed database lay on the banks'
 read-add-write loop.
 Every sign-off bench run passes on it. Run r19 (record `runs/r19_rebuild.rst`)
-rebuilds the block from this RTL; at the last commit it was in the design
-repair of its global route, which ended with 136 overflows after a placement
-that moved the correlator into the hub. No layout matches the RTL at the
-head.
+rebuilds the block from this RTL. Its placement moved the correlator into
+the hub, its global route ended with 136 overflows, and setup there read
+-3.540 ns before repair (r16: -1.605 ns); at the last commit it was in that
+repair. No layout matches the RTL at the head.
 
 ## Targets and measured results
 
@@ -112,7 +112,8 @@ Open, with figures in `signoff/pending` and causes in the records:
   (4111e9a) is not the RTL at the head.
 - The layout of the RTL at the head: r19's timing-driven placement moved the
   correlator into the hub, away from where r15's placement of the same
-  floorplan had put it, and its global route ended with 136 overflows.
+  floorplan had put it; its global route ended with 136 overflows and read
+  -3.540 ns of setup before repair.
 - Design review finding 27 (minimum reset lengths against handshake round
   trips), 37 (the write-back registers on the ungated clock) and 38 (a stale
   RTL comment) are open.
