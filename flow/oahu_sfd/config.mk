@@ -89,7 +89,8 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/sram_pins.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
-export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/setup.tcl
+# The timing-driven placement starts from the register plan (place_seed.tcl).
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_seed.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/sram_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
 # At 0.40 the hub was packed so tightly that global routing cleared its overflow
