@@ -15,6 +15,9 @@
 #   3. The registers are released, and the flow's timing-driven placement
 #      starts from this state (-skip_initial_place) rather than from the centre.
 #
+# Steps 1 and 2 run inside the flow's call of global_placement, after its
+# buffer removal and port buffering (see the wrapper at the end).
+#
 # Registers without a plan entry (new in the RTL) are placed by step 2.
 # ============================================================================
 
@@ -95,17 +98,30 @@ proc place_seed::place_registers {} {
     return $held
 }
 
-proc place_seed::run {} {
+proc place_seed::seed {} {
     set entries [read_plan]
     utl::info FLW 904 "place_seed: $entries plan entries"
     set held [place_registers]
     if {[llength $held] == 0} { utl::error FLW 905 "place_seed: no register matched the plan" }
-    log_cmd global_placement -skip_nesterov_place -density [place_density_with_lb_addon] \
+    log_cmd ::global_placement -skip_nesterov_place -density [place_density_with_lb_addon] \
         -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
         -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
     foreach inst $held { $inst setPlacementStatus PLACED }
-    # The flow's global placement reads this after the hook.
-    set ::env(GLOBAL_PLACEMENT_ARGS) [concat [env_var_or_empty GLOBAL_PLACEMENT_ARGS] -skip_initial_place]
 }
 
-place_seed::run
+# The flow's script removes the synthesis buffers, buffers the ports and then
+# calls global_placement with -force_center_initial_place, which would put
+# every cell at the core centre before the Nesterov placement. The command is
+# wrapped for that one call: the seed runs on the netlist as the placement
+# sees it, and the placement then starts from the seed without the centring.
+rename ::global_placement ::place_seed::flow_global_placement
+proc ::global_placement {args} {
+    # the flow's command back in place, for the seed's solve and the placement
+    rename ::global_placement {}
+    rename ::place_seed::flow_global_placement ::global_placement
+    place_seed::seed
+    set i [lsearch -exact $args -force_center_initial_place]
+    if {$i >= 0} { set args [lreplace $args $i $i] }
+    utl::info FLW 906 "place_seed: global_placement $args -skip_initial_place"
+    ::global_placement {*}$args -skip_initial_place
+}
