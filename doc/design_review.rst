@@ -361,10 +361,11 @@ Their results are recorded with the runs.
 |     | write-back registers behind        |          | stay on clk_sample with their      |                        |
 |     | sfd_clock_gate.                    |          | reset.                             |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 38  | The comment on the tap flip-flop   | editoria | Open. The comment should say three | none (comment only)    |
-|     | reads in sfd_accumulator still     | l        | blocks. A tap is read again at     |                        |
-|     | says that two blocks in flight     |          | least 84 cycles after its read and |                        |
-|     | have not written back when a block |          | 81 after its write lands, so the   |                        |
-|     | reads its taps at S6. With the     |          | reads stay correct.                |                        |
-|     | write at S9 there are three.       |          |                                    |                        |
+| 38  | The comment on the tap flip-flop   | editoria | Closed (a comment change after     | none (comment only)    |
+|     | reads in sfd_accumulator still     | l        | 68c25bb): the comment now          |                        |
+|     | says that two blocks in flight     |          | says three blocks, the write at    |                        |
+|     | have not written back when a block |          | S9, and that a tap is read again   |                        |
+|     | reads its taps at S6. With the     |          | at least 84 cycles after its read  |                        |
+|     | write at S9 there are three.       |          | and 81 after its write lands, so   |                        |
+|     |                                    |          | the reads stay correct.            |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+

@@ -429,9 +429,10 @@ module sfd_accumulator (
   assign position_flop[4] = work_tap[2];
   assign position_flop[5] = work_tap[3];
 
-  // Tap flip-flops are read a cycle ahead of the banks, before the two
-  // blocks in flight have written back. Those blocks never hold the taps read
-  // here, since a tap comes back only after a full symbol.
+  // Tap flip-flops are read a cycle ahead of the banks, before the three
+  // blocks in flight have written back (the write lands at S9). Those blocks
+  // never hold the taps read here: a tap is read again at least 84 cycles
+  // after its read and 81 after its write lands.
   always_ff @(posedge clk_lanes) begin
     for (int p = 0; p < 6; p++) begin
       flop_s6_data[p] <= position_flop[p];
