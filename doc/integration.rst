@@ -210,10 +210,10 @@ free. The resets are listed in the following table.
 ============  ==========  =================  ===============================================
 Reset pin     Clock       Minimum length     Outputs at their reset values
 ============  ==========  =================  ===============================================
-rst_sample_n  clk_sample  8 cycles           sfd_strobe, ts_valid and ts_record from the
-                          (96.15 ns)         second rising edge with the pin low, until one
+rst_sample_n  clk_sample  9 cycles           sfd_strobe, ts_valid and ts_record from the
+                          (108.17 ns)        second rising edge with the pin low, until one
                                              edge after the pin is sampled high
-hresetn       hclk        4 cycles (80 ns)   hrdata and hresp (0) and hreadyout (1) from
+hresetn       hclk        5 cycles (100 ns)  hrdata and hresp (0) and hreadyout (1) from
                                              the first rising edge with the pin low
 ============  ==========  =================  ===============================================
 
@@ -224,8 +224,11 @@ have a reset latency of one cycle. The sample domain still runs in the cycle
 after the first edge with the pin low, so sfd_strobe and ts_valid can still be
 high in it, and a record handshake at that edge completes as usual. fe_valid
 and fe_start are not taken from that edge. The specification gives the
-outcome at each edge. The minimum lengths are unchanged, and each is long
-enough for the other domain's synchronizer to see the reset.
+outcome at each edge. Each minimum length covers the round trip of every
+handshake that the reset clears, for any phase of the two clocks and with the
+12.0 ns crossing bound, and keeps a margin of at least one hclk period
+(oahu_sfd specification, section 11). The chip's reset controller must hold
+each pin low for at least that many cycles of its clock.
 
 7 Port budgets by mode
 ======================

@@ -28,7 +28,7 @@ Port           Dir  Width  Clock       Reset  Budget and notes
 =============  ===  =====  ==========  =====  ==================================
 clk_sample     in   1                         83.2 MHz, driven by clkbuf_8
 rst_sample_n   in   1      clk_sample         Input 4.2 ns. Synchronous, active
-                                              low, at least 8 cycles
+                                              low, at least 9 cycles
 fe_sample      in   48     clk_sample         Input 4.2 ns. Six samples (section
                                               3)
 fe_valid       in   1      clk_sample         Input 4.2 ns. The cycle carries
@@ -46,7 +46,7 @@ ts_ready       in   1      clk_sample         Input 6.0 ns
 ts_record      out  64     clk_sample  0      Output 6.0 ns. Record (section 4)
 hclk           in   1                         50 MHz, driven by clkbuf_8
 hresetn        in   1      hclk               Input 10.0 ns. Synchronous, active
-                                              low, at least 4 cycles
+                                              low, at least 5 cycles
 hsel           in   1      hclk               Input 10.0 ns
 haddr          in   13     hclk               Input 10.0 ns. Bits 1:0 ignored
 htrans         in   2      hclk               Input 10.0 ns
@@ -80,8 +80,10 @@ second rising edge of clk_sample with rst_sample_n low (a reset latency of one
 cycle) and leave them one edge after the pin is sampled high; fe_valid and
 fe_start are not taken from the first edge with rst_sample_n low, and are taken
 again from the edge at which it is sampled high. A record handshake at the first
-edge with rst_sample_n low completes as usual. The minimum reset lengths stay 8
-clk_sample cycles and 4 hclk cycles. The clocks run during reset. hreadyout is high during an hclk reset, as
+edge with rst_sample_n low completes as usual. The minimum reset lengths are 9
+clk_sample cycles and 5 hclk cycles, long enough for the round trip of every
+handshake that a reset clears (oahu_sfd specification, section 11). The clocks
+run during reset. hreadyout is high during an hclk reset, as
 AHB-Lite requires, so an interconnect that selects the block in reset sees no
 wait state.
 
@@ -480,7 +482,7 @@ a new request is raised only after the previous acknowledge is seen low.
 -----------------------------
 
 The outcome of a request in the first cycle after each reset ends is given in
-the following table. The minimum reset lengths are 8 clk_sample cycles and 4
+the following table. The minimum reset lengths are 9 clk_sample cycles and 5
 hclk cycles, and both resets may overlap in any order.
 
 ============  ===================  ==================================================

@@ -538,13 +538,44 @@ high; fe_valid and fe_start are taken in it, and sfd_strobe and ts_valid are 0
 in it and in the next. The clocks must run during reset. No port accepts a
 transfer while the logic behind it is in reset.
 
-The minimum lengths are 8 clk_sample cycles for rst_sample_n and 4 hclk cycles
-for hresetn, unchanged by the registered copy, which keeps the pin's length in
-cycles. Each is long enough for the other domain's two-flop synchronizer to
-see it. 8 x 12.019 ns = 96 ns covers more than four hclk periods, and
-4 x 20 ns = 80 ns covers more than six clk_sample periods, so the far side sees
-the reset for at least two of its own cycles. The pipelines and handshakes that
-each reset clears are reset in one edge.
+The minimum lengths are 9 clk_sample cycles for rst_sample_n and 5 hclk cycles
+for hresetn. A reset must last until every handshake half that it clears on the
+far side has returned to zero and that zero has reached the near side, whose
+synchronizers are held in reset and take their first sample at the first edge
+out of reset. For hresetn that is the edge that samples the pin high, N x 20 ns
+after the first edge with the pin low. For the sample domain it is one edge
+later, (M + 1) x 12.019 ns after the first low edge, because its registers take
+the registered copy. Each register on a path counts one period of its clock,
+which for the first stage of a synchronizer covers every phase of the two
+clocks, and each crossing counts its 12.0 ns bound (section 12). The paths are
+listed in the following table, with times from the first edge with the pin low
+and deadlines at the minimum lengths.
+
+============  ==================  ===================================  =======  ========  =======
+Reset         Far half            Registers on the path                Time     Deadline  Margin
+============  ==================  ===================================  =======  ========  =======
+hresetn       copy_acknowledge    u_copy_request_sync (2),             60.1 ns  100.0 ns  39.9 ns
+                                  copy_acknowledge: 3 clk_sample
+hresetn       cir_acknowledge     u_cir_request_sync (2),              60.1 ns  100.0 ns  39.9 ns
+                                  cir_acknowledge: 3 clk_sample
+rst_sample_n  copy_request,       u_sample_reset_sync (2), the         84.0 ns  120.2 ns  36.2 ns
+              cir_request         request: 3 hclk
+rst_sample_n  return_acknowledge  return_request: 1 clk_sample.        96.0 ns  120.2 ns  24.2 ns
+                                  u_return_request_sync (2),
+                                  return_acknowledge: 3 hclk
+============  ==================  ===================================  =======  ========  =======
+
+Every time includes two crossings of 12.0 ns. The worst cases are 3.0 hclk
+cycles for hresetn and 8.0 clk_sample cycles for rst_sample_n, so 4 and 7
+cycles would just suffice. The minimum lengths keep a margin of at least one
+hclk period, so one more register of either clock on any of these paths still
+fits. hresetn does not clear return_request, and a status return in flight is
+taken after the reset. Each far side also sees the reset itself, through a
+synchronizer fed by the registered copy (SAMPLE_IN_RESET, and the hclk reset
+that sets the configuration wait), and that needs less than one period of the
+far clock. In RTL simulation the crossings have no delay, so every time in the
+table is 24 ns shorter there. The registered copy keeps the pin's length in
+cycles, and the pipelines are reset in one edge.
 
 The following table gives what each reset does.
 

@@ -7,8 +7,8 @@ module reset_tb;
 
   localparam real SAMPLE_HALF_NS      = 6.0095;
   localparam real HCLK_HALF_NS        = 10.0;
-  localparam int  SAMPLE_RESET_CYCLES = 8;
-  localparam int  HCLK_RESET_CYCLES   = 4;
+  localparam int  SAMPLE_RESET_CYCLES = 9;
+  localparam int  HCLK_RESET_CYCLES   = 5;
   localparam int  SETTLE_CYCLES       = 4;
   localparam int  WATCH_CYCLES        = 256;
 
