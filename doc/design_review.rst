@@ -259,16 +259,31 @@ Their results are recorded with the runs.
 |     |                                    |          | was not taken, since it brings     |                        |
 |     |                                    |          | back the port budget path.         |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 27  | The minimum reset lengths were     | serious  | Open. The specification keeps 8    | +test=resets at        |
-|     | derived from the far side seeing   |          | and 4 cycles; the round-trip       | minimum length in each |
-|     | the reset, not from a handshake's  |          | derivation and a longer minimum    | cycle of a crossing;   |
-|     | round trip. Worked through with    |          | (10 and 5 cycles) are not yet      | no run sweeps the hclk |
-|     | the specification's figures, the   |          | taken.                             | phase                  |
-|     | margin is 4 ns for rst_sample_n at |          |                                    |                        |
-|     | 8 cycles and 8 ns for hresetn at   |          |                                    |                        |
-|     | 4, and one more register in either |          |                                    |                        |
-|     | reaction path would let a stale    |          |                                    |                        |
-|     | request or acknowledge through.    |          |                                    |                        |
+| 27  | The minimum reset lengths were     | serious  | Section 11 of the specification    | +test=reset_length     |
+|     | derived from the far side seeing   |          | now derives each length from the   | (each reset alone and  |
+|     | the reset, not from a handshake's  |          | round trip of the handshakes that  | both at minimum length |
+|     | round trip. Worked through with    |          | the reset clears, one period per   | in each cycle of a     |
+|     | the specification's figures, the   |          | register and 12.0 ns per crossing: | copy, a status return  |
+|     | margin is 4 ns for rst_sample_n at |          | 96.0 ns for rst_sample_n           | and a CIR read, at 8   |
+|     | 8 cycles and 8 ns for hresetn at   |          | (return_acknowledge) and 60.1 ns   | hclk phases)           |
+|     | 4, and one more register in either |          | for hresetn (the copy and CIR      |                        |
+|     | reaction path would let a stale    |          | acknowledges). The minimum lengths |                        |
+|     | request or acknowledge through.    |          | are 9 clk_sample and 5 hclk        |                        |
+|     |                                    |          | cycles, a margin of 24.2 and       |                        |
+|     |                                    |          | 39.9 ns, in the specification, the |                        |
+|     |                                    |          | interface, the integration notes   |                        |
+|     |                                    |          | and both benches. The run passes   |                        |
+|     |                                    |          | ("1248 cases, 0 failed") and joins |                        |
+|     |                                    |          | the sign-off bench list. RTL       |                        |
+|     |                                    |          | simulation has no crossing delay,  |                        |
+|     |                                    |          | so 8 and 4 cycles pass as well,    |                        |
+|     |                                    |          | and hresetn first fails at         |                        |
+|     |                                    |          | 1 cycle. One more flop on the CIR  |                        |
+|     |                                    |          | request synchronizer passes at     |                        |
+|     |                                    |          | 5 cycles and fails at 2, where the |                        |
+|     |                                    |          | RTL passes. A stale half after a   |                        |
+|     |                                    |          | sample reset is hidden by warm-up  |                        |
+|     |                                    |          | and shows in no run.               |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 28  | hresetn resets the configuration   | serious  | RTL after freeze (3cb665f):        | +test=reset_crossing,  |
 |     | registers that form the copy       |          | sfd_regs holds the bundle in       | run hclk_reset_copy    |

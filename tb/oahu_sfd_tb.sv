@@ -10,10 +10,10 @@ module oahu_sfd_tb;
   // ==========================================================================
   localparam int          DESIGN_SAMPLE_BITS   = 1;
   localparam int          TAPS                 = 508;
-  localparam int          SAMPLE_RESET_CYCLES  = 8;
+  localparam int          SAMPLE_RESET_CYCLES  = 9;
   localparam int          RESET_LATENCY        = 1;
   localparam int          WARM_UP_CYCLES       = 85;
-  localparam int          HCLK_RESET_CYCLES    = 4;
+  localparam int          HCLK_RESET_CYCLES    = 5;
   localparam real         HCLK_PERIOD_NS       = 20.0;
   localparam int          CONFIG_WAIT_LIMIT    = 64;
 
@@ -66,6 +66,7 @@ module oahu_sfd_tb;
   // Clocks
   // ==========================================================================
   real  sample_period_ns = 12.019;
+  real  hclk_stretch_ns  = 0.0;
   logic clk_sample       = 1'b0;
   logic hclk             = 1'b0;
   bit   clocks_held      = 1'b0;
@@ -83,12 +84,18 @@ module oahu_sfd_tb;
     end
   end
 
+  // A stretch set while hclk is high lengthens its next low phase once, which
+  // moves every later hclk edge against clk_sample.
   initial begin
     forever begin
       #(HCLK_PERIOD_NS / 2.0);
       hclk = clocks_held ? 1'b0 : ~hclk;
       if (clocks_held)
         wait (!clocks_held);
+      if (!hclk && hclk_stretch_ns > 0.0) begin
+        #(hclk_stretch_ns);
+        hclk_stretch_ns = 0.0;
+      end
     end
   end
 
@@ -2910,6 +2917,290 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // Minimum reset lengths across the handshakes
+  // ==========================================================================
+  // Each reset, alone and with the other, is held for exactly its minimum
+  // length from the launch of a configuration copy, a status return or a CIR
+  // read through its return to zero, at LENGTH_PHASES hclk phases across one
+  // hclk period. The next handshake of each kind must then complete with the
+  // right data. After hresetn the next CIR read and the configuration writes
+  // go out in the first cycles, where a stale acknowledge would be taken.
+  // Both CIR pages hold the same frame, so the host page is known after any
+  // reset. FRAME_LIMIT is 1, so a start that opens a frame by mistake ends as
+  // TIMEOUT after 16 cycles. Five clk_sample periods come within 0.1 ns of
+  // three hclk periods, so the pattern of edges repeats every 4.0 ns of hclk
+  // phase, and the eight phases 2.5 ns apart cover it in steps of 0.5 ns.
+  localparam int LENGTH_PHASES      = 8;
+  localparam int LENGTH_TAIL        = 4;
+  localparam int LENGTH_FRAME_LIMIT = 1;
+
+  localparam int SIDE_SAMPLE = 0;
+  localparam int SIDE_HCLK   = 1;
+  localparam int SIDE_BOTH   = 2;
+
+  localparam int KIND_COPY   = 0;
+  localparam int KIND_RETURN = 1;
+  localparam int KIND_READ   = 2;
+
+  string side_names [3] = '{"rst_sample_n", "hresetn", "both resets"};
+  string kind_names [3] = '{"configuration copy", "status return", "CIR read"};
+
+  int length_cases;
+  int length_failed;
+  int length_index;
+  int flight_okay;
+  int flight_error;
+  int flight_dropped;
+  int flight_whole;
+  int flight_none;
+
+  // Moves hclk so that its next rising edge comes offset_ns after a rising
+  // edge of clk_sample.
+  task automatic set_hclk_phase(input real offset_ns);
+    realtime rise;
+    realtime target;
+    @(posedge hclk);
+    rise   = $realtime + HCLK_PERIOD_NS;
+    target = sample_rise_at + offset_ns;
+    while (target < rise)
+      target += sample_period_ns;
+    hclk_stretch_ns = target - rise;
+    @(posedge hclk);
+  endtask
+
+  // Offset counts cycles of the reset's own clock, of hclk for both resets.
+  task automatic length_reset(input int side, input int offset);
+    if (side == SIDE_SAMPLE) begin
+      repeat (offset + 1)
+        @(negedge clk_sample);
+      sample_reset(SAMPLE_RESET_CYCLES, 1'b1, 1'b0);
+    end else begin
+      repeat (offset + 1)
+        @(negedge hclk);
+      fork
+        hclk_reset(HCLK_RESET_CYCLES, 1'b1);
+        if (side == SIDE_BOTH)
+          sample_reset(SAMPLE_RESET_CYCLES, 1'b0, 1'b0);
+      join
+    end
+  endtask
+
+  function automatic void judge_flight_return(input logic [31:0] status, input logic [31:0] status_before, input int number,
+                                              input bit hclk_side, input string what);
+    bit whole = status[23:16] == 8'(number) && status[6:4] == RESULT_CODE_MISMATCH && status[BIT_FRAME_DONE] &&
+                status[10:8] == 3'h0;
+    bit none  = hclk_side ? (status & 32'hFFFF_0F78) == 32'h0
+                          : status[23:16] == status_before[23:16] && status[6:4] == status_before[6:4] && !status[BIT_FRAME_DONE];
+    string no_return = "the STATUS before it";
+    if (hclk_side)
+      no_return = "the reset values";
+    if (whole)
+      flight_whole++;
+    else if (none)
+      flight_none++;
+    else
+      fail($sformatf("%s: STATUS 0x%08h is neither the return of frame %0d whole nor %s (specification 13.2)", what,
+                     status, number, no_return));
+  endfunction
+
+  // Ends with FRAME_DONE cleared
+  task automatic length_probe(input int probe, input string what);
+    logic [31:0] status;
+    int          number = (frame_offset + 1) & 8'hFF;
+    status = '0;
+    fork
+      begin
+        sample_cycle(1'b1, 1'b1, 5'(probe));
+        sample_cycles(4, 1'b1);
+        sample_cycle(1'b0, 1'b0, 5'h0);
+      end
+      for (int i = 0; i < PROBE_READS && !status[BIT_FRAME_DONE]; i++)
+        ahb_read(ADDR_STATUS, status);
+    join
+    if (!status[BIT_FRAME_DONE])
+      fail($sformatf("%s: a start with CODE_INDEX %0d brought no status return, so no configuration copy was applied after the reset (specification 11, 13.1)",
+                     what, probe));
+    else if (status[6:4] != RESULT_CODE_MISMATCH)
+      fail($sformatf("%s: a start with CODE_INDEX %0d ended with result %0d, so the copy of CODE_INDEX %0d was lost (specification 11, 13.1)",
+                     what, probe, status[6:4], length_index));
+    else if (status[23:16] != 8'(number) || status[10:8] != 3'h0 || status[BIT_CIR_VALID] !== cir_valid_model ||
+             status[31:24] != 8'(cir_frame_model) || status[BIT_CFG_PENDING] || status[BIT_SAMPLE_IN_RESET])
+      fail($sformatf("%s: STATUS 0x%08h after the code mismatch of frame %0d, not its return whole (specification 13.2)",
+                     what, status, number));
+    frame_offset = number;
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+  endtask
+
+  // First cycles after hresetn: the next CIR read, then the configuration of
+  // the cases with CODE_INDEX last, whose copy the probe then judges.
+  task automatic length_first_cycles(input int tap, input int index, input bit now, input bit sample_side,
+                                     input string what);
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(1'b0, ADDR_CIR + 13'(4 * tap), 32'h0, sample_side ? EITHER : OKAY));
+    bus.push_back(transfer(1'b1, ADDR_FRAME_LIMIT, LENGTH_FRAME_LIMIT, OKAY));
+    bus.push_back(transfer(1'b1, ADDR_CODE_INDEX, 32'(index), OKAY));
+    bus_run(now);
+    if (bus[0].aborted)
+      fail($sformatf("%s: the CIR read in the first cycle after hresetn was dropped", what));
+    else if (!bus[0].error && bus[0].rdata !== expected_tap(0, tap))
+      fail($sformatf("%s: the read of CIR[%0d] in the first cycle after hresetn gave %h, expected %h (specification 11, 13.3)",
+                     what, tap, bus[0].rdata, expected_tap(0, tap)));
+    bus_release();
+  endtask
+
+  task automatic length_case(input int side, input int kind, input int phase, input int offset);
+    logic [31:0] status_before;
+    logic [31:0] status;
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    bit          sample_side = side != SIDE_HCLK;
+    bit          hclk_side   = side != SIDE_SAMPLE;
+    int          previous    = length_index;
+    int          other       = length_index ^ 1;
+    int          flight      = (frame_offset + 1) & 8'hFF;
+    int          tap_flight  = (length_cases * 37 + 11) % TAPS;
+    int          tap_next    = (tap_flight + TAPS / 2) % TAPS;
+    int          failures    = errors;
+    real         phase_ns    = phase * HCLK_PERIOD_NS / LENGTH_PHASES;
+    string       unit        = "hclk";
+    string       what;
+
+    if (side == SIDE_SAMPLE)
+      unit = "clk_sample";
+    what = $sformatf("%s %0d %s cycles into a %s, hclk phase %0.1f ns", side_names[side], offset, unit, kind_names[kind],
+                     phase_ns);
+
+    while (expected_tap(0, tap_next) === expected_tap(0, tap_flight))
+      tap_next = (tap_next + 1) % TAPS;
+    length_cases++;
+    if (kind == KIND_RETURN)
+      ahb_read(ADDR_STATUS, status_before);
+    set_hclk_phase(phase_ns);
+
+    // handshake in flight
+    case (kind)
+      KIND_COPY: begin
+        length_index = other;
+        ahb_write(ADDR_CODE_INDEX, 32'(length_index));
+        length_reset(side, offset);
+      end
+      KIND_RETURN: begin
+        sample_cycle(1'b1, 1'b1, 5'(other));
+        fork
+          sample_cycle(1'b0, 1'b0, 5'h0);
+          length_reset(side, offset);
+        join
+      end
+      default: begin
+        fork
+          ahb_access(1'b0, ADDR_CIR + 13'(4 * tap_flight), 32'h0, sample_side ? EITHER : OKAY, data, error, aborted);
+          length_reset(side, offset);
+        join
+        if (aborted) begin
+          flight_dropped++;
+        end else if (error) begin
+          flight_error++;
+        end else begin
+          flight_okay++;
+          if (data !== expected_tap(0, tap_flight))
+            fail($sformatf("%s: the read of CIR[%0d] ended OKAY with %h, expected %h (specification 13.3)", what,
+                           tap_flight, data, expected_tap(0, tap_flight)));
+        end
+      end
+    endcase
+    if (sample_side)
+      page_after_sample_reset();
+    if (hclk_side) begin
+      length_index = previous;
+      length_first_cycles(tap_next, length_index, side == SIDE_HCLK, sample_side, what);
+    end
+
+    // next copy and CIR read, with warm-up after a sample reset
+    fork
+      begin
+        wait_config();
+        if (kind == KIND_RETURN) begin
+          ahb_read(ADDR_STATUS, status);
+          judge_flight_return(status, status_before, flight, hclk_side, what);
+          if (sample_side && status[BIT_CIR_VALID])
+            fail($sformatf("%s: STATUS 0x%08h reads CIR_VALID 1 after the sample reset (specification 11)", what, status));
+          ahb_write(ADDR_STATUS, STICKY_BITS);
+        end
+        if (sample_side) begin
+          ahb_access(1'b0, ADDR_CIR + 13'(4 * tap_next), 32'h0, OKAY, data, error, aborted);
+          if (aborted || error || data !== expected_tap(0, tap_next))
+            fail($sformatf("%s: the next read of CIR[%0d] gave %h (ERROR %b), expected %h with OKAY (specification 13.3)",
+                           what, tap_next, data, error, expected_tap(0, tap_next)));
+        end
+      end
+      if (sample_side)
+        sample_cycles(WARM_UP_CYCLES, 1'b1);
+    join
+
+    // next status return, from a start that only the last applied copy makes a code mismatch
+    if (sample_side)
+      frame_offset = 0;
+    else if (kind == KIND_RETURN)
+      frame_offset = flight;
+    if (hclk_side)
+      length_probe(reset_value(ADDR_CODE_INDEX), what);
+    else
+      length_probe(previous != length_index ? previous : other, what);
+    if (errors != failures)
+      length_failed++;
+  endtask
+
+  task automatic run_reset_length();
+    int spans [3];
+    int cases;
+    int failed;
+
+    // random start, then both resets at their minimum
+    load_case(FOLLOW_CASE);
+    ready_mode = case_ready;
+    random_start();
+    reset_both();
+    write_case_registers();
+    wait_config();
+    page_after_sample_reset();
+    frame_offset = 0;
+
+    // the same frame in both pages
+    play(1, CIR_SPOT, 1'b1);
+    play(1, CIR_SPOT, 1'b1);
+
+    measure_transfers();
+    spans[KIND_COPY]   = copy_cycles_hclk + LENGTH_TAIL;
+    spans[KIND_RETURN] = status_cycles_hclk + LENGTH_TAIL;
+    spans[KIND_READ]   = read_cycles_hclk + LENGTH_TAIL;
+    ahb_write(ADDR_FRAME_LIMIT, LENGTH_FRAME_LIMIT);
+    wait_config();
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    length_index  = case_register(ADDR_CODE_INDEX);
+    manual_inputs = 1'b1;
+
+    for (int side = SIDE_SAMPLE; side <= SIDE_BOTH; side++)
+      for (int kind = KIND_COPY; kind <= KIND_READ; kind++) begin
+        int span = side == SIDE_SAMPLE ? in_sample_cycles(spans[kind]) : spans[kind];
+        cases  = length_cases;
+        failed = length_failed;
+        for (int phase = 0; phase < LENGTH_PHASES; phase++)
+          for (int offset = 0; offset <= span; offset++)
+            length_case(side, kind, phase, offset);
+        note($sformatf("%s from 0 to %0d cycles into a %s at %0d hclk phases: %0d cases, %0d failed", side_names[side],
+                       span, kind_names[kind], LENGTH_PHASES, length_cases - cases, length_failed - failed));
+      end
+    manual_inputs = 1'b0;
+
+    $display("reset lengths (specification 11): rst_sample_n %0d and hresetn %0d cycles, %0d cases, %0d failed",
+             SAMPLE_RESET_CYCLES, HCLK_RESET_CYCLES, length_cases, length_failed);
+    $display("in flight at the reset: CIR reads %0d OKAY, %0d ERROR, %0d dropped; status returns %0d whole, %0d not applied",
+             flight_okay, flight_error, flight_dropped, flight_whole, flight_none);
+  endtask
+
+  // ==========================================================================
   // Groups
   // ==========================================================================
   // A group runs its members one after another in one simulation. Each member
@@ -3039,6 +3330,15 @@ module oahu_sfd_tb;
     copy_on_reset_values  = 0;
     return_mixed          = 0;
     return_cir_valid      = 0;
+    hclk_stretch_ns       = 0.0;
+    length_cases          = 0;
+    length_failed         = 0;
+    length_index          = 0;
+    flight_okay           = 0;
+    flight_error          = 0;
+    flight_dropped        = 0;
+    flight_whole          = 0;
+    flight_none           = 0;
   endfunction
 
   // The clocks stop low, the bench is cleared and both clocks start again
@@ -3061,7 +3361,7 @@ module oahu_sfd_tb;
     real limit_us;
     case (name)
       "resets":    limit_us = 3000.0;
-      "hclk_reset_copy", "sample_reset_return": limit_us = 3000.0;
+      "hclk_reset_copy", "sample_reset_return", "reset_length": limit_us = 3000.0;
       "registers": limit_us = 200.0;
       "long_preamble": limit_us = 1500.0;
       default:     limit_us = 800.0;
@@ -3127,6 +3427,7 @@ module oahu_sfd_tb;
       "reset_latency": run_reset_latency();
       "hclk_reset_copy": run_hclk_reset_copy();
       "sample_reset_return": run_sample_reset_return();
+      "reset_length": run_reset_length();
       default:        fail({"unknown test ", name});
     endcase
 

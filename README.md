@@ -95,6 +95,12 @@ the four reset-crossing runs into one; a long-preamble run that catches
 mutant 26 (12 runs, 7.9 s); the write-back register (68c25bb) with a review
 of the change (findings 37 and 38).
 
+Closed since r19: design review finding 27. The minimum reset lengths are 9
+clk_sample and 5 hclk cycles, derived in section 11 of the specification from
+the round trips of the handshakes that each reset clears, and the run
+reset_length holds each reset at that length in every cycle of a copy, a
+status return and a CIR read at 8 hclk phases (13 runs in the bench list).
+
 Open, with figures in `signoff/pending` and causes in the records:
 
 - Setup at ss: -1.281 ns on 147 endpoints in r16, 97 of them on the banks'
@@ -114,9 +120,8 @@ Open, with figures in `signoff/pending` and causes in the records:
   correlator into the hub, away from where r15's placement of the same
   floorplan had put it; its global route ended with 136 overflows and read
   -3.540 ns of setup before repair.
-- Design review finding 27 (minimum reset lengths against handshake round
-  trips), 37 (the write-back registers on the ungated clock) and 38 (a stale
-  RTL comment) are open.
+- Design review findings 37 (the write-back registers on the ungated clock)
+  and 38 (a stale RTL comment) are open.
 - Mutants 11 and 27 survive, 28 of 30 caught (the sign-off groups design,
   bench, coverage and mutants on 676df6f, bench 7.9 s). Both are read against
   the RTL and not proved to be equivalent. Mutant 11 (u_rotate_add.by_four[1]
