@@ -560,7 +560,7 @@ hresetn       cir_acknowledge     u_cir_request_sync (2),              60.1 ns  
                                   cir_acknowledge: 3 clk_sample
 rst_sample_n  copy_request,       u_sample_reset_sync (2), the         84.0 ns  120.2 ns  36.2 ns
               cir_request         request: 3 hclk
-rst_sample_n  return_acknowledge  return_request: 1 clk_sample.        96.0 ns  120.2 ns  24.2 ns
+rst_sample_n  return_acknowledge  return_request: 1 clk_sample,        96.0 ns  120.2 ns  24.2 ns
                                   u_return_request_sync (2),
                                   return_acknowledge: 3 hclk
 ============  ==================  ===================================  =======  ========  =======
