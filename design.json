@@ -66,8 +66,7 @@
       "+test=registers",
       "+test=hold",
       "+test=reset_crossing",
-      "+test=long_preamble",
-      "+test=reset_length"
+      "+test=long_preamble"
     ]
   },
   "spec": "doc/spec.rst",

@@ -259,13 +259,13 @@ Their results are recorded with the runs.
 |     |                                    |          | was not taken, since it brings     |                        |
 |     |                                    |          | back the port budget path.         |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 27  | The minimum reset lengths were     | serious  | Section 11 of the specification    | +test=reset_length     |
-|     | derived from the far side seeing   |          | now derives each length from the   | (each reset alone and  |
-|     | the reset, not from a handshake's  |          | round trip of the handshakes that  | both at minimum length |
-|     | round trip. Worked through with    |          | the reset clears, one period per   | in each cycle of a     |
-|     | the specification's figures, the   |          | register and 12.0 ns per crossing: | copy, a status return  |
-|     | margin is 4 ns for rst_sample_n at |          | 96.0 ns for rst_sample_n           | and a CIR read, at 8   |
-|     | 8 cycles and 8 ns for hresetn at   |          | (return_acknowledge) and 60.1 ns   | hclk phases)           |
+| 27  | The minimum reset lengths were     | serious  | Section 11 of the specification    | +test=reset_crossing,  |
+|     | derived from the far side seeing   |          | now derives each length from the   | run reset_length (each |
+|     | the reset, not from a handshake's  |          | round trip of the handshakes that  | reset alone and both at|
+|     | round trip. Worked through with    |          | the reset clears, one period per   | minimum length in each |
+|     | the specification's figures, the   |          | register and 12.0 ns per crossing: | cycle of a copy, a     |
+|     | margin is 4 ns for rst_sample_n at |          | 96.0 ns for rst_sample_n           | status return and a CIR|
+|     | 8 cycles and 8 ns for hresetn at   |          | (return_acknowledge) and 60.1 ns   | read, at 8 hclk phases)|
 |     | 4, and one more register in either |          | for hresetn (the copy and CIR      |                        |
 |     | reaction path would let a stale    |          | acknowledges). The minimum lengths |                        |
 |     | request or acknowledge through.    |          | are 9 clk_sample and 5 hclk        |                        |

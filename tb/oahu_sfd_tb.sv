@@ -3215,7 +3215,8 @@ module oahu_sfd_tb;
   function automatic void find_group(input string name);
     group_runs.delete();
     case (name)
-      "reset_crossing": group_runs = '{"reset_latency", "sample_reset_cir_valid", "hclk_reset_copy", "sample_reset_return"};
+      "reset_crossing": group_runs = '{"reset_latency", "sample_reset_cir_valid", "hclk_reset_copy", "sample_reset_return",
+                                       "reset_length"};
       default:          group_runs.push_back(name);
     endcase
   endfunction

@@ -99,7 +99,8 @@ Closed since r19: design review finding 27. The minimum reset lengths are 9
 clk_sample and 5 hclk cycles, derived in section 11 of the specification from
 the round trips of the handshakes that each reset clears, and the run
 reset_length holds each reset at that length in every cycle of a copy, a
-status return and a CIR read at 8 hclk phases (13 runs in the bench list).
+status return and a CIR read at 8 hclk phases (a member of the
+reset_crossing group, so the bench list keeps 12 runs).
 
 Open, with figures in `signoff/pending` and causes in the records:
 
