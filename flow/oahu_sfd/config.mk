@@ -100,8 +100,11 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
 # and 145 mm of detours on 2-pin nets against 282 (run r11).
 export PLACE_DENSITY                ?= 0.25
 export GPL_ROUTABILITY_DRIVEN        = 0
-# Timing-driven placement took 34 minutes in its first repair at this size.
-export GPL_TIMING_DRIVEN             = 1
+# The placement starts from r15's register plan (place_seed.tcl), which r15's
+# timing-driven placement made, so this one spreads the seed by wirelength
+# alone. From a seed, the timing-driven mode starts its first repair at once
+# (overflow 0.57), and in run r20 that repair had not ended after 105 minutes.
+export GPL_TIMING_DRIVEN             = 0
 
 # ============================================================================
 # Clock tree and repair
