@@ -105,6 +105,10 @@ export GPL_ROUTABILITY_DRIVEN        = 0
 # alone. From a seed, the timing-driven mode starts its first repair at once
 # (overflow 0.57), and in run r20 that repair had not ended after 105 minutes.
 export GPL_TIMING_DRIVEN             = 0
+# Released, the planned registers followed the wirelength: in r21 frame
+# control's registers moved from r15's 614,700 um to 1,989,645 um. Held, they
+# keep r15's arrangement while the logic between them is placed.
+export PLACE_SEED_HOLD               = 1
 
 # ============================================================================
 # Clock tree and repair

@@ -12,8 +12,11 @@
 #      from r15's placed database) is put at its planned place and held there.
 #   2. A quadratic solve (the placer's initial placement alone) places every
 #      other cell between the registers, the macros and the pins.
-#   3. The registers are released, and the flow's timing-driven placement
-#      starts from this state (-skip_initial_place) rather than from the centre.
+#   3. The flow's global placement starts from this state
+#      (-skip_initial_place) rather than from the centre. With PLACE_SEED_HOLD
+#      at 1 the planned registers stay where the plan puts them until it ends,
+#      and legalization moves them to the nearest free sites; otherwise they
+#      are released before it.
 #
 # Steps 1 and 2 run inside the flow's call of global_placement, after its
 # buffer removal and port buffering (see the wrapper at the end).
@@ -106,6 +109,10 @@ proc place_seed::seed {} {
     log_cmd ::global_placement -skip_nesterov_place -density [place_density_with_lb_addon] \
         -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
         -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+    return $held
+}
+
+proc place_seed::release {held} {
     foreach inst $held { $inst setPlacementStatus PLACED }
 }
 
@@ -119,9 +126,12 @@ proc ::global_placement {args} {
     # the flow's command back in place, for the seed's solve and the placement
     rename ::global_placement {}
     rename ::place_seed::flow_global_placement ::global_placement
-    place_seed::seed
+    set held [place_seed::seed]
+    set hold [expr {[env_var_or_empty PLACE_SEED_HOLD] eq "1"}]
+    if {!$hold} { place_seed::release $held }
     set i [lsearch -exact $args -force_center_initial_place]
     if {$i >= 0} { set args [lreplace $args $i $i] }
-    utl::info FLW 906 "place_seed: global_placement $args -skip_initial_place"
+    utl::info FLW 906 "place_seed: global_placement $args -skip_initial_place, planned registers [expr {$hold ? {held} : {free}}]"
     ::global_placement {*}$args -skip_initial_place
+    if {$hold} { place_seed::release $held }
 }
