@@ -103,7 +103,7 @@ export GPL_ROUTABILITY_DRIVEN        = 0
 # The placement starts from r15's register plan (place_seed.tcl), which r15's
 # timing-driven placement made, so this one spreads the seed by wirelength
 # alone. From a seed, the timing-driven mode starts its first repair at once
-# (overflow 0.57), and in run r20 that repair had not ended after 105 minutes.
+# (overflow 0.57), and in run r20 that repair had not ended after 95 minutes.
 export GPL_TIMING_DRIVEN             = 0
 # Released, the planned registers followed the wirelength: in r21 frame
 # control's registers moved from r15's 614,700 um to 1,989,645 um. Held, they
