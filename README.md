@@ -100,7 +100,9 @@ clk_sample and 5 hclk cycles, derived in section 11 of the specification from
 the round trips of the handshakes that each reset clears, and the run
 reset_length holds each reset at that length in every cycle of a copy, a
 status return and a CIR read at 8 hclk phases (a member of the
-reset_crossing group, so the bench list keeps 12 runs).
+reset_crossing group, so the bench list keeps 12 runs). Finding 38 (a stale
+comment on the tap flip-flops in sfd_accumulator) is closed by a comment
+change.
 
 Open, with figures in `signoff/pending` and causes in the records:
 
@@ -121,8 +123,17 @@ Open, with figures in `signoff/pending` and causes in the records:
   correlator into the hub, away from where r15's placement of the same
   floorplan had put it; its global route ended with 136 overflows and read
   -3.540 ns of setup before repair.
-- Design review findings 37 (the write-back registers on the ungated clock)
-  and 38 (a stale RTL comment) are open.
+- Design review finding 37 (the 218 write-back registers on the ungated
+  clock, a matter of power, not of function) is open: moving them to the
+  lane clock is an RTL change that needs a new layout.
+- The reset-length run has known weaknesses: RTL simulation has no crossing
+  delay, so 8 clk_sample and 4 hclk cycles pass too and the RTL first fails
+  at 1 hclk cycle (one more synchronizer flop on the CIR request fails only
+  at 2); a stale half after a sample reset is hidden by the warm-up and
+  shows in no run; a stale copy acknowledge is silent; a return acknowledge
+  pulse shorter than the 12 ns crossing bound could be missed and no run
+  makes one; the minimum length is a rule for the chip's reset controller,
+  and no RTL guard stretches a short reset.
 - Mutants 11 and 27 survive, 28 of 30 caught (the sign-off groups design,
   bench, coverage and mutants on 676df6f, bench 7.9 s). Both are read against
   the RTL and not proved to be equivalent. Mutant 11 (u_rotate_add.by_four[1]
