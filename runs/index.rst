@@ -238,11 +238,55 @@ crosses a macro is an estimate.
    * - r19 RTL after freeze (findings 28 and 29, write-back register), from synthesis
      - 68c25bb (flow f48df66)
      - 1
-     - global route (136 overflows), in its timing repair at the last commit
+     - global route (136 overflows), stopped in its timing repair by the end of its session
      - -1.392 (after the tree's repair), -3.540 (global route, before its timing repair)
      - -622.7 (endpoints, global route)
      - n/a
      - 136
+     - n/a
+     - 66,708
+     - n/a
+   * - r20 placement from a register plan (plan from the wrong database), timing-driven
+     - 68c25bb (flow 6f62a3a)
+     - 1
+     - global placement, stopped in its first timing-driven repair after 95 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,708
+     - n/a
+   * - r20b the same plan, wirelength only
+     - 68c25bb (flow 0651ff1, a branch)
+     - 1
+     - resize stage, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,708
+     - n/a
+   * - r21 register plan of r15's placement, wirelength only, registers released
+     - 55a8c13, a comment after 68c25bb (flow 4df8d44)
+     - 1
+     - detailed route
+     - -0.589 (after the tree's repair), -1.802 (global route, before its timing repair), -1.013 (after)
+     - -115.6 (endpoints, global route, after its repair)
+     - n/a
+     - 0
+     - n/a
+     - 66,708
+     - n/a
+   * - r21h the same plan, registers held through global placement
+     - 55a8c13, a comment after 68c25bb (flow f8000ca)
+     - 1
+     - resize stage, beside r21 at a lower priority
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - 66,708
      - n/a
@@ -251,4 +295,5 @@ Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
-r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst.
+r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
+r20_register_plan.rst (r20, r20b, r21, r21h).

@@ -1,0 +1,161 @@
+=========================================================
+r20 and r21 Placement from a register plan
+=========================================================
+
+Runs r20 and r21 place the RTL after freeze (68c25bb, with the comment change
+of finding 38 from r21 on) in the floorplan of r15, starting from a plan of
+r15's register places rather than from the core centre. Run r19 had shown
+that a netlist change of about 1,750 cells moved whole units under
+timing-driven placement from the centre (correlator centroid 1,881,522 um
+against r15's 839,234), with 136 global route overflows and -3.540 ns of
+setup before the global route's repair.
+
+Plan and seed
+=============
+
+scripts/place_plan.tcl reads a placed database and writes
+flow/oahu_sfd/place_plan.txt: each register group (a name without its last
+index) as one centroid when all its registers lie within 50 um of it, and
+every register of a wider group on its own line. Registers that synthesis
+names by number are left out, since the numbers change with the netlist.
+Written from r15's 3_place.odb, the plan holds 7,127 entries for 7,319
+registers; 7,031 registers of the new netlist match it, 530 do not (the S8
+write-back registers and the numbered ones).
+
+flow/oahu_sfd/place_seed.tcl runs inside the flow's call of
+global_placement, after its buffer removal and port buffering. It puts the
+planned registers at their places, holds them for a quadratic solve of every
+other cell (the placer's initial placement alone, 6 s), and starts the flow's
+Nesterov placement from that state (-skip_initial_place). The flow's script
+asks for -force_center_initial_place, which in the first try of r20 put all
+64,379 movable cells at the centre before the Nesterov placement, so the
+wrapper drops it.
+
+Runs
+====
+
+.. list-table:: Placement from the plan (centroids of the units' named cells, um)
+   :header-rows: 1
+
+   * - Run
+     - Plan from
+     - Mode
+     - u_correlator
+     - u_frame_ctrl
+     - u_detector
+     - u_first_path
+     - Outcome
+   * - r15 (reference)
+     - n/a
+     - timing-driven from the centre
+     - 839, 234
+     - 614, 700
+     - 1,562, 757
+     - 2,216, 782
+     - -1.507 ns before the global route's repair
+   * - r20
+     - wrong database (see below)
+     - timing-driven, registers released
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - first repair at overflow 0.57, not ended after 95 min, stopped
+   * - r20b
+     - wrong database
+     - wirelength only, registers released
+     - 850, 288
+     - 1,967, 641
+     - 1,703, 768
+     - 2,037, 820
+     - stopped at its resize stage
+   * - r21
+     - r15's 3_place.odb
+     - wirelength only, registers released
+     - 842, 283
+     - 1,989, 645
+     - 1,712, 762
+     - 2,052, 807
+     - -1.802 ns before the global route's repair, -1.013 ns after
+   * - r21h
+     - r15's 3_place.odb
+     - wirelength only, registers held
+     - 839, 234
+     - 614, 698
+     - 1,562, 756
+     - 2,216, 782
+     - see below
+
+The plan of r20 and r20b was written from the wrong database: the first,
+untimed placement of r15's sources (frame control at 1,165,658 um), not
+r15's timing-driven placement. The plan was written again from r15's
+database for r21.
+
+From a seed, the timing-driven mode starts its first repair at the first
+iteration (overflow 0.566, HPWL 5.19e6 um against 4.07e6 where r19's first
+repair began), and r20's repair had not ended after 95 minutes, so the seeded
+placement runs without timing-driven mode. The plan carries r15's
+timing-driven result. Released, the registers follow the wirelength: both
+r20b and r21 moved frame control's registers 1.4 mm east, whatever the plan.
+Held until the end of the global placement (PLACE_SEED_HOLD), every unit
+stays where r15 put it, at a higher wirelength (HPWL 6.35e6 um at the end of
+the Nesterov placement, against 4.78e6 for r21 and 4.79e6 for r15).
+
+Without timing-driven mode the placement's repair runs in the resize stage
+instead: in r21 it took 81 min 33 s, found 12,104 slew and 310 capacitance
+misses, resized 11,881 cells and inserted 11,135 buffers, 7.6% of area
+(r15's resize stage, after a timing-driven placement whose virtual repair
+had grown the area by 34.8%: 43 s).
+
+The first tries of r21 and r21h were cut off in their resize stage when
+their machine stopped. Both were run again from a clean build folder on a
+new machine, at the same commits and 8 threads, and repeated the first
+tries' placement figures (7,031 registers matched, HPWL 4.784750e6 and
+6.354140e6 um at the end of the Nesterov placement). Centroids here come
+from scripts/unit_centroids.tcl (cell origins), which gives r21h's held
+registers r15's figures within 1 um.
+
+r21 to global route
+===================
+
+.. list-table:: r21 against r15, ss, from the flow's logs
+   :header-rows: 1
+
+   * - Figure
+     - r15 (timing-driven placement)
+     - r21 (seeded, wirelength only)
+   * - Setup after the placement's repair (placement parasitics)
+     - n/a
+     - -0.225 ns (u_detector.reference_valid)
+   * - Setup after the tree's repair (placement parasitics)
+     - -0.917 ns, 42 endpoints
+     - -0.589 ns, 36 endpoints (enables of u_gate_lanes' cloned gates)
+   * - Hold buffers at the tree
+     - 331
+     - 588
+   * - Global route overflow, wire length
+     - 0, 6,719,164 um
+     - 0, 7,403,831 um (22 extra iterations)
+   * - Design repair on the global routes
+     - 1,463 slew and 5 capacitance misses, 678 buffers, 428 s
+     - 5,031 slew and 9 capacitance misses, 1,008 buffers, 1,112 s
+   * - Setup before the global route's timing repair
+     - -1.507 ns, 321 endpoints
+     - -1.802 ns, 313 endpoints, endpoint TNS -154.7 ns (worst
+       u_first_path.a_mag[32])
+   * - Setup after it (200 iterations)
+     - -0.987 ns, 306 endpoints
+     - -1.013 ns, 288 endpoints, endpoint TNS -115.6 ns (worst
+       u_detector.rail_q_s8[5][23])
+
+The global route stage took 30 min 36 s. Before that repair, r16 (the
+placement of r15 with the read lead) read -1.605 ns and -0.797 ns after.
+r21 thus reads better than r15 at the tree, and at global route worse
+before the repair and within 0.03 ns after it, with about 10% more wire and
+frame control's registers 1.4 mm east of r15's. r15's untimed first
+placement read -2.708 ns there. At global route the detector's rails and
+the first path's magnitudes lead the list, not the banks' loop, which the
+write-back register took out of one cycle. r21 went on to detailed routing.
+
+r21h, whose repair in the resize stage ran slower (the wirelength of held
+registers is 33% higher), was run beside it at a lower priority.

@@ -30,10 +30,14 @@ write-back data is registered before the banks (68c25bb), since 97 of the
 153 failing endpoints of r16's routed database lay on the banks'
 read-add-write loop.
 Every sign-off bench run passes on it. Run r19 (record `runs/r19_rebuild.rst`)
-rebuilds the block from this RTL. Its placement moved the correlator into
-the hub, its global route ended with 136 overflows, and setup there read
--3.540 ns before repair (r16: -1.605 ns); at the last commit it was in that
-repair. No layout matches the RTL at the head.
+rebuilt the block from this RTL, but its timing-driven placement moved the
+correlator into the hub, its global route ended with 136 overflows, and
+setup there read -3.540 ns before repair (r16: -1.605 ns). Run r21 (record
+`runs/r20_register_plan.rst`, flow 4df8d44) starts the placement from a plan
+of r15's register places and spreads it by wirelength: no overflow, and
+-1.802 ns before the global route's repair, -1.013 ns after (r15: -1.507 and
+-0.987). At this commit r21 is in detailed routing, and no signed-off layout
+matches the RTL at the head.
 
 ## Targets and measured results
 
@@ -120,9 +124,11 @@ Open, with figures in `signoff/pending` and causes in the records:
 - The hand-off views and the own checks are of r16's ECO database, whose RTL
   (4111e9a) is not the RTL at the head.
 - The layout of the RTL at the head: r19's timing-driven placement moved the
-  correlator into the hub, away from where r15's placement of the same
-  floorplan had put it; its global route ended with 136 overflows and read
-  -3.540 ns of setup before repair.
+  correlator into the hub (136 global route overflows, -3.540 ns before
+  repair). r21 places from r15's register plan without timing-driven mode
+  (flow 4df8d44; main holds the registers through global placement,
+  PLACE_SEED_HOLD, run as r21h, whose repair ran slower); its resize stage
+  takes 81 minutes where r15's took 43 s.
 - Design review finding 37 (the 218 write-back registers on the ungated
   clock, a matter of power, not of function) is open: moving them to the
   lane clock is an RTL change that needs a new layout.
