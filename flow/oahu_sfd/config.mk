@@ -105,10 +105,13 @@ export GPL_ROUTABILITY_DRIVEN        = 0
 # alone. From a seed, the timing-driven mode starts its first repair at once
 # (overflow 0.57), and in run r20 that repair had not ended after 95 minutes.
 export GPL_TIMING_DRIVEN             = 0
-# Released, the planned registers followed the wirelength: in r21 frame
-# control's registers moved from r15's 614,700 um to 1,989,645 um. Held, they
-# keep r15's arrangement while the logic between them is placed.
-export PLACE_SEED_HOLD               = 1
+# Released (0), the planned registers follow the wirelength: in r21 frame
+# control's registers moved from r15's 614,700 um to 1,989,645 um, and setup
+# after the tree's repair read -0.589 ns (r15: -0.917). Held through global
+# placement (1, run r21h), they keep r15's arrangement at 33% more HPWL, and
+# the resize stage's repair took 132 minutes against r21's 81 for -0.537 ns
+# after the tree. r21 is the run taken to routing, so they are released.
+export PLACE_SEED_HOLD               = 0
 
 # ============================================================================
 # Clock tree and repair
