@@ -126,9 +126,9 @@ Open, with figures in `signoff/pending` and causes in the records:
 - The layout of the RTL at the head: r19's timing-driven placement moved the
   correlator into the hub (136 global route overflows, -3.540 ns before
   repair). r21 places from r15's register plan without timing-driven mode
-  (flow 4df8d44; main holds the registers through global placement,
-  PLACE_SEED_HOLD, run as r21h, whose repair ran slower); its resize stage
-  takes 81 minutes where r15's took 43 s.
+  (flow 4df8d44, which f5edde4 repeats with PLACE_SEED_HOLD 0; held
+  registers, run r21h, made the repair slower); its resize stage takes 81
+  minutes where r15's took 43 s.
 - Design review finding 37 (the 218 write-back registers on the ungated
   clock, a matter of power, not of function) is open: moving them to the
   lane clock is an RTL change that needs a new layout.
