@@ -159,3 +159,92 @@ write-back register took out of one cycle. r21 went on to detailed routing.
 
 r21h, whose repair in the resize stage ran slower (the wirelength of held
 registers is 33% higher), was run beside it at a lower priority.
+
+r21h was stopped in its global route, which was in its 24th extra iteration
+against overflow after about an hour at the lower priority (r21 needed 22);
+no global route figures of it exist. At the tree it read -0.537 ns after
+the repair (24 endpoints after the placement's repair at -0.423 ns), with
+447 hold buffers, after a resize stage of 132 min 15 s that inserted 15,191
+buffers for 13,977 slew and 513 capacitance misses.
+
+The configuration at f5edde4 releases the planned registers again
+(PLACE_SEED_HOLD 0). Its global placement, run from synthesis in a clean
+clone of e3b5772 at 8 threads, wrote a 3_3_place_gp.odb whose sha1 begins
+67afbde80b5cee5a34c3, as r21's does, with the same HPWL (4.784750e6 um).
+
+r21 routed
+==========
+
+Detailed routing took 49 minutes to no violation, and the flow's antenna
+rounds (227, 13 and 2 violations) 35 more; the route stage took 84 min 27 s
+at 12 threads. The ECO's extraction of the routed database (OpenRCX, ss,
+the ECO's first figures) reads:
+
+.. list-table:: r21 routed, before the ECO, against r15 and r16
+   :header-rows: 1
+
+   * - Figure
+     - r15
+     - r16 (r15's placement, read lead)
+     - r21
+   * - Setup at ss
+     - -1.490 ns, 205 endpoints, TNS -64.1 ns
+     - -1.212 ns, 153 endpoints, TNS -36.1 ns
+     - -1.598 ns, 210 endpoints, TNS -94.8 ns
+   * - Hold at ss, ff
+     - n/a
+     - n/a
+     - +0.027 ns, -0.002 ns (one endpoint)
+   * - Slew and capacitance misses (ECO's count)
+     - n/a
+     - n/a
+     - 1,247 and 1
+
+scripts/setup_classes.tcl groups the failing endpoints of a database by the
+register groups of their start and end points (OpenSTA on 6_final.odb with
+the ECO's slow SPEF, propagated clocks, func): 210 endpoints, worst
+-1.598 ns, the same as the ECO's figures.
+
+.. list-table:: r21's failing setup endpoints before the ECO, by class
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst (ns)
+   * - first-path magnitudes a_mag, from the accumulator's first-path row
+       (fp_rd_row_out), the bank read registers and frame control's
+       working_page
+     - 35
+     - -1.598
+   * - detector block sum and peak (window_s9 to block_sum_s10 and
+       block_peak_s10), block peak to peak_position
+     - 29
+     - -1.535
+   * - detector rails (rail_i_s8, rail_q_s8) from the bank read registers
+       and the accumulator's y_positions
+     - 91
+     - -1.076
+   * - accumulator write-back sum (add_s7 to tap_sum_s8, bank_pins to
+       tap_sum_s8)
+     - 14
+     - -0.804
+   * - detector history and reference from block_sum_s10, and
+       rail_q_s8 to product_s9
+     - 27
+     - -0.524
+   * - haddr to hrdata (AHB read, combinational through the registers)
+     - 3
+     - -0.391
+   * - frame control's block_a to region_index, region_end and two
+       unnamed cells
+     - 11
+     - -0.284
+
+With the banks' loop out of one cycle, the misses are now those of r16's
+"rest" (correlator trees aside), but deeper: the detector's block sum missed
+by up to 0.555 ns in r16 and by 1.535 ns here, and the first path's
+magnitudes by 0.823 ns at r15 against 1.598 ns here. The placement spreads
+these paths by wirelength alone; timing-driven placement, which r15 had, is
+what the seeded runs give up. The ECO repairs setup only where at most 100
+endpoints fail (ECO_SETUP_ENDPOINTS), so it left these for the next
+placement.
