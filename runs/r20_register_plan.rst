@@ -240,11 +240,12 @@ the ECO's slow SPEF, propagated clocks, func): 210 endpoints, worst
      - 11
      - -0.284
 
-With the banks' loop out of one cycle, the misses are now those of r16's
-"rest" (correlator trees aside), but deeper: the detector's block sum missed
-by up to 0.555 ns in r16 and by 1.535 ns here, and the first path's
-magnitudes by 0.823 ns at r15 against 1.598 ns here. The placement spreads
-these paths by wirelength alone; timing-driven placement, which r15 had, is
-what the seeded runs give up. The ECO repairs setup only where at most 100
+With the banks' loop out of one cycle, the misses are in the units that
+held the rest of r16's misses (up to -0.555 ns there), but deeper: the
+detector's block sum misses by 1.535 ns here, and the first path's
+magnitudes by 1.598 ns (0.823 ns on r15's routed database). The placement
+spread these paths by wirelength alone, without the timing-driven mode that
+r15 had; that this is the cause is reasoned from the classes, not yet
+shown by a run. The ECO repairs setup only where at most 100
 endpoints fail (ECO_SETUP_ENDPOINTS), so it left these for the next
 placement.
