@@ -73,7 +73,8 @@ ROUTED    := $(RESULTS)/5_route.odb
 FINAL     := $(RESULTS)/6_final.odb
 FINAL_GDS := $(RESULTS)/6_final.gds
 
-# Settings of one stage: the config.mk sections under the given titles
+# Settings of one stage: the config.mk sections under the given titles, without
+# their comments and blank lines, so that a comment reruns nothing
 settings = awk -v titles='$(1)' -f flow/lib/settings.awk flow/oahu_sfd/config.mk
 
 # A stage runs again when the content of its inputs changes, not their dates,
@@ -86,19 +87,19 @@ $(STAMPS)/$(1).sha: FORCE
 endef
 
 $(eval $(call stage-inputs,synth,cat $(RTL) flow/oahu_sfd/synth.tcl constraints/oahu_sfd.sdc $(CELLS)/dont_use.txt; \
-    $(call settings,Libraries|Synthesis); echo $(SAMPLE_BITS)))
+    $(call settings,Libraries|Synthesis|Run); echo $(SAMPLE_BITS)))
 $(eval $(call stage-inputs,floorplan,cat flow/oahu_sfd/outline.tcl flow/oahu_sfd/setup.tcl flow/oahu_sfd/floorplan.tcl \
     flow/oahu_sfd/scan_replace.tcl flow/oahu_sfd/macros.tcl flow/oahu_sfd/tapcell.tcl flow/oahu_sfd/pdn.tcl \
-    flow/lib/geometry.tcl; $(call settings,Floorplan)))
+    flow/lib/geometry.tcl; $(call settings,Floorplan|Repair|Run)))
 $(eval $(call stage-inputs,place,cat flow/oahu_sfd/sram_pins.tcl flow/oahu_sfd/sram_release.tcl flow/oahu_sfd/sram_buffers.tcl flow/oahu_sfd/pins.tcl flow/oahu_sfd/scan.tcl flow/oahu_sfd/place.tcl \
     flow/oahu_sfd/place_seed.tcl flow/oahu_sfd/place_plan.txt flow/oahu_sfd/setup.tcl; \
-    $(call settings,Placement); echo $(PLACE_DENSITY)))
-$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock_setup.tcl flow/oahu_sfd/clock_tree.tcl flow/oahu_sfd/clock.tcl; $(call settings,Clock tree and repair)))
-$(eval $(call stage-inputs,groute,cat flow/oahu_sfd/route.tcl flow/oahu_sfd/antenna.tcl; $(call settings,Routing)))
-$(eval $(call stage-inputs,route,$(call settings,Routing)))
-$(eval $(call stage-inputs,finish,$(call settings,Finish)))
+    $(call settings,Placement|Repair|Run); echo $(PLACE_DENSITY)))
+$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock_setup.tcl flow/oahu_sfd/clock_tree.tcl flow/oahu_sfd/clock.tcl; $(call settings,Clock tree and repair|Repair|Run)))
+$(eval $(call stage-inputs,groute,cat flow/oahu_sfd/route.tcl flow/oahu_sfd/antenna.tcl; $(call settings,Routing|Repair|Run)))
+$(eval $(call stage-inputs,route,$(call settings,Routing|Run)))
+$(eval $(call stage-inputs,finish,$(call settings,Finish|Run)))
 $(eval $(call stage-inputs,eco,cat flow/oahu_sfd/eco.tcl flow/oahu_sfd/eco_extract.tcl flow/oahu_sfd/route.tcl flow/oahu_sfd/setup.tcl \
-    constraints/oahu_sfd.sdc $(CELLS)/dont_use.txt $(FINAL); $(call settings,Libraries|Routing|Finish|ECO)))
+    constraints/oahu_sfd.sdc $(CELLS)/dont_use.txt $(FINAL); $(call settings,Libraries|Repair|Routing|Finish|Run|ECO)))
 
 .PHONY: FORCE
 FORCE:

@@ -15,6 +15,7 @@ ruled && /^# / {
     ruled = 0
 }
 
-section ~ ("^(" titles ")$") {
+# Settings only: comments and blank lines change no result.
+section ~ ("^(" titles ")$") && !/^[ \t]*(#|$)/ {
     print
 }

@@ -64,6 +64,18 @@ export SYNTH_ARGS   = -noabc -booth
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 
 # ============================================================================
+# Repair
+# ============================================================================
+
+# Read by the timing repair of every stage from the floorplan to the global
+# route (the flow's repair_timing_helper), so each of their stamps holds them.
+export HOLD_SLACK_MARGIN      = 0.1
+# Setup repair keeps the repeaters of design repair: in r12 its buffer
+# removal took the three buf_6 repeaters off u_cir3's din0[0] net, which then
+# ran 1,576 um from one buf_8 at 1.415 ns of slew.
+export SKIP_BUFFER_REMOVAL    = 1
+
+# ============================================================================
 # Floorplan
 # ============================================================================
 
@@ -89,10 +101,11 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/sram_pins.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
-# The timing-driven placement starts from the register plan (place_seed.tcl).
+# The global placement starts from the register plan (place_seed.tcl).
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/place_seed.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/sram_release.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/setup.tcl
 # At 0.40 the hub was packed so tightly that global routing cleared its overflow
 # by sending 2-pin nets of 300 um round the SRAM rows (up to 4.7 mm routed), and
 # the extracted setup fell to -2.6 ns. With the flow's route settings on the
@@ -128,11 +141,6 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont
                                 -buf_list "$(CTS_BUF_LIST)"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.1
-# Setup repair keeps the repeaters of design repair: in r12 its buffer
-# removal took the three buf_6 repeaters off u_cir3's din0[0] net, which then
-# ran 1,576 um from one buf_8 at 1.415 ns of slew.
-export SKIP_BUFFER_REMOVAL    = 1
 # The clock inputs of the SRAM read-data registers are grafted to arrive
 # READ_LEAD ns before the median leaf, so that the paths they launch into the
 # accumulator and detector gain it. On r15's routed database (ss, extracted)
@@ -152,7 +160,6 @@ export WRITE_LAG              = 0.0
 # Routing
 # ============================================================================
 
-export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/setup.tcl
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antenna.tcl

@@ -106,7 +106,11 @@ reset_length holds each reset at that length in every cycle of a copy, a
 status return and a CIR read at 8 hclk phases (a member of the
 reset_crossing group, so the bench list keeps 12 runs). Finding 38 (a stale
 comment on the tap flip-flops in sfd_accumulator) is closed by a comment
-change.
+change. The stage stamps hash a stage's settings without the comments, and
+the repair settings that every stage from the floorplan to the global route
+reads (HOLD_SLACK_MARGIN, SKIP_BUFFER_REMOVAL) and the run settings are in
+each of those stamps; a comment added to the placement section leaves the
+place stamp as it was, and a changed SKIP_BUFFER_REMOVAL changes it.
 
 Open, with figures in `signoff/pending` and causes in the records:
 
@@ -155,10 +159,6 @@ Open, with figures in `signoff/pending` and causes in the records:
 - The cell count (64,961 in r16, 66,708 for the RTL at the head) stays above
   the planned 37,000, within the limit of 74,000; SRAM timing, power and IR
   are estimates on the typical-only model.
-- The stage stamps hash each stage's config.mk section, so a comment there
-  reruns the stage, while a few settings that the floorplan and placement
-  repairs read from other sections (SKIP_BUFFER_REMOVAL) are not in their
-  stamps.
 
 ## Use
 
