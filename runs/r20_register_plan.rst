@@ -249,3 +249,23 @@ r15 had; that this is the cause is reasoned from the classes, not yet
 shown by a run. The ECO repairs setup only where at most 100
 endpoints fail (ECO_SETUP_ENDPOINTS), so it left these for the next
 placement.
+
+r21's ECO, first round
+======================
+
+The ECO (make eco, ECO_THREADS 4, detailed routing at 8) printed:
+
+- 14 clock nets split (9 twin buffers, 5 repeaters) and 516 slow signal
+  nets buffered;
+- setup repair left out, since 228 endpoints fail, more than
+  ECO_SETUP_ENDPOINTS (100);
+- hold: 109 delay cells in three rounds, and 9 data pins left without room
+  for one, all of them u_accumulator.tap_sum_s8 (worst "hold -0.049 setup
+  0.102" at tap_sum_s8[1][13]). Their short paths start at the bank read
+  registers, whose clock the read lead brings 1.5 ns ahead at ss: at ff on
+  the routed database before the ECO, bank_pins[1][13] is clocked at
+  1.129 ns through a gate clone and tap_sum_s8[1][13] at 1.892 ns from a
+  plain leaf (OpenSTA, base fast SPEF), and the path's data arrive after
+  four gates;
+- 4,707 antenna diodes taken off their nets before the repair and put back
+  by the antenna rounds after detailed routing (305, 40 and 5 violations).
