@@ -67,7 +67,7 @@ clone of 07119a9; r15 is the routed database before the ECO, for comparison.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r16 sign-off |
 | Bench runs | under 40 s together | 3.1 s (rtl_simulation_s, the 12 runs of 07119a9) | 3.5 s | r16 sign-off bench |
 | Hand-off views read back | two copies placed; model against layout | both pass (148 met5 straps on the chip's tracks in each copy; model within 0.020 ns at ss and ff), the bad inputs fail | both pass | r16 make views-*, on the ECO database |
-| CI on a clean clone, empty HOME | 20 minutes | 6 min 27 s | 7 min 36 s | .ci/run on 254987f |
+| CI on a clean clone, empty HOME | 20 minutes | 6 min 27 s (9 min 35 s on a83ff55, beside r21's ECO) | 7 min 36 s | .ci/run on 254987f and a83ff55 |
 
 ## Closed and open
 
@@ -182,10 +182,11 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit 254987f with an empty HOME passed in 6 min
-27 s, beside a global route of run r19: the sign-off groups on the sources
-ran beside the flow through global placement, which legalizes the global
-placement without design repair.
+`.ci/run` on a clean clone of commit a83ff55 with an empty HOME passed in 9 min
+35 s on a new machine, beside the ECO of run r21 (6 min 27 s on 254987f
+beside a global route): the sign-off groups on the sources ran beside the
+flow through global placement, which legalizes the global placement without
+design repair.
 
 ## Layout of the repository
 
