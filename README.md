@@ -36,8 +36,10 @@ setup there read -3.540 ns before repair (r16: -1.605 ns). Run r21 (record
 `runs/r20_register_plan.rst`, flow 4df8d44) starts the placement from a plan
 of r15's register places and spreads it by wirelength: no overflow, and
 -1.802 ns before the global route's repair, -1.013 ns after (r15: -1.507 and
--0.987). At this commit r21 is in detailed routing, and no signed-off layout
-matches the RTL at the head.
+-0.987). Routed with no violation, it read -1.598 ns on 210 endpoints at
+ss before the ECO (r15: -1.490 ns on 205), in the first-path magnitudes and
+the detector's block sums and rails; at this commit its ECO and sign-off
+run are in progress, and no signed-off layout matches the RTL at the head.
 
 ## Targets and measured results
 
