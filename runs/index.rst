@@ -271,18 +271,18 @@ crosses a macro is an estimate.
    * - r21 register plan of r15's placement, wirelength only, registers released
      - 55a8c13, a comment after 68c25bb (flow 4df8d44)
      - 1
-     - detailed route
-     - -0.589 (after the tree's repair), -1.802 (global route, before its timing repair), -1.013 (after)
-     - -115.6 (endpoints, global route, after its repair)
-     - n/a
+     - routed with no violation; the ECO stopped in its second round by the end of the session
+     - -0.589 (after the tree's repair), -1.802 (global route, before its timing repair), -1.013 (after), -1.598 (routed, extracted, 210 endpoints)
+     - -94.8 (routed, extracted)
+     - +0.027 (ss), -0.002 (ff, one endpoint), routed before the ECO
      - 0
-     - n/a
+     - no violation
      - 66,708
      - n/a
    * - r21h the same plan, registers held through global placement
      - 55a8c13, a comment after 68c25bb (flow f8000ca)
      - 1
-     - resize stage, beside r21 at a lower priority
+     - global route, stopped in its 24th extra iteration; -0.537 after the tree's repair
      - n/a
      - n/a
      - n/a

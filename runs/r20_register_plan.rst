@@ -269,3 +269,10 @@ The ECO (make eco, ECO_THREADS 4, detailed routing at 8) printed:
   four gates;
 - 4,707 antenna diodes taken off their nets before the repair and put back
   by the antenna rounds after detailed routing (305, 40 and 5 violations).
+
+The ECO's second round, on the extraction of its routed result, buffered
+181 slow nets and added 13 delay cells with no pin left, changed 333 nets,
+and routed them to no violation; its antenna rounds (21 violations in the
+first) were running when the session's time for runs ended, so the ECO did
+not finish and r21 has no sign-off run. The next step is r21's ECO again
+and `signoff run` with the own checks on its database.

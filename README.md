@@ -38,8 +38,10 @@ of r15's register places and spreads it by wirelength: no overflow, and
 -1.802 ns before the global route's repair, -1.013 ns after (r15: -1.507 and
 -0.987). Routed with no violation, it read -1.598 ns on 210 endpoints at
 ss before the ECO (r15: -1.490 ns on 205), in the first-path magnitudes and
-the detector's block sums and rails; at this commit its ECO and sign-off
-run are in progress, and no signed-off layout matches the RTL at the head.
+the detector's block sums and rails. Its ECO was in the antenna rounds of
+its second round when this session's time for runs ended, so r21 has no
+ECO database and no sign-off run yet: no signed-off layout matches the RTL
+at the head, and the figures below stay r16's.
 
 ## Targets and measured results
 
