@@ -137,6 +137,15 @@ Open, with figures in `signoff/pending` and causes in the records:
   (flow 4df8d44, which f5edde4 repeats with PLACE_SEED_HOLD 0; held
   registers, run r21h, made the repair slower); its resize stage takes 81
   minutes where r15's took 43 s.
+- r21's routed misses and what they point to (record
+  `runs/r20_register_plan.rst`): setup -1.598 ns before the ECO in the
+  first-path magnitudes (35 endpoints), the detector's block sum and peak
+  (29) and rails (91), and the write-back sum (14), classified by
+  `scripts/setup_classes.tcl`; the cause, a placement by wirelength without
+  the timing-driven mode, is reasoned and not yet shown by a run. The ECO's
+  hold repair left 9 write-back registers (tap_sum_s8) without room for a
+  delay cell in its first round, since the read lead clocks the bank read
+  registers that start their short paths 0.76 ns ahead at ff.
 - Design review finding 37 (the 218 write-back registers on the ungated
   clock, a matter of power, not of function) is open: moving them to the
   lane clock is an RTL change that needs a new layout.
