@@ -13,6 +13,10 @@ clock_tree::sram_clocks
 detailed_placement
 clock_tree::graft_far 350 300 [expr {[info exists ::env(READ_LEAD)] ? $::env(READ_LEAD) : 0.0}] \
     [expr {[info exists ::env(WRITE_LAG)] ? $::env(WRITE_LAG) : 0.0}]
+if {[info exists ::env(BALANCE_QUANTILE)] && $::env(BALANCE_QUANTILE) ne ""} {
+    clock_tree::balance $::env(BALANCE_QUANTILE) $::env(BALANCE_TOLERANCE) \
+        [expr {[info exists ::env(READ_LEAD)] ? $::env(READ_LEAD) : 0.0}]
+}
 estimate_parasitics -placement
 report_clock_skew -setup
 

@@ -580,6 +580,32 @@ proc clock_tree::read_clock_inputs {} {
     return [dict values $inputs]
 }
 
+# Graft sources
+# A chain hung on a tree buffer loads it: on r21, 27 chain heads on
+# clkbuf_1_0_0_clk_sample took its load from 2 inputs to 29 (0.267 pF at
+# routing), its delay to 0.92 ns against 0.66 for its twin branch, and every
+# register below it 0.65 ns behind those of the other half at ss. Each chain
+# therefore starts from a twin of its source buffer: a clkbuf_8 beside it on
+# the same input net, which drives the chains alone and leaves the tree's own
+# loads as the builder balanced them.
+proc clock_tree::source_net {inst} {
+    variable block
+    variable buffer
+    set name "[$inst getName]_graft_src"
+    set twin [$block findInst $name]
+    if {$twin eq "NULL"} {
+        set twin [odb::dbInst_create $block $buffer $name]
+        set out [odb::dbNet_create $block "${name}_net"]
+        $out setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm X] connect $out
+        lassign [$inst getLocation] x y
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+    }
+    return [[$twin findITerm X] getNet]
+}
+
 proc clock_tree::graft_far {far segment {lead 0.0} {lag 0.0}} {
     variable block
     variable dbu
@@ -714,7 +740,7 @@ proc clock_tree::graft_far {far segment {lead 0.0} {lag 0.0}} {
                 }
             }
             lassign $best miss inst from path stages
-            set cells [build_chain "[dict get $graft name]_$pass" [[$inst findITerm X] getNet] [dict get $graft loads] $path $stages]
+            set cells [build_chain "[dict get $graft name]_$pass" [source_net $inst] [dict get $graft loads] $path $stages]
             dict set graft cells $cells
             dict set graft from $from
             dict set graft stage $stage
@@ -746,7 +772,7 @@ proc clock_tree::graft_far {far segment {lead 0.0} {lag 0.0}} {
     }
     set idle 0
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_* [$inst getName]]} {
+        if {[string match clkbuf_leaf_* [$inst getName]] || [string match *_graft_src [$inst getName]]} {
             set output [$inst findITerm X]
             set net [$output getNet]
             if {$net eq "NULL" || [llength [loads $net $output]] == 0} {
@@ -756,7 +782,7 @@ proc clock_tree::graft_far {far segment {lead 0.0} {lag 0.0}} {
         }
     }
     if {$idle > 0} {
-        utl::info FLW 41 "leaf buffers left without loads and removed: $idle"
+        utl::info FLW 41 "leaf and graft source buffers left without loads and removed: $idle"
     }
     foreach graft $grafts {
         utl::info FLW 38 [format "  %s: %d inputs from %s, %d stages, arrival %.3f for %.3f" [dict get $graft name] \
@@ -764,4 +790,274 @@ proc clock_tree::graft_far {far segment {lead 0.0} {lag 0.0}} {
             [dict get $graft arrival] [dict get $graft goal]]
     }
     return [llength $grafts]
+}
+
+# ============================================================================
+# Balance at the leaves
+# ============================================================================
+# With the gates flattened, each gated register hangs on its gate, which
+# hangs on a leaf like the free registers beside it, so a gated register is
+# clocked one gate delay after its free neighbours: on r21 (ss, extracted)
+# the gated registers' median came 0.36 to 0.41 ns after the free ones' of
+# the same half of the tree, and with the slower half (above) the registers'
+# clock spread over 1.5 ns (4.6 to 6.1 ns). The worst setup paths ran from
+# late to early registers: u_detector.window_s9 at 5.81 ns into
+# block_peak_s10 at 4.23 ns, -1.535 ns, of which about 1.5 ns was skew.
+# Feeding the gates from the net ahead of their leaves loaded those nets to
+# 0.95 ns of slew (r12), so the early leaves are delayed instead:
+#   1. a leaf that drives both registers and gates gets a twin beside it on
+#      the same input net, which takes the registers;
+#   2. each leaf driver (a leaf, a gate or an SRAM clock buffer whose loads
+#      are all register or SRAM clock pins) is timed by the latest arrival at
+#      its loads; the target is the QUANTILE of those arrivals over the
+#      drivers that carry no read lead, and a driver of SRAM read registers
+#      aims LEAD ns before it;
+#   3. a driver that arrives more than TOLERANCE ns before its aim gets a
+#      chain of clock delay cells (clkdlybuf4s25_2) beside it, ahead of its
+#      input; two more passes rebuild each chain that misses its aim by more
+#      than TOLERANCE with the stage delay that the previous pass measured.
+namespace eval clock_tree {
+    variable pads {}
+}
+
+proc clock_tree::register_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[string match *sram* $name]} {
+        return 1
+    }
+    if {[string match *dlclkp* $name] || [string match *clkbuf* $name] || [string match *clkdly* $name]} {
+        return 0
+    }
+    return [expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+proc clock_tree::split_mixed {} {
+    variable block
+    variable buffer
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set regs {}
+        set others 0
+        foreach load [loads $net $output] {
+            if {[register_pin $load]} {
+                lappend regs $load
+            } else {
+                incr others
+            }
+        }
+        if {[llength $regs] == 0 || $others == 0} {
+            continue
+        }
+        set name "[$inst getName]_regs"
+        set twin [odb::dbInst_create $block $buffer $name]
+        set out [odb::dbNet_create $block "${name}_net"]
+        $out setSigType CLOCK
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        [$twin findITerm X] connect $out
+        foreach load $regs {
+            $load disconnect
+            $load connect $out
+        }
+        lassign [$inst getLocation] x y
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        incr split
+    }
+    utl::info FLW 45 "leaves with both registers and gates: $split, their registers moved to a twin leaf"
+    return $split
+}
+
+# Leaf drivers: {inst input loads lead}
+proc clock_tree::leaf_drivers {lead_inputs} {
+    variable block
+    set drivers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master]} {
+            set input [$inst findITerm CLK]
+        } elseif {[string match *clkbuf* $master] && [string match clk* [$inst getName]]} {
+            set input [$inst findITerm A]
+        } else {
+            continue
+        }
+        set output [output_of $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+            continue
+        }
+        set sinks [loads [$output getNet] $output]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set pure 1
+        foreach load $sinks {
+            if {![register_pin $load]} {
+                set pure 0
+                break
+            }
+        }
+        if {!$pure} {
+            continue
+        }
+        # clk_sample only: the AHB clock's leaves keep their own tree
+        set pin [get_pins -quiet "[$inst getName]/[[$input getMTerm] getName]"]
+        if {$pin eq "" || [lsearch -exact [lmap c [get_property $pin clocks] { get_name $c }] clk_sample] < 0} {
+            continue
+        }
+        lappend drivers [list $inst $input $sinks [expr {[lsearch -exact $lead_inputs $input] >= 0}]]
+    }
+    return $drivers
+}
+
+proc clock_tree::latest {sinks} {
+    set arrivals {}
+    foreach load $sinks {
+        set a [arrival $load]
+        if {$a ne ""} {
+            lappend arrivals $a
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        return ""
+    }
+    tcl::mathfunc::max {*}$arrivals
+}
+
+proc clock_tree::build_pad {name inst input stages} {
+    variable block
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_2]
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    set cells {}
+    for {set k 0} {$k < $stages} {incr k} {
+        set cell [odb::dbInst_create $block $master "${name}_$k"]
+        set out [odb::dbNet_create $block "${name}_${k}_net"]
+        $out setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $out
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        lappend cells $cell
+        set net $out
+    }
+    $input disconnect
+    $input connect $net
+    return $cells
+}
+
+proc clock_tree::unbuild_pad {cells input} {
+    set source [[[lindex $cells 0] findITerm A] getNet]
+    $input disconnect
+    $input connect $source
+    foreach cell [lreverse $cells] {
+        remove $cell
+    }
+}
+
+proc clock_tree::balance {quantile tolerance lead} {
+    variable pads
+    split_mixed
+    detailed_placement
+    estimate_parasitics -placement
+    set lead_inputs [expr {$lead > 0 ? [read_clock_inputs] : {}}]
+    set drivers [leaf_drivers $lead_inputs]
+    set free {}
+    set timed {}
+    foreach d $drivers {
+        lassign $d inst input sinks is_lead
+        set a [latest $sinks]
+        if {$a eq ""} {
+            continue
+        }
+        lappend timed [concat $d $a]
+        if {!$is_lead} {
+            lappend free $a
+        }
+    }
+    set free [lsort -real $free]
+    set n [llength $free]
+    if {$n == 0} {
+        utl::error FLW 46 "balance: no leaf driver with timed loads"
+    }
+    set target [lindex $free [expr {min($n - 1, int($quantile * ($n - 1) + 0.5))}]]
+    utl::info FLW 46 [format "balance: %d leaf drivers, arrival %.3f to %.3f (median %.3f), target %.3f (quantile %.2f), lead %.2f" \
+        [llength $timed] [lindex $free 0] [lindex $free end] [lindex $free [expr {$n / 2}]] $target $quantile $lead]
+    set pads {}
+    set index 0
+    foreach t $timed {
+        lassign $t inst input sinks is_lead a
+        set goal [expr {$is_lead ? $target - $lead : $target}]
+        if {$goal - $a > $tolerance} {
+            lappend pads [dict create name "clk_pad_$index" inst $inst input $input sinks $sinks goal $goal \
+                arrival $a start $a stage 0.40 cells {}]
+            incr index
+        }
+    }
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set rebuilt 0
+        set updated {}
+        foreach pad $pads {
+            set stage [dict get $pad stage]
+            if {[llength [dict get $pad cells]] > 0} {
+                if {abs([dict get $pad arrival] - [dict get $pad goal]) <= $tolerance} {
+                    lappend updated $pad
+                    continue
+                }
+                set stage [expr {max(0.15, ([dict get $pad arrival] - [dict get $pad start]) / [llength [dict get $pad cells]])}]
+                unbuild_pad [dict get $pad cells] [dict get $pad input]
+                dict set pad cells {}
+            }
+            set stages [expr {int(round(([dict get $pad goal] - [dict get $pad start]) / $stage))}]
+            if {$stages > 0} {
+                dict set pad cells [build_pad "[dict get $pad name]_$pass" [dict get $pad inst] [dict get $pad input] $stages]
+                incr rebuilt
+            }
+            dict set pad stage $stage
+            lappend updated $pad
+        }
+        set pads $updated
+        detailed_placement
+        estimate_parasitics -placement
+        set updated {}
+        set worst 0
+        set cells 0
+        foreach pad $pads {
+            set a [latest [dict get $pad sinks]]
+            dict set pad arrival $a
+            set error [expr {$a - [dict get $pad goal]}]
+            if {abs($error) > abs($worst)} {
+                set worst $error
+            }
+            incr cells [llength [dict get $pad cells]]
+            lappend updated $pad
+        }
+        set pads $updated
+        utl::info FLW 47 [format "balance pass %d: %d of %d chains built, %d delay cells, worst miss of the aim %+.3f ns" \
+            $pass $rebuilt [llength $pads] $cells $worst]
+    }
+    # Spread after balancing
+    set after {}
+    foreach t $timed {
+        lassign $t inst input sinks is_lead
+        if {!$is_lead} {
+            set a [latest $sinks]
+            if {$a ne ""} {
+                lappend after $a
+            }
+        }
+    }
+    set after [lsort -real $after]
+    set m [llength $after]
+    utl::info FLW 48 [format "balance: free leaf drivers after: %.3f to %.3f, 5%% %.3f, median %.3f, 95%% %.3f" \
+        [lindex $after 0] [lindex $after end] [lindex $after [expr {$m / 20}]] [lindex $after [expr {$m / 2}]] \
+        [lindex $after [expr {$m * 19 / 20}]]]
+    return [llength $pads]
 }

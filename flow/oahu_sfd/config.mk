@@ -155,6 +155,11 @@ export READ_LEAD              = 1.5
 # repair against -1.605 without, and the write data is now registered (S8),
 # so the lag is off.
 export WRITE_LAG              = 0.0
+# Leaf balance (clock_tree::balance): leaf drivers that arrive more than
+# BALANCE_TOLERANCE ns before the BALANCE_QUANTILE of all leaf drivers'
+# arrivals get clock delay cells ahead of them. Empty turns it off.
+export BALANCE_QUANTILE       = 0.75
+export BALANCE_TOLERANCE      = 0.10
 
 # ============================================================================
 # Routing
