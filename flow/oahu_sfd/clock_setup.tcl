@@ -4,5 +4,10 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
+if {[info exists ::env(TRANSPORT_REACH)] && $::env(TRANSPORT_REACH) ne ""} {
+    source $::env(FLOW_DIR)/transport.tcl
+    transport::place $::env(TRANSPORT_REACH)
+}
+
 source $::env(FLOW_DIR)/clock_tree.tcl
 clock_tree::clone_gates 8

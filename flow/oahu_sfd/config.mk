@@ -131,6 +131,10 @@ export PLACE_SEED_HOLD               = 0
 # ============================================================================
 
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_setup.tcl
+# Transport registers (data from a register through repeaters alone) whose
+# loads' centroid lies more than TRANSPORT_REACH um away are moved to it
+# before the tree (transport.tcl). Empty turns it off.
+export TRANSPORT_REACH        = 200
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 # One tree for registers, gates and SRAMs: without -no_insertion_delay the
 # builder gives gates and SRAMs a tree of their own and balances it with 86
