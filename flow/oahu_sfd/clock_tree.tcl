@@ -813,9 +813,12 @@ proc clock_tree::graft_far {far segment {lead 0.0} {lag 0.0}} {
 #      drivers that carry no read lead, and a driver of SRAM read registers
 #      aims LEAD ns before it;
 #   3. a driver that arrives more than TOLERANCE ns before its aim gets a
-#      chain of clock delay cells (clkdlybuf4s25_2) beside it, ahead of its
-#      input; two more passes rebuild each chain that misses its aim by more
-#      than TOLERANCE with the stage delay that the previous pass measured.
+#      chain of clkbuf_2 stages beside it, ahead of its input; two more
+#      passes rebuild each chain that misses its aim by more than TOLERANCE
+#      with the stage delay that the previous pass measured. Clock nets take
+#      only clkbuf_2 to 8, clkinv_2 to 8 and sdlclkp (the approved list's
+#      clock cells), so the kit's clock delay cells are not used: run r22
+#      used clkdlybuf4s25_2, which make check-netlists rejects.
 namespace eval clock_tree {
     variable pads {}
 }
@@ -933,7 +936,7 @@ proc clock_tree::latest {sinks} {
 
 proc clock_tree::build_pad {name inst input stages} {
     variable block
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_2]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
     set net [$input getNet]
     lassign [$inst getLocation] x y
     set cells {}
@@ -997,7 +1000,7 @@ proc clock_tree::balance {quantile tolerance lead} {
         set goal [expr {$is_lead ? $target - $lead : $target}]
         if {$goal - $a > $tolerance} {
             lappend pads [dict create name "clk_pad_$index" inst $inst input $input sinks $sinks goal $goal \
-                arrival $a start $a stage 0.40 cells {}]
+                arrival $a start $a stage 0.20 cells {}]
             incr index
         }
     }

@@ -133,8 +133,10 @@ export PLACE_SEED_HOLD               = 0
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_setup.tcl
 # Transport registers (data from a register through repeaters alone) whose
 # loads' centroid lies more than TRANSPORT_REACH um away are moved to it
-# before the tree (transport.tcl). Empty turns it off.
-export TRANSPORT_REACH        = 200
+# before the tree (transport.tcl). Empty turns it off. At 200 (run r23) it
+# moved 221 registers, their inputs and scan links grew, and the global
+# route ended with 134 overflows and 15% more wire than r22, so it is off.
+export TRANSPORT_REACH        =
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 # One tree for registers, gates and SRAMs: without -no_insertion_delay the
 # builder gives gates and SRAMs a tree of their own and balances it with 86
@@ -161,7 +163,7 @@ export READ_LEAD              = 1.5
 export WRITE_LAG              = 0.0
 # Leaf balance (clock_tree::balance): leaf drivers that arrive more than
 # BALANCE_TOLERANCE ns before the BALANCE_QUANTILE of all leaf drivers'
-# arrivals get clock delay cells ahead of them. Empty turns it off.
+# arrivals get clkbuf_2 stages ahead of them. Empty turns it off.
 export BALANCE_QUANTILE       = 0.75
 export BALANCE_TOLERANCE      = 0.10
 
