@@ -274,5 +274,68 @@ The ECO's second round, on the extraction of its routed result, buffered
 181 slow nets and added 13 delay cells with no pin left, changed 333 nets,
 and routed them to no violation; its antenna rounds (21 violations in the
 first) were running when the session's time for runs ended, so the ECO did
-not finish and r21 has no sign-off run. The next step is r21's ECO again
-and `signoff run` with the own checks on its database.
+not finish.
+
+r21's ECO, run again to its end
+===============================
+
+On the same build folder, make eco ran again from the routed database
+(flow 4df8d44, same settings) and repeated the first round's lines above
+to the figure. It ended after 3 h 13 min (first round's detailed routing
+with its antenna rounds 5,263 s, the second round with its routing
+5,659 s). The ECO's own extraction of its result (eco.rpt)::
+
+  eco figure setup WNS slow (ns)              -1.590
+  eco figure setup TNS slow (ns)            -104.183
+  eco figure hold WNS slow (ns)                0.242
+  eco figure setup WNS fast (ns)               4.125
+  eco figure hold WNS fast (ns)                0.049
+  eco figure setup endpoints failing             272
+  eco figure hold endpoints failing                0
+  eco figure max slew violations                 291
+  eco figure max cap violations                    1
+
+The second round gave the nine tap_sum_s8 pins their delay cells (13 in
+all, none left without room), so hold is met at ss and ff on the ECO's
+extraction. Setup is as before the ECO, which left it out.
+
+r21 sign-off
+============
+
+`signoff run signoff/oahu_sfd.toml --record -j 8` on the ECO database
+(1,805 s), with the configuration of 4df8d44 and one more pending row for
+the record check, since runs/signoff.csv then held r16's figures:
+
+  SIGNOFF FAIL oahu_sfd (not signed off): 26 passed; failed: record; open:
+  slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The one failure is that row: "nothing fails under the pending row
+oahu_sfd:record: remove the row". runs/signoff.csv now holds r21's figures
+(scripts/record_figures.py on this run's report.json), so the row is not
+kept. The open checks:
+
+- slack: setup func ss -1.590 ns on 272 of 16,893 endpoints, TNS -104.2 ns,
+  worst u_accumulator.fp_rd_row_out[1] to u_first_path.a_mag[32]; +3.550 at
+  tt and +4.125 at ff; shift met (+8.322 at ss); hold +0.242, +0.095 and
+  +0.049 ns at ss, tt and ff;
+- electrical: 291 pins over 0.5 ns of slew at ss (worst 0.898 ns,
+  eco_slew2_4/A), none at tt or ff; u_delay.u_dly1.u_macro/dout1[28] over
+  its capacitance at every corner (31.48 fF at ss against 27.56);
+- clocks: clock slew 153.0 ps at tt on u_bridge.staged_bundle[192]/CLK,
+  which hangs on a trunk net (the ECO's twin of clkbuf_7_11_0); port-register
+  skew 0.419 ns, within its limit. The report's clock skew figure is
+  2.414 ns.
+
+Other figures of the run: 66,699 cells at synthesis, cell area 788,354 um2,
+wire 6,081,309 um, 181.4 mW at tt on the workload and 0.045% IR drop
+(estimates, typical-only SRAM model), DRC, LVS, antenna and equivalence
+clean, bench 9.1 s, coverage 99.50% of lines and 98.84% of branches,
+mutants 28 of 30 (survivors 11 and 27).
+
+The own checks on the same database, beside the sign-off run (make, return
+code): check-netlists 0, hold-area 0 (727 hold buffers, 0.87% of cell
+area), check-floorplan 0, check-final-floorplan 0, scan-sim 0,
+scan-sim-bad 0 (the bad variant is seen to fail), reset-sim 0,
+reset-sim-bad 0, views 0, views-place-check 0, views-place-check-bad 0,
+views-timing-check 0 (PORT TIMING PASS), views-timing-check-bad 0,
+picture-final 0 (runs/r21_routed.png, scaled to 558 pixels).
