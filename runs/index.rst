@@ -271,14 +271,14 @@ crosses a macro is an estimate.
    * - r21 register plan of r15's placement, wirelength only, registers released
      - 55a8c13, a comment after 68c25bb (flow 4df8d44)
      - 1
-     - routed with no violation; the ECO stopped in its second round by the end of the session
-     - -0.589 (after the tree's repair), -1.802 (global route, before its timing repair), -1.013 (after), -1.598 (routed, extracted, 210 endpoints)
-     - -94.8 (routed, extracted)
-     - +0.027 (ss), -0.002 (ff, one endpoint), routed before the ECO
+     - routed, ECO (run again to its end), sign-off: SIGNOFF FAIL (a record row with nothing under it); slack, clocks and electrical open
+     - -0.589 (after the tree's repair), -1.802 (global route, before its timing repair), -1.013 (after), -1.598 (routed, extracted, 210 endpoints), -1.590 (sign-off, 272 endpoints)
+     - -94.8 (routed, extracted), -104.2 (sign-off)
+     - +0.242 (ss), +0.095 (tt), +0.049 (ff), sign-off
      - 0
-     - no violation
-     - 66,708
-     - n/a
+     - clean (sign-off drc)
+     - 66,699 (sign-off synth_cells)
+     - 788,354 (sign-off)
    * - r21h the same plan, registers held through global placement
      - 55a8c13, a comment after 68c25bb (flow f8000ca)
      - 1
@@ -290,10 +290,32 @@ crosses a macro is an estimate.
      - n/a
      - 66,708
      - n/a
+   * - r22 r21's placement, graft chains from twins and leaves balanced at the tree
+     - 55a8c13 (flow d596472)
+     - 1
+     - global route, 0 overflow
+     - +0.004 (after the tree's repair), -1.615 (global route, before its timing repair), -0.819 (after, 220 endpoints)
+     - -124.3 and -85.7 (endpoint TNS, global route before and after its repair)
+     - n/a
+     - 0
+     - n/a
+     - 66,708
+     - n/a
+   * - r23 as r22, and transport registers moved to their loads before the tree
+     - 55a8c13 (flow ee75dd6)
+     - 1
+     - global route
+     - -0.675 (after the tree's repair, 144 endpoints)
+     - n/a
+     - n/a
+     - 134
+     - n/a
+     - 66,708
+     - n/a
 
 Records: r01_first_synthesis.rst, r02_first_placement.rst, r03_synthesis_recipe.rst,
 r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
-r20_register_plan.rst (r20, r20b, r21, r21h).
+r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23).
