@@ -14,9 +14,9 @@ section 9.
 Values set by the specification or by the flow are given where they are used.
 Every figure measured on a layout is listed once, with the run that made it, in
 section 10, so that the release run's figures can replace them in one place.
-The figures given now are those of run r16, on its database after the ECO.
-Its RTL (4111e9a) is not the RTL at the head, whose layout is not yet signed
-off (section 11).
+The figures given now are those of run r21, on its database after the ECO,
+whose RTL (55a8c13) is the RTL at the head. That layout is not signed off
+(section 11).
 
 2 Placement
 ===========
@@ -333,8 +333,8 @@ estimate.
 ===================
 
 Every figure measured on a layout and used in these notes is listed in the
-following table with the run that made it. Run r16 is the database of RTL
-4111e9a at flow 07119a9 after the ECO of a5c28c6. The latency figures come from
+following table with the run that made it. Run r21 is the database of RTL
+55a8c13 at flow 4df8d44 after its ECO. The latency figures come from
 `make views-figures` (OpenSTA, func mode, one corner a session, the views'
 extractions: slow at ss, fast at ff, the flow's typical at tt), with the rising
 clock, early to late and with the 5% OCV of the constraints. The sample port
@@ -345,56 +345,58 @@ hresetn. Figures resting on the typical-only SRAM model are estimates.
 =================================================  ============================================  ==============================
 Figure                                             Value                                         Run and source
 =================================================  ============================================  ==============================
-clk_sample latency, sample input registers         4.088 to 4.905 ns at ss, 2.284 to 2.764 at    r16, make views-figures
-                                                   tt, 1.453 to 1.727 at ff (60 registers)
-clk_sample latency, sample output registers        4.111 to 4.868 ns at ss, 2.295 to 2.735 at    r16, make views-figures
-                                                   tt, 1.454 to 1.729 at ff (66 registers)
-clk_sample reference latency, ss, tt, ff           4.637, 2.543, 1.635 ns                        r16 sign-off
-clk_sample reference latency, tt, flow extraction  2.590 ns                                      r16, make views-figures
-hclk latency, AHB input registers                  1.755 to 2.296 ns at ss, 0.972 to 1.276 at    r16, make views-figures
-                                                   tt, 0.615 to 0.804 at ff (381 registers)
-hclk latency, AHB output registers                 1.755 to 2.282 ns at ss, 0.972 to 1.269 at    r16, make views-figures
-                                                   tt, 0.615 to 0.800 at ff (34 registers)
-hclk reference latency, ss, tt, ff                 2.016, 1.106, 0.709 ns                        r16 sign-off
-Port-register skew, ss                             clk_sample 0.903 ns (missed: 2 of 140         r16 sign-off
-                                                   registers, both scan-chain ends), hclk
-                                                   0.170 ns
-Model against layout, every port group             Within 0.020 ns at ss and ff                  r16, make views-timing-check
-Setup slack, func, ss                              -1.281 ns, 147 of 15,832 endpoints (missed,   r16 sign-off
-                                                   estimate); +3.898 ns at tt, +4.398 at ff
-Hold slack, func                                   +0.237 ns at ss, +0.078 at tt, +0.046 at ff   r16 sign-off
-Setup slack, shift, ss                             +6.443 ns                                     r16 sign-off
-Clock slew, register and SRAM clock pins, tt       111.8 ps                                      r16 sign-off
-Slew over 0.5 ns                                   362 pins at ss, 103 at tt, 70 at ff (missed)  r16 sign-off
-Pins over their capacitance limit                  11 at ss, 9 of them ECO delay cells (missed)  r16 sign-off
-Antenna                                            Clean                                         r16 sign-off
-met5 straps on the chip's supply tracks            148 of 148 in each copy                       r16, make views-place-check
-Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r16 sign-off
-Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r16 sign-off
-Power at tt on the workload                        175.75 mW, of which SRAMs 82.86 mW, clock     r16 sign-off
-                                                   32.35 mW, leakage 0.09 mW (estimate)
-Scan chain lengths                                 970 or 971 flops on each of chains 0 to 6     r16, make check-final-floorplan
+clk_sample latency, sample input registers         4.206 to 4.936 ns at ss, 2.363 to 2.772 at    r21, make views-figures
+                                                   tt, 1.484 to 1.733 at ff (60 registers)
+clk_sample latency, sample output registers        4.188 to 4.936 ns at ss, 2.343 to 2.772 at    r21, make views-figures
+                                                   tt, 1.460 to 1.733 at ff (66 registers)
+clk_sample reference latency, ss, tt, ff           4.642, 2.548, 1.632 ns                        r21 sign-off
+clk_sample reference latency, tt, flow extraction  2.599 ns                                      r21, make views-figures
+hclk latency, AHB input registers                  1.947 to 2.384 ns at ss, 1.087 to 1.330 at    r21, make views-figures
+                                                   tt, 0.695 to 0.849 at ff (704 registers)
+hclk latency, AHB output registers                 1.948 to 2.371 ns at ss, 1.087 to 1.321 at    r21, make views-figures
+                                                   tt, 0.695 to 0.845 at ff (34 registers)
+hclk reference latency, ss, tt, ff                 2.139, 1.186, 0.767 ns                        r21 sign-off
+Port-register skew, ss                             clk_sample 0.419 ns (140 registers), hclk     r21 sign-off
+                                                   0.132 ns (835 registers)
+Model against layout, every port group             Within 0.016 ns at ss and ff (tolerance       r21, make views-timing-check
+                                                   0.020 ns)
+Setup slack, func, ss                              -1.590 ns, 272 of 16,893 endpoints (missed,   r21 sign-off
+                                                   estimate); +3.550 ns at tt, +4.125 at ff
+Hold slack, func                                   +0.242 ns at ss, +0.095 at tt, +0.049 at ff   r21 sign-off
+Setup slack, shift, ss                             +8.322 ns                                     r21 sign-off
+Clock slew, register and SRAM clock pins, tt       153.0 ps on one register (missed), the rest   r21 sign-off
+                                                   within 150 ps
+Slew over 0.5 ns                                   291 pins at ss, none at tt or ff (missed)     r21 sign-off
+Pins over their capacitance limit                  1 at every corner, an SRAM read-data pin      r21 sign-off
+                                                   (missed)
+Antenna                                            Clean                                         r21 sign-off
+met5 straps on the chip's supply tracks            148 of 148 in each copy                       r21, make views-place-check
+Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r21 sign-off
+Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r21 sign-off
+Power at tt on the workload                        181.39 mW, of which SRAMs 82.87 mW, clock     r21 sign-off
+                                                   33.05 mW, leakage 0.09 mW (estimate)
+Scan chain lengths                                 1,003 or 1,004 flops on each of chains 0 to   r21, make check-final-floorplan
+                                                   6, 837 on chain 7 (hclk)
 =================================================  ============================================  ==============================
 
 11 Open items
 =============
 
-The items below are open at r16, with their figures in section 10. The first
-three are the sign-off's open or failing items.
+The items below are open at r21, with their figures in section 10. The first
+three are the sign-off's open items.
 
-* Setup misses at ss on 147 internal endpoints, about two thirds of them on
-  the accumulator's read-add-write loop, which the RTL at the head registers.
-* Slew exceeds 0.5 ns on 362 pins at ss, and 11 pins exceed their
-  capacitance limit, 9 of them driven by the ECO's delay cells.
-* The port-register skew of clk_sample is 0.903 ns at ss: two SRAM read
-  registers that end scan chains are clocked ahead of the others.
-* The RTL at the head (the configuration bundle in registers of its own, the
-  CIR_VALID mask and the write-back register) has no signed-off layout, so
-  the views describe RTL 4111e9a. Its ports and their timing budgets are
-  unchanged.
+* Setup misses at ss on 272 internal endpoints (first-path magnitudes, the
+  detector and the write-back sum); the ports' budgets are met. The flow
+  since balances the clock tree at its leaves, which changes the clock
+  latencies of section 10 in the next layout.
+* Slew exceeds 0.5 ns on 291 pins at ss, and one SRAM read-data pin exceeds
+  its capacitance limit.
+* One register's clock slew is 153.0 ps at tt, against 150 ps.
+* The views describe r21's layout, which is not signed off. Its ports and
+  their timing budgets are those of the specification.
 * The timing models cover func mode only. The tt model and its SPEF use the
   flow's typical extraction, while sign-off extracts its own at tt, and their
-  reference latencies differ by 0.047 ns on clk_sample (section 10).
+  reference latencies differ by 0.051 ns on clk_sample (section 10).
 * The constraints load the sign-off's clock-arrival procedures from its
   installed path, and the mode files load the common file by a path relative to
   the repository. They time the block itself. The chip times the copies with

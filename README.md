@@ -11,67 +11,59 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd after the ECO, run r16](runs/r16_routed.png)
+![Routed oahu_sfd after the ECO, run r21](runs/r21_routed.png)
 
 The block is **not signed off**, and release 1.0 is not made. The latest
-sign-off of a whole routed database is run r16 (record
-`runs/r16_read_lead.rst`): r15's placement (RTL 4111e9a after freeze, flow
-2c7d25d) with the SRAM read registers on gate clones of their own and 1.5 ns
-ahead (07119a9), routed, and repaired by the ECO of a5c28c6. `signoff run`,
-both modes, three corners: **SIGNOFF FAIL**, 26 groups pass; slack and
-electrical are open, clocks fails on the port-register skew of two
-scan-chain ends, and antenna fails only because its pending row has nothing
-left to cover. The figures below are r16's unless a row says otherwise.
+sign-off of a whole routed database is run r21 (record
+`runs/r20_register_plan.rst`): the RTL at the head (55a8c13, a comment
+change after the frozen 68c25bb), placed from a plan of r15's register
+places by wirelength (flow 4df8d44), routed, and repaired by `make eco`.
+`signoff run --record`, both modes, three corners: **SIGNOFF FAIL**, 26
+groups pass; slack, clocks and electrical are open (rows in
+`signoff/pending`), and record failed only because the run carried a
+pending row for it under which nothing failed; that row is not kept. Every
+own check passes on the same database, and each bad variant fails. The
+figures below are r21's unless a row says otherwise; r16 is the layout of
+the earlier RTL, for comparison.
 
-The RTL has changed since, each time for a failing check: the configuration
-copy bundle sits in registers of its own (design review finding 28),
-CIR_VALID reads 0 beside SAMPLE_IN_RESET (finding 29), and the accumulator's
-write-back data is registered before the banks (68c25bb), since 97 of the
-153 failing endpoints of r16's routed database lay on the banks'
-read-add-write loop.
-Every sign-off bench run passes on it. Run r19 (record `runs/r19_rebuild.rst`)
-rebuilt the block from this RTL, but its timing-driven placement moved the
-correlator into the hub, its global route ended with 136 overflows, and
-setup there read -3.540 ns before repair (r16: -1.605 ns). Run r21 (record
-`runs/r20_register_plan.rst`, flow 4df8d44) starts the placement from a plan
-of r15's register places and spreads it by wirelength: no overflow, and
--1.802 ns before the global route's repair, -1.013 ns after (r15: -1.507 and
--0.987). Routed with no violation, it read -1.598 ns on 210 endpoints at
-ss before the ECO (r15: -1.490 ns on 205), in the first-path magnitudes and
-the detector's block sums and rails. Its ECO was in the antenna rounds of
-its second round when this session's time for runs ended, so r21 has no
-ECO database and no sign-off run yet: no signed-off layout matches the RTL
-at the head, and the figures below stay r16's.
+Since r21 the flow balances the clock tree at its leaves (d596472, 1340d5f;
+record `runs/r22_leaf_balance.rst`). On r21 the registers' clock spread over
+1.5 ns at ss, which cost the detector's worst paths about 1.5 ns. Run r22,
+from r21's placed database, read +0.004 ns after the tree's repair (r21:
+-0.589) and -0.819 ns after the global route's repair (r21: -1.013). Its pads
+were clock delay cells off the approved clock list; run r24 repeats it with
+clkbuf_2 pads. No layout with the balanced tree is routed yet.
 
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
-derate, so such figures are estimates. r16 ran its ECO from a5c28c6 in a
-clone of 07119a9; r15 is the routed database before the ECO, for comparison.
+derate, so such figures are estimates. r21 ran its ECO and sign-off in a
+clone of 4df8d44; r16 (RTL 4111e9a, ECO of a5c28c6) is the previous
+sign-off.
 
-| Target | Specification | r16 measured | r15 | Run, commit |
+| Target | Specification | r21 measured | r16 | Run, commit |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 | the same | bench workload, r16 sign-off |
-| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -1.281 ns, 147 of 15,832 endpoints, TNS -41.8 ns (estimate); +3.898 at tt, +4.398 at ff | -1.490 ns, 205 endpoints | r16 sign-off |
-| Setup, shift mode | WNS >= 0 | +6.443 ns at ss | +6.410 ns | r16 sign-off |
-| Hold at ss, tt and ff | WNS >= 0 | +0.237, +0.078, +0.046 ns | +0.298, +0.160, +0.081 ns | r16 sign-off |
-| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | clk_sample 0.903 ns at ss and 0.514 ns at tt, two scan-chain ends among the read registers | 0.473 ns | r16 sign-off clocks |
-| Clock slew at tt | 150 ps on register and SRAM clock pins | 111.8 ps | 119.5 ps | r16 sign-off clocks |
-| Slew and capacitance | 0.5 ns and Liberty | 362 pins over 0.5 ns at ss, 103 at tt, 70 at ff; 11 pins over their capacitance at ss, 9 of them ECO delay cells | 1,652 at ss; one SRAM pin over | r16 sign-off electrical |
-| Antennas | clean | clean | 1 net | r16 sign-off antenna |
-| Standard cells | about 37,000 (at most 74,000) | 64,961 at synthesis; cell area 768,531 um2 after the ECO | 64,961; 760,449 um2 | r16 sign-off size |
-| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r16 sign-off |
-| Approved cells | no excluded instance | 0 off the list in every stage's netlist and the ECO database | the same | r16 make check-netlists |
-| Scan, reset | 8 chains shifted; no control output unknown | 970 or 971 flops per clk_sample chain, no chain on a synchronizer's first stage; scan-sim and reset-sim pass, their bad variants fail | the same | r16 make check-final-floorplan, scan-sim, reset-sim |
-| Hold buffers | under 8% of cell area | 0.43% (349 buffers, 3,339 um2) | 0.43% | r16 make hold-area |
-| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 175.8 mW at tt on the workload (estimates) | 0.045%; 173.9 mW | r16 sign-off ir, power |
-| DRC, LVS, router rules | clean | clean | clean | r16 sign-off |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r16 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.49% lines, 98.66% branches; 27 of 30, 20 of 20 | the same | r16 sign-off |
-| Bench runs | under 40 s together | 3.1 s (rtl_simulation_s, the 12 runs of 07119a9) | 3.5 s | r16 sign-off bench |
-| Hand-off views read back | two copies placed; model against layout | both pass (148 met5 straps on the chip's tracks in each copy; model within 0.020 ns at ss and ff), the bad inputs fail | both pass | r16 make views-*, on the ECO database |
-| CI on a clean clone, empty HOME | 20 minutes | 6 min 27 s (9 min 35 s on a83ff55, beside r21's ECO) | 7 min 36 s | .ci/run on 254987f and a83ff55 |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 | the same | bench workload, r21 sign-off |
+| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -1.590 ns, 272 of 16,893 endpoints, TNS -104.2 ns (estimate); +3.550 at tt, +4.125 at ff | -1.281 ns, 147 endpoints | r21 sign-off |
+| Setup, shift mode | WNS >= 0 | +8.322 ns at ss | +6.443 ns | r21 sign-off |
+| Hold at ss, tt and ff | WNS >= 0 | +0.242, +0.095, +0.049 ns | +0.237, +0.078, +0.046 ns | r21 sign-off |
+| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | 0.419 ns | 0.903 ns at ss | r21 sign-off clocks |
+| Clock slew at tt | 150 ps on register and SRAM clock pins | 153.0 ps on one pin, a register on a trunk net | 111.8 ps | r21 sign-off clocks |
+| Slew and capacitance | 0.5 ns and Liberty | 291 pins over 0.5 ns at ss, none at tt or ff; one SRAM read-data pin over its capacitance at every corner (31.48 fF at ss against 27.56) | 362 at ss, 103 at tt, 70 at ff; 11 pins over | r21 sign-off electrical |
+| Antennas | clean | clean | clean | r21 sign-off antenna |
+| Standard cells | about 37,000 (at most 74,000) | 66,699 at synthesis; cell area 788,354 um2 after the ECO | 64,961; 768,531 um2 | r21 sign-off size |
+| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r21 sign-off |
+| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the global-route, final and ECO databases | the same | r21 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 1,003 or 1,004 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r21 make check-final-floorplan, scan-sim, reset-sim |
+| Hold buffers | under 8% of cell area | 0.87% (727 buffers, 6,824 um2) | 0.43% | r21 make hold-area |
+| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 181.4 mW at tt on the workload (estimates) | 0.045%; 175.8 mW | r21 sign-off ir, power |
+| DRC, LVS, router rules | clean | clean | clean | r21 sign-off |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r21 sign-off rtl, equiv, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20 | 99.49%, 98.66%; 27 of 30 | r21 sign-off |
+| Bench runs | under 40 s together | 9.1 s (rtl_simulation_s, beside the ECO's other work) | 3.1 s | r21 sign-off bench |
+| Hand-off views read back | two copies placed; model against layout | both pass on r21's ECO database, the bad inputs fail | both pass | r21 make views-* |
+| CI on a clean clone, empty HOME | 20 minutes | 10 min 13 s on ee75dd6, beside two flow runs | 9 min 35 s on a83ff55 | .ci/run |
 
 ## Closed and open
 
@@ -116,36 +108,36 @@ reads (HOLD_SLACK_MARGIN, SKIP_BUFFER_REMOVAL) and the run settings are in
 each of those stamps; a comment added to the placement section leaves the
 place stamp as it was, and a changed SKIP_BUFFER_REMOVAL changes it.
 
+Closed since r21 (this stop): r21's ECO ran to its end and r21 is signed
+off as far as it goes (above), with port-register skew met (848c0ec) and
+hold met at every corner, the nine write-back pins that its first round
+left included. The cause of most of the detector's misses is shown: the
+clock tree (next list). The leaf balance and the graft-source twins are in
+the flow.
+
 Open, with figures in `signoff/pending` and causes in the records:
 
-- Setup at ss: -1.281 ns on 147 endpoints in r16, 97 of them on the banks'
-  read-add-write loop, which 68c25bb takes out of one cycle; the rest in the
-  correlator trees, the first-path magnitudes and the detector (up to
-  -0.555 ns). Met at tt and ff. No layout of the new RTL is signed off.
-- Slew and capacitance after r16's ECO: 362 pins over 0.5 ns at ss, 103 at
-  tt, 70 at ff, and 11 pins over their capacitance. The delay cells of the
-  ECO's hold step stood at SRAM origins and one buffer a net left long nets
-  slow; 6418df3 and f48df66 fix both for the next run.
-- Port-register skew 0.903 ns at ss: two bank read registers end scan
-  chains and were clocked ahead; 848c0ec keeps such registers on the median
-  clock for the next run.
-- The hand-off views and the own checks are of r16's ECO database, whose RTL
-  (4111e9a) is not the RTL at the head.
-- The layout of the RTL at the head: r19's timing-driven placement moved the
-  correlator into the hub (136 global route overflows, -3.540 ns before
-  repair). r21 places from r15's register plan without timing-driven mode
-  (flow 4df8d44, which f5edde4 repeats with PLACE_SEED_HOLD 0; held
-  registers, run r21h, made the repair slower); its resize stage takes 81
-  minutes where r15's took 43 s.
-- r21's routed misses and what they point to (record
-  `runs/r20_register_plan.rst`): setup -1.598 ns before the ECO in the
-  first-path magnitudes (35 endpoints), the detector's block sum and peak
-  (29) and rails (91), and the write-back sum (14), classified by
-  `scripts/setup_classes.tcl`; the cause, a placement by wirelength without
-  the timing-driven mode, is reasoned and not yet shown by a run. The ECO's
-  hold repair left 9 write-back registers (tap_sum_s8) without room for a
-  delay cell in its first round, since the read lead clocks the bank read
-  registers that start their short paths 0.76 ns ahead at ff.
+- Setup at ss: -1.590 ns on 272 endpoints in r21 (first-path magnitudes,
+  the detector's block sum, peak and rails, the write-back sum). Met at tt
+  and ff. Two causes are shown (record `runs/r22_leaf_balance.rst`):
+  - the registers' clock spread over 1.5 ns at ss (graft chains loading
+    one half of the tree, gated registers a gate delay behind), which the
+    leaf balance takes out at the tree stage (r22: -0.819 ns after the
+    global route's repair, against -1.013); r24 repeats r22 with clkbuf_2
+    pads, and no balanced tree is routed yet;
+  - crossings of the die that the tree stage's repair does not see with
+    placement parasitics (-0.113 ns there, -0.82 ns on the global routes):
+    y_positions, placed beside its sources 2 mm from the detector's rail
+    logic, and the first-path row select, whose tree runs 0.9 mm west to the
+    tap multiplexer and whose taps run back east. Moving such transport
+    registers to their loads before the tree (transport.tcl, run r23) gave
+    134 global-route overflows and 15% more wire, so it is off.
+- Slew and capacitance after r21's ECO: 291 pins over 0.5 ns at ss (from
+  1,247 before the ECO), not yet classified; one SRAM read-data pin
+  (u_dly1 dout1[28]) over its capacitance although its register stands 20 um
+  away.
+- Clock slew 153.0 ps at tt on one register that the builder hung on a
+  trunk net.
 - Design review finding 37 (the 218 write-back registers on the ungated
   clock, a matter of power, not of function) is open: moving them to the
   lane clock is an RTL change that needs a new layout.
@@ -169,7 +161,7 @@ Open, with figures in `signoff/pending` and causes in the records:
   table is gated by ACCUMULATE, and the next frame_begin clears it before the
   first block of that frame reaches S4. Mutant 26 is caught by
   +test=long_preamble, whose peaks lie past frame sample 2^19.
-- The cell count (64,961 in r16, 66,708 for the RTL at the head) stays above
+- The cell count (66,699 at synthesis in r21) stays above
   the planned 37,000, within the limit of 74,000; SRAM timing, power and IR
   are estimates on the typical-only model.
 
@@ -195,10 +187,10 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit a83ff55 with an empty HOME passed in 9 min
-35 s on a new machine, beside the ECO of run r21 (6 min 27 s on 254987f
-beside a global route): the sign-off groups on the sources ran beside the
-flow through global placement, which legalizes the global placement without
+`.ci/run` on a clean clone of commit ee75dd6 with an empty HOME passed in 10 min
+13 s, beside the global routes of runs r23 and r24 (9 min 35 s on a83ff55
+beside r21's ECO): the sign-off groups on the sources ran beside the flow
+through global placement, which legalizes the global placement without
 design repair.
 
 ## Layout of the repository
