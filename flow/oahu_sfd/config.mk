@@ -135,8 +135,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/clock_setup.tcl
 # loads' centroid lies more than TRANSPORT_REACH um away are moved to it
 # before the tree (transport.tcl). Empty turns it off. At 200 (run r23) it
 # moved 221 registers, their inputs and scan links grew, and the global
-# route ended with 134 overflows and 15% more wire than r22, so it is off.
-export TRANSPORT_REACH        =
+# route ended with 134 overflows and 15% more wire than r22. From r25 the
+# moved registers are relinked in their scan chains near their new places,
+# and only the groups that TRANSPORT_GROUPS (a regular expression) names
+# move: y_positions, behind which half of r24's failing endpoints lay.
+export TRANSPORT_REACH        = 200
+export TRANSPORT_GROUPS       = ^u_accumulator.y_positions
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 # One tree for registers, gates and SRAMs: without -no_insertion_delay the
 # builder gives gates and SRAMs a tree of their own and balances it with 86

@@ -101,14 +101,139 @@ proc transport::fanout {iterm {depth 0}} {
     return [list $loads $repeaters 0]
 }
 
-proc transport::place {reach} {
+# Scan links
+# scan.tcl stitched the chains by the registers' places at the placement, so
+# a moved register's scan input and output would cross the die with it (in
+# r23 the moved registers' links and inputs added 15% of wire). Each moved
+# register therefore leaves its place in its chain (its successor takes the
+# predecessor's output) and enters the same chain after the register of that
+# chain nearest its new place, so every chain keeps its length and the
+# report of scan.tcl stays true.
+proc transport::scan_source {inst} {
+    # The register or port whose output reaches SCD through repeaters
+    set scd [$inst findITerm SCD]
+    if {$scd eq "NULL" || [$scd getNet] eq "NULL"} {
+        return NULL
+    }
+    set net [$scd getNet]
+    for {set k 0} {$k < 12} {incr k} {
+        if {[llength [$net getBTerms]] > 0} {
+            return PORT
+        }
+        set drv NULL
+        foreach it [$net getITerms] {
+            if {[$it isOutputSignal]} {
+                set drv $it
+            }
+        }
+        if {$drv eq "NULL"} {
+            return NULL
+        }
+        set cell [$drv getInst]
+        if {[flop $cell]} {
+            return $cell
+        }
+        if {![repeater $cell]} {
+            return NULL
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc transport::relink {moves} {
+    variable block
+    # Successor of each scan flop, and the chain of each
+    set pred [dict create]
+    set succ [dict create]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match *sdfxtp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend flops $inst
+        set p [scan_source $inst]
+        dict set pred $inst $p
+        if {$p ne "NULL" && $p ne "PORT"} {
+            dict set succ $p $inst
+        }
+    }
+    set chain [dict create]
+    set index 0
+    foreach inst $flops {
+        if {[dict get $pred $inst] ne "PORT"} {
+            continue
+        }
+        set x $inst
+        while {$x ne ""} {
+            dict set chain $x $index
+            set x [expr {[dict exists $succ $x] ? [dict get $succ $x] : ""}]
+        }
+        incr index
+    }
+    set moving [dict create]
+    foreach m $moves {
+        dict set moving [lindex $m 0] 1
+    }
+    set relinked 0
+    set kept {}
+    foreach m $moves {
+        lassign $m inst cx cy
+        set p [dict get $pred $inst]
+        if {$p eq "NULL" || $p eq "PORT" || ![dict exists $succ $inst] || ![dict exists $chain $inst]} {
+            continue
+        }
+        set n [dict get $succ $inst]
+        # Out of its place: the successor takes the predecessor's output
+        [$n findITerm SCD] disconnect
+        [$n findITerm SCD] connect [[$p findITerm Q] getNet]
+        dict set pred $n $p
+        dict set succ $p $n
+        dict unset succ $inst
+        # Into the same chain after its register nearest the new place that
+        # has a successor and is not moving
+        set best {}
+        foreach f $flops {
+            if {[dict exists $moving $f] || ![dict exists $succ $f] || ![dict exists $chain $f]
+                    || [dict get $chain $f] != [dict get $chain $inst]} {
+                continue
+            }
+            lassign [$f getLocation] fx fy
+            set d [expr {abs($fx - $cx) + abs($fy - $cy)}]
+            if {$best eq "" || $d < [lindex $best 0]} {
+                set best [list $d $f]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 53 "transport: no place in the chain of [$inst getName]"
+        }
+        set f [lindex $best 1]
+        set g [dict get $succ $f]
+        [$inst findITerm SCD] disconnect
+        [$inst findITerm SCD] connect [[$f findITerm Q] getNet]
+        [$g findITerm SCD] disconnect
+        [$g findITerm SCD] connect [[$inst findITerm Q] getNet]
+        dict set pred $inst $f
+        dict set succ $f $inst
+        dict set pred $g $inst
+        dict set succ $inst $g
+        incr relinked
+        lappend kept $m
+    }
+    utl::info FLW 54 "transport: $relinked moved registers relinked in their scan chains"
+    return $kept
+}
+
+proc transport::place {reach {groups {}}} {
     variable block
     variable dbu
     set moved {}
-    set removable {}
     foreach inst [$block getInsts] {
         if {![flop $inst] || ![regexp {^u_(accumulator|correlator|delay|detector|first_path|frame_ctrl)\.} [$inst getName]]
                 || [string match *sync* [$inst getName]]} {
+            continue
+        }
+        if {$groups ne "" && ![regexp $groups [$inst getName]]} {
             continue
         }
         if {[$inst isFixed] || [source $inst] eq "NULL"} {
@@ -120,40 +245,78 @@ proc transport::place {reach} {
         }
         set sx 0.0
         set sy 0.0
+        set n 0
         foreach load $loads {
+            # The scan successor is not a load that the data serve
+            if {[flop $load] && [$load findITerm SCD] ne "NULL" && [[$load findITerm SCD] getNet] ne "NULL"
+                    && [lsearch -exact [lmap it [[[$load findITerm SCD] getNet] getITerms] { $it getInst }] $inst] >= 0} {
+                continue
+            }
             lassign [$load getLocation] x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
+            incr n
         }
-        set cx [expr {int($sx / [llength $loads])}]
-        set cy [expr {int($sy / [llength $loads])}]
+        if {$n == 0} {
+            continue
+        }
+        set cx [expr {int($sx / $n)}]
+        set cy [expr {int($sy / $n)}]
         lassign [$inst getLocation] fx fy
         if {abs($cx - $fx) + abs($cy - $fy) <= $reach * $dbu} {
             continue
         }
         lappend moved [list $inst $cx $cy [expr {(abs($cx - $fx) + abs($cy - $fy)) / double($dbu)}]]
+    }
+    set moved [relink $moved]
+    # Repeaters of the moved registers' output trees, after the relinking;
+    # a repeater left without loads is taken out here
+    set removable {}
+    foreach m $moved {
+        lassign [fanout [[lindex $m 0] findITerm Q]] loads repeaters port
         lappend removable {*}$repeaters
     }
-    # Buffers only (remove_buffers takes no inverter), and by exact name
+    set idle 0
     set names {}
     foreach r [lsort -unique $removable] {
+        set out [output $r]
+        set used 0
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            foreach it [[$out getNet] getITerms] {
+                if {$it ne $out && [$it isInputSignal]} {
+                    set used 1
+                }
+            }
+        }
+        if {!$used} {
+            foreach it [$r getITerms] {
+                if {[$it getNet] ne "NULL" && [[$it getMTerm] getSigType] eq "SIGNAL"} {
+                    $it disconnect
+                }
+            }
+            odb::dbInst_destroy $r
+            incr idle
+            continue
+        }
+        # Buffers only (remove_buffers takes no inverter), and by exact name
         if {[string match *__buf_* [[$r getMaster] getName]] && ![regexp {[][*?\\]} [$r getName]]} {
             lappend names [$r getName]
         }
     }
     set names [lsort -unique $names]
-    set groups [dict create]
+    set groups_moved [dict create]
     foreach m $moved {
         lassign $m inst cx cy distance
         $inst setLocation $cx $cy
         set group [regsub -all {\\?\[[0-9]+\\?\]} [regsub {\$_.*$} [$inst getName] {}] {}]
-        dict lappend groups $group $distance
+        dict lappend groups_moved $group $distance
     }
-    dict for {group distances} $groups {
+    dict for {group distances} $groups_moved {
         utl::info FLW 50 [format "transport: %-40s %4d registers moved %6.0f um on average" $group [llength $distances] \
             [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]]
     }
-    utl::info FLW 51 [format "transport: %d registers moved, %d repeaters of their output trees removed" [llength $moved] [llength $names]]
+    utl::info FLW 51 [format "transport: %d registers moved, %d repeaters of their output trees removed, %d left idle and deleted" \
+        [llength $moved] [llength $names] $idle]
     if {[llength $names] > 0} {
         set cells [get_cells $names]
         if {[llength $cells] != [llength $names]} {
