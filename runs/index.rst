@@ -312,6 +312,17 @@ crosses a macro is an estimate.
      - n/a
      - 66,708
      - n/a
+   * - r25 as r24, y_positions moved to its loads and relinked in its scan chains
+     - 55a8c13 (flow 1deb842)
+     - 1
+     - global route, 0 overflow
+     - -0.216 (after the tree's repair), -2.466 (global route, before its timing repair), -0.999 (after, 158 endpoints)
+     - -92.8 and -50.6 (endpoint TNS, global route before and after its repair)
+     - n/a
+     - 0
+     - n/a
+     - 66,708
+     - n/a
    * - r23 as r22, and transport registers moved to their loads before the tree
      - 55a8c13 (flow ee75dd6)
      - 1
@@ -329,4 +340,4 @@ r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
-r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24).
+r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25).

@@ -195,3 +195,46 @@ transport register group placed 2 mm from its loads. The next step is to
 move that group alone to its loads and stitch the scan chains again after
 the move, so that the registers' scan links do not cross the die, and to
 bring the first-path row select to the tap multiplexer.
+
+r25 y_positions at the detector, relinked in its scan chains
+============================================================
+
+Run r25 (flow 1deb842) is r24 with the transport moves limited to
+u_accumulator.y_positions (TRANSPORT_GROUPS) and each moved register
+relinked in its own scan chain after the chain's register nearest its new
+place, from the same placed database. The tree stage::
+
+  [INFO FLW-0054] transport: 95 moved registers relinked in their scan chains
+  [INFO FLW-0050] transport: u_accumulator.y_positions                  95 registers moved   1419 um on average
+  [INFO FLW-0051] transport: 95 registers moved, 505 repeaters of their output trees removed, 7 left idle and deleted
+  [INFO FLW-0048] balance: free leaf drivers after: 5.004 to 5.628, 5% 5.077, median 5.171, 95% 5.389
+
+Setup after the tree's repair is -0.216 ns on one endpoint
+(u_detector.reference_valid), with 337 hold buffers.
+
+.. list-table:: Global route, r24 against r25 (ss, global-route parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - r24
+     - r25
+   * - Overflow, wire length
+     - 0, 7,422,626 um
+     - 0, 7,722,549 um
+   * - Design repair
+     - 5,095 slew, 11 capacitance misses, 1,018 buffers, 897 s
+     - 4,945 slew, 16 capacitance misses, 1,264 buffers, 1,216 s
+   * - Setup before the timing repair
+     - -1.839 ns, 244 endpoints (-123.3 ns), worst u_first_path.a_mag[32]
+     - -2.466 ns, 202 endpoints (-92.8 ns), worst u_frame_ctrl.added_count[2]
+   * - Setup after it
+     - -0.848 ns, 196 endpoints (-71.5 ns)
+     - -0.999 ns, 158 endpoints (-50.6 ns), worst u_frame_ctrl.added_count[2]
+
+Moving y_positions took 38 endpoints and 21 ns of endpoint TNS off the list
+after the repair, but the worst endpoint is now in frame control
+(block_a to added_count, -0.799 ns on r24's second global route), 0.15 ns
+worse than r24's worst. Why that path worsened was not read before the end
+of this stop; the wire grew by 4%. The moves stay on in the flow (1deb842)
+as the configuration with the fewest failing endpoints, and the frame
+control path is the next item to read.

@@ -32,7 +32,12 @@ record `runs/r22_leaf_balance.rst`). On r21 the registers' clock spread over
 from r21's placed database, read +0.004 ns after the tree's repair (r21:
 -0.589) and -0.819 ns after the global route's repair (r21: -1.013). Its pads
 were clock delay cells off the approved clock list; run r24 repeats it with
-clkbuf_2 pads. No layout with the balanced tree is routed yet.
+clkbuf_2 pads: -0.003 ns after the tree's repair, and -0.848 ns on 196
+endpoints (endpoint TNS -71.5 ns) after the global route's repair, against
+r21's 288 endpoints and -115.6 ns. Run r25 also moves y_positions, a
+transport register group 2 mm from its loads, to the detector and relinks it
+in its scan chains: 158 endpoints and -50.6 ns, but -0.999 ns at worst in
+frame control. No layout with the balanced tree is routed yet.
 
 ## Targets and measured results
 
@@ -122,16 +127,21 @@ Open, with figures in `signoff/pending` and causes in the records:
   and ff. Two causes are shown (record `runs/r22_leaf_balance.rst`):
   - the registers' clock spread over 1.5 ns at ss (graft chains loading
     one half of the tree, gated registers a gate delay behind), which the
-    leaf balance takes out at the tree stage (r22: -0.819 ns after the
-    global route's repair, against -1.013); r24 repeats r22 with clkbuf_2
-    pads, and no balanced tree is routed yet;
+    leaf balance takes out at the tree stage (r24, clkbuf_2 pads: -0.848 ns
+    on 196 endpoints after the global route's repair, against -1.013 on
+    288); no balanced tree is routed yet, and the clock power of its 2,910
+    pads is not measured;
   - crossings of the die that the tree stage's repair does not see with
     placement parasitics (-0.113 ns there, -0.82 ns on the global routes):
     y_positions, placed beside its sources 2 mm from the detector's rail
     logic, and the first-path row select, whose tree runs 0.9 mm west to the
-    tap multiplexer and whose taps run back east. Moving such transport
-    registers to their loads before the tree (transport.tcl, run r23) gave
-    134 global-route overflows and 15% more wire, so it is off.
+    tap multiplexer and whose taps run back east. Moving every such
+    transport register to its loads before the tree (run r23) gave 134
+    global-route overflows and 15% more wire; moving y_positions alone,
+    relinked in its scan chains (run r25, on in the flow), took the failing
+    endpoints at global route from 196 to 158, while the worst went from
+    -0.848 to -0.999 ns in frame control (block_a to added_count), which is
+    not yet read.
 - Slew and capacitance after r21's ECO: 291 pins over 0.5 ns at ss (from
   1,247 before the ECO), not yet classified; one SRAM read-data pin
   (u_dly1 dout1[28]) over its capacitance although its register stands 20 um
