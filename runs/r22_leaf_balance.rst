@@ -234,7 +234,14 @@ Setup after the tree's repair is -0.216 ns on one endpoint
 Moving y_positions took 38 endpoints and 21 ns of endpoint TNS off the list
 after the repair, but the worst endpoint is now in frame control
 (block_a to added_count, -0.799 ns on r24's second global route), 0.15 ns
-worse than r24's worst. Why that path worsened was not read before the end
-of this stop; the wire grew by 4%. The moves stay on in the flow (1deb842)
-as the configuration with the fewest failing endpoints, and the frame
-control path is the next item to read.
+worse than r24's worst; the wire grew by 4%. A probe that routes r25's
+5_1_grt.odb again (-1.052 ns there) gives the path's geometry: block_a[1]
+at (2,722, 725) um feeds an adder and compare in frame control at x = 2,700
+to 2,960 um; the result crosses west to (1,806, 583), and its repeater tree
+then runs east and south to (2,385, 61) and back west along the south edge
+to (1,237, 42) before the logic at (1,213, 578) and added_count[2] at
+(746, 548): about 5 ns of repeaters, a detour round the south SRAM row.
+added_count stands 2 mm from the frame-control logic that computes its
+input. The moves stay on in the flow (1deb842) as the configuration with
+the fewest failing endpoints; added_count's place and that repeater tree
+are the next items.
