@@ -68,7 +68,7 @@ sign-off.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20 | 99.49%, 98.66%; 27 of 30 | r21 sign-off |
 | Bench runs | under 40 s together | 9.1 s (rtl_simulation_s, beside the ECO's other work) | 3.1 s | r21 sign-off bench |
 | Hand-off views read back | two copies placed; model against layout | both pass on r21's ECO database, the bad inputs fail | both pass | r21 make views-* |
-| CI on a clean clone, empty HOME | 20 minutes | 10 min 13 s on ee75dd6, beside two flow runs | 9 min 35 s on a83ff55 | .ci/run |
+| CI on a clean clone, empty HOME | 20 minutes | 5 min 54 s on fdf82b4 | 9 min 35 s on a83ff55 | .ci/run |
 
 ## Closed and open
 
@@ -197,11 +197,11 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit ee75dd6 with an empty HOME passed in 10 min
-13 s, beside the global routes of runs r23 and r24 (9 min 35 s on a83ff55
-beside r21's ECO): the sign-off groups on the sources ran beside the flow
-through global placement, which legalizes the global placement without
-design repair.
+`.ci/run` on a clean clone of commit fdf82b4 with an empty HOME passed in 5 min
+54 s (10 min 13 s on ee75dd6 beside the global routes of runs r23 and r24):
+the sign-off groups on the sources ran beside the flow through global
+placement, which legalizes the global placement without design repair.
+Only records have changed since fdf82b4.
 
 ## Layout of the repository
 
