@@ -113,8 +113,8 @@ reads (HOLD_SLACK_MARGIN, SKIP_BUFFER_REMOVAL) and the run settings are in
 each of those stamps; a comment added to the placement section leaves the
 place stamp as it was, and a changed SKIP_BUFFER_REMOVAL changes it.
 
-Closed since r21 (this stop): r21's ECO ran to its end and r21 is signed
-off as far as it goes (above), with port-register skew met (848c0ec) and
+Closed since r21 (this stop): r21's ECO ran to its end and r21 has a full
+sign-off run (above), with port-register skew met (848c0ec) and
 hold met at every corner, the nine write-back pins that its first round
 left included. The cause of most of the detector's misses is shown: the
 clock tree (next list). The leaf balance and the graft-source twins are in
@@ -140,14 +140,18 @@ Open, with figures in `signoff/pending` and causes in the records:
     global-route overflows and 15% more wire; moving y_positions alone,
     relinked in its scan chains (run r25, on in the flow), took the failing
     endpoints at global route from 196 to 158, while the worst went from
-    -0.848 to -0.999 ns in frame control (block_a to added_count), which is
-    not yet read.
+    -0.848 to -0.999 ns in frame control (block_a to added_count), whose
+    repeater tree detours round the south SRAM row to a register 2 mm from
+    the logic that feeds it.
 - Slew and capacitance after r21's ECO: 291 pins over 0.5 ns at ss (from
   1,247 before the ECO), not yet classified; one SRAM read-data pin
   (u_dly1 dout1[28]) over its capacitance although its register stands 20 um
   away.
 - Clock slew 153.0 ps at tt on one register that the builder hung on a
   trunk net.
+- Release 1.0: one `make signoff` from a clean checkout takes longer than a
+  working session (r21: about 7.5 h from synthesis to the sign-off, of it
+  81 min in the placement's resize stage and 3 h 13 min in the ECO).
 - Design review finding 37 (the 218 write-back registers on the ungated
   clock, a matter of power, not of function) is open: moving them to the
   lane clock is an RTL change that needs a new layout.
