@@ -273,7 +273,7 @@ The ECO (make eco, ECO_THREADS 4, detailed routing at 8) printed:
 The ECO's second round, on the extraction of its routed result, buffered
 181 slow nets and added 13 delay cells with no pin left, changed 333 nets,
 and routed them to no violation; its antenna rounds (21 violations in the
-first) were running when the session's time for runs ended, so the ECO did
+first) were running when the time set aside for runs ended, so the ECO did
 not finish.
 
 r21's ECO, run again to its end

@@ -113,7 +113,7 @@ reads (HOLD_SLACK_MARGIN, SKIP_BUFFER_REMOVAL) and the run settings are in
 each of those stamps; a comment added to the placement section leaves the
 place stamp as it was, and a changed SKIP_BUFFER_REMOVAL changes it.
 
-Closed since r21 (this stop): r21's ECO ran to its end and r21 has a full
+Closed since r21: r21's ECO ran to its end and r21 has a full
 sign-off run (above), with port-register skew met (848c0ec) and
 hold met at every corner, the nine write-back pins that its first round
 left included. The cause of most of the detector's misses is shown: the
@@ -150,7 +150,7 @@ Open, with figures in `signoff/pending` and causes in the records:
 - Clock slew 153.0 ps at tt on one register that the builder hung on a
   trunk net.
 - Release 1.0: one `make signoff` from a clean checkout takes longer than a
-  working session (r21: about 7.5 h from synthesis to the sign-off, of it
+  working day (r21: about 7.5 h from synthesis to the sign-off, of it
   81 min in the placement's resize stage and 3 h 13 min in the ECO).
 - Design review finding 37 (the 218 write-back registers on the ungated
   clock, a matter of power, not of function) is open: moving them to the
