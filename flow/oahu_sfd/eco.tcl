@@ -346,6 +346,46 @@ proc pin_centre {iterms} {
     list [expr {int($sx / [llength $iterms])}] [expr {int($sy / [llength $iterms])}]
 }
 
+# A weak driver gets a stronger twin of itself before any buffer. After r21's
+# ECO, 81 of the 111 nets still over the slew limit at ss (220 of 291 pins)
+# had a weak driver (sdfxtp_1, o21ai_0, xor2_1, a21oi_1; a fifth sdfxtp_4)
+# and a buf_8 of one of the two rounds on the net: the buffer's input
+# (6.9 fF at ss, four times a buf_2's) kept the driver's own slew over the
+# limit on a net that reaches its loads within 39 um (logic, median) or
+# 132 um (registers). The driver takes the next strength of its kind on the
+# approved list (_0 and _1 to _2, _2 to _4), which at least doubles its drive
+# and keeps the load it adds upstream small; the buffer is then a buf_8
+# behind a driver of strength 4 or more and a buf_4 behind a weaker one.
+proc stronger_master {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__([a-z0-9]+)_([0-9]+)$} $name -> base strength]} {
+        return ""
+    }
+    if {[regexp {^(clk|dlclkp|sdlclkp|dlygate|dlymetal|conb|diode|fill|tap|decap)} $base]} {
+        return ""
+    }
+    if {$strength >= 4} {
+        return ""
+    }
+    foreach want {2 4} {
+        if {$want <= $strength} {
+            continue
+        }
+        set candidate sky130_fd_sc_hd__${base}_$want
+        if {$candidate ni $::env(DONT_USE_CELLS) && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+            return $candidate
+        }
+    }
+    return ""
+}
+
+proc driver_strength {inst} {
+    if {[regexp {_([0-9]+)$} [[$inst getMaster] getName] -> strength]} {
+        return $strength
+    }
+    return 0
+}
+
 proc slow_nets {prefix report} {
     set_max_transition $::env(ECO_SLEW) [current_design]
     set check_file $::env(REPORTS_DIR)/$report
@@ -357,14 +397,21 @@ proc slow_nets {prefix report} {
         if {![string match "*(VIOLATED)*" $line]} {
             continue
         }
-        if {![regexp {^\s*(\S+)} $line -> name] || [set pin [get_pins -quiet $name]] eq ""} {
+        if {![regexp {^\s*(\S+)} $line -> name]} {
             continue
         }
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        if {[set pin [get_pins -quiet $name]] ne ""} {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+        } elseif {[set bterm [$::block findBTerm $name]] ne "NULL" && [$bterm getNet] ne "NULL"} {
+            # An output port, whose slew the report gives at the pin
+            set net [$bterm getNet]
+        } else {
             continue
         }
-        set net [$iterm getNet]
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
             continue
         }
@@ -375,21 +422,53 @@ proc slow_nets {prefix report} {
     }
     close $channel
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set weak_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
     set all 0
     set half 0
+    set upsized 0
+    set ports 0
     dict for {name driver} $slow {
         set net   [$driver getNet]
         set loads [clock_loads $net $driver]
+        set driver_inst [$driver getInst]
         if {[llength $loads] == 0} {
+            # An output port's net: a repeater half-way to the pin drives the
+            # port net, and the driver drives the repeater. After r21's ECO,
+            # 20 such nets were over the limit (ts_record, whose registers
+            # and output buffers stand 540 to 950 um north of their pins on
+            # the south edge); this step had left every port net out.
+            set bterms [$net getBTerms]
+            if {[llength $bterms] != 1} {
+                continue
+            }
+            set box [[lindex $bterms 0] getBBox]
+            set px [expr {([$box xMin] + [$box xMax]) / 2}]
+            set py [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [pin_xy $driver] ax ay
+            set index [expr {$all + $half + $ports + 1}]
+            set buffer [odb::dbInst_create $::block $master "${prefix}_$index"]
+            set in [odb::dbNet_create $::block "${prefix}_${index}_net"]
+            $driver disconnect
+            $driver connect $in
+            [$buffer findITerm A] connect $in
+            [$buffer findITerm X] connect $net
+            $buffer setLocation [expr {($ax + $px) / 2}] [expr {($ay + $py) / 2}]
+            $buffer setPlacementStatus PLACED
+            incr ports
             continue
+        }
+        set stronger [stronger_master $driver_inst]
+        if {$stronger ne "" && [$driver_inst swapMaster [[ord::get_db] findMaster $stronger]]} {
+            incr upsized
         }
         set xs [lsort -integer [lmap load $loads { lindex [pin_xy $load] 0 }]]
         set ys [lsort -integer [lmap load $loads { lindex [pin_xy $load] 1 }]]
         set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
         lassign [pin_xy $driver] ax ay
         lassign [pin_centre $loads] cx cy
-        set index [expr {$all + $half + 1}]
-        set buffer [odb::dbInst_create $::block $master "${prefix}_$index"]
+        set index [expr {$all + $half + $ports + 1}]
+        set buffer_master [expr {[driver_strength $driver_inst] >= 4 ? $master : $weak_master}]
+        set buffer [odb::dbInst_create $::block $buffer_master "${prefix}_$index"]
         set out [odb::dbNet_create $::block "${prefix}_${index}_net"]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $out
@@ -410,8 +489,8 @@ proc slow_nets {prefix report} {
         }
         $buffer setPlacementStatus PLACED
     }
-    puts "eco slow signal nets ($prefix): [dict size $slow], $all buffers for every load, $half for the far half"
-    return [expr {$all + $half}]
+    puts "eco slow signal nets ($prefix): [dict size $slow], $upsized drivers resized, $all buffers for every load, $half for the far half, $ports half-way to an output pin"
+    return [expr {$all + $half + $ports}]
 }
 
 set slow_round1 [slow_nets eco_slew eco_slew_violators.rpt]
