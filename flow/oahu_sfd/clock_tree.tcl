@@ -835,12 +835,21 @@ proc clock_tree::register_pin {iterm} {
     return [expr {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
+# Every tree buffer (the builder's clkbuf_*, the graft chains' clk_graft_*)
+# whose net drives both registers and other clock cells gives its registers
+# a twin of their own, which the balance below then pads like any leaf. A
+# leaf's twin stands at the leaf; a trunk buffer's twin stands at its
+# registers, since they may lie far from it: on r21, u_bridge.staged_bundle[192]
+# hung on a trunk net that drove four leaf buffers 240 to 280 um away and read
+# 153 ps of clock slew at tt. r25's tree still had two such nets
+# (clkbuf_7_10_0_clk_sample with one register, clk_graft_25_3_2 with two).
 proc clock_tree::split_mixed {} {
     variable block
     variable buffer
     set split 0
+    set trunks 0
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} {
+        if {![string match clk* [$inst getName]] || ![string match *clkbuf* [[$inst getMaster] getName]]} {
             continue
         }
         set output [$inst findITerm X]
@@ -870,12 +879,17 @@ proc clock_tree::split_mixed {} {
             $load disconnect
             $load connect $out
         }
-        lassign [$inst getLocation] x y
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lassign [$inst getLocation] x y
+        } else {
+            lassign [centre $regs] cx cy x y
+            incr trunks
+        }
         $twin setLocation $x $y
         $twin setPlacementStatus PLACED
         incr split
     }
-    utl::info FLW 45 "leaves with both registers and gates: $split, their registers moved to a twin leaf"
+    utl::info FLW 45 "tree buffers with both registers and clock cells: $split ($trunks above the leaves), their registers moved to a twin"
     return $split
 }
 
