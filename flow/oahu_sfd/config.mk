@@ -177,6 +177,11 @@ export BALANCE_TOLERANCE      = 0.10
 
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route.tcl
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 50 -allow_congestion -verbose
+# Repeater chains that the repair on the global routes strung along a detour
+# keep one repeater per STRAIGHTEN_SPACING um of the shortest path round the
+# SRAMs (straighten.tcl); the repair itself spaced wire buffers up to about
+# 600 um apart on r25.
+export STRAIGHTEN_SPACING           = 500
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antenna.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Design and timing repair on the global routes' parasitics, which carry the

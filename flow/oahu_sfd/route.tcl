@@ -44,6 +44,23 @@ if {[info commands repair_timing_helper] ne "" && [info commands orfs_repair_tim
     }
 }
 
+# Looping repeater chains laid straight after the design repair
+# (straighten.tcl). The stock script routes the changed nets incrementally
+# after the repair, and so after this step too.
+if {[info commands repair_design_helper] ne "" && [info commands orfs_repair_design_helper] eq ""} {
+    rename repair_design_helper orfs_repair_design_helper
+    proc repair_design_helper {args} {
+        orfs_repair_design_helper {*}$args
+        source $::env(FLOW_DIR)/straighten.tcl
+        global_route -start_incremental
+        if {[straighten::run $::env(STRAIGHTEN_SPACING)] > 0} {
+            detailed_placement
+        }
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+}
+
 # Clock nets without non-default rules
 # The tree's double-spaced rules leave the global router disabling them one net
 # at a time, fifty iterations each, in the hub's congested channels.
