@@ -94,7 +94,7 @@ $(eval $(call stage-inputs,floorplan,cat flow/oahu_sfd/outline.tcl flow/oahu_sfd
 $(eval $(call stage-inputs,place,cat flow/oahu_sfd/sram_pins.tcl flow/oahu_sfd/sram_release.tcl flow/oahu_sfd/sram_buffers.tcl flow/oahu_sfd/pins.tcl flow/oahu_sfd/scan.tcl flow/oahu_sfd/place.tcl \
     flow/oahu_sfd/place_seed.tcl flow/oahu_sfd/place_plan.txt flow/oahu_sfd/setup.tcl; \
     $(call settings,Placement|Repair|Run); echo $(PLACE_DENSITY)))
-$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock_setup.tcl flow/oahu_sfd/transport.tcl flow/oahu_sfd/clock_tree.tcl flow/oahu_sfd/clock.tcl; $(call settings,Clock tree and repair|Repair|Run)))
+$(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock_setup.tcl flow/oahu_sfd/transport.tcl flow/oahu_sfd/clock_tree.tcl flow/oahu_sfd/clock.tcl flow/oahu_sfd/hold_local.tcl; $(call settings,Clock tree and repair|Repair|Run)))
 $(eval $(call stage-inputs,groute,cat flow/oahu_sfd/route.tcl flow/oahu_sfd/straighten.tcl flow/oahu_sfd/clock_tree.tcl flow/oahu_sfd/antenna.tcl; $(call settings,Routing|Repair|Run)))
 $(eval $(call stage-inputs,route,$(call settings,Routing|Run)))
 $(eval $(call stage-inputs,finish,$(call settings,Finish|Run)))

@@ -20,5 +20,9 @@ if {[info exists ::env(BALANCE_QUANTILE)] && $::env(BALANCE_QUANTILE) ne ""} {
 estimate_parasitics -placement
 report_clock_skew -setup
 
+# Hold at the pins that need it first (hold_local.tcl), then the stage's repair
+source $::env(FLOW_DIR)/hold_local.tcl
+hold_local::fix $::env(HOLD_SLACK_MARGIN) $::env(HOLD_LOCAL_SETUP_RESERVE)
+
 repair_timing_helper
 detailed_placement

@@ -170,6 +170,10 @@ export WRITE_LAG              = 0.0
 # arrivals get clkbuf_2 stages ahead of them. Empty turns it off.
 export BALANCE_QUANTILE       = 0.75
 export BALANCE_TOLERANCE      = 0.10
+# Hold cells go to the pins that need them where the pin's setup slack on
+# placement parasitics exceeds a dlygate4sd3_1's delay at ss (1.1 ns) by this
+# reserve for the routes (hold_local.tcl)
+export HOLD_LOCAL_SETUP_RESERVE = 1.0
 
 # ============================================================================
 # Routing
