@@ -312,14 +312,69 @@ crosses a macro is an estimate.
      - n/a
      - 66,708
      - n/a
-   * - r25 as r24, y_positions moved to its loads and relinked in its scan chains
+   * - r25 as r24, y_positions moved to its loads and relinked in its scan chains; routed, ECO (eco.tcl of 8d487e1), sign-off
      - 55a8c13 (flow 1deb842)
      - 1
+     - sign-off, SIGNOFF OPEN (ECO database)
+     - -1.646 at sign-off (190 of 16,940 endpoints); -0.216 after the tree's repair, -2.466 and -0.999 at global route before and after its repair (158 endpoints)
+     - -87.7 at sign-off; -92.8 and -50.6 (endpoint TNS, global route)
+     - +0.055 (ff)
+     - 0
+     - 0
+     - 66,699
+     - 807,807
+   * - r26 as r25, global_route -critical_nets_percentage 10
+     - 55a8c13 (flow 1deb842 and the flag)
+     - 1
+     - global route only (stopped in the design repair)
+     - identical route to r25's (7,722,549 um)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 66,708
+     - n/a
+   * - r27 as r25, registers on trunk buffers moved to twins
+     - 55a8c13 (flow 827ba9b)
+     - 1
      - global route, 0 overflow
-     - -0.216 (after the tree's repair), -2.466 (global route, before its timing repair), -0.999 (after, 158 endpoints)
-     - -92.8 and -50.6 (endpoint TNS, global route before and after its repair)
+     - -0.120 (after the tree's repair), -1.776 (global route, before its timing repair), -0.727 (after, 144 endpoints)
+     - -88.3 and -43.0 (endpoint TNS, global route before and after its repair)
      - n/a
      - 0
+     - n/a
+     - 66,708
+     - n/a
+   * - r28 as r27, looping repeater chains laid straight after the global route's design repair
+     - 55a8c13 (flow 1aa8239)
+     - 1
+     - global route, 0 overflow
+     - -0.120 (after the tree's repair), -1.760 (global route, before its timing repair), -0.825 (after, 147 endpoints)
+     - -90.1 and -46.5 (endpoint TNS, global route before and after its repair)
+     - n/a
+     - 0
+     - n/a
+     - 66,708
+     - n/a
+   * - r30 as r28, hold delay cells at the pins before the tree stage's repair
+     - 55a8c13 (flow 2b5f450)
+     - 1
+     - global route, 0 overflow
+     - -0.120 (after the tree's repair), -1.650 (global route, before its timing repair), -0.764 (after, 138 endpoints)
+     - -87.6 and -43.2 (endpoint TNS, global route before and after its repair)
+     - n/a
+     - 0
+     - n/a
+     - 66,708
+     - n/a
+   * - r32 as r30, leaves with port registers left out of the balance (dropped)
+     - 55a8c13 (flow 2b5f450 and the change)
+     - 1
+     - clock tree (stopped in the global route)
+     - port registers within 0.404 ns of their mean at the tree stage (r30: 0.097)
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - 66,708
      - n/a
@@ -340,4 +395,5 @@ r04_placement.rst, r05_product_split.rst, r06_placement.rst,
 r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
-r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25).
+r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
+r25_routed.rst (r25 routed and signed off, r26 to r31).

@@ -11,64 +11,58 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd after the ECO, run r21](runs/r21_routed.png)
+![Routed oahu_sfd after the ECO, run r25](runs/r25_routed.png)
 
 The block is **not signed off**, and release 1.0 is not made. The latest
-sign-off of a whole routed database is run r21 (record
-`runs/r20_register_plan.rst`): the RTL at the head (55a8c13, a comment
-change after the frozen 68c25bb), placed from a plan of r15's register
-places by wirelength (flow 4df8d44), routed, and repaired by `make eco`.
-`signoff run --record`, both modes, three corners: **SIGNOFF FAIL**, 26
-groups pass; slack, clocks and electrical are open (rows in
-`signoff/pending`), and record failed only because the run carried a
-pending row for it under which nothing failed; that row is not kept. Every
-own check passes on the same database, and each bad variant fails. The
-figures below are r21's unless a row says otherwise; r16 is the layout of
-the earlier RTL, for comparison.
+sign-off of a whole routed database is run r25 (record
+`runs/r25_routed.rst`): the RTL at the head (55a8c13, a comment change
+after the frozen 68c25bb), r21's placement from a plan of r15's register
+places (flow 4df8d44), the clock tree balanced at its leaves and
+y_positions moved to the detector (flow 1deb842), routed, and repaired by
+`make eco` with the ECO script of 8d487e1. `signoff run --record`, both
+modes, three corners: **SIGNOFF OPEN**, 26 groups pass; slack, clocks and
+electrical are open, each on its row in `signoff/pending`. Every own check
+passes on the same database, and each bad variant fails. The figures below
+are r25's unless a row says otherwise; r21 is the previous sign-off.
 
-Since r21 the flow balances the clock tree at its leaves (d596472, 1340d5f;
-record `runs/r22_leaf_balance.rst`). On r21 the registers' clock spread over
-1.5 ns at ss, which cost the detector's worst paths about 1.5 ns. Run r22,
-from r21's placed database, read +0.004 ns after the tree's repair (r21:
--0.589) and -0.819 ns after the global route's repair (r21: -1.013). Its pads
-were clock delay cells off the approved clock list; run r24 repeats it with
-clkbuf_2 pads: -0.003 ns after the tree's repair, and -0.848 ns on 196
-endpoints (endpoint TNS -71.5 ns) after the global route's repair, against
-r21's 288 endpoints and -115.6 ns. Run r25 also moves y_positions, a
-transport register group 2 mm from its loads, to the detector and relinks it
-in its scan chains: 158 endpoints and -50.6 ns, but -0.999 ns at worst in
-frame control. No layout with the balanced tree is routed yet.
+Since r25 the flow gives registers on trunk clock buffers a twin of their
+own (827ba9b), lays looping repeater chains straight after the global
+route's design repair (1aa8239), and puts hold delay cells at the pins that
+need them before the tree stage's repair (2b5f450). These ran from r21's
+placement to the global route only (runs r27, r28 and r30): r30 read
+-0.764 ns on 138 endpoints after the global route's repair, against r25's
+-0.999 ns on 158. No layout with them is routed yet.
 
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
-derate, so such figures are estimates. r21 ran its ECO and sign-off in a
-clone of 4df8d44; r16 (RTL 4111e9a, ECO of a5c28c6) is the previous
-sign-off.
+derate, so such figures are estimates. r25 ran its route, ECO and sign-off
+in a clone of 1deb842 with eco.tcl of 8d487e1; r21 (flow 4df8d44) is the
+previous sign-off.
 
-| Target | Specification | r21 measured | r16 | Run, commit |
+| Target | Specification | r25 measured | r21 | Run, commit |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 | the same | bench workload, r21 sign-off |
-| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -1.590 ns, 272 of 16,893 endpoints, TNS -104.2 ns (estimate); +3.550 at tt, +4.125 at ff | -1.281 ns, 147 endpoints | r21 sign-off |
-| Setup, shift mode | WNS >= 0 | +8.322 ns at ss | +6.443 ns | r21 sign-off |
-| Hold at ss, tt and ff | WNS >= 0 | +0.242, +0.095, +0.049 ns | +0.237, +0.078, +0.046 ns | r21 sign-off |
-| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | 0.419 ns | 0.903 ns at ss | r21 sign-off clocks |
-| Clock slew at tt | 150 ps on register and SRAM clock pins | 153.0 ps on one pin, a register on a trunk net | 111.8 ps | r21 sign-off clocks |
-| Slew and capacitance | 0.5 ns and Liberty | 291 pins over 0.5 ns at ss, none at tt or ff; one SRAM read-data pin over its capacitance at every corner (31.48 fF at ss against 27.56) | 362 at ss, 103 at tt, 70 at ff; 11 pins over | r21 sign-off electrical |
-| Antennas | clean | clean | clean | r21 sign-off antenna |
-| Standard cells | about 37,000 (at most 74,000) | 66,699 at synthesis; cell area 788,354 um2 after the ECO | 64,961; 768,531 um2 | r21 sign-off size |
-| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r21 sign-off |
-| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the global-route, final and ECO databases | the same | r21 make check-netlists |
-| Scan, reset | 8 chains shifted; no control output unknown | 1,003 or 1,004 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r21 make check-final-floorplan, scan-sim, reset-sim |
-| Hold buffers | under 8% of cell area | 0.87% (727 buffers, 6,824 um2) | 0.43% | r21 make hold-area |
-| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 181.4 mW at tt on the workload (estimates) | 0.045%; 175.8 mW | r21 sign-off ir, power |
-| DRC, LVS, router rules | clean | clean | clean | r21 sign-off |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r21 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20 | 99.49%, 98.66%; 27 of 30 | r21 sign-off |
-| Bench runs | under 40 s together | 9.1 s (rtl_simulation_s, beside the ECO's other work) | 3.1 s | r21 sign-off bench |
-| Hand-off views read back | two copies placed; model against layout | both pass on r21's ECO database, the bad inputs fail | both pass | r21 make views-* |
-| CI on a clean clone, empty HOME | 20 minutes | 5 min 54 s on fdf82b4 | 9 min 35 s on a83ff55 | .ci/run |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 | the same | bench workload, r25 sign-off |
+| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -1.646 ns, 190 of 16,940 endpoints, TNS -87.7 ns (estimate); +3.551 at tt, +4.263 at ff | -1.590 ns, 272 endpoints, TNS -104.2 ns | r25 sign-off |
+| Setup, shift mode | WNS >= 0 | +8.352 ns at ss | +8.322 ns | r25 sign-off |
+| Hold at ss, tt and ff | WNS >= 0 | +0.277, +0.104, +0.055 ns | +0.242, +0.095, +0.049 ns | r25 sign-off |
+| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | clk_sample 0.501 ns at ss, one of 140 registers over; hclk 0.117 ns | 0.419 ns | r25 sign-off clocks |
+| Clock slew at tt | 150 ps on register and SRAM clock pins | 122.6 ps | 153.0 ps on one pin | r25 sign-off clocks |
+| Slew and capacitance | 0.5 ns and Liberty | 121 pins over 0.5 ns at ss, none at tt or ff; one SRAM read-data pin over its capacitance at ss (28.26 fF against 27.56) | 291 at ss; one SRAM pin at every corner | r25 sign-off electrical |
+| Antennas | clean | clean | clean | r25 sign-off antenna |
+| Standard cells | about 37,000 (at most 74,000) | 66,699 at synthesis; cell area 807,807 um2 after the ECO | 66,699; 788,354 um2 | r25 sign-off size |
+| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r25 sign-off |
+| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the global-route, final and ECO databases | the same | r25 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 1,003 or 1,004 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r25 make check-final-floorplan, scan-sim, reset-sim |
+| Hold buffers | under 8% of cell area | 0.40% (345 buffers, 3,237 um2) | 0.87% | r25 make hold-area |
+| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 192.2 mW at tt on the workload, 43.1 mW of it clock (estimates) | 0.045%; 181.4 mW, 33.1 mW clock | r25 sign-off ir, power |
+| DRC, LVS, router rules | clean | clean | clean | r25 sign-off |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r25 sign-off rtl, equiv, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20 | the same | r25 sign-off |
+| Bench runs | under 40 s together | 6.7 s (rtl_simulation_s) | 9.1 s | r25 sign-off bench |
+| Hand-off views read back | two copies placed; model against layout | both pass on r25's ECO database (model within 0.013 ns of the layout), the bad inputs fail | both pass | r25 make views-* |
+| CI on a clean clone, empty HOME | 20 minutes | CI_FIGURE | 5 min 54 s on fdf82b4 | .ci/run |
 
 ## Closed and open
 
@@ -113,45 +107,50 @@ reads (HOLD_SLACK_MARGIN, SKIP_BUFFER_REMOVAL) and the run settings are in
 each of those stamps; a comment added to the placement section leaves the
 place stamp as it was, and a changed SKIP_BUFFER_REMOVAL changes it.
 
-Closed since r21: r21's ECO ran to its end and r21 has a full
-sign-off run (above), with port-register skew met (848c0ec) and
-hold met at every corner, the nine write-back pins that its first round
-left included. The cause of most of the detector's misses is shown: the
-clock tree (next list). The leaf balance and the graft-source twins are in
-the flow.
+Closed since r21: r21's ECO ran to its end and r21 has a full sign-off
+run, with port-register skew (848c0ec) and hold met. The leaf balance and
+the graft-source twins are in the flow, and r25 is its first routed and
+signed-off layout: the clock slew miss is gone (122.6 ps at tt), and the
+clock power at tt rose from 33.1 mW (r21) to 43.1 mW with the balanced
+tree and its 2,649 clkbuf_2 pads. r21's 291 slew pins are classified (81 nets behind a weak driver
+with an ECO buf_8 on the net, 20 output port nets that the ECO left out)
+and the ECO's slow-net step fixed at that cause (8d487e1): r25 ends with 121
+pins, none behind a weak driver and none on a port net, and its ECO took
+1 h 44 min against r21's 3 h 13 min. The cause of r21's SRAM pin over its
+capacitance is shown (its routed net detoured 82 um along the macro's
+edge). Record `runs/r25_routed.rst`.
 
 Open, with figures in `signoff/pending` and causes in the records:
 
-- Setup at ss: -1.590 ns on 272 endpoints in r21 (first-path magnitudes,
-  the detector's block sum, peak and rails, the write-back sum). Met at tt
-  and ff. Two causes are shown (record `runs/r22_leaf_balance.rst`):
-  - the registers' clock spread over 1.5 ns at ss (graft chains loading
-    one half of the tree, gated registers a gate delay behind), which the
-    leaf balance takes out at the tree stage (r24, clkbuf_2 pads: -0.848 ns
-    on 196 endpoints after the global route's repair, against -1.013 on
-    288); no balanced tree is routed yet, and the clock power of its 2,910
-    pads is not measured;
-  - crossings of the die that the tree stage's repair does not see with
-    placement parasitics (-0.113 ns there, -0.82 ns on the global routes):
-    y_positions, placed beside its sources 2 mm from the detector's rail
-    logic, and the first-path row select, whose tree runs 0.9 mm west to the
-    tap multiplexer and whose taps run back east. Moving every such
-    transport register to its loads before the tree (run r23) gave 134
-    global-route overflows and 15% more wire; moving y_positions alone,
-    relinked in its scan chains (run r25, on in the flow), took the failing
-    endpoints at global route from 196 to 158, while the worst went from
-    -0.848 to -0.999 ns in frame control (block_a to added_count), whose
-    repeater tree detours round the south SRAM row to a register 2 mm from
-    the logic that feeds it.
-- Slew and capacitance after r21's ECO: 291 pins over 0.5 ns at ss (from
-  1,247 before the ECO), not yet classified; one SRAM read-data pin
-  (u_dly1 dout1[28]) over its capacitance although its register stands 20 um
-  away.
-- Clock slew 153.0 ps at tt on one register that the builder hung on a
-  trunk net.
-- Release 1.0: one `make signoff` from a clean checkout takes longer than a
-  working day (r21: about 7.5 h from synthesis to the sign-off, of it
-  81 min in the placement's resize stage and 3 h 13 min in the ECO).
+- Setup at ss: -1.646 ns on 190 endpoints in r25 (r21: -1.590 ns on 272).
+  Met at tt and ff. The classes after the global route (record
+  `runs/r25_routed.rst`) are crossings of the die inside a cycle that
+  holds logic: the CIR taps from the bank read registers to the
+  detector's rails and magnitudes, in the cycle of their multiply; the
+  first-path row select, one compare that drives 192 multiplexer inputs
+  along the bank rows, and the taps coming back; frame control's shared
+  compare, a 2.4 mm round trip; and the write-back sum. Their fixes belong
+  to the RTL (a register where the taps leave the banks, the select
+  registered beside the banks, the compare computed where each user sits)
+  or to the placement of frame control's registers. The ECO's slew repair
+  took r25 from -1.449 ns on 124 endpoints to -1.646 ns on 190, and the
+  ECO repairs no setup beyond 100 failing endpoints.
+- Slew: 121 pins over 0.5 ns at ss in r25, on 30 nets with strong drivers
+  (one net with 44 antenna diodes, long register and repeater nets).
+  Capacitance: one SRAM read-data pin (u_dly0 dout1[7], 28.26 fF against
+  27.56), whose net carries 12 antenna diodes, since the SRAM's LEF gives
+  its output pins no diffusion area.
+- Port-register skew: 0.501 ns at ss on clk_sample in r25, against 0.5:
+  u_accumulator.write_address_s7[0][17], the end of a scan chain, behind a
+  seven-stage graft chain that the ECO's clock step lengthened by one
+  repeater. At the tree stage it stood within 0.09 ns of the port
+  registers' mean (placement parasitics). Leaving the port registers'
+  leaves out of the balance (run r32, stopped after the tree) spread the
+  port registers over 0.40 ns there, and was dropped.
+- Release 1.0: one `make signoff` from a clean checkout takes about
+  5.5 h on r25's figures (81 min in the placement's resize stage, 32 min
+  global route, 51 min detailed route, 1 h 44 min ECO, 29 min sign-off;
+  r21 took about 7.5 h); the release run has not been made.
 - Design review finding 37 (the 218 write-back registers on the ungated
   clock, a matter of power, not of function) is open: moving them to the
   lane clock is an RTL change that needs a new layout.
@@ -175,7 +174,7 @@ Open, with figures in `signoff/pending` and causes in the records:
   table is gated by ACCUMULATE, and the next frame_begin clears it before the
   first block of that frame reaches S4. Mutant 26 is caught by
   +test=long_preamble, whose peaks lie past frame sample 2^19.
-- The cell count (66,699 at synthesis in r21) stays above
+- The cell count (66,699 at synthesis in r21 and r25) stays above
   the planned 37,000, within the limit of 74,000; SRAM timing, power and IR
   are estimates on the typical-only model.
 
