@@ -62,7 +62,7 @@ previous sign-off.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20 | the same | r25 sign-off |
 | Bench runs | under 40 s together | 6.7 s (rtl_simulation_s) | 9.1 s | r25 sign-off bench |
 | Hand-off views read back | two copies placed; model against layout | both pass on r25's ECO database (model within 0.013 ns of the layout), the bad inputs fail | both pass | r25 make views-* |
-| CI on a clean clone, empty HOME | 20 minutes | CI_FIGURE | 5 min 54 s on fdf82b4 | .ci/run |
+| CI on a clean clone, empty HOME | 20 minutes | 6 min 22 s on e095512 | 5 min 54 s on fdf82b4 | .ci/run |
 
 ## Closed and open
 
@@ -200,11 +200,10 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit fdf82b4 with an empty HOME passed in 5 min
-54 s (10 min 13 s on ee75dd6 beside the global routes of runs r23 and r24):
-the sign-off groups on the sources ran beside the flow through global
-placement, which legalizes the global placement without design repair.
-Only records have changed since fdf82b4.
+`.ci/run` on a clean clone of commit e095512 with an empty HOME passed in 6 min
+22 s, beside a global route of run r31: the sign-off groups on the sources
+ran beside the flow through global placement, which legalizes the global
+placement without design repair. Only records have changed since e095512.
 
 ## Layout of the repository
 
