@@ -367,6 +367,17 @@ crosses a macro is an estimate.
      - n/a
      - 66,708
      - n/a
+   * - r31 as r30 with READ_LEAD 2.0 (not kept)
+     - 55a8c13 (flow 2b5f450 and the setting)
+     - 1
+     - global route, stopped after its timing repair
+     - -0.247 (after the tree's repair), -2.033 (global route, before its timing repair), -1.151 (after, 175 endpoints)
+     - -85.7 and -45.9 (endpoint TNS, global route before and after its repair)
+     - n/a
+     - n/a
+     - n/a
+     - 66,708
+     - n/a
    * - r32 as r30, leaves with port registers left out of the balance (dropped)
      - 55a8c13 (flow 2b5f450 and the change)
      - 1

@@ -1,10 +1,11 @@
-==========================================================================
+=================================================================
 r25 routed and signed off; the ECO's slow nets; trials r26 to r32
-================================================================
+=================================================================
 
 Runs r26 to r32 start from r21's placed database (flow 4df8d44, RTL 55a8c13)
-and run the clock-tree and global-route stages only; r25 also goes through
-detailed routing, the ECO and sign-off. Timing is at ss_100C_1v60. Figures
+and run the clock-tree and global-route stages only (r32 the tree stage);
+r25 also goes through detailed routing, the ECO and sign-off. Timing is at
+ss_100C_1v60. Figures
 across an SRAM rest on the typical-only macro model with a 10% derate and are
 estimates.
 
@@ -14,7 +15,7 @@ r25 routed
 r25 is the flow of 1deb842 (leaf balance with clkbuf_2 pads, y_positions
 moved to the detector) with the ECO script of 8d487e1 (next section).
 
-- Detailed routing: 51 min on 12 threads, three passes with antenna repair,
+- Detailed routing: 51 min on 12 threads, four passes (three after antenna repair),
   clean; 6,366,443 um of wire and 670,838 vias.
 - The ECO's base extraction of the routed database (its log, 5_eco.log):
   setup -1.449 ns on 124 endpoints, endpoint TNS -52.3 ns (r21: -1.598 ns,
@@ -108,7 +109,7 @@ LEF gives its output pins no diffusion area, so the antenna repair treats
 the read-data nets as undriven.
 
 The ECO's slow nets (8d487e1)
-============================
+=============================
 
 r21's sign-off left 291 pins over the 0.5 ns slew limit at ss. A probe
 (the routed database and sign-off's max_slew report) put each pin on its
@@ -250,6 +251,14 @@ margin whose setup slack leaves room for it plus 1.0 ns, before the stage's
 repair: r30 placed 332 such cells in two rounds, left 33 pins to the
 repair, which added 36 hold buffers (r28: 344), and 11 hold cells take a
 whole register output (none on the read registers).
+
+r31: READ_LEAD 2.0 in place of 1.5, on r30's flow. The tree stage's
+balance aimed the read registers 2.0 ns ahead, and the hold step at the
+pins placed 425 cells and left 62 pins to the repair. At global route the
+worst path turned to the delay buffers' SRAM read path: -2.033 ns on 216
+endpoints before the timing repair and -1.151 ns on 175 after it (worst
+u_delay.y_delayed[43]), against r30's -0.764 ns on 138. The lead stays at
+1.5 ns; r31 was stopped after the global route's timing repair.
 
 r32 (stopped after the tree stage): r25's one port register over the skew
 limit at sign-off, u_accumulator.write_address_s7[0][17], stood 0.045 ns
