@@ -359,12 +359,12 @@ crosses a macro is an estimate.
    * - r30 as r28, hold delay cells at the pins before the tree stage's repair
      - 55a8c13 (flow 2b5f450)
      - 1
-     - global route, 0 overflow
-     - -0.120 (after the tree's repair), -1.650 (global route, before its timing repair), -0.764 (after, 138 endpoints)
-     - -87.6 and -43.2 (endpoint TNS, global route before and after its repair)
-     - n/a
+     - detailed route (ECO not finished)
+     - -0.120 (after the tree's repair), -1.650 and -0.764 at global route before and after its repair (138 endpoints), -1.352 on the routed database's extraction (120 endpoints)
+     - -87.6 and -43.2 (endpoint TNS, global route), -46.2 (routed)
+     - +0.028 (ff, routed)
      - 0
-     - n/a
+     - 0
      - 66,708
      - n/a
    * - r31 as r30 with READ_LEAD 2.0 (not kept)

@@ -252,6 +252,14 @@ repair: r30 placed 332 such cells in two rounds, left 33 pins to the
 repair, which added 36 hold buffers (r28: 344), and 11 hold cells take a
 whole register output (none on the read registers).
 
+r30 was then routed (make eco in its clone, flow of 2b5f450): detailed
+routing 50 min, clean, 6,320,490 um of wire. The ECO's base extraction of
+that routed database read setup -1.352 ns on 120 endpoints, endpoint TNS
+-46.2 ns, hold +0.106 ns at ss and +0.028 ns at ff, 1,446 slew and 2
+capacitance misses by the ECO's check (r25: -1.449 ns, 124, -52.3 ns). Its
+ECO was running when this record was written and has no figures here; r30
+has no sign-off.
+
 r31: READ_LEAD 2.0 in place of 1.5, on r30's flow. The tree stage's
 balance aimed the read registers 2.0 ns ahead, and the hold step at the
 pins placed 425 cells and left 62 pins to the repair. At global route the

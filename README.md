@@ -31,7 +31,9 @@ route's design repair (1aa8239), and puts hold delay cells at the pins that
 need them before the tree stage's repair (2b5f450). These ran from r21's
 placement to the global route only (runs r27, r28 and r30): r30 read
 -0.764 ns on 138 endpoints after the global route's repair, against r25's
--0.999 ns on 158. No layout with them is routed yet.
+-0.999 ns on 158. r30 is routed; on the ECO's extraction of its routed
+database it reads -1.352 ns on 120 endpoints before the ECO (r25: -1.449 ns
+on 124). Its ECO and sign-off are not made.
 
 ## Targets and measured results
 
