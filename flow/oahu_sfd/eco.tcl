@@ -536,10 +536,9 @@ step_done remove_hold_buffers
 
 # Buffer removal in setup repair merges routed nets, which the incremental
 # global route cannot follow (GRT-0013), so it is left out. remove_buffers
-# above does not hit this. The ECO repairs the last few misses only: with 662
-# failing endpoints on r13, setup repair ran for more than half an hour
-# without finishing one reporting interval, so beyond ECO_SETUP_ENDPOINTS the
-# miss goes back to the stages before routing.
+# above does not hit this. With 662 failing endpoints on r13, setup repair
+# ran for more than half an hour without finishing one reporting interval, so
+# beyond ECO_SETUP_ENDPOINTS the miss goes back to the stages before routing.
 set setup_failing [sta::endpoint_violation_count max]
 if {$setup_failing <= $::env(ECO_SETUP_ENDPOINTS)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
