@@ -1018,6 +1018,14 @@ fp_peak        out                 17     peak
 fp_floor       out                 17     floor
 =============  ==================  =====  =================================================
 
+The core returns a row three cycles after its request. fp_rd_valid and
+fp_rd_row_out come from registers, and each lane of fp_rd_taps passes one
+2:1 multiplexer after the bank read register. Its select, which picks the
+flip-flop taps of row 84, is a register of its own in every lane, loaded a
+cycle earlier from the row in flight, so no row compare drives the 192
+selects. The search registers the three signals again on arrival, before it
+forms any magnitude, so the wires from the bank rows end at registers.
+
 18.5 Host bridge
 ----------------
 

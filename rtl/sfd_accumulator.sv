@@ -526,10 +526,26 @@ module sfd_accumulator (
     fp_rd_row_out <= search_row[1];
   end
 
-  // Row 84 holds taps 504 to 507 in lanes 0 to 3
-  assign fp_rd_taps = (fp_rd_row_out == LAST_ROW)
-                    ? {64'd0, work_tap[3], work_tap[2], work_tap[1], work_tap[0]}
-                    : {bank_pins[5], bank_pins[4], bank_pins[3], bank_pins[2], bank_pins[1], bank_pins[0]};
+  // Row 84 holds taps 504 to 507 in lanes 0 to 3. The row compare is made a
+  // cycle early into one select register per lane, each kept by synthesis so
+  // that it can be placed at its bank instead of fanning out across the die.
+  for (genvar p = 0; p < 6; p++) begin : g_search_lane
+    logic        last_row;
+    logic [31:0] flop_tap;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      last_row <= (search_row[1] == LAST_ROW);
+    end
+
+    if (p < 4) begin : g_tap
+      assign flop_tap = work_tap[p];
+    end else begin : g_empty
+      assign flop_tap = 32'd0;
+    end
+
+    assign fp_rd_taps[32*p +: 32] = last_row ? flop_tap : bank_pins[p];
+  end
 
   // ==========================================================================
   // Host read data

@@ -106,32 +106,53 @@ module sfd_first_path (
   logic          drained;
 
   // ==========================================================================
+  // Row registers
+  // ==========================================================================
+  // Row data is registered on arrival, so that the wires from the banks end
+  // here and the magnitudes start from local registers.
+  logic         read_valid;
+  logic [6:0]   read_row;
+  logic [191:0] read_taps;
+  logic         read_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= fp_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_row  <= fp_rd_row_out;
+    read_taps <= fp_rd_taps;
+    read_last <= (fp_rd_row_out == LAST_ROW);
+  end
+
+  // ==========================================================================
   // Stage A: lane magnitudes
   // ==========================================================================
   logic [5:0][16:0] lane_mag;
-  logic             row_is_last;
   logic [9:0]       row_distance;
   logic [8:0]       row_distance_wrap;
-
-  assign row_is_last = (fp_rd_row_out == LAST_ROW);
 
   for (genvar j = 0; j < 6; j++) begin : g_magnitude
     logic [15:0] tap_i;
     logic [15:0] tap_q;
     logic [16:0] sum_iq;
-    assign tap_i  = fp_rd_taps[32*j +: 16];
-    assign tap_q  = fp_rd_taps[32*j+16 +: 16];
+    assign tap_i  = read_taps[32*j +: 16];
+    assign tap_q  = read_taps[32*j+16 +: 16];
     assign sum_iq = {1'b0, tap_i ^ {16{tap_i[15]}}} + {1'b0, tap_q ^ {16{tap_q[15]}}} + {16'd0, tap_i[15]} + {16'd0, tap_q[15]};
     if (j >= 4) begin : g_short
-      assign lane_mag[j] = row_is_last ? 17'd0 : sum_iq;
+      assign lane_mag[j] = read_last ? 17'd0 : sum_iq;
     end else begin : g_full
       assign lane_mag[j] = sum_iq;
     end
   end
 
   // distance from the peak back to lane 0 of the row, modulo 508
-  assign row_distance      = {1'b0, peak_tap} - {1'b0, fp_rd_row_out, 2'b00} - {2'b00, fp_rd_row_out, 1'b0};
-  assign row_distance_wrap = peak_tap + SYMBOL[8:0] - {fp_rd_row_out, 2'b00} - {1'b0, fp_rd_row_out, 1'b0};
+  assign row_distance      = {1'b0, peak_tap} - {1'b0, read_row, 2'b00} - {2'b00, read_row, 1'b0};
+  assign row_distance_wrap = peak_tap + SYMBOL[8:0] - {read_row, 2'b00} - {1'b0, read_row, 1'b0};
 
   logic [5:0][16:0] a_mag;
   logic [6:0]       a_row;
@@ -140,8 +161,8 @@ module sfd_first_path (
 
   always_ff @(posedge clk) begin
     a_mag      <= lane_mag;
-    a_row      <= fp_rd_row_out;
-    a_is_last  <= row_is_last;
+    a_row      <= read_row;
+    a_is_last  <= read_last;
     a_distance <= row_distance[9] ? row_distance_wrap : row_distance[8:0];
   end
 
@@ -448,7 +469,7 @@ module sfd_first_path (
   logic [6:0] next_row;
   logic [9:0] covered_next;
 
-  assign drained      = !fp_rd_en && (pending == 7'd0) && !a_valid && !b_valid && !c_valid;
+  assign drained      = !fp_rd_en && (pending == 7'd0) && !read_valid && !a_valid && !b_valid && !c_valid;
   assign next_row     = (fp_rd_row == 7'd0) ? LAST_ROW : fp_rd_row - 7'd1;
   assign covered_next = covered + ((next_row == LAST_ROW) ? 10'd4 : 10'd6);
 
@@ -504,7 +525,7 @@ module sfd_first_path (
       b_valid       <= 1'b0;
       c_valid       <= 1'b0;
     end else begin
-      a_valid <= fp_rd_valid;
+      a_valid <= read_valid;
       b_valid <= a_valid;
       c_valid <= b_valid;
       pending <= pending + {6'd0, fp_rd_en} - {6'd0, fp_rd_valid};
