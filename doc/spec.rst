@@ -61,7 +61,7 @@ LANES           6      Samples per clk_sample cycle
 WINDOW          510    Samples held by the correlator window (85 cycles)
 DELAY           1016   Delay of the correlator output ahead of the
                        accumulator (two symbols)
-STROBE_LATENCY  11     Cycles from the pins to the strobe (section 3.4)
+STROBE_LATENCY  12     Cycles from the pins to the strobe (section 3.4)
 RESET_LATENCY   1      Cycles from the first edge with rst_sample_n low
                        to the outputs' reset values (section 11)
 ==============  =====  ==================================================
@@ -133,8 +133,8 @@ CIR read data at stage S7.
 -------------------------------
 
 The sample domain is pipelined as listed in the following table. Stage S1 takes
-the pins at edge k. The RTL may move work between S6 and S10, but the strobe
-latency of 11 cycles is fixed.
+the pins at edge k. The RTL may move work between S6 and S11, but the strobe
+latency of 12 cycles is fixed.
 
 ========  ==========  ========================================================
 Stage     Edge        Content
@@ -149,18 +149,30 @@ S6        k+5         Rotation and transport to the bank lanes, CIR read
                       address captured by the macros (port 1)
 S7        k+6         CIR read data registered at the macro pins (h_read),
                       y_del aligned
-S8        k+7         Per-lane rail products hI*yI and hQ*yQ, write-back data
-                      registered
-S9        k+8         Per-lane sum of the two rail products, write-back data
-                      captured by the macros (port 0)
-S10       k+9         Masked six-way sum of products (window lanes only) and
-                      peak tracking
-S11       k+10        Symbol sum D, classification, SFD match and strobe
-                      register, so sfd_strobe is seen in cycle k+11
+S8        k+7         CIR taps, live lanes and their controls registered at
+                      the detector, write-back data registered
+S9        k+8         Per-lane rail products hI*yI and hQ*yQ and CIR
+                      magnitudes, write-back data captured by the macros
+                      (port 0)
+S10       k+9         Sums of the window products of each lane pair, peak of
+                      each lane pair
+S11       k+10        Running symbol sum D and class margins, block peak
+S12       k+11        Classification, CIR peak tracking, SFD match and strobe
+                      register, so sfd_strobe is seen in cycle k+12
 ========  ==========  ========================================================
 
+No logic precedes the detector's S8 registers, so the data from the bank rows
+reaches the detector from register to register. The class margins
+16 * D - T * Dref and 16 * D + T * Dref of section 6.4 are kept as running
+sums beside D, and S12 reads the class from their signs. A block without
+window lanes restarts all three. The next window opens at least
+508 - 2 * DET_PRE - POST >= 242 samples after a close (section 6.3), so the
+reference of the last class is in place long before. Seed results leave the
+detector at S10 and symbol results at S12. Symbol 3 closes in a later block
+than seed 2, so a seed result and a symbol result never fall in one cycle.
+
 If the close sample C_f of the final SFD symbol (section 6.6) arrives at the pins
-in cycle k, sfd_strobe is high in cycle k+11 and in no other cycle. The
+in cycle k, sfd_strobe is high in cycle k+12 and in no other cycle. The
 requirement is counted from the cycle that carries the sample completing the
 final SFD symbol. With the strongest path at sample S of that symbol, the window
 closes at C_f = S+504+POST and the symbol completes at S+507, so C_f lies
@@ -170,11 +182,11 @@ following table.
 ========================  ======  ========================================
 Item                      Cycles  Note
 ========================  ======  ========================================
-Closing sample to strobe  11      S1 to S11
+Closing sample to strobe  12      S1 to S12
 Window margin             2       POST-3 <= 9 samples after the completing
                                   sample
-Total                     13      Requirement at most 14, so 1 cycle of
-                                  margin
+Total                     14      Requirement at most 14, met with no
+                                  cycle to spare
 ========================  ======  ========================================
 
 4 Frame and slot timing

@@ -27,7 +27,7 @@ module sfd_detector (
   input  logic [95:0]  y_positions,
   input  logic [1:0]   rotation_s7,
 
-  // Results: seed at S10, symbol and strobe at S11
+  // Results: seed at S10, symbol and strobe at S12
   output logic         seed_done,
   output logic [1:0]   seed_index,
   output logic         seed_pass,
@@ -50,7 +50,7 @@ module sfd_detector (
                                         CLASS_PLUS, CLASS_ZERO, CLASS_ZERO};
 
   // ==========================================================================
-  // Block valid S6 to S10
+  // Block valid S6 to S11
   // ==========================================================================
 
   logic valid_s6;
@@ -58,20 +58,23 @@ module sfd_detector (
   logic valid_s8;
   logic valid_s9;
   logic valid_s10;
+  logic valid_s11;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_s6 <= 1'b0;
-      valid_s7 <= 1'b0;
-      valid_s8 <= 1'b0;
-      valid_s9 <= 1'b0;
+      valid_s6  <= 1'b0;
+      valid_s7  <= 1'b0;
+      valid_s8  <= 1'b0;
+      valid_s9  <= 1'b0;
       valid_s10 <= 1'b0;
+      valid_s11 <= 1'b0;
     end else begin
-      valid_s6 <= block_valid_s5 && accumulating;
-      valid_s7 <= valid_s6 && accumulating;
-      valid_s8 <= valid_s7 && accumulating;
-      valid_s9 <= valid_s8 && accumulating;
+      valid_s6  <= block_valid_s5 && accumulating;
+      valid_s7  <= valid_s6 && accumulating;
+      valid_s8  <= valid_s7 && accumulating;
+      valid_s9  <= valid_s8 && accumulating;
       valid_s10 <= valid_s9 && accumulating;
+      valid_s11 <= valid_s10 && accumulating;
     end
   end
 
@@ -291,32 +294,51 @@ module sfd_detector (
   end
 
   // ==========================================================================
-  // Rail products and CIR magnitudes S8
+  // Transport registers S8
   // ==========================================================================
 
-  // The product hI*yI + hQ*yQ takes two stages: S8 registers the two 16x8 rail
-  // products and S9 their sum. A single stage missed the period at the slow corner.
+  // The CIR taps come from registers at the six banks and the live lanes from
+  // the accumulator's lane registers. Both are registered here before any
+  // logic, so the crossing from the bank rows is a register-to-register path.
+  logic [191:0] h_s8;
+  logic [95:0]  y_s8;
+  logic [1:0]   rotation_s8;
+  logic [5:0]   window_s8;
+  logic         close_s8;
+
+  always_ff @(posedge clk) begin
+    h_s8        <= h_positions;
+    y_s8        <= y_positions;
+    rotation_s8 <= rotation_s7;
+    window_s8   <= window_s7;
+    close_s8    <= close_s7;
+  end
+
+  // ==========================================================================
+  // Rail products and CIR magnitudes S9
+  // ==========================================================================
+
   logic [5:0]  window_positions;
   logic [17:0] lane_positions;
-  logic [23:0] rail_i_s8    [6];
-  logic [23:0] rail_q_s8    [6];
-  logic [16:0] magnitude_s8 [6];
-  logic [5:0]  window_s8;
-  logic [17:0] lane_s8;
-  logic        close_s8;
+  logic [23:0] rail_i_s9    [6];
+  logic [23:0] rail_q_s9    [6];
+  logic [16:0] magnitude_s9 [6];
+  logic [5:0]  window_s9;
+  logic [17:0] lane_s9;
+  logic        close_s9;
 
   sfd_lane_rotate #(
     .WIDTH (1)
   ) u_rotate_window (
-    .rotation  (rotation_s7),
-    .lanes     (window_s7),
+    .rotation  (rotation_s8),
+    .lanes     (window_s8),
     .positions (window_positions)
   );
 
   sfd_lane_rotate #(
     .WIDTH (3)
   ) u_rotate_lane (
-    .rotation  (rotation_s7),
+    .rotation  (rotation_s8),
     .lanes     ({3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0}),
     .positions (lane_positions)
   );
@@ -331,109 +353,131 @@ module sfd_detector (
     logic [15:0]        abs_i;
     logic [15:0]        abs_q;
 
-    assign h_i    = h_positions[32*p +: 16];
-    assign h_q    = h_positions[32*p+16 +: 16];
-    assign y_i    = y_positions[16*p +: 8];
-    assign y_q    = y_positions[16*p+8 +: 8];
+    assign h_i    = h_s8[32*p +: 16];
+    assign h_q    = h_s8[32*p+16 +: 16];
+    assign y_i    = y_s8[16*p +: 8];
+    assign y_q    = y_s8[16*p+8 +: 8];
     assign rail_i = h_i * y_i;
     assign rail_q = h_q * y_q;
     assign abs_i  = h_i[15] ? 16'(-h_i) : 16'(h_i);
     assign abs_q  = h_q[15] ? 16'(-h_q) : 16'(h_q);
 
     always_ff @(posedge clk) begin
-      rail_i_s8[p]    <= rail_i;
-      rail_q_s8[p]    <= rail_q;
-      magnitude_s8[p] <= {1'b0, abs_i} + {1'b0, abs_q};
+      rail_i_s9[p]    <= rail_i;
+      rail_q_s9[p]    <= rail_q;
+      magnitude_s9[p] <= {1'b0, abs_i} + {1'b0, abs_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    window_s8 <= window_positions;
-    lane_s8   <= lane_positions;
-    close_s8  <= close_s7;
-  end
-
-  // ==========================================================================
-  // Products S9
-  // ==========================================================================
-
-  logic [24:0] product_s9   [6];
-  logic [16:0] magnitude_s9 [6];
-  logic [5:0]  window_s9;
-  logic [17:0] lane_s9;
-  logic        close_s9;
-
-  for (genvar p = 0; p < 6; p++) begin : g_product_sum
-    always_ff @(posedge clk) begin
-      product_s9[p]   <= 25'(signed'(rail_i_s8[p])) + 25'(signed'(rail_q_s8[p]));
-      magnitude_s9[p] <= magnitude_s8[p];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    window_s9 <= window_s8;
-    lane_s9   <= lane_s8;
+    window_s9 <= window_positions;
+    lane_s9   <= lane_positions;
     close_s9  <= close_s8;
   end
 
   // ==========================================================================
-  // Window sum and block peak S10
+  // Pair sums and pair peaks S10
   // ==========================================================================
 
-  logic signed [27:0] block_sum;
-  logic [20:0]        peak_key  [6];
-  logic [20:0]        peak_pair [3];
-  logic [20:0]        peak_upper;
-  logic signed [27:0] block_sum_s10;
-  logic [20:0]        block_peak_s10;
+  // Each pair sum adds the four rail products of positions 2i and 2i+1 that
+  // lie in the window. A product is below 2**22 in size, so 26 bits hold it.
+  logic signed [25:0] pair_sum_s10  [3];
+  logic [20:0]        peak_pair_s10 [3];
+  logic               window_any_s10;
   logic               close_s10;
-  logic [22:0]        block_a_s10;
-
-  always_comb begin
-    block_sum = 28'sd0;
-    for (int p = 0; p < 6; p++) begin
-      block_sum = block_sum + (window_s9[p] ? 28'(signed'(product_s9[p])) : 28'sd0);
-    end
-  end
+  logic [20:0]        peak_key [6];
+  logic signed [23:0] masked_i [6];
+  logic signed [23:0] masked_q [6];
 
   for (genvar p = 0; p < 6; p++) begin : g_peak_key
     assign peak_key[p] = {window_s9[p], magnitude_s9[p], ~lane_s9[3*p +: 3]};
+    assign masked_i[p] = window_s9[p] ? signed'(rail_i_s9[p]) : 24'sd0;
+    assign masked_q[p] = window_s9[p] ? signed'(rail_q_s9[p]) : 24'sd0;
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_peak_pair
-    assign peak_pair[i] = (peak_key[2*i] >= peak_key[2*i+1]) ? peak_key[2*i] : peak_key[2*i+1];
+  for (genvar i = 0; i < 3; i++) begin : g_pair
+    always_ff @(posedge clk) begin
+      pair_sum_s10[i]  <= 26'(masked_i[2*i]) + 26'(masked_q[2*i]) + 26'(masked_i[2*i+1]) + 26'(masked_q[2*i+1]);
+      peak_pair_s10[i] <= (peak_key[2*i] >= peak_key[2*i+1]) ? peak_key[2*i] : peak_key[2*i+1];
+    end
   end
-
-  assign peak_upper = (peak_pair[0] >= peak_pair[1]) ? peak_pair[0] : peak_pair[1];
 
   always_ff @(posedge clk) begin
-    block_sum_s10  <= block_sum;
-    block_peak_s10 <= (peak_upper >= peak_pair[2]) ? peak_upper : peak_pair[2];
+    window_any_s10 <= |window_s9;
     close_s10      <= close_s9;
   end
 
-  // Frame sample index of lane 0 of the S10 block
+  // ==========================================================================
+  // Running sums and block peak S11
+  // ==========================================================================
+
+  // The symbol sum D and the two class margins 16*D - T*Dref and
+  // 16*D + T*Dref are kept as running sums, so the class is read from their
+  // signs alone. A block with no window lane restarts them. Windows are
+  // separated by at least 242 samples, so the reference of the last class
+  // reaches the margins long before the next window opens.
+  //
+  // |D| stays below 2**31: a window holds at most 140 samples and a product
+  // sum at most 2**23.
+  logic signed [31:0] detector_sum;
+  logic signed [36:0] above_margin;
+  logic signed [36:0] below_margin;
+  logic signed [36:0] reference_scaled;
+  logic [20:0]        block_peak_s11;
+  logic               close_s11;
+  logic [22:0]        block_a_s11;
+  logic               first_wins;
+  logic               second_wins;
+  logic               first_over_second;
+  logic               first_over_third;
+  logic               second_over_third;
+
   always_ff @(posedge clk) begin
     if (frame_begin) begin
-      block_a_s10 <= 23'h7FFFFA;
-    end else if (valid_s9) begin
-      block_a_s10 <= block_a_s10 + 23'd6;
+      detector_sum <= 32'sd0;
+    end else if (valid_s10 && accumulating) begin
+      if (!window_any_s10) begin
+        detector_sum <= 32'sd0;
+        above_margin <= -reference_scaled;
+        below_margin <= reference_scaled;
+      end else begin
+        detector_sum <= detector_sum + 32'(pair_sum_s10[0]) + 32'(pair_sum_s10[1]) + 32'(pair_sum_s10[2]);
+        above_margin <= above_margin + 37'(pair_sum_s10[0]) * 16 + 37'(pair_sum_s10[1]) * 16
+                                     + 37'(pair_sum_s10[2]) * 16;
+        below_margin <= below_margin + 37'(pair_sum_s10[0]) * 16 + 37'(pair_sum_s10[1]) * 16
+                                     + 37'(pair_sum_s10[2]) * 16;
+      end
+    end
+  end
+
+  // Pair keys differ in their lane bits, so the three compares run in
+  // parallel and exactly one pair wins.
+  assign first_over_second = peak_pair_s10[0] >= peak_pair_s10[1];
+  assign first_over_third  = peak_pair_s10[0] >= peak_pair_s10[2];
+  assign second_over_third = peak_pair_s10[1] >= peak_pair_s10[2];
+  assign first_wins        = first_over_second && first_over_third;
+  assign second_wins       = !first_over_second && second_over_third;
+
+  always_ff @(posedge clk) begin
+    block_peak_s11 <= first_wins ? peak_pair_s10[0] : (second_wins ? peak_pair_s10[1] : peak_pair_s10[2]);
+    close_s11      <= close_s10;
+  end
+
+  // Frame sample index of lane 0 of the S11 block
+  always_ff @(posedge clk) begin
+    if (frame_begin) begin
+      block_a_s11 <= 23'h7FFFFA;
+    end else if (valid_s10) begin
+      block_a_s11 <= block_a_s11 + 23'd6;
     end
   end
 
   // ==========================================================================
-  // Symbol sum, class and CIR peak S11
+  // Class and CIR peak S12
   // ==========================================================================
 
-  // |D| stays below 2**31: a window holds at most 140 samples and a product
-  // sum at most 2**23.
-  logic signed [31:0] detector_sum;
-  logic signed [31:0] sum_next;
   logic signed [31:0] reference;
   logic               reference_valid;
-  logic signed [36:0] reference_scaled;
-  logic signed [36:0] above_margin;
-  logic signed [36:0] below_margin;
   logic               class_plus;
   logic               class_minus;
   logic [1:0]         class_next;
@@ -447,40 +491,33 @@ module sfd_detector (
   logic [13:0]        history;
   logic [2:0]         peak_lane;
 
-  assign peak_lane      = ~block_peak_s10[2:0];
-
-  assign sum_next       = detector_sum + 32'(block_sum_s10);
-  assign above_margin   = 37'(detector_sum) * 16 + 37'(block_sum_s10) * 16 - reference_scaled;
-  assign below_margin   = 37'(detector_sum) * 16 + 37'(block_sum_s10) * 16 + reference_scaled;
+  assign peak_lane      = ~block_peak_s11[2:0];
 
   // Without a reference only D > 0 gives +1; otherwise +1 is tested first
   assign class_plus     = reference_valid ? !above_margin[36]
-                                          : (!sum_next[31] && (sum_next != 32'sd0));
+                                          : (!detector_sum[31] && (detector_sum != 32'sd0));
   assign class_minus    = reference_valid && (below_margin[36] || (below_margin == 37'sd0));
   assign class_next     = class_plus ? CLASS_PLUS : (class_minus ? CLASS_MINUS : CLASS_ZERO);
 
-  assign peak_better    = block_peak_s10[20] && (!peak_any || (block_peak_s10[19:3] > peak_magnitude));
-  assign peak_candidate = block_a_s10 + 23'(peak_lane);
+  assign peak_better    = block_peak_s11[20] && (!peak_any || (block_peak_s11[19:3] > peak_magnitude));
+  assign peak_candidate = block_a_s11 + 23'(peak_lane);
   assign peak_final     = peak_better ? peak_candidate : peak_position;
-  assign symbol_close   = valid_s10 && accumulating && close_s10;
+  assign symbol_close   = valid_s11 && accumulating && close_s11;
 
   always_ff @(posedge clk) begin
     if (frame_begin) begin
-      detector_sum    <= 32'sd0;
       peak_any        <= 1'b0;
       reference_valid <= 1'b0;
     end else if (symbol_close) begin
-      detector_sum <= 32'sd0;
-      peak_any     <= 1'b0;
+      peak_any <= 1'b0;
       if (class_plus) begin
-        reference       <= sum_next;
+        reference       <= detector_sum;
         reference_valid <= 1'b1;
       end
-    end else if (valid_s10 && accumulating) begin
-      detector_sum <= sum_next;
+    end else if (valid_s11 && accumulating) begin
       if (peak_better) begin
         peak_any       <= 1'b1;
-        peak_magnitude <= block_peak_s10[19:3];
+        peak_magnitude <= block_peak_s11[19:3];
         peak_position  <= peak_candidate;
       end
     end
@@ -491,9 +528,11 @@ module sfd_detector (
   end
 
   // ==========================================================================
-  // SFD match and strobe register S11
+  // SFD match and strobe register S12
   // ==========================================================================
 
+  // Seed results leave at S10 and symbol results at S12. Symbol 3 closes in a
+  // later block than seed 2, so the two never fall in one cycle.
   always_ff @(posedge clk) begin
     if (frame_begin) begin
       history <= {7{CLASS_NONE}};

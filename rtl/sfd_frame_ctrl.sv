@@ -44,7 +44,7 @@ module sfd_frame_ctrl (
   output logic [5:0]   add_lanes_s5,
   output logic         first_write_s5,
 
-  // Detector results at S10
+  // Detector results, seed at S10, symbol at S12
   input  logic         seed_done,
   input  logic [1:0]   seed_index,
   input  logic         seed_pass,
