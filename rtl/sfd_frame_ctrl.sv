@@ -223,12 +223,14 @@ module sfd_frame_ctrl (
   logic [1:0]  block_slot;
   logic        block_split;
   logic        block_tail;
+  logic        block_advance;
 
-  assign block_split = (block_phase != 2'd2) && (block_row == 7'd84);
-  assign block_tail  = (block_phase == 2'd2) && (block_row == 7'd83);
+  assign block_split   = (block_phase != 2'd2) && (block_row == 7'd84);
+  assign block_tail    = (block_phase == 2'd2) && (block_row == 7'd83);
+  assign block_advance = valid_s3 && frame_s3 && (state == ACCUMULATE);
 
   always_ff @(posedge clk) begin
-    if (valid_s3 && frame_s3 && (state == ACCUMULATE)) begin
+    if (block_advance) begin
       if (first_s3) begin
         block_a     <= 23'd0;
         block_row   <= 7'd0;
@@ -357,8 +359,10 @@ module sfd_frame_ctrl (
   end
 
   logic [2:0]  region_index;
-  logic [22:0] region_end;
+  logic [22:0] region_following;
   logic [23:0] region_offset;
+  logic [23:0] offset_step;
+  logic        region_step;
   logic [5:0]  next_region_lanes;
   logic        region_cross;
   logic [1:0]  class_current;
@@ -374,7 +378,6 @@ module sfd_frame_ctrl (
   assign accumulate_begin  = (block_a == DELAY - 23'd2);
   assign accumulate_lanes  = !accumulate_any ? 6'd0 : (accumulate_begin ? 6'b111100 : 6'b111111);
   assign first_write       = (block_a < FIRST_END);
-  assign region_offset     = {1'b0, block_a} - {1'b0, region_end};
   assign next_region_lanes = lanes_from(region_offset);
   assign region_cross      = next_region_lanes[5];
   assign class_current     = class_table[region_index];
@@ -388,7 +391,6 @@ module sfd_frame_ctrl (
   always_ff @(posedge clk) begin
     if (frame_begin) begin
       region_index <= 3'd0;
-      region_end   <= 23'd508 + DELAY;
       added_count  <= 7'd0;
     end else if (block_valid_s4 && accumulate_any) begin
       if (accumulate_begin && (class_current == CLASS_PLUS)) begin
@@ -396,11 +398,30 @@ module sfd_frame_ctrl (
       end
       if (region_cross) begin
         region_index <= region_index + 3'd1;
-        region_end   <= region_table[region_index[1:0] + 2'd2];
         if ((class_next == CLASS_PLUS) && (added_count != 7'd127)) begin
           added_count <= added_count + 7'd1;
         end
       end
+    end
+  end
+
+  // Region offset
+  // region_offset is block_a less the live index at which the current region
+  // ends. Its next value is formed from registers for both outcomes and the
+  // crossing only selects one, which keeps the subtraction out of the loop
+  // through lanes_from. frame_begin and first_s3 both register accept, so
+  // block_a is 0 at the frame's first block.
+  assign region_following = region_table[region_index[1:0] + 2'd2];
+  assign region_step      = block_valid_s4 && accumulate_any && region_cross;
+  assign offset_step      = block_advance ? 24'd6 : 24'd0;
+
+  always_ff @(posedge clk) begin
+    if (frame_begin) begin
+      region_offset <= 24'd0 - {1'b0, 23'd508 + DELAY};
+    end else if (region_step) begin
+      region_offset <= {1'b0, block_a} - {1'b0, region_following} + offset_step;
+    end else begin
+      region_offset <= region_offset + offset_step;
     end
   end
 
