@@ -204,7 +204,6 @@ module sfd_accumulator (
   logic       tail_s7;
   logic       valid_s7;
   logic [5:0] write_s7;
-  logic [5:0] add_s7;
   logic       first_s7;
   logic [5:0] write_positions;
   logic [5:0] add_positions;
@@ -252,7 +251,6 @@ module sfd_accumulator (
     flop_s7     <= flop_s6;
     tail_s7     <= tail_s6;
     write_s7    <= write_s6;
-    add_s7      <= add_s6;
     first_s7    <= first_s6;
   end
 
@@ -263,7 +261,7 @@ module sfd_accumulator (
   logic [95:0] y_rotated;
   logic [95:0] y_s6;
   logic [95:0] delayed_rotated;
-  logic [95:0] delayed_s7;
+  logic [95:0] addend_s7;
   logic [7:0]  write_address_s6 [3];
   logic [7:0]  write_address_s7 [3];
 
@@ -283,10 +281,14 @@ module sfd_accumulator (
     .positions (delayed_rotated)
   );
 
+  // Delayed samples of positions that do not add are cleared here, a cycle
+  // ahead of the write-back sum.
   always_ff @(posedge clk_lanes) begin
     y_s6        <= y_rotated;
     y_positions <= y_s6;
-    delayed_s7  <= delayed_rotated;
+    for (int p = 0; p < 6; p++) begin
+      addend_s7[16*p +: 16] <= add_s6[p] ? delayed_rotated[16*p +: 16] : 16'd0;
+    end
     for (int k = 0; k < 3; k++) begin
       write_address_s6[k] <= read_address[k];
       write_address_s7[k] <= write_address_s6[k];
@@ -459,17 +461,25 @@ module sfd_accumulator (
     assign h = bank_pins[p];
     assign h_positions[32*p +: 32] = h;
 
+    // The sum saturates only when the top nine bits of the tap sit at an end
+    // of the range and the low seven bits carry the wrong way. That test is
+    // known before the full sum, so the sum passes a single select.
     for (genvar r = 0; r < 2; r++) begin : g_rail
       logic signed [15:0] cir;
-      logic signed [7:0]  sample;
       logic signed [7:0]  addend;
-      logic signed [16:0] total;
+      logic [15:0]        total;
+      logic               low_carry;
+      logic               over_top;
+      logic               under_bottom;
 
-      assign cir      = h[16*r +: 16];
-      assign sample   = delayed_s7[16*p+8*r +: 8];
-      assign addend   = add_s7[p] ? sample : 8'sd0;
-      assign total    = first_s7 ? 17'(addend) : 17'(cir) + 17'(addend);
-      assign added[r] = (total[16] != total[15]) ? {total[16], {15{~total[16]}}} : total[15:0];
+      assign cir          = h[16*r +: 16];
+      assign addend       = addend_s7[16*p+8*r +: 8];
+      assign total        = cir + 16'(addend);
+      assign low_carry    = (8'(cir[6:0]) + 8'(addend[6:0])) > 8'd127;
+      assign over_top     = !addend[7] && (cir[15:7] == 9'h0FF) && low_carry;
+      assign under_bottom = addend[7] && (cir[15:7] == 9'h100) && !low_carry;
+      assign added[r]     = first_s7 ? 16'(addend)
+                          : ((over_top || under_bottom) ? {addend[7], {15{~addend[7]}}} : total);
     end
 
     assign tap_sum[p]    = {added[1], added[0]};
