@@ -502,7 +502,10 @@ module sfd_accumulator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A block commits only while frame_active holds the lane clock on, so the
+  // write-back data can take clk_lanes. The write enables above keep clk and
+  // their reset.
+  always_ff @(posedge clk_lanes) begin
     tail_s8 <= tail_s7;
     page_s8 <= working_page;
     for (int p = 0; p < 6; p++) begin
