@@ -52,10 +52,6 @@ module oahu_sfd #(
   logic [39:0]    in_time;
   logic [6*B-1:0] lvl_i;
   logic [6*B-1:0] lvl_q;
-  logic           lvl_valid;
-  logic           start_s2;
-  logic [4:0]     code_index_s2;
-  logic [39:0]    time_s2;
   logic [95:0]    y_lanes;
   logic           y_valid;
   logic [95:0]    y_delayed;
@@ -211,7 +207,6 @@ module oahu_sfd #(
   ) u_input (
     .clk           (clk_sample),
     .rst_pin_n     (rst_sample_n),
-    .rst_n         (rst_sample_registered_n),
     .fe_sample     (fe_sample),
     .fe_valid      (fe_valid),
     .fe_start      (fe_start),
@@ -222,11 +217,7 @@ module oahu_sfd #(
     .in_code_index (in_code_index),
     .in_time       (in_time),
     .lvl_i         (lvl_i),
-    .lvl_q         (lvl_q),
-    .lvl_valid     (lvl_valid),
-    .start_s2      (start_s2),
-    .code_index_s2 (code_index_s2),
-    .time_s2       (time_s2)
+    .lvl_q         (lvl_q)
   );
 
   sfd_correlator #(
@@ -239,7 +230,7 @@ module oahu_sfd #(
     .code      (cfg_code),
     .lvl_i     (lvl_i),
     .lvl_q     (lvl_q),
-    .lvl_valid (lvl_valid),
+    .lvl_valid (in_valid),
     .y_lanes   (y_lanes),
     .y_valid   (y_valid)
   );
@@ -320,10 +311,10 @@ module oahu_sfd #(
   sfd_frame_ctrl u_frame_ctrl (
     .clk                       (clk_sample),
     .rst_n                     (rst_sample_registered_n),
-    .lvl_valid                 (lvl_valid),
-    .start_s2                  (start_s2),
-    .code_index_s2             (code_index_s2),
-    .time_s2                   (time_s2),
+    .in_valid                  (in_valid),
+    .in_start                  (in_start),
+    .in_code_index             (in_code_index),
+    .in_time                   (in_time),
     .cfg_code_index            (cfg_code_index),
     .cfg_det_pre               (cfg_det_pre),
     .cfg_det_post              (cfg_det_post),

@@ -86,7 +86,7 @@ module sfd_correlator #(
   // ==========================================================================
 
   // Sample p of the window (0 oldest, 509 newest) sits at bits B*p, the
-  // newest six samples being the S2 levels themselves.
+  // newest six samples being the S1 pin registers themselves.
   logic [HISTORY-1:0]     history_i;
   logic [HISTORY-1:0]     history_q;
   logic [HISTORY+6*B-1:0] window_i;
@@ -106,7 +106,7 @@ module sfd_correlator #(
 
   // Decoded chips are registered beside the trees, which keeps the long code
   // wires out of the tree stage and stops synthesis from merging the decode
-  // into every term. Samples entering S2 at an edge meet the code sampled at
+  // into every term. Samples entering S1 at an edge meet the code sampled at
   // that same edge.
   logic [126:0] code_plus;
   logic [126:0] code_minus;

@@ -6,11 +6,11 @@ module sfd_frame_ctrl (
   input  logic         clk,
   input  logic         rst_n,
 
-  // Start strobe and stream at S2
-  input  logic         lvl_valid,
-  input  logic         start_s2,
-  input  logic [4:0]   code_index_s2,
-  input  logic [39:0]  time_s2,
+  // Start strobe and stream at S1
+  input  logic         in_valid,
+  input  logic         in_start,
+  input  logic [4:0]   in_code_index,
+  input  logic [39:0]  in_time,
 
   // Active configuration
   input  logic [4:0]   cfg_code_index,
@@ -134,7 +134,7 @@ module sfd_frame_ctrl (
   endfunction
 
   // ==========================================================================
-  // Warm-up and start decision at S2
+  // Warm-up and start decision at S1
   // ==========================================================================
 
   logic [6:0] warm_count;
@@ -147,16 +147,16 @@ module sfd_frame_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       warm_count <= 7'd0;
-    end else if (lvl_valid && !warm) begin
+    end else if (in_valid && !warm) begin
       warm_count <= warm_count + 7'd1;
     end
   end
 
   assign warm        = (warm_count == WARM_CYCLES);
-  assign start_seen  = start_s2 && lvl_valid;
+  assign start_seen  = in_start && in_valid;
   assign start_ready = (state == IDLE) && warm && !cfg_wait;
-  assign accept      = start_seen && start_ready && (code_index_s2 == cfg_code_index);
-  assign mismatch    = start_seen && start_ready && (code_index_s2 != cfg_code_index);
+  assign accept      = start_seen && start_ready && (in_code_index == cfg_code_index);
+  assign mismatch    = start_seen && start_ready && (in_code_index != cfg_code_index);
 
   // The bridge applies staged configuration only in cycles with frame_active
   // low, so the term for the deciding cycle keeps the values it compared.
@@ -180,8 +180,8 @@ module sfd_frame_ctrl (
 
   // The strobe may come in cycle start + 16*limit at the latest, the last
   // decision edge being start + 16*limit - 1. The counter is loaded at edge
-  // start + 2 and is zero in the cycle before that edge.
-  assign limit_load = {limit_units - 16'd1, 4'b1100};
+  // start + 1 and is zero in the cycle before that edge.
+  assign limit_load = {limit_units - 16'd1, 4'b1101};
 
   // ==========================================================================
   // Block membership S3 and S4
@@ -200,8 +200,8 @@ module sfd_frame_ctrl (
       valid_s4 <= 1'b0;
       frame_s4 <= 1'b0;
     end else begin
-      valid_s3 <= lvl_valid;
-      frame_s3 <= lvl_valid && (accept || (state == ACCUMULATE));
+      valid_s3 <= in_valid;
+      frame_s3 <= in_valid && (accept || (state == ACCUMULATE));
       first_s3 <= accept;
       valid_s4 <= valid_s3;
       frame_s4 <= valid_s3 && frame_s3 && (state == ACCUMULATE);
@@ -559,7 +559,7 @@ module sfd_frame_ctrl (
   always_ff @(posedge clk) begin
     if (accept) begin
       limit_count <= limit_load;
-      start_time  <= time_s2;
+      start_time  <= in_time;
     end else if (limit_count != 20'd0) begin
       limit_count <= limit_count - 20'd1;
     end
@@ -582,7 +582,7 @@ module sfd_frame_ctrl (
       flag_gap   <= 1'b0;
       flag_start <= 1'b0;
     end else if (state != IDLE) begin
-      if (!lvl_valid) begin
+      if (!in_valid) begin
         flag_gap <= 1'b1;
       end
       if (start_seen) begin
@@ -646,7 +646,7 @@ module sfd_frame_ctrl (
       status_frame              <= mismatch ? frame_number + 8'd1 : frame_number;
       status_overrun            <= record_overrun;
       status_start_during_frame <= (state != IDLE) && (flag_start || start_seen);
-      status_gap                <= (state != IDLE) && (flag_gap || !lvl_valid);
+      status_gap                <= (state != IDLE) && (flag_gap || !in_valid);
       status_ts                 <= fp_ts;
       status_fp_tap             <= fp_tap;
       status_peak_tap           <= fp_peak_tap;

@@ -7,7 +7,6 @@ module sfd_input #(
 ) (
   input  logic                     clk,
   input  logic                     rst_pin_n,  // reset pin, S1 registers only
-  input  logic                     rst_n,      // registered copy, one cycle later
 
   input  logic [47:0]              fe_sample,
   input  logic                     fe_valid,
@@ -19,26 +18,34 @@ module sfd_input #(
   output logic                     in_start,
   output logic [4:0]               in_code_index,
   output logic [39:0]              in_time,
-
   output logic [6*SAMPLE_BITS-1:0] lvl_i,
-  output logic [6*SAMPLE_BITS-1:0] lvl_q,
-  output logic                     lvl_valid,
-  output logic                     start_s2,
-  output logic [4:0]               code_index_s2,
-  output logic [39:0]              time_s2
+  output logic [6*SAMPLE_BITS-1:0] lvl_q
 );
 
   localparam int B = SAMPLE_BITS;
 
-  logic [47:0] in_sample;
+  // ==========================================================================
+  // Requantizer
+  // ==========================================================================
+
+  // The arithmetic shift of a 4-bit rail by 4-B keeps its top B bits, so the
+  // levels are wires from the pins and the S1 registers below stay pin
+  // registers.
+  logic [6*B-1:0] level_i;
+  logic [6*B-1:0] level_q;
+
+  for (genvar j = 0; j < 6; j++) begin : g_lane
+    assign level_i[B*j +: B] = fe_sample[8*j+4-B +: B];
+    assign level_q[B*j +: B] = fe_sample[8*j+8-B +: B];
+  end
 
   // ==========================================================================
   // S1 pin registers
   // ==========================================================================
-  // These take the reset pin itself, so a sample presented in the release
-  // cycle is taken; S2 and every later stage take the registered copy, which
-  // releases one cycle later, together with the S1 data.
 
+  // Only these take the reset pin, so a sample presented in the release cycle
+  // is taken. Every later stage takes the registered copy, which releases one
+  // cycle after the pin, together with the S1 data.
   always_ff @(posedge clk) begin
     if (!rst_pin_n) begin
       in_valid <= 1'b0;
@@ -50,39 +57,10 @@ module sfd_input #(
   end
 
   always_ff @(posedge clk) begin
-    in_sample     <= fe_sample;
-    in_code_index <= fe_code_index;
-    in_time       <= tb_time;
-  end
-
-  // ==========================================================================
-  // S2 requantized levels
-  // ==========================================================================
-
-  // The arithmetic shift of a 4-bit rail by 4-B keeps its top B bits
-  logic [6*B-1:0] level_i;
-  logic [6*B-1:0] level_q;
-
-  for (genvar j = 0; j < 6; j++) begin : g_lane
-    assign level_i[B*j +: B] = in_sample[8*j+4-B +: B];
-    assign level_q[B*j +: B] = in_sample[8*j+8-B +: B];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lvl_valid <= 1'b0;
-      start_s2  <= 1'b0;
-    end else begin
-      lvl_valid <= in_valid;
-      start_s2  <= in_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     lvl_i         <= level_i;
     lvl_q         <= level_q;
-    code_index_s2 <= in_code_index;
-    time_s2       <= in_time;
+    in_code_index <= fe_code_index;
+    in_time       <= tb_time;
   end
 
 endmodule
