@@ -122,7 +122,7 @@ start cycle is used (tb_start).
 4 Strobe and record
 ===================
 
-sfd_strobe is high for one cycle, 12 cycles after the cycle that carries the
+sfd_strobe is high for one cycle, 11 cycles after the cycle that carries the
 close sample of the final SFD symbol. The record is loaded with ts_valid = 1
 within 240 cycles of the strobe. Its fields are listed in the following table.
 

@@ -30,7 +30,7 @@ specification. The data flow is shown below.
 ::
 
   fe_* --> sfd_input --> sfd_correlator --+--------------------> sfd_detector --> sfd_strobe
-           (S1, S2)      (S3 to S5)       |                        ^     |
+           (S1)          (S3 to S5)       |                        ^     |
                                           v                      h |     | classes
                                    sfd_delay_buffer --> sfd_accumulator <+
                                    (u_dly0..u_dly2)     (u_cir0..u_cir5)
@@ -61,7 +61,7 @@ LANES           6      Samples per clk_sample cycle
 WINDOW          510    Samples held by the correlator window (85 cycles)
 DELAY           1016   Delay of the correlator output ahead of the
                        accumulator (two symbols)
-STROBE_LATENCY  12     Cycles from the pins to the strobe (section 3.4)
+STROBE_LATENCY  11     Cycles from the pins to the strobe (section 3.4)
 RESET_LATENCY   1      Cycles from the first edge with rst_sample_n low
                        to the outputs' reset values (section 11)
 ==============  =====  ==================================================
@@ -133,33 +133,39 @@ CIR read data at stage S7.
 -------------------------------
 
 The sample domain is pipelined as listed in the following table. Stage S1 takes
-the pins at edge k. The RTL may move work between S6 and S11, but the strobe
-latency of 12 cycles is fixed.
+the pins at edge k. The RTL may move work between S6 and S12, but the strobe
+latency of 11 cycles is fixed.
 
 ========  ==========  ========================================================
 Stage     Edge        Content
 ========  ==========  ========================================================
-S1        k           sfd_input pin registers of fe_sample, fe_valid,
+S1        k           sfd_input pin registers: requantized levels (6 lanes x
+                      2 rails x B bits) entering the window, fe_valid,
                       fe_start, fe_code_index and tb_time
-S2        k+1         Requantized levels (6 lanes x 2 rails x B bits) and
-                      valid, entering the window
-S3 to S5  k+2 to k+4  Correlator adder trees (three stages) and saturation, y
+S3 to S5  k+1 to k+3  Correlator adder trees (three stages) and saturation, y
                       registered at S5
-S6        k+5         Rotation and transport to the bank lanes, CIR read
+S6        k+4         Rotation and transport to the bank lanes, CIR read
                       address captured by the macros (port 1)
-S7        k+6         CIR read data registered at the macro pins (h_read),
+S7        k+5         CIR read data registered at the macro pins (h_read),
                       y_del aligned
-S8        k+7         CIR taps, live lanes and their controls registered at
+S8        k+6         CIR taps, live lanes and their controls registered at
                       the detector, write-back data registered
-S9        k+8         Per-lane rail products hI*yI and hQ*yQ and CIR
+S9        k+7         Per-lane rail products hI*yI and hQ*yQ and CIR
                       magnitudes, write-back data captured by the macros
                       (port 0)
-S10       k+9         Sums of the window products of each lane pair, peak of
+S10       k+8         Sums of the window products of each lane pair, peak of
                       each lane pair
-S11       k+10        Running symbol sum D and class margins, block peak
-S12       k+11        Classification, CIR peak tracking, SFD match and strobe
-                      register, so sfd_strobe is seen in cycle k+12
+S11       k+9         Running symbol sum D and class margins, block peak
+S12       k+10        Classification, CIR peak tracking, SFD match and strobe
+                      register, so sfd_strobe is seen in cycle k+11
 ========  ==========  ========================================================
+
+The requantizer of section 3.1 only selects the top B bits of each rail, so no
+gate stands between the pins and the S1 registers, and the S1 level registers
+are the newest six samples of the correlator window. No stage is numbered S2,
+because the stage names follow the register names of the RTL. Frame control
+decides a start from the S1 registers and loads the time-out counter at edge
+k+1, so the time-out of section 6.7 keeps its count from the start cycle.
 
 No logic precedes the detector's S8 registers, so the data from the bank rows
 reaches the detector from register to register. The class margins
@@ -172,7 +178,7 @@ detector at S10 and symbol results at S12. Symbol 3 closes in a later block
 than seed 2, so a seed result and a symbol result never fall in one cycle.
 
 If the close sample C_f of the final SFD symbol (section 6.6) arrives at the pins
-in cycle k, sfd_strobe is high in cycle k+12 and in no other cycle. The
+in cycle k, sfd_strobe is high in cycle k+11 and in no other cycle. The
 requirement is counted from the cycle that carries the sample completing the
 final SFD symbol. With the strongest path at sample S of that symbol, the window
 closes at C_f = S+504+POST and the symbol completes at S+507, so C_f lies
@@ -182,11 +188,11 @@ following table.
 ========================  ======  ========================================
 Item                      Cycles  Note
 ========================  ======  ========================================
-Closing sample to strobe  12      S1 to S12
+Closing sample to strobe  11      S1 to S12
 Window margin             2       POST-3 <= 9 samples after the completing
                                   sample
-Total                     14      Requirement at most 14, met with no
-                                  cycle to spare
+Total                     13      Requirement at most 14, so 1 cycle of
+                                  margin
 ========================  ======  ========================================
 
 4 Frame and slot timing
@@ -962,13 +968,14 @@ them.
 18.3 Input and correlator
 -------------------------
 
-The signals of sfd_input (clk, rst_pin_n, rst_n) are listed in the following
-table. rst_pin_n is the rst_sample_n pin and resets only in_valid and in_start.
-rst_n is rst_sample_registered_n, the pin registered once without reset in the
-top level, and resets lvl_valid and start_s2; the same register resets every
-other sample-domain unit and feeds the SAMPLE_IN_RESET synchronizer. Lane j
-of the level vectors is at [B*j+B-1 : B*j] and carries v of section 3.1 as a
-B-bit two's complement value.
+The signals of sfd_input (clk, rst_pin_n) are listed in the following table.
+rst_pin_n is the rst_sample_n pin and resets only in_valid and in_start. Every
+output is an S1 pin register, and no logic other than the requantizer's bit
+selection lies in front of them. rst_sample_registered_n, the pin registered
+once without reset in the top level, resets every other sample-domain unit
+and feeds the SAMPLE_IN_RESET synchronizer. Lane j of the level vectors is at
+[B*j+B-1 : B*j] and carries v of section 3.1 as a B-bit two's complement
+value.
 
 =============  =========  =====  ========================================
 Signal         Direction  Width  Meaning
@@ -982,20 +989,18 @@ in_valid       out        1      S1 register, reset by rst_pin_n
 in_start       out        1      S1 register, reset by rst_pin_n
 in_code_index  out        5      S1 register, not reset
 in_time        out        40     S1 register, not reset
-lvl_i          out        6B     Requantized I levels at S2
-lvl_q          out        6B     Requantized Q levels at S2
-lvl_valid      out        1      Valid at S2
-start_s2       out        1      in_start delayed to S2 for frame control
-code_index_s2  out        5      in_code_index delayed to S2
-time_s2        out        40     in_time delayed to S2
+lvl_i          out        6B     Requantized I levels, S1 register, not
+                                 reset
+lvl_q          out        6B     Requantized Q levels, S1 register, not
+                                 reset
 =============  =========  =====  ========================================
 
 sfd_correlator #(SAMPLE_BITS) has the ports clk, rst_n, scan_en, test_mode,
 code[253:0], lvl_i, lvl_q and lvl_valid, and the outputs y_lanes[95:0] and
 y_valid. Chip k of code is at [2k+1 : 2k] with 01 for +1, 11 for -1 and 00 or 10
 for 0. Lane j of y_lanes is at [16j+15 : 16j], with yI at [16j+7 : 16j] and yQ at
-[16j+15 : 16j+8], both two's complement. y_valid is registered at S5, exactly 3
-cycles after lvl_valid. The window and tree registers are not reset and are
+[16j+15 : 16j+8], both two's complement. lvl_valid is in_valid of sfd_input.
+y_valid is registered at S5, exactly 3 cycles after lvl_valid. The window and tree registers are not reset and are
 clocked through sfd_clock_gate, enabled by valid. Only the valid pipeline is
 reset.
 
