@@ -6,11 +6,11 @@ module sfd_frame_ctrl (
   input  logic         clk,
   input  logic         rst_n,
 
-  // Start strobe and stream at S2
-  input  logic         lvl_valid,
-  input  logic         start_s2,
-  input  logic [4:0]   code_index_s2,
-  input  logic [39:0]  time_s2,
+  // Start strobe and stream at S1
+  input  logic         in_valid,
+  input  logic         in_start,
+  input  logic [4:0]   in_code_index,
+  input  logic [39:0]  in_time,
 
   // Active configuration
   input  logic [4:0]   cfg_code_index,
@@ -44,7 +44,7 @@ module sfd_frame_ctrl (
   output logic [5:0]   add_lanes_s5,
   output logic         first_write_s5,
 
-  // Detector results at S10
+  // Detector results, seed at S10, symbol at S12
   input  logic         seed_done,
   input  logic [1:0]   seed_index,
   input  logic         seed_pass,
@@ -134,7 +134,7 @@ module sfd_frame_ctrl (
   endfunction
 
   // ==========================================================================
-  // Warm-up and start decision at S2
+  // Warm-up and start decision at S1
   // ==========================================================================
 
   logic [6:0] warm_count;
@@ -147,16 +147,16 @@ module sfd_frame_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       warm_count <= 7'd0;
-    end else if (lvl_valid && !warm) begin
+    end else if (in_valid && !warm) begin
       warm_count <= warm_count + 7'd1;
     end
   end
 
   assign warm        = (warm_count == WARM_CYCLES);
-  assign start_seen  = start_s2 && lvl_valid;
+  assign start_seen  = in_start && in_valid;
   assign start_ready = (state == IDLE) && warm && !cfg_wait;
-  assign accept      = start_seen && start_ready && (code_index_s2 == cfg_code_index);
-  assign mismatch    = start_seen && start_ready && (code_index_s2 != cfg_code_index);
+  assign accept      = start_seen && start_ready && (in_code_index == cfg_code_index);
+  assign mismatch    = start_seen && start_ready && (in_code_index != cfg_code_index);
 
   // The bridge applies staged configuration only in cycles with frame_active
   // low, so the term for the deciding cycle keeps the values it compared.
@@ -180,8 +180,8 @@ module sfd_frame_ctrl (
 
   // The strobe may come in cycle start + 16*limit at the latest, the last
   // decision edge being start + 16*limit - 1. The counter is loaded at edge
-  // start + 2 and is zero in the cycle before that edge.
-  assign limit_load = {limit_units - 16'd1, 4'b1100};
+  // start + 1 and is zero in the cycle before that edge.
+  assign limit_load = {limit_units - 16'd1, 4'b1101};
 
   // ==========================================================================
   // Block membership S3 and S4
@@ -200,8 +200,8 @@ module sfd_frame_ctrl (
       valid_s4 <= 1'b0;
       frame_s4 <= 1'b0;
     end else begin
-      valid_s3 <= lvl_valid;
-      frame_s3 <= lvl_valid && (accept || (state == ACCUMULATE));
+      valid_s3 <= in_valid;
+      frame_s3 <= in_valid && (accept || (state == ACCUMULATE));
       first_s3 <= accept;
       valid_s4 <= valid_s3;
       frame_s4 <= valid_s3 && frame_s3 && (state == ACCUMULATE);
@@ -223,12 +223,14 @@ module sfd_frame_ctrl (
   logic [1:0]  block_slot;
   logic        block_split;
   logic        block_tail;
+  logic        block_advance;
 
-  assign block_split = (block_phase != 2'd2) && (block_row == 7'd84);
-  assign block_tail  = (block_phase == 2'd2) && (block_row == 7'd83);
+  assign block_split   = (block_phase != 2'd2) && (block_row == 7'd84);
+  assign block_tail    = (block_phase == 2'd2) && (block_row == 7'd83);
+  assign block_advance = valid_s3 && frame_s3 && (state == ACCUMULATE);
 
   always_ff @(posedge clk) begin
-    if (valid_s3 && frame_s3 && (state == ACCUMULATE)) begin
+    if (block_advance) begin
       if (first_s3) begin
         block_a     <= 23'd0;
         block_row   <= 7'd0;
@@ -357,8 +359,10 @@ module sfd_frame_ctrl (
   end
 
   logic [2:0]  region_index;
-  logic [22:0] region_end;
+  logic [22:0] region_following;
   logic [23:0] region_offset;
+  logic [23:0] offset_step;
+  logic        region_step;
   logic [5:0]  next_region_lanes;
   logic        region_cross;
   logic [1:0]  class_current;
@@ -374,7 +378,6 @@ module sfd_frame_ctrl (
   assign accumulate_begin  = (block_a == DELAY - 23'd2);
   assign accumulate_lanes  = !accumulate_any ? 6'd0 : (accumulate_begin ? 6'b111100 : 6'b111111);
   assign first_write       = (block_a < FIRST_END);
-  assign region_offset     = {1'b0, block_a} - {1'b0, region_end};
   assign next_region_lanes = lanes_from(region_offset);
   assign region_cross      = next_region_lanes[5];
   assign class_current     = class_table[region_index];
@@ -388,7 +391,6 @@ module sfd_frame_ctrl (
   always_ff @(posedge clk) begin
     if (frame_begin) begin
       region_index <= 3'd0;
-      region_end   <= 23'd508 + DELAY;
       added_count  <= 7'd0;
     end else if (block_valid_s4 && accumulate_any) begin
       if (accumulate_begin && (class_current == CLASS_PLUS)) begin
@@ -396,11 +398,30 @@ module sfd_frame_ctrl (
       end
       if (region_cross) begin
         region_index <= region_index + 3'd1;
-        region_end   <= region_table[region_index[1:0] + 2'd2];
         if ((class_next == CLASS_PLUS) && (added_count != 7'd127)) begin
           added_count <= added_count + 7'd1;
         end
       end
+    end
+  end
+
+  // Region offset
+  // region_offset is block_a less the live index at which the current region
+  // ends. Its next value is formed from registers for both outcomes and the
+  // crossing only selects one, which keeps the subtraction out of the loop
+  // through lanes_from. frame_begin and first_s3 both register accept, so
+  // block_a is 0 at the frame's first block.
+  assign region_following = region_table[region_index[1:0] + 2'd2];
+  assign region_step      = block_valid_s4 && accumulate_any && region_cross;
+  assign offset_step      = block_advance ? 24'd6 : 24'd0;
+
+  always_ff @(posedge clk) begin
+    if (frame_begin) begin
+      region_offset <= 24'd0 - {1'b0, 23'd508 + DELAY};
+    end else if (region_step) begin
+      region_offset <= {1'b0, block_a} - {1'b0, region_following} + offset_step;
+    end else begin
+      region_offset <= region_offset + offset_step;
     end
   end
 
@@ -538,7 +559,7 @@ module sfd_frame_ctrl (
   always_ff @(posedge clk) begin
     if (accept) begin
       limit_count <= limit_load;
-      start_time  <= time_s2;
+      start_time  <= in_time;
     end else if (limit_count != 20'd0) begin
       limit_count <= limit_count - 20'd1;
     end
@@ -561,7 +582,7 @@ module sfd_frame_ctrl (
       flag_gap   <= 1'b0;
       flag_start <= 1'b0;
     end else if (state != IDLE) begin
-      if (!lvl_valid) begin
+      if (!in_valid) begin
         flag_gap <= 1'b1;
       end
       if (start_seen) begin
@@ -625,7 +646,7 @@ module sfd_frame_ctrl (
       status_frame              <= mismatch ? frame_number + 8'd1 : frame_number;
       status_overrun            <= record_overrun;
       status_start_during_frame <= (state != IDLE) && (flag_start || start_seen);
-      status_gap                <= (state != IDLE) && (flag_gap || !lvl_valid);
+      status_gap                <= (state != IDLE) && (flag_gap || !in_valid);
       status_ts                 <= fp_ts;
       status_fp_tap             <= fp_tap;
       status_peak_tap           <= fp_peak_tap;
