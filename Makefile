@@ -362,7 +362,8 @@ reset-sim-bad:
 # left it with 4111e9a, hclk_reset_copy (design review, finding 28) with
 # 3cb665f and sample_reset_return (finding 29) with 43bd323. The bench is still
 # built, so an empty list checks that it compiles. RTL_DIR points the build at
-# another copy of the sources.
+# another copy of the sources. This build also binds the lane clock check of
+# tb/checks into the accumulator, which the sign-off bench may not do.
 RTL_DIR     ?= rtl
 BENCH_JOBS  ?= 4
 MISSES_DIR  := build/bench_misses
@@ -375,7 +376,7 @@ bench-misses:
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module oahu_sfd_tb --Mdir $(MISSES_DIR)/obj -o bench \
 	    $(RTL_DIR)/oahu_sfd.sv $(RTL_DIR)/sfd_*.sv tb/models/$(SRAM).v tb/scan/sky130_fd_sc_hd__sdlclkp.v \
-	    tb/oahu_sfd_tb.sv > $(MISSES_DIR)/build.log 2>&1 || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
+	    tb/oahu_sfd_tb.sv tb/checks/sfd_lane_clock_check.sv > $(MISSES_DIR)/build.log 2>&1 || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
 	@failed=""; for test in $(MISSES); do \
 	    log=$(MISSES_DIR)/$$test.log; \
 	    $(MISSES_DIR)/obj/bench +test=$$test +period_ns=12.019 > $$log 2>&1; \
