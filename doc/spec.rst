@@ -170,12 +170,19 @@ k+1, so the time-out of section 6.7 keeps its count from the start cycle.
 No logic precedes the detector's S8 registers, so the data from the bank rows
 reaches the detector from register to register. The class margins
 16 * D - T * Dref and 16 * D + T * Dref of section 6.4 are kept as running
-sums beside D, and S12 reads the class from their signs. A block without
-window lanes restarts all three. The next window opens at least
-508 - 2 * DET_PRE - POST >= 242 samples after a close (section 6.3), so the
-reference of the last class is in place long before. Seed results leave the
-detector at S10 and symbol results at S12. Symbol 3 closes in a later block
-than seed 2, so a seed result and a symbol result never fall in one cycle.
+sums beside D. S12 reads +1 where the first is not negative and -1 where the
+second is negative or zero, so the tests of section 6.4 are kept exactly. While
+Dref is undefined, which it is from frame_begin until the first +1 of the
+frame, the class follows D alone as section 6.4 gives. A valid block taken
+while accumulating that has no window lanes restarts D and both margins. A
+cycle without fe_valid carries no block, so a gap inside a window changes
+none of them. Symbol windows carry window lanes only from symbol 3 on, and the
+seed phase before it has blocks without them. From symbol 3 on, the next
+window opens at least 508 - 2 * DET_PRE - POST >= 242 samples after a close
+(section 6.3), so the reference of the last class is in place long before.
+Seed results leave the detector at S10 and symbol results at S12. Symbol 3
+closes in a later block than seed 2, so a seed result and a symbol result
+never fall in one cycle.
 
 If the close sample C_f of the final SFD symbol (section 6.6) arrives at the pins
 in cycle k, sfd_strobe is high in cycle k+11 and in no other cycle. The
@@ -509,9 +516,12 @@ excluded). No chain ends on the first stage of a synchronizer. scan_out is tied
 low in the RTL and driven by the chains after insertion.
 
 The correlator window and trees, and the accumulator lane and write-back
-registers, are clocked through sfd_clock_gate, which instantiates
+data registers, are clocked through sfd_clock_gate, which instantiates
 sky130_fd_sc_hd__sdlclkp. The correlator's gate is enabled by the valid
-pipeline. The test enable of every gate is scan_en or test_mode, so the gates are
+pipeline, and the accumulator's by frame_active or a pending host read. A block
+commits only while frame_active is high, so the gate is open at every edge
+that registers write-back data. The write enables of the banks and the tap
+flip-flops (bank_write_s8, flop_write_s8) keep clk_sample and their reset. The test enable of every gate is scan_en or test_mode, so the gates are
 transparent in shift.
 
 11 Resets
