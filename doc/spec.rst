@@ -161,8 +161,10 @@ S12       k+10        Classification, CIR peak tracking, SFD match and strobe
 ========  ==========  ========================================================
 
 The requantizer of section 3.1 only selects the top B bits of each rail, so no
-gate stands between the pins and the S1 registers, and the S1 level registers
-are the newest six samples of the correlator window. No stage is numbered S2,
+logic stands between the pins and the S1 registers. The S1 level registers are
+ungated pin registers on clk_sample and take every edge, and the correlator
+reads them as the newest six samples of its window. The history behind them is
+gated by valid (section 3.2). No stage is numbered S2,
 because the stage names follow the register names of the RTL. Frame control
 decides a start from the S1 registers and loads the time-out counter at edge
 k+1, so the time-out of section 6.7 keeps its count from the start cycle.
@@ -172,8 +174,9 @@ reaches the detector from register to register. The class margins
 16 * D - T * Dref and 16 * D + T * Dref of section 6.4 are kept as running
 sums beside D. S12 reads +1 where the first is not negative and -1 where the
 second is negative or zero, so the tests of section 6.4 are kept exactly. While
-Dref is undefined, which it is from frame_begin until the first +1 of the
-frame, the class follows D alone as section 6.4 gives. A valid block taken
+Dref is undefined, which it is from the start of the frame until a symbol
+s >= 3 is classified +1 (seed classes never set it), the class follows D alone
+as section 6.4 gives. A valid block taken
 while accumulating that has no window lanes restarts D and both margins. A
 cycle without fe_valid carries no block, so a gap inside a window changes
 none of them. Symbol windows carry window lanes only from symbol 3 on, and the
@@ -201,6 +204,12 @@ Window margin             2       POST-3 <= 9 samples after the completing
 Total                     13      Requirement at most 14, so 1 cycle of
                                   margin
 ========================  ======  ========================================
+
+The budget assumes that fe_valid stays high from the completing sample to C_f.
+Each cycle without fe_valid in between delays C_f, and so the strobe, by one
+cycle. The spare cycle covers one such gap, and two or more can exceed the
+requirement's 14 cycles. Any gap in a frame sets GAP (section 9), so such a
+record is marked.
 
 4 Frame and slot timing
 =======================
@@ -978,7 +987,8 @@ them.
 18.3 Input and correlator
 -------------------------
 
-The signals of sfd_input (clk, rst_pin_n) are listed in the following table.
+The signals of sfd_input other than clk and rst_pin_n are listed in the
+following table.
 rst_pin_n is the rst_sample_n pin and resets only in_valid and in_start. Every
 output is an S1 pin register, and no logic other than the requantizer's bit
 selection lies in front of them. rst_sample_registered_n, the pin registered
@@ -1010,9 +1020,9 @@ code[253:0], lvl_i, lvl_q and lvl_valid, and the outputs y_lanes[95:0] and
 y_valid. Chip k of code is at [2k+1 : 2k] with 01 for +1, 11 for -1 and 00 or 10
 for 0. Lane j of y_lanes is at [16j+15 : 16j], with yI at [16j+7 : 16j] and yQ at
 [16j+15 : 16j+8], both two's complement. lvl_valid is in_valid of sfd_input.
-y_valid is registered at S5, exactly 3 cycles after lvl_valid. The window and tree registers are not reset and are
-clocked through sfd_clock_gate, enabled by valid. Only the valid pipeline is
-reset.
+y_valid is registered at S5, exactly 3 cycles after lvl_valid. The window
+history and tree registers are not reset and are clocked through
+sfd_clock_gate, enabled by valid. Only the valid pipeline is reset.
 
 18.4 First-path search
 ----------------------
