@@ -29,7 +29,9 @@ model and the testbench, 19 to 23 from the layout and sign-off runs, 24
 and 25 from extending the testbench against surviving mutants, and 26 to 36
 from a third review, which worked the registered sample reset through the
 requirements and the specification alone. Findings 37 and 38 come from the
-review of the accumulator's registered write-back (S8). The
+review of the accumulator's registered write-back (S8). Findings 39 to 48
+come from two passes of a review of the pipeline change that shortened the
+layout's longest paths (the detector's input stage, stage S2 removed). The
 last column names the testbench run (+test=NAME), the reference model case or
 the implementation run that covers each finding.
 Their results are recorded with the runs.
@@ -346,10 +348,13 @@ Their results are recorded with the runs.
 |     |                                    |          | hresetn_registered, both registers |                        |
 |     |                                    |          | without reset.                     |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 34  | The unit interface of sfd_input    | minor    | Section 18.3 lists rst_pin_n and   | signoff rtl and equiv  |
-|     | listed one reset, and the source   |          | rst_n and where each comes from.   |                        |
-|     | of the registered copy was not     |          |                                    |                        |
-|     | given.                             |          |                                    |                        |
+| 34  | The unit interface of sfd_input    | minor    | Section 18.3 gives rst_pin_n as    | signoff rtl and equiv  |
+|     | listed one reset, and the source   |          | sfd_input's only reset and names   |                        |
+|     | of the registered copy was not     |          | rst_sample_registered_n, which     |                        |
+|     | given.                             |          | resets every other sample-domain   |                        |
+|     |                                    |          | unit. Since stage S2 left (finding |                        |
+|     |                                    |          | 39) sfd_input has no second reset  |                        |
+|     |                                    |          | port.                              |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 35  | Some lines contradicted the        | editoria | The interface, sections 2.2 and    | +test=resets           |
 |     | change: the hclk registers 'not    | l        | 8.2, now read so. The Levels row   |                        |
@@ -366,15 +371,15 @@ Their results are recorded with the runs.
 |     | one edge before the rest of the    |          | and fe_start are taken and the     | +test=reset_latency    |
 |     | domain.                            |          | outputs are still 0.               |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 37  | The write-back registers added at  | minor    | Open. A block is only committed in | none yet: the clock of |
-|     | S8 (tap_sum_s8, write_address_s8,  |          | a cycle with frame_active high, so | a register is not seen |
-|     | tail_s8 and page_s8, 218 flops)    |          | clk_lanes pulses at the edge that  | at the ports. The      |
-|     | are clocked by clk_sample          |          | registers it, and the four         | ungated flops show in  |
-|     | directly, so they take every edge, |          | registers can take clk_lanes with  | the synthesized        |
-|     | between frames too. Section 10.3   |          | no change of behaviour.            | netlist.               |
-|     | places the accumulator's lane and  |          | bank_write_s8 and flop_write_s8    |                        |
-|     | write-back registers behind        |          | stay on clk_sample with their      |                        |
-|     | sfd_clock_gate.                    |          | reset.                             |                        |
+| 37  | The write-back registers added at  | minor    | Closed. The four registers take    | make bench-checks (a   |
+|     | S8 (tap_sum_s8, write_address_s8,  |          | clk_lanes. A block is only         | check bound into the   |
+|     | tail_s8 and page_s8, 218 flops)    |          | committed while frame_active holds | accumulator fails a    |
+|     | are clocked by clk_sample          |          | the gate open, and section 10.3    | run that registers a   |
+|     | directly, so they take every edge, |          | says so. bank_write_s8 and         | write-back with the    |
+|     | between frames too. Section 10.3   |          | flop_write_s8 stay on clk_sample   | gate closed)           |
+|     | places the accumulator's lane and  |          | with their reset.                  |                        |
+|     | write-back registers behind        |          |                                    |                        |
+|     | sfd_clock_gate.                    |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 38  | The comment on the tap flip-flop   | editoria | Closed (a comment change after     | none (comment only)    |
 |     | reads in sfd_accumulator still     | l        | 68c25bb): the comment now          |                        |
@@ -383,4 +388,64 @@ Their results are recorded with the runs.
 |     | reads its taps at S6. With the     |          | at least 84 cycles after its read  |                        |
 |     | write at S9 there are three.       |          | and 81 after its write lands, so   |                        |
 |     |                                    |          | the reads stay correct.            |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 39  | The detector's new input stage     | serious  | Stage S2 held no logic (the        | +test=phases,          |
+|     | took the strobe to 12 cycles, and  |          | requantizer selects bits), so it   | +test=workload         |
+|     | the budget of section 3.4 reached  |          | is removed and the S1 pin          | (sfd_latency_cycles),  |
+|     | the requirement's 14 with no cycle |          | registers take the levels. The     | model latency_phases   |
+|     | to spare. One fe_valid gap after   |          | strobe stays at 11 cycles and the  |                        |
+|     | the completing sample, or a        |          | budget at 13.                      |                        |
+|     | completing sample read from an     |          |                                    |                        |
+|     | earlier path than the CIR peak,    |          |                                    |                        |
+|     | then broke it.                     |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 40  | Reading the class 'from the signs' | minor    | Section 3.4 states the tests       | none: no run makes the |
+|     | of the running margins loses the   |          | exactly: +1 where the first margin | margin exactly zero    |
+|     | zero case of -1 (16 * D + T * Dref |          | is not negative, -1 where the      |                        |
+|     | = 0 is -1 in section 6.4).         |          | second is negative or zero.        |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 41  | 'A block without window lanes      | minor    | Section 3.4 restarts them only on  | none targeted; the gap |
+|     | restarts' the running sums could   |          | a valid block taken while          | case's gaps are not    |
+|     | be read to restart them in a gap   |          | accumulating. A cycle without      | placed inside a window |
+|     | cycle inside a window.             |          | fe_valid carries no block.         |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 42  | The 242-sample separation of       | minor    | Section 3.4 limits the claim to    | none targeted; every   |
+|     | windows was claimed after every    |          | symbol 3 on. Seed windows carry no | run passes with it     |
+|     | close, but the window of symbol 3  |          | detector window lanes, so the seed |                        |
+|     | can open right after the close of  |          | phase restarts the sums before     |                        |
+|     | seed 2.                            |          | symbol 3.                          |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 43  | Section 3.4 called Dref undefined  | minor    | Section 3.4 now says a symbol from | open: a run with D of  |
+|     | until 'the first +1 of the frame', |          | 3 on classified +1, and that seed  | symbol 3 below zero    |
+|     | which a seed class already gives,  |          | classes never set Dref.            | and a weak frame after |
+|     | against section 6.4.               |          |                                    | a strong one           |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 44  | Two or more fe_valid gaps between  | minor    | None in the design. Section 3.4    | none                   |
+|     | the completing sample and C_f      |          | states that the budget assumes no  |                        |
+|     | delay the strobe past the          |          | gap there and that one gap fits    |                        |
+|     | requirement's 14 cycles (DET_POST  |          | the spare cycle. Any gap sets GAP, |                        |
+|     | 12, completion on lane 5).         |          | so such a record is marked.        |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 45  | Staged configuration can be        | minor    | Open. Sections 13.1 and 18.5 do    | open: back-to-back     |
+|     | applied at the edge at which a     |          | not yet say that a start in S1     | frames with a code     |
+|     | start waiting in the S1 registers  |          | holds off the application.         | change and the start   |
+|     | is decided, so the first block of  |          |                                    | swept across the       |
+|     | the new frame could see the old    |          |                                    | record edge            |
+|     | code and later blocks the new one. |          |                                    |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 46  | No rule says what a strobe one     | minor    | Open. The strobe register loads at | none                   |
+|     | cycle after the time-out limit     |          | the edge at which the time-out     |                        |
+|     | does (strobe without record, no    |          | ends the frame. Sections 3.4, 6.7  |                        |
+|     | strobe, or a record).              |          | and 9 do not order the two.        |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 47  | Section 10.3 put every accumulator | editoria | Section 10.3 names the gated data  | make bench-checks      |
+|     | write-back register behind the     | l        | registers, the gate's enable and   |                        |
+|     | gate, while bank_write_s8 and      |          | the rule that the gate is open at  |                        |
+|     | flop_write_s8 stay on clk_sample.  |          | every commit.                      |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 48  | Sections 3.2, 10.3 and 18.3        | editoria | Section 3.4 says the S1 level      | signoff rtl and equiv  |
+|     | described a fully gated window,    | l        | registers take every edge and the  |                        |
+|     | while the S1 level registers are   |          | gated history lies behind them.    |                        |
+|     | ungated pin registers, and 18.3    |          | Section 18.3's text and table      |                        |
+|     | named ports its table lacks.       |          | agree.                             |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+

@@ -525,7 +525,8 @@ excluded). No chain ends on the first stage of a synchronizer. scan_out is tied
 low in the RTL and driven by the chains after insertion.
 
 The correlator window and trees, and the accumulator lane and write-back
-data registers, are clocked through sfd_clock_gate, which instantiates
+data registers (tap_sum_s8, write_address_s8, tail_s8, page_s8), are clocked
+through sfd_clock_gate, which instantiates
 sky130_fd_sc_hd__sdlclkp. The correlator's gate is enabled by the valid
 pipeline, and the accumulator's by frame_active or a pending host read. A block
 commits only while frame_active is high, so the gate is open at every edge
