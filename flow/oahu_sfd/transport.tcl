@@ -276,9 +276,16 @@ proc transport::place {reach {groups {}}} {
         lassign [fanout [[lindex $m 0] findITerm Q]] loads repeaters port
         lappend removable {*}$repeaters
     }
+    # By name: handles sort differently in every run, and the order decides
+    # which repeaters of a chain fall idle here and which go to remove_buffers
+    set by_name [dict create]
+    foreach r $removable {
+        dict set by_name [$r getName] $r
+    }
     set idle 0
     set names {}
-    foreach r [lsort -unique $removable] {
+    foreach name [lsort [dict keys $by_name]] {
+        set r [dict get $by_name $name]
         set out [output $r]
         set used 0
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
