@@ -1430,15 +1430,17 @@ module oahu_sfd_tb;
   // ==========================================================================
   // Time-out on the final close
   // ==========================================================================
-  // The limit ends the frame at edge start + 16 * FRAME_LIMIT - 1, and the block
-  // holding the final close sample enters S4 three edges after that sample's
-  // cycle, hence CLOSE_TO_LIMIT. Gap cycles after the start make the two edges
-  // one, so the block is never decided and its window is left open. The strobe
-  // would come 8 cycles after the limit, so the frame must end as TIMEOUT, and
-  // the next frame must not see the open window.
+  // The limit ends the frame at edge start + 16 * FRAME_LIMIT - 1. The block
+  // holding the final close sample is taken by S1 at the edge that ends its
+  // cycle and enters S4 two edges later (S3 at the next edge), so the close
+  // cycle lies CLOSE_TO_LIMIT - 1 edges before the limit. Gap cycles after the
+  // start make the two edges one, so the block is never decided and its window
+  // is left open. The strobe would come 9 cycles after the limit, so the frame
+  // must end as TIMEOUT, and the next frame must not see the open window.
   localparam string EDGE_CASE      = "slot_edge";
   localparam int    STROBE_LATENCY = 11;
-  localparam int    CLOSE_TO_LIMIT = 4;
+  localparam int    S1_TO_S4       = 2;
+  localparam int    CLOSE_TO_LIMIT = S1_TO_S4 + 1;
 
   task automatic drive_stream_line(input int index);
     @(negedge clk_sample);
@@ -1481,6 +1483,8 @@ module oahu_sfd_tb;
     manual_inputs = 1'b0;
     frame_offset = (frame_offset + 1) & 8'hFF;
     note($sformatf("FRAME_LIMIT %0d with %0d gap cycles ends the frame on its final close", limit, gaps));
+    note($sformatf("close sample in cycle start + %0d, its block at S4 from edge start + %0d, limit edge start + %0d",
+                   close_line - start_line + gaps, close_line - start_line + gaps + S1_TO_S4, 16 * limit - 1));
 
     for (int i = 0; i < 100; i++) begin
       ahb_read(ADDR_STATUS, status);
