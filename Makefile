@@ -354,7 +354,7 @@ reset-sim-bad:
 	    if [ $$status -ne 1 ]; then echo "reset-sim-bad: expected RESET FAIL, got status $$status"; exit 1; fi
 
 # ============================================================================
-# Bench runs of known RTL misses
+# Bench runs of known RTL misses and with bound checks
 # ============================================================================
 
 # Runs that fail on the current RTL stay out of the sign-off bench list and
@@ -364,23 +364,54 @@ reset-sim-bad:
 # built, so an empty list checks that it compiles. RTL_DIR points the build at
 # another copy of the sources. This build also binds the lane clock check of
 # tb/checks into the accumulator, which the sign-off bench may not do.
+# It is compiled without optimization: the build takes under a minute instead
+# of seven, and these runs take seconds either way.
 RTL_DIR     ?= rtl
 BENCH_JOBS  ?= 4
 MISSES_DIR  := build/bench_misses
 MISSES      :=
 
-.PHONY: bench-misses
+# Runs that commit blocks near a frame's end, judged with the bound checks
+CHECK_RUNS  := workload timeout_read
 
-bench-misses:
+.PHONY: bench-rtl bench-misses bench-checks bench-checks-bad
+
+bench-rtl:
 	@mkdir -p $(MISSES_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	    --top-module oahu_sfd_tb --Mdir $(MISSES_DIR)/obj -o bench \
 	    $(RTL_DIR)/oahu_sfd.sv $(RTL_DIR)/sfd_*.sv tb/models/$(SRAM).v tb/scan/sky130_fd_sc_hd__sdlclkp.v \
 	    tb/oahu_sfd_tb.sv tb/checks/sfd_lane_clock_check.sv > $(MISSES_DIR)/build.log 2>&1 || { tail -n 20 $(MISSES_DIR)/build.log; exit 1; }
-	@failed=""; for test in $(MISSES); do \
+
+# Runs each test of the list; a run fails unless its last line is BENCH PASS
+# and no line says BENCH FAIL.
+bench-list = failed=""; for test in $(1); do \
 	    log=$(MISSES_DIR)/$$test.log; \
 	    $(MISSES_DIR)/obj/bench +test=$$test +period_ns=12.019 > $$log 2>&1; \
 	    grep -v "^- " $$log | tail -n 8; \
 	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
 	        failed="$$failed $$test"; fi; done; \
-	echo "bench-misses on $(RTL_DIR): failed:$${failed:- none}"; test -z "$$failed"
+	echo "$(2) on $(RTL_DIR): failed:$${failed:- none}"; test -z "$$failed"
+
+bench-misses: bench-rtl
+	@$(call bench-list,$(MISSES),bench-misses)
+
+bench-checks: bench-rtl
+	@$(call bench-list,$(CHECK_RUNS),bench-checks)
+
+# The copy holds the lane clock gate off 4 cycles in 64, so bench-checks must
+# fail on it, and by the lane clock check.
+CHECKS_BAD_DIR := build/bench_checks_bad
+
+bench-checks-bad:
+	@rm -rf $(CHECKS_BAD_DIR) && mkdir -p $(CHECKS_BAD_DIR)
+	cp rtl/oahu_sfd.sv rtl/sfd_*.sv $(CHECKS_BAD_DIR)/
+	sed -i -f tests/cases/lane_gate_held.sed $(CHECKS_BAD_DIR)/sfd_accumulator.sv
+	@if diff -q rtl/sfd_accumulator.sv $(CHECKS_BAD_DIR)/sfd_accumulator.sv > /dev/null; then \
+	    echo "bench-checks-bad: lane_gate_held.sed changed nothing"; exit 1; fi
+	@rm -f $(MISSES_DIR)/*.log
+	@if $(MAKE) --no-print-directory bench-checks RTL_DIR=$(CHECKS_BAD_DIR); then \
+	    echo "bench-checks-bad: the held gate passed, so the check is broken"; exit 1; fi
+	@grep -c "with the lane clock gated" $(MISSES_DIR)/*.log || { \
+	    echo "bench-checks-bad: failed, but not by the lane clock check"; exit 1; }

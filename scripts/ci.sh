@@ -32,6 +32,9 @@ verdict() {
 # ---------------------------------------------------------------- model
 step model python3 -m pytest -q tests/test_model.py
 
+# ---------------------------------------------------------------- bench with the bound checks
+step bench-checks make bench-checks
+
 # ---------------------------------------------------------------- sign-off groups and the flow, side by side
 # The flow takes 8 threads and the sign-off groups the rest of the machine.
 echo "==== signoff-rtl: in the background beside the flow"
