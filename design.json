@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=phases",
-      "+test=multipath",
+      "+test=decisions",
       "+test=false_start",
       "+test=overrun",
       "+test=mismatch_gap",

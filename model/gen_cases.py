@@ -434,10 +434,86 @@ def case_long_preamble():
     return case
 
 
+# Start three symbols before the SFD, so that symbol 3 is the SFD's first
+# zero symbol and is decided while Dref is still undefined. The noise seed is
+# the first from 115 on that gives that symbol a negative sum, which must read
+# as class 0, not -1.
+def case_symbol3_negative():
+    tap   = 140
+    phase = (SYMBOL * 10 - (-(tap + 4)) % SYMBOL) % LANES
+    for seed in range(115, 215):
+        case = Case("symbol3_negative", seed)
+        case.idle(LEAD_IN)
+        case.frame(tap, phase, [Path(40, 1.0, 0.9)], n_after=3, n_pre=8)
+        case.build()
+        frame = model.run(case.stream, case.cfg)[0]
+        trace = frame.trace
+        if frame.result == model.RESULT_RECORD and trace.final == 10 and trace.sums[0] < 0:
+            case.notes = ["noise seed %d, D of symbol 3 %d, classes %s" % (seed, trace.sums[0], trace.classes)]
+            return case
+    raise ValueError("no noise seed gives symbol 3 a negative sum")
+
+
+# A strong frame, then one 12 dB weaker (a quarter of its amplitude). The second
+# frame must decide with its own Dref: the generator checks that the first
+# frame's Dref would keep it from its SFD.
+def case_weak_after_strong():
+    case = Case("weak_after_strong", 116, amplitude=4.0, seed_ratio=3)
+    case.idle(LEAD_IN)
+    case.frame(230, 0, [Path(40, 1.0, 0.5)], n_after=6)
+    case.frame(371, 1, [Path(40, 0.25, 1.1)], n_after=6)
+    case.build()
+    strong, weak = model.run(case.stream, case.cfg)[:2]
+    sums = [d for d, c in zip(strong.trace.sums, strong.trace.classes[3:]) if c == 1]
+    _, y_i, y_q = model.stream_outputs(case.stream, case.cfg)
+    carried = model.run_frame(y_i, y_q, weak.origin, case.cfg, reference=sums[-1])
+    if carried.outcome == "sfd" and carried.final == weak.trace.final:
+        raise ValueError("the weak frame reaches its SFD with the strong frame's Dref")
+    case.notes = ["Dref %d of frame 1 against %d of frame 2" % (
+        sums[-1], [d for d, c in zip(weak.trace.sums, weak.trace.classes[3:]) if c == 1][-1])]
+    return case
+
+
+# Staged configuration: frame A on the old bundle, then frame B sent with a new
+# code and new first-path settings. B's stream is written twice, with the
+# expectations under the old and the new bundle; the bench places B's start
+# around A's record edge and writes the new bundle during A.
+STAGED_NEW = dict(fp_window=40, noise_gain=24, peak_frac=100)
+
+
+def case_staged_a():
+    case = Case("staged_a", 117)
+    case.idle(LEAD_IN)
+    case.frame(260, 2, [Path(40, 1.0, 2.0)], n_after=6)
+    return case
+
+
+def staged_b(name, old_bundle):
+    old  = case_staged_a().cfg
+    case = Case(name, 118, **STAGED_NEW)
+    case.cfg.code_index = old.code_index
+    case.idle(LEAD_IN + 5)
+    case.frame(97, 5, [Path(40, 1.0, 0.8), Path(44, 0.4, 0.3)], n_after=6)
+    case.build()
+    if old_bundle:
+        case.cfg = old
+        case.expected[0]["kind"] = "false_start"
+    return case
+
+
+def case_staged_b_old():
+    return staged_b("staged_b_old", True)
+
+
+def case_staged_b_new():
+    return staged_b("staged_b_new", False)
+
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
          case_code_mismatch, case_gap, case_edge_paths, case_slot_edge, case_follow,
-         case_long_preamble]
+         case_long_preamble, case_symbol3_negative, case_weak_after_strong, case_staged_a,
+         case_staged_b_old, case_staged_b_new]
 
 
 # ============================================================================
@@ -476,6 +552,8 @@ def main():
             print("  frame %d result %d strobe %s latency %s flags %d%d%d%s" % (
                 frame.number, frame.result, frame.strobe, latency,
                 frame.overrun, frame.start_during_frame, frame.gap, extra))
+        for note in getattr(case, "notes", []):
+            print("  " + note)
         for problem in problems:
             print("  CHECK FAILED: " + problem)
             failed = True

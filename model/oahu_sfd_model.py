@@ -301,7 +301,7 @@ class FrameTrace:
         self.cir_q   = None
 
 
-def run_frame(y_i, y_q, origin, cfg):
+def run_frame(y_i, y_q, origin, cfg, reference=None):
     trace     = FrameTrace()
     available = len(y_i) - origin
     post      = cfg.post
@@ -338,7 +338,6 @@ def run_frame(y_i, y_q, origin, cfg):
     detector  = 0
     best_mag  = -1
     best_at   = None
-    reference = None
 
     for a in range(DELAY, available):
         tap = a % SYMBOL

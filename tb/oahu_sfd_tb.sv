@@ -1615,6 +1615,284 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // Staged configuration across a frame end
+  // ==========================================================================
+  // Frame A runs on the old bundle, and the new one (another code and other
+  // first-path settings) is written and copied during A. Frame B, sent with
+  // the new code, starts from two cycles before to three after the cycle in
+  // which A's ts_valid rises. A start before that cycle may be ignored with
+  // START_DURING_FRAME, and a start in it may take either bundle; a later one
+  // must take the new bundle. B must give the model's outcome of one bundle in
+  // result, strobe, record and CIR taps 0 to 5, never a mix. Noise cycles
+  // between A's strobe and B's segment place B's start. B's segment begins
+  // STAGED_LEAD cycles before its start, which covers the correlator window,
+  // so the samples ahead of it do not change B's outcome.
+  localparam int STAGED_FIRST  = -2;
+  localparam int STAGED_LAST   = 3;
+  localparam int STAGED_TAPS   = 6;
+  localparam int STAGED_LEAD   = 90;
+  localparam int OUTCOME_NONE  = 0;
+  localparam int OUTCOME_OLD   = 1;
+  localparam int OUTCOME_NEW   = 2;
+  localparam int OUTCOME_DROP  = 3;
+
+  bit          staged_watch;
+  int          staged_edge;
+  bit          staged_valid_before;
+  int          staged_strobes[$];
+  int          staged_record_edges[$];
+  logic [63:0] staged_records[$];
+
+  always @(posedge clk_sample) begin : staged_monitor
+    staged_edge++;
+    if (staged_watch) begin
+      if (sfd_strobe === 1'b1)
+        staged_strobes.push_back(staged_edge);
+      if (ts_valid === 1'b1 && !staged_valid_before) begin
+        staged_record_edges.push_back(staged_edge);
+        staged_records.push_back(ts_record);
+      end
+    end
+    staged_valid_before = (ts_valid === 1'b1);
+  end
+
+  typedef struct {
+    line_t       lines[$];
+    frame_t      frame;
+    int          start_line;
+    logic [12:0] addresses[$];
+    logic [31:0] values[$];
+    logic [31:0] taps[STAGED_TAPS];
+  } staged_part_t;
+
+  function automatic staged_part_t staged_part();
+    staged_part_t part;
+    part.lines     = stream;
+    part.frame     = frames[0];
+    part.addresses = register_address;
+    part.values    = register_value;
+    part.start_line = -1;
+    foreach (stream[i])
+      if (stream[i].valid && stream[i].start) begin
+        part.start_line = i;
+        break;
+      end
+    for (int t = 0; t < STAGED_TAPS; t++)
+      part.taps[t] = frames[0].cir_base >= 0 ? expected_tap(0, t) : 'x;
+    return part;
+  endfunction
+
+  task automatic write_bundle(input staged_part_t part);
+    bus_acquire();
+    bus.delete();
+    foreach (part.addresses[i])
+      bus.push_back(transfer(1'b1, part.addresses[i], part.values[i], OKAY));
+    bus_run(1'b0);
+    bus_release();
+  endtask
+
+  // Drives the lines and returns the cycle of the first one
+  task automatic staged_drive(input line_t lines[$], input int count, output int first_cycle);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk_sample);
+      if (i == 0)
+        first_cycle = staged_edge + 1;
+      fe_valid      = lines[i].valid;
+      fe_start      = lines[i].start;
+      fe_code_index = lines[i].code_index;
+      fe_sample     = lines[i].sample;
+      tb_time       = lines[i].timebase;
+    end
+  endtask
+
+  task automatic staged_noise(input int count, input logic [4:0] code_index);
+    line_t noise[$];
+    int    first_cycle;
+    repeat (count)
+      noise.push_back({1'b1, 1'b0, code_index, 48'({$urandom, $urandom}), 40'h0});
+    if (count > 0)
+      staged_drive(noise, count, first_cycle);
+  endtask
+
+  function automatic logic [63:0] numbered(input logic [63:0] record, input int number);
+    record[47:40] = 8'(number);
+    return record;
+  endfunction
+
+  task automatic run_staged_config();
+    staged_part_t a;
+    staged_part_t b_old;
+    staged_part_t b_new;
+    int           a_cut;
+    int           b_skip;
+    line_t        b_lines[$];
+    int           a_first;
+    int           b_first;
+    int           record_at;
+    int           frame_count = 0;
+    int           filler;
+    int           copied_at;
+    int           outcome;
+    int           offset_seen[$];
+    logic [31:0]  status;
+    logic [31:0]  taps[STAGED_TAPS];
+    bit           error;
+    bit           aborted;
+    string        what;
+    string        chosen;
+
+    load_case("staged_a");
+    a = staged_part();
+    load_case("staged_b_old");
+    b_old = staged_part();
+    load_case("staged_b_new");
+    b_new = staged_part();
+    a_cut  = a.frame.strobe + 1;
+    b_skip = b_new.start_line - STAGED_LEAD;
+    b_lines = b_new.lines[b_skip:$];
+
+    reset_both();
+    write_bundle(a);
+    wait_config();
+    repeat (4)
+      @(posedge clk_sample);
+    sample_judged = 1'b0;
+    manual_inputs = 1'b1;
+    staged_watch  = 1'b1;
+
+    // A alone gives its record edge
+    staged_strobes.delete();
+    staged_record_edges.delete();
+    staged_records.delete();
+    staged_drive(a.lines, a_cut, a_first);
+    staged_noise(300, a.lines[0].code_index);
+    drive_idle();
+    frame_count++;
+    if (staged_record_edges.size() != 1 || staged_strobes.size() != 1) begin
+      fail($sformatf("staged A alone: %0d strobes and %0d records, expected one each", staged_strobes.size(),
+                     staged_record_edges.size()));
+      return;
+    end
+    record_at = staged_record_edges[0] - a_first;
+    if (staged_strobes[0] - a_first != a.frame.strobe)
+      fail($sformatf("staged A alone: strobe in cycle %0d, expected %0d", staged_strobes[0] - a_first, a.frame.strobe));
+    if (staged_records[0] !== numbered(a.frame.record, frame_count))
+      fail($sformatf("staged A alone: record %h, expected %h", staged_records[0], numbered(a.frame.record, frame_count)));
+    note($sformatf("staged A: strobe in cycle %0d, ts_valid rises in cycle %0d", a.frame.strobe, record_at));
+
+    for (int offset = STAGED_FIRST; offset <= STAGED_LAST; offset++) begin
+      int a_number;
+      int b_number;
+      int b_strobes[$];
+      int b_records[$];
+      bit match_old;
+      bit match_new;
+      bit match_drop;
+      what = $sformatf("staged B start %0d cycles from A's ts_valid", offset);
+      b_strobes.delete();
+      b_records.delete();
+
+      write_bundle(a);
+      wait_config();
+      ahb_write(ADDR_STATUS, STICKY_BITS);
+      staged_strobes.delete();
+      staged_record_edges.delete();
+      staged_records.delete();
+      filler    = record_at + offset - STAGED_LEAD - a_cut;
+      copied_at = -1;
+      fork
+        begin
+          staged_drive(a.lines, a_cut, a_first);
+          staged_noise(filler, a.lines[0].code_index);
+          staged_drive(b_lines, b_lines.size(), b_first);
+          drive_idle();
+        end
+        begin
+          repeat (300)
+            @(posedge clk_sample);
+          write_bundle(b_new);
+          wait_config();
+          copied_at = staged_edge;
+        end
+      join
+      repeat (40)
+        @(posedge clk_sample);
+
+      // A's strobe and record
+      a_number = ++frame_count;
+      if (copied_at < 0 || copied_at - a_first >= a.frame.strobe)
+        fail($sformatf("%s: new bundle copied in cycle %0d, after A's strobe in %0d", what, copied_at - a_first,
+                       a.frame.strobe));
+      if (staged_strobes.size() == 0 || staged_strobes[0] - a_first != a.frame.strobe)
+        fail($sformatf("%s: A's strobe missing or moved", what));
+      if (staged_record_edges.size() == 0 || staged_record_edges[0] - a_first != record_at ||
+          staged_records[0] !== numbered(a.frame.record, a_number))
+        fail($sformatf("%s: A's record missing, moved or wrong", what));
+      if (b_first + STAGED_LEAD - (a_first + record_at) != offset)
+        fail($sformatf("%s: B started %0d cycles from A's ts_valid", what, b_first + STAGED_LEAD - (a_first + record_at)));
+      for (int i = 1; i < staged_strobes.size(); i++)
+        b_strobes.push_back(staged_strobes[i] - b_first + b_skip);
+      for (int i = 1; i < staged_records.size(); i++)
+        b_records.push_back(i);
+
+      ahb_read(ADDR_STATUS, status);
+      for (int t = 0; t < STAGED_TAPS; t++)
+        ahb_access(1'b0, ADDR_CIR + 13'(4 * t), 32'h0, OKAY, taps[t], error, aborted);
+
+      // old bundle: the model's outcome of B on the old code
+      b_number  = a_number + 1;
+      match_old = status[6:4] == 3'(b_old.frame.result) && status[23:16] == 8'(b_number) && status[10:8] == 3'b000 &&
+                  b_strobes.size() == (b_old.frame.strobe >= 0) && b_records.size() == b_old.frame.has_record &&
+                  (b_old.frame.strobe < 0 || b_strobes[0] == b_old.frame.strobe) &&
+                  (!b_old.frame.has_record || staged_records[b_records[0]] === numbered(b_old.frame.record, b_number));
+      match_new = status[6:4] == 3'(b_new.frame.result) && status[23:16] == 8'(b_number) && status[10:8] == 3'b000 &&
+                  b_strobes.size() == (b_new.frame.strobe >= 0) && b_records.size() == b_new.frame.has_record &&
+                  (b_new.frame.strobe < 0 || b_strobes[0] == b_new.frame.strobe) &&
+                  (!b_new.frame.has_record || staged_records[b_records[0]] === numbered(b_new.frame.record, b_number));
+      match_drop = status[6:4] == 3'(RESULT_RECORD) && status[23:16] == 8'(a_number) && status[10:8] == 3'b010 &&
+                   b_strobes.size() == 0 && b_records.size() == 0;
+      for (int t = 0; t < STAGED_TAPS; t++) begin
+        logic [31:0] a_tap = a.taps[t];
+        match_old  &= taps[t] === (b_old.frame.has_record ? b_old.taps[t] : a_tap);
+        match_new  &= taps[t] === (b_new.frame.has_record ? b_new.taps[t] : a_tap);
+        match_drop &= taps[t] === a_tap;
+      end
+      outcome = match_new ? OUTCOME_NEW : match_old ? OUTCOME_OLD : match_drop ? OUTCOME_DROP : OUTCOME_NONE;
+      if (outcome != OUTCOME_DROP)
+        frame_count = b_number;
+      else
+        frame_count = a_number;
+      case (outcome)
+        OUTCOME_NEW:  chosen = "new bundle";
+        OUTCOME_OLD:  chosen = "old bundle";
+        OUTCOME_DROP: chosen = "ignored with START_DURING_FRAME";
+        default:      chosen = "no model outcome";
+      endcase
+      note($sformatf("%s: %s (STATUS 0x%08h, B strobes %0d, B records %0d)", what, chosen, status, b_strobes.size(),
+                     b_records.size()));
+      if (outcome == OUTCOME_NONE) begin
+        fail($sformatf("%s: matches neither bundle's outcome, STATUS 0x%08h, CIR[0] %h", what, status, taps[0]));
+        if (b_strobes.size() > 0)
+          note($sformatf("%s: B strobe in cycle %0d, new bundle's in %0d", what, b_strobes[0], b_new.frame.strobe));
+        if (b_records.size() > 0)
+          note($sformatf("%s: B record %h, new bundle's %h", what, staged_records[b_records[0]],
+                         numbered(b_new.frame.record, b_number)));
+        for (int t = 0; t < STAGED_TAPS; t++)
+          note($sformatf("%s: CIR[%0d] %h, new bundle's %h, A's %h", what, t, taps[t], b_new.taps[t], a.taps[t]));
+      end
+      else if (outcome == OUTCOME_DROP && offset >= 0)
+        fail($sformatf("%s: start ignored, a frame must start", what));
+      else if (outcome == OUTCOME_OLD && offset >= 1)
+        fail($sformatf("%s: frame used the old bundle", what));
+    end
+    staged_watch  = 1'b0;
+    manual_inputs = 1'b0;
+    sample_judged = 1'b1;
+    write_bundle(a);
+    wait_config();
+  endtask
+
+  // ==========================================================================
   // Register map
   // ==========================================================================
   task automatic check_all_registers(input string what);
@@ -3221,6 +3499,7 @@ module oahu_sfd_tb;
     case (name)
       "reset_crossing": group_runs = '{"reset_latency", "sample_reset_cir_valid", "hclk_reset_copy", "sample_reset_return",
                                        "reset_length"};
+      "decisions":      group_runs = '{"multipath", "dref"};
       default:          group_runs.push_back(name);
     endcase
   endfunction
@@ -3344,6 +3623,11 @@ module oahu_sfd_tb;
     flight_dropped        = 0;
     flight_whole          = 0;
     flight_none           = 0;
+    staged_watch          = 1'b0;
+    staged_valid_before   = 1'b0;
+    staged_strobes.delete();
+    staged_record_edges.delete();
+    staged_records.delete();
   endfunction
 
   // The clocks stop low, the bench is cleared and both clocks start again
@@ -3428,6 +3712,8 @@ module oahu_sfd_tb;
       "registers":    run_registers();
       "hold":         run_hold();
       "long_preamble": run_cases('{"long_preamble"}, CIR_LAST, 1'b1);
+      "dref":         run_cases('{"symbol3_negative", "weak_after_strong"}, CIR_EACH, 1'b0);
+      "staged_config": run_staged_config();
       "sample_reset_cir_valid": run_sample_reset_cir_valid();
       "reset_latency": run_reset_latency();
       "hclk_reset_copy": run_hclk_reset_copy();
