@@ -415,10 +415,12 @@ Their results are recorded with the runs.
 |     | can open right after the close of  |          | phase restarts the sums before     |                        |
 |     | seed 2.                            |          | symbol 3.                          |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 43  | Section 3.4 called Dref undefined  | minor    | Section 3.4 now says a symbol from | open: a run with D of  |
-|     | until 'the first +1 of the frame', |          | 3 on classified +1, and that seed  | symbol 3 below zero    |
-|     | which a seed class already gives,  |          | classes never set Dref.            | and a weak frame after |
-|     | against section 6.4.               |          |                                    | a strong one           |
+| 43  | Section 3.4 called Dref undefined  | minor    | Section 3.4 now says a symbol from | +test=decisions (case  |
+|     | until 'the first +1 of the frame', |          | 3 on classified +1, and that seed  | dref: symbol 3 with a  |
+|     | which a seed class already gives,  |          | classes never set Dref.            | negative sum before    |
+|     | against section 6.4.               |          |                                    | Dref exists, and a     |
+|     |                                    |          |                                    | frame 12 dB weaker     |
+|     |                                    |          |                                    | after a strong one)    |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 44  | Two or more fe_valid gaps between  | minor    | None in the design. Section 3.4    | none                   |
 |     | the completing sample and C_f      |          | states that the budget assumes no  |                        |
@@ -426,12 +428,14 @@ Their results are recorded with the runs.
 |     | requirement's 14 cycles (DET_POST  |          | the spare cycle. Any gap sets GAP, |                        |
 |     | 12, completion on lane 5).         |          | so such a record is marked.        |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 45  | Staged configuration can be        | minor    | Open. Sections 13.1 and 18.5 do    | open: back-to-back     |
-|     | applied at the edge at which a     |          | not yet say that a start in S1     | frames with a code     |
-|     | start waiting in the S1 registers  |          | holds off the application.         | change and the start   |
-|     | is decided, so the first block of  |          |                                    | swept across the       |
-|     | the new frame could see the old    |          |                                    | record edge            |
-|     | code and later blocks the new one. |          |                                    |                        |
+| 45  | Staged configuration can be        | minor    | Open. The run staged_config shows  | staged_config, a       |
+|     | applied at the edge at which a     |          | it: with B's start in the cycle of | listed miss (make      |
+|     | start waiting in the S1 registers  |          | A's ts_valid rise, B takes the new | bench-misses)          |
+|     | is decided, so the first block of  |          | bundle but its first block is      |                        |
+|     | the new frame could see the old    |          | correlated with the old code,      |                        |
+|     | code and later blocks the new one. |          | because the correlator's chip      |                        |
+|     |                                    |          | decode registers the code at the   |                        |
+|     |                                    |          | edge that applies the new values.  |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 46  | No rule says what a strobe one     | minor    | Open. The strobe register loads at | none                   |
 |     | cycle after the time-out limit     |          | the edge at which the time-out     |                        |

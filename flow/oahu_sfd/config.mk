@@ -138,9 +138,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/clock_setup.tcl
 # route ended with 134 overflows and 15% more wire than r22. From r25 the
 # moved registers are relinked in their scan chains near their new places,
 # and only the groups that TRANSPORT_GROUPS (a regular expression) names
-# move: y_positions, behind which half of r24's failing endpoints lay.
+# move. Until r32 that was u_accumulator.y_positions, behind which half of
+# r24's failing endpoints lay. Since the detector registers its CIR taps and
+# live lanes at its input (h_s8, y_s8) and the first path its row data
+# (read_taps), those registers are the ones that carry data across the die.
 export TRANSPORT_REACH        = 200
-export TRANSPORT_GROUPS       = ^u_accumulator.y_positions
+export TRANSPORT_GROUPS       = ^u_(detector\.(h_s8|y_s8)|first_path\.read_taps)
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 # One tree for registers, gates and SRAMs: without -no_insertion_delay the
 # builder gives gates and SRAMs a tree of their own and balances it with 86
