@@ -35,6 +35,20 @@ placement to the global route only (runs r27, r28 and r30): r30 read
 database it reads -1.352 ns on 120 endpoints before the ECO (r25: -1.449 ns
 on 124). Its ECO and sign-off are not made.
 
+The RTL changed after r25 to remove the die crossings that its setup classes
+showed (commits d7112a1 to cf8cc69, reviewed as findings 39 to 48 of
+`doc/design_review.rst`). The detector registers the CIR taps and live lanes
+at its input and spreads its sums, peaks and class decision over the stages
+that follow (S8 to S12); stage S2, which held no logic, is gone, so the strobe
+latency stays 11 cycles from the pins. The first-path search registers its
+row data on arrival, and the row-84 select is a register in each lane. Frame
+control keeps its region offset as a register, the write-back sum masks its
+addend a cycle early, and the write-back data registers take the lane clock
+(finding 37). On the bench the SFD latency stays 12 cycles and the record
+comes 136 cycles after the strobe (133 before). Its first layout, run r33,
+is on its way to the global route; no figure in the table below comes from
+the new RTL except the bench rows.
+
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`) and the commit of the
@@ -45,7 +59,7 @@ previous sign-off.
 
 | Target | Specification | r25 measured | r21 | Run, commit |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 | the same | bench workload, r25 sign-off |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 (new RTL: 6.000; 12; 136) | the same | bench workload, r25 sign-off; new RTL on 9f0b09a |
 | Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -1.646 ns, 190 of 16,940 endpoints, TNS -87.7 ns (estimate); +3.551 at tt, +4.263 at ff | -1.590 ns, 272 endpoints, TNS -104.2 ns | r25 sign-off |
 | Setup, shift mode | WNS >= 0 | +8.352 ns at ss | +8.322 ns | r25 sign-off |
 | Hold at ss, tt and ff | WNS >= 0 | +0.277, +0.104, +0.055 ns | +0.242, +0.095, +0.049 ns | r25 sign-off |
@@ -61,8 +75,8 @@ previous sign-off.
 | IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 192.2 mW at tt on the workload, 43.1 mW of it clock (estimates) | 0.045%; 181.4 mW, 33.1 mW clock | r25 sign-off ir, power |
 | DRC, LVS, router rules | clean | clean | clean | r25 sign-off |
 | Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r25 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20 | the same | r25 sign-off |
-| Bench runs | under 40 s together | 6.7 s (rtl_simulation_s) | 9.1 s | r25 sign-off bench |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20; on the new RTL 99.50%, 98.86%, 28 of 30, 20 of 20 | the same | r25 sign-off; new RTL: `signoff run --only lock,design,bench,coverage,mutants` on 9f0b09a |
+| Bench runs | under 40 s together | 6.7 s (rtl_simulation_s); 8.8 s on the new RTL with the run decisions | 9.1 s | r25 sign-off bench; 9f0b09a |
 | Hand-off views read back | two copies placed; model against layout | both pass on r25's ECO database (model within 0.013 ns of the layout), the bad inputs fail | both pass | r25 make views-* |
 | CI on a clean clone, empty HOME | 20 minutes | 6 min 22 s on e095512 | 5 min 54 s on fdf82b4 | .ci/run |
 
@@ -122,6 +136,13 @@ pins, none behind a weak driver and none on a port net, and its ECO took
 capacitance is shown (its routed net detoured 82 um along the macro's
 edge). Record `runs/r25_routed.rst`.
 
+Closed since r25 on the sources: design review finding 37 (the write-back
+data registers on the lane clock, checked by `make bench-checks` in CI); the
+RTL change set above with its review (findings 39 to 48), the run decisions
+(finding 43), the time-out run aimed again at its boundary after S2 left,
+and the tree stage's transport step made to repeat (it took its repeaters in
+an order that changed from run to run).
+
 Open, with figures in `signoff/pending` and causes in the records:
 
 - Setup at ss: -1.646 ns on 190 endpoints in r25 (r21: -1.590 ns on 272).
@@ -153,9 +174,13 @@ Open, with figures in `signoff/pending` and causes in the records:
   5.5 h on r25's figures (81 min in the placement's resize stage, 32 min
   global route, 51 min detailed route, 1 h 44 min ECO, 29 min sign-off;
   r21 took about 7.5 h); the release run has not been made.
-- Design review finding 37 (the 218 write-back registers on the ungated
-  clock, a matter of power, not of function) is open: moving them to the
-  lane clock is an RTL change that needs a new layout.
+- Design review finding 45: staged configuration applied at the edge at
+  which a start waiting in the S1 registers is decided mixes the old code
+  into the new frame's first block. The run staged_config shows it and is a
+  listed miss (`make bench-misses`). Findings 44 and 46 are rules the
+  specification lacks (two or more fe_valid gaps after the completing sample
+  exceed the 14-cycle budget; a strobe one cycle after the time-out limit),
+  and findings 40 to 42 have no run aimed at them.
 - The reset-length run has known weaknesses: RTL simulation has no crossing
   delay, so 8 clk_sample and 4 hclk cycles pass too and the RTL first fails
   at 1 hclk cycle (one more synchronizer flop on the CIR request fails only
@@ -196,7 +221,8 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make guide-map`, `congestion` | Detours and demand map of the global routes, congestion picture |
 | `make timing picture check-floorplan check-cells` | Placed timing in both modes, layout picture, floorplan and scan check, approved-cell check |
 | `make scan-sim ODB=...`, `make reset-sim` | Scan shift through all eight chains; four-state reset check (each has a `-bad` target that must fail) |
-| `make bench-misses [RTL_DIR=...]` | Bench runs of known RTL misses, kept out of the sign-off bench list until a fix lands. None are listed now, since hclk_reset_copy and sample_reset_return pass and run in the list in the reset_crossing group |
+| `make bench-misses [RTL_DIR=...]` | Bench runs of known RTL misses, kept out of the sign-off bench list until a fix lands: staged_config (design review, finding 45) |
+| `make bench-checks` | The workload and time-out runs with a check bound into the accumulator that fails a write-back registered with the lane clock gated (finding 37); `bench-checks-bad` must fail |
 | `make check-netlists hold-area check-final-floorplan picture-final` | Approved cells in every stage's netlist, hold-buffer area, floorplan and scan check and picture, on the ECO database |
 | `make views`, `views-place-check`, `views-timing-check` (each check with a `-bad` target), `views-figures` | Hand-off views (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode); two copies placed from the abstract; the timing model against the netlist with SPEF; clock latency and port slack by port group for the integration notes |
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
