@@ -190,7 +190,8 @@ Open, with figures in `signoff/pending` and causes in the records:
   makes one; the minimum length is a rule for the chip's reset controller,
   and no RTL guard stretches a short reset.
 - Mutants 11 and 27 survive, 28 of 30 caught (the sign-off groups design,
-  bench, coverage and mutants on 676df6f, bench 7.9 s). Both are read against
+  bench, coverage and mutants on 676df6f, bench 7.9 s). On the new RTL
+  (9f0b09a) the same two survive, numbered 11 and 28. Both are read against
   the RTL and not proved to be equivalent. Mutant 11 (u_rotate_add.by_four[1]
   stuck at 1) sets an add lane only where the write lane is low, because a
   lane is written without being added only in the page's first write, and
