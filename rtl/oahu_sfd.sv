@@ -55,7 +55,7 @@ module oahu_sfd #(
   logic [95:0]    y_lanes;
   logic           y_valid;
   logic [95:0]    y_delayed;
-  logic [253:0]   cfg_code;
+  logic [253:0]   cfg_code_next;
   logic [4:0]     cfg_code_index;
   logic [7:0]     cfg_seed_ratio;
   logic [6:0]     cfg_det_pre;
@@ -227,7 +227,7 @@ module oahu_sfd #(
     .rst_n     (rst_sample_registered_n),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .code      (cfg_code),
+    .code      (cfg_code_next),
     .lvl_i     (lvl_i),
     .lvl_q     (lvl_q),
     .lvl_valid (in_valid),
@@ -491,7 +491,7 @@ module oahu_sfd #(
     .copy_peak_frac            (copy_peak_frac),
     .copy_frame_limit          (copy_frame_limit),
     .host_hold_level           (host_hold_level),
-    .cfg_code                  (cfg_code),
+    .cfg_code_next             (cfg_code_next),
     .cfg_code_index            (cfg_code_index),
     .cfg_seed_ratio            (cfg_seed_ratio),
     .cfg_det_pre               (cfg_det_pre),

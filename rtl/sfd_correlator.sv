@@ -106,8 +106,8 @@ module sfd_correlator #(
 
   // Decoded chips are registered beside the trees, which keeps the long code
   // wires out of the tree stage and stops synthesis from merging the decode
-  // into every term. Samples entering S1 at an edge meet the code sampled at
-  // that same edge.
+  // into every term. code is the value active after the coming edge, so
+  // samples entering S1 at an edge meet the code active in their S1 cycle.
   logic [126:0] code_plus;
   logic [126:0] code_minus;
   logic [126:0] code_nonzero;

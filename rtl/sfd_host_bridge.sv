@@ -21,8 +21,8 @@ module sfd_host_bridge (
   input  logic [15:0]  copy_frame_limit,
   input  logic         host_hold_level,
 
-  // Active configuration
-  output logic [253:0] cfg_code,
+  // Active configuration, the code as it stands after the coming edge
+  output logic [253:0] cfg_code_next,
   output logic [4:0]   cfg_code_index,
   output logic [7:0]   cfg_seed_ratio,
   output logic [6:0]   cfg_det_pre,
@@ -142,6 +142,7 @@ module sfd_host_bridge (
   logic [CONFIG_BITS-1:0] staged_bundle;
   logic [CONFIG_BITS-1:0] active_bundle;
   logic [CONFIG_BITS-1:0] active_reset;
+  logic [253:0]           cfg_code;
 
   assign copy_bundle = {copy_code,
                         copy_code_index,
@@ -226,6 +227,11 @@ module sfd_host_bridge (
       frame_active_level <= frame_active;
     end
   end
+
+  // The correlator registers its chip decode from the code of the coming edge.
+  // A block entering S1 at an edge that applies a copy is then correlated
+  // with the code that frame control compares and decides with in its cycle.
+  assign cfg_code_next = apply ? staged_bundle[CONFIG_BITS-1 -: 254] : cfg_code;
 
   assign {cfg_code,
           cfg_code_index,
