@@ -686,7 +686,11 @@ values active before the copy or the whole bundle in flight.
 The sample side captures the bundle into staging registers and acknowledges at
 once. Staged values become active in a cycle in which no frame is active, and a
 frame uses the active values of its start cycle, so values never change within
-a frame. A write during a frame is therefore applied after the frame.
+a frame. A write during a frame is therefore applied after the frame. The
+correlator's chip decode registers take the code that becomes active at the same
+edge, so each block is correlated with the code active while it is in S1, and a
+frame that starts right after a copy is applied uses the new code from its
+first block, as frame control does.
 
 The configuration wait of the sample side is set by a sample-domain reset and
 while the hclk reset is seen (hresetn through a synchronizer). It is cleared
@@ -1017,8 +1021,9 @@ lvl_q          out        6B     Requantized Q levels, S1 register, not
 
 sfd_correlator #(SAMPLE_BITS) has the ports clk, rst_n, scan_en, test_mode,
 code[253:0], lvl_i, lvl_q and lvl_valid, and the outputs y_lanes[95:0] and
-y_valid. Chip k of code is at [2k+1 : 2k] with 01 for +1, 11 for -1 and 00 or 10
-for 0. Lane j of y_lanes is at [16j+15 : 16j], with yI at [16j+7 : 16j] and yQ at
+y_valid. code is cfg_code_next of the host bridge (section 18.5). Chip k of code
+is at [2k+1 : 2k] with 01 for +1, 11 for -1 and 00 or 10 for 0. Lane j of
+y_lanes is at [16j+15 : 16j], with yI at [16j+7 : 16j] and yQ at
 [16j+15 : 16j+8], both two's complement. lvl_valid is in_valid of sfd_input.
 y_valid is registered at S5, exactly 3 cycles after lvl_valid. The window
 history and tree registers are not reset and are clocked through
@@ -1074,7 +1079,8 @@ ERROR responses. The request and acknowledge bits cross through sfd_sync.
 =========================  ==================  =====  ==================================================
 Signal                     Direction (bridge)  Width  Meaning
 =========================  ==================  =====  ==================================================
-cfg_code                   out                 254    Active code
+cfg_code_next              out                 254    Code active after the coming edge, the staged
+                                                      code in a cycle that applies a copy
 cfg_code_index             out                 5      Active CODE_INDEX
 cfg_seed_ratio             out                 8      Active SEED_RATIO
 cfg_det_pre                out                 7      Active DET_PRE
@@ -1107,3 +1113,9 @@ status_floor               in                  17     floor
 status_cir_frame           in                  8      Frame number of the host page
 status_cir_valid           in                  1      The host page holds a completed frame
 =========================  ==================  =====  ==================================================
+
+frame_active is high from the cycle in which a start is decided, so no copy is
+applied at an edge inside a frame. The correlator takes cfg_code_next into its
+chip decode registers at every edge, so these registers change at the edge at
+which the active code changes. A start that enters S1 at that edge is decided
+with the new values, and its first block is correlated with the new code.
