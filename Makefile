@@ -358,21 +358,19 @@ reset-sim-bad:
 # ============================================================================
 
 # Runs that fail on the current RTL stay out of the sign-off bench list and
-# are listed here until a fix lands. staged_config fails where frame B starts
-# in the cycle in which frame A's ts_valid rises: B runs on the new bundle,
-# but its first block (frame samples 0 to 5) is correlated with the old code,
-# so CIR taps 0 to 5 hold one symbol of old-code output, a mix that the
-# interface specification (section 7.1) rules out. sample_reset_cir_valid
-# left the list with 4111e9a, hclk_reset_copy (design review, finding 28) with
-# 3cb665f and sample_reset_return (finding 29) with 43bd323. RTL_DIR points the build at
-# another copy of the sources. This build also binds the lane clock check of
-# tb/checks into the accumulator, which the sign-off bench may not do.
-# It is compiled without optimization: the build takes under a minute instead
-# of seven, and these runs take seconds either way.
+# are listed here until a fix lands. The list is empty: staged_config
+# (design review, finding 45) left it with 0c04707, sample_reset_cir_valid
+# with 4111e9a, hclk_reset_copy (finding 28) with 3cb665f and
+# sample_reset_return (finding 29) with 43bd323. An empty list still builds
+# the bench. RTL_DIR points the build at another copy of the sources. This
+# build also binds the lane clock check of tb/checks into the accumulator,
+# which the sign-off bench may not do. It is compiled without optimization:
+# the build takes under a minute instead of seven, and these runs take
+# seconds either way.
 RTL_DIR     ?= rtl
 BENCH_JOBS  ?= 4
 MISSES_DIR  := build/bench_misses
-MISSES      := staged_config
+MISSES      :=
 
 # Runs that commit blocks near a frame's end, judged with the bound checks
 CHECK_RUNS  := workload timeout_read

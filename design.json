@@ -66,7 +66,8 @@
       "+test=registers",
       "+test=hold",
       "+test=reset_crossing",
-      "+test=long_preamble"
+      "+test=long_preamble",
+      "+test=staged_config"
     ]
   },
   "spec": "doc/spec.rst",

@@ -428,14 +428,14 @@ Their results are recorded with the runs.
 |     | requirement's 14 cycles (DET_POST  |          | the spare cycle. Any gap sets GAP, |                        |
 |     | 12, completion on lane 5).         |          | so such a record is marked.        |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 45  | Staged configuration can be        | minor    | Open. The run staged_config shows  | staged_config, a       |
-|     | applied at the edge at which a     |          | it: with B's start in the cycle of | listed miss (make      |
-|     | start waiting in the S1 registers  |          | A's ts_valid rise, B takes the new | bench-misses)          |
-|     | is decided, so the first block of  |          | bundle but its first block is      |                        |
-|     | the new frame could see the old    |          | correlated with the old code,      |                        |
-|     | code and later blocks the new one. |          | because the correlator's chip      |                        |
-|     |                                    |          | decode registers the code at the   |                        |
-|     |                                    |          | edge that applies the new values.  |                        |
+| 45  | Staged configuration can be        | minor    | Closed. The correlator's chip      | +test=staged_config    |
+|     | applied at the edge at which a     |          | decode registered the active code, | (B's start swept from  |
+|     | start waiting in the S1 registers  |          | one edge behind the bundle that    | two cycles before to   |
+|     | is decided, so the first block of  |          | frame control decides with. It now | three after A's        |
+|     | the new frame could see the old    |          | loads the code being applied at    | ts_valid rise; each B  |
+|     | code and later blocks the new one. |          | the same edge (cfg_code_next of    | matches the all-old or |
+|     |                                    |          | the bridge), and sections 13.1,    | the all-new outcome)   |
+|     |                                    |          | 18.3 and 18.5 state the rule.      |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 46  | No rule says what a strobe one     | minor    | Open. The strobe register loads at | none                   |
 |     | cycle after the time-out limit     |          | the edge at which the time-out     |                        |

@@ -36,7 +36,7 @@ database it reads -1.352 ns on 120 endpoints before the ECO (r25: -1.449 ns
 on 124). Its ECO and sign-off are not made.
 
 The RTL changed after r25 to remove the die crossings that its setup classes
-showed (commits d7112a1 to cf8cc69, reviewed as findings 39 to 48 of
+showed (commits d7112a1 to cf8cc69 and 0c04707, reviewed as findings 39 to 48 of
 `doc/design_review.rst`). The detector registers the CIR taps and live lanes
 at its input and spreads its sums, peaks and class decision over the stages
 that follow (S8 to S12); stage S2, which held no logic, is gone, so the strobe
@@ -139,7 +139,11 @@ edge). Record `runs/r25_routed.rst`.
 Closed since r25 on the sources: design review finding 37 (the write-back
 data registers on the lane clock, checked by `make bench-checks` in CI); the
 RTL change set above with its review (findings 39 to 48), the run decisions
-(finding 43), the time-out run aimed again at its boundary after S2 left,
+(finding 43), finding 45 (staged configuration applied at the edge that
+decides a start mixed the old code into the new frame's first block; the
+correlator's chip decode now takes the code applied at that edge, and the run
+staged_config, which failed before the fix, passes), the time-out run aimed
+again at its boundary after S2 left,
 and the tree stage's transport step made to repeat (it took its repeaters in
 an order that changed from run to run).
 
@@ -174,10 +178,7 @@ Open, with figures in `signoff/pending` and causes in the records:
   5.5 h on r25's figures (81 min in the placement's resize stage, 32 min
   global route, 51 min detailed route, 1 h 44 min ECO, 29 min sign-off;
   r21 took about 7.5 h); the release run has not been made.
-- Design review finding 45: staged configuration applied at the edge at
-  which a start waiting in the S1 registers is decided mixes the old code
-  into the new frame's first block. The run staged_config shows it and is a
-  listed miss (`make bench-misses`). Findings 44 and 46 are rules the
+- Findings 44 and 46 of the design review are rules the
   specification lacks (two or more fe_valid gaps after the completing sample
   exceed the 14-cycle budget; a strobe one cycle after the time-out limit),
   and findings 40 to 42 have no run aimed at them.
@@ -222,7 +223,7 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make guide-map`, `congestion` | Detours and demand map of the global routes, congestion picture |
 | `make timing picture check-floorplan check-cells` | Placed timing in both modes, layout picture, floorplan and scan check, approved-cell check |
 | `make scan-sim ODB=...`, `make reset-sim` | Scan shift through all eight chains; four-state reset check (each has a `-bad` target that must fail) |
-| `make bench-misses [RTL_DIR=...]` | Bench runs of known RTL misses, kept out of the sign-off bench list until a fix lands: staged_config (design review, finding 45) |
+| `make bench-misses [RTL_DIR=...]` | Bench runs of known RTL misses, kept out of the sign-off bench list until a fix lands; none are listed now |
 | `make bench-checks` | The workload and time-out runs with a check bound into the accumulator that fails a write-back registered with the lane clock gated (finding 37); `bench-checks-bad` must fail |
 | `make check-netlists hold-area check-final-floorplan picture-final` | Approved cells in every stage's netlist, hold-buffer area, floorplan and scan check and picture, on the ECO database |
 | `make views`, `views-place-check`, `views-timing-check` (each check with a `-bad` target), `views-figures` | Hand-off views (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode); two copies placed from the abstract; the timing model against the netlist with SPEF; clock latency and port slack by port group for the integration notes |
