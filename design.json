@@ -63,11 +63,10 @@
       "+test=mismatch_gap",
       "+test=timeout_read",
       "+test=resets +seed=3 +verilator+rand+reset+2",
-      "+test=registers",
+      "+test=configuration",
       "+test=hold",
       "+test=reset_crossing",
-      "+test=long_preamble",
-      "+test=staged_config"
+      "+test=long_preamble"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3500,6 +3500,7 @@ module oahu_sfd_tb;
       "reset_crossing": group_runs = '{"reset_latency", "sample_reset_cir_valid", "hclk_reset_copy", "sample_reset_return",
                                        "reset_length"};
       "decisions":      group_runs = '{"multipath", "dref"};
+      "configuration":  group_runs = '{"registers", "staged_config"};
       default:          group_runs.push_back(name);
     endcase
   endfunction
