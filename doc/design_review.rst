@@ -33,7 +33,9 @@ review of the accumulator's registered write-back (S8). Findings 39 to 48
 come from two passes of a review of the pipeline change that shortened the
 layout's longest paths (the detector's input stage, stage S2 removed). The
 last column names the testbench run (+test=NAME), the reference model case or
-the implementation run that covers each finding.
+the implementation run that covers each finding. The sign-off bench runs
+registers and staged_config together as +test=configuration, and multipath
+and dref as +test=decisions.
 Their results are recorded with the runs.
 
 +-----+------------------------------------+----------+------------------------------------+------------------------+
@@ -428,14 +430,14 @@ Their results are recorded with the runs.
 |     | requirement's 14 cycles (DET_POST  |          | the spare cycle. Any gap sets GAP, |                        |
 |     | 12, completion on lane 5).         |          | so such a record is marked.        |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 45  | Staged configuration can be        | minor    | Closed. The correlator's chip      | +test=staged_config    |
-|     | applied at the edge at which a     |          | decode registered the active code, | (B's start swept from  |
-|     | start waiting in the S1 registers  |          | one edge behind the bundle that    | two cycles before to   |
-|     | is decided, so the first block of  |          | frame control decides with. It now | three after A's        |
-|     | the new frame could see the old    |          | loads the code being applied at    | ts_valid rise; each B  |
-|     | code and later blocks the new one. |          | the same edge (cfg_code_next of    | matches the all-old or |
-|     |                                    |          | the bridge), and sections 13.1,    | the all-new outcome)   |
-|     |                                    |          | 18.3 and 18.5 state the rule.      |                        |
+| 45  | Staged configuration can be        | minor    | Closed. The correlator's chip      | +test=configuration    |
+|     | applied at the edge at which a     |          | decode registered the active code, | (run staged_config:    |
+|     | start waiting in the S1 registers  |          | one edge behind the bundle that    | B's start swept from   |
+|     | is decided, so the first block of  |          | frame control decides with. It now | two cycles before to   |
+|     | the new frame could see the old    |          | loads the code being applied at    | three after A's        |
+|     | code and later blocks the new one. |          | the same edge (cfg_code_next of    | ts_valid rise; each B  |
+|     |                                    |          | the bridge), and sections 13.1,    | matches the all-old or |
+|     |                                    |          | 18.3 and 18.5 state the rule.      | the all-new outcome)   |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 46  | No rule says what a strobe one     | minor    | Open. The strobe register loads at | none                   |
 |     | cycle after the time-out limit     |          | the edge at which the time-out     |                        |
