@@ -78,7 +78,7 @@ previous sign-off.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20; on the new RTL 99.50%, 98.86%, 28 of 30, 20 of 20 | the same | r25 sign-off; new RTL: `signoff run --only lock,design,bench,coverage,mutants` on 9f0b09a |
 | Bench runs | under 40 s together | 6.7 s (rtl_simulation_s); 8.8 s on the new RTL with the run decisions | 9.1 s | r25 sign-off bench; 9f0b09a |
 | Hand-off views read back | two copies placed; model against layout | both pass on r25's ECO database (model within 0.013 ns of the layout), the bad inputs fail | both pass | r25 make views-* |
-| CI on a clean clone, empty HOME | 20 minutes | 6 min 22 s on e095512 | 5 min 54 s on fdf82b4 | .ci/run |
+| CI on a clean clone, empty HOME | 20 minutes | 10 min 2 s on 554e66a (under load); 6 min 22 s on e095512 | 5 min 54 s on fdf82b4 | .ci/run |
 
 ## Closed and open
 
@@ -230,10 +230,12 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit e095512 with an empty HOME passed in 6 min
-22 s, beside a global route of run r31: the sign-off groups on the sources
-ran beside the flow through global placement, which legalizes the global
-placement without design repair. Only records have changed since e095512.
+`.ci/run` on a clean clone of commit 554e66a with an empty HOME passed in
+10 min 2 s, with the machine loaded by a detailed route, an ECO and a
+placement beside it (load about 20 on 15 cores): the model tests, the bench
+checks, and the sign-off groups on the sources beside the flow through global
+placement, which legalizes the global placement without design repair. On
+e095512, with less load, it took 6 min 22 s.
 
 ## Layout of the repository
 
