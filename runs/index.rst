@@ -389,6 +389,17 @@ crosses a macro is an estimate.
      - n/a
      - 66,708
      - n/a
+   * - r33 the pipeline change (detector input stage, S2 removed, first-path row registers)
+     - cf8cc69 (flow b922875, transport groups of 637e138)
+     - 1
+     - global route, stopped as planned
+     - -0.511 (after the tree's repair, 51 endpoints), -0.367 (after the global route's repair, 38 endpoints)
+     - -8.4 (endpoint TNS after the global route's repair)
+     - +0.100
+     - 0
+     - n/a
+     - 67,900
+     - n/a
    * - r23 as r22, and transport registers moved to their loads before the tree
      - 55a8c13 (flow ee75dd6)
      - 1
@@ -407,4 +418,4 @@ r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
-r25_routed.rst (r25 routed and signed off, r26 to r31).
+r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33).

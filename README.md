@@ -45,9 +45,14 @@ row data on arrival, and the row-84 select is a register in each lane. Frame
 control keeps its region offset as a register, the write-back sum masks its
 addend a cycle early, and the write-back data registers take the lane clock
 (finding 37). On the bench the SFD latency stays 12 cycles and the record
-comes 136 cycles after the strobe (133 before). Its first layout, run r33,
-is on its way to the global route; no figure in the table below comes from
-the new RTL except the bench rows.
+comes 136 cycles after the strobe (133 before). Its first layout, run r33
+(record `runs/r33_pipeline.rst`, RTL cf8cc69), reached the global route with
+-0.367 ns on 38 endpoints after the repair (r30: -0.764 ns on 138) and no
+overflow. Every class of r30 is gone; what remains is a configuration bit
+driving the detector's Dref scaling from across the die, single live-lane
+bits into the rail multipliers, and frame control's region offset select.
+r33 was not routed, so no figure in the table below comes from the new RTL
+except the bench rows.
 
 ## Targets and measured results
 
