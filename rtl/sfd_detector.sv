@@ -478,6 +478,7 @@ module sfd_detector (
 
   logic signed [31:0] reference;
   logic               reference_valid;
+  logic [3:0]         class_threshold;
   logic               class_plus;
   logic               class_minus;
   logic [1:0]         class_next;
@@ -523,8 +524,14 @@ module sfd_detector (
     end
   end
 
+  // Local copy of CLASS_THR
+  // A configuration applies only between frames, and reference_scaled is first read 8 cycles later.
   always_ff @(posedge clk) begin
-    reference_scaled <= 37'(reference) * 37'(cfg_class_thr);
+    class_threshold <= cfg_class_thr;
+  end
+
+  always_ff @(posedge clk) begin
+    reference_scaled <= 37'(reference) * 37'(class_threshold);
   end
 
   // ==========================================================================
