@@ -108,6 +108,7 @@ module sfd_frame_ctrl (
   } state_t;
 
   state_t state;
+  state_t state_next;
 
   // ==========================================================================
   // Lane masks from a signed block offset
@@ -187,28 +188,28 @@ module sfd_frame_ctrl (
   // Block membership S3 and S4
   // ==========================================================================
 
+  // block_advance (S3) and block_valid_s4 are registered from the next
+  // state, so the block position and region offset updates they select
+  // decode no state in their own cycle.
   logic valid_s3;
-  logic frame_s3;
   logic first_s3;
-  logic frame_s4;
+  logic block_advance;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_s3 <= 1'b0;
-      frame_s3 <= 1'b0;
-      first_s3 <= 1'b0;
-      valid_s4 <= 1'b0;
-      frame_s4 <= 1'b0;
+      valid_s3       <= 1'b0;
+      first_s3       <= 1'b0;
+      block_advance  <= 1'b0;
+      valid_s4       <= 1'b0;
+      block_valid_s4 <= 1'b0;
     end else begin
-      valid_s3 <= in_valid;
-      frame_s3 <= in_valid && (accept || (state == ACCUMULATE));
-      first_s3 <= accept;
-      valid_s4 <= valid_s3;
-      frame_s4 <= valid_s3 && frame_s3 && (state == ACCUMULATE);
+      valid_s3       <= in_valid;
+      first_s3       <= accept;
+      block_advance  <= in_valid && (accept || (state == ACCUMULATE)) && (state_next == ACCUMULATE);
+      valid_s4       <= valid_s3;
+      block_valid_s4 <= block_advance && (state_next == ACCUMULATE);
     end
   end
-
-  assign block_valid_s4 = valid_s4 && frame_s4 && (state == ACCUMULATE);
 
   // ==========================================================================
   // Block position at S4
@@ -223,11 +224,9 @@ module sfd_frame_ctrl (
   logic [1:0]  block_slot;
   logic        block_split;
   logic        block_tail;
-  logic        block_advance;
 
   assign block_split   = (block_phase != 2'd2) && (block_row == 7'd84);
   assign block_tail    = (block_phase == 2'd2) && (block_row == 7'd83);
-  assign block_advance = valid_s3 && frame_s3 && (state == ACCUMULATE);
 
   always_ff @(posedge clk) begin
     if (block_advance) begin
@@ -513,32 +512,37 @@ module sfd_frame_ctrl (
     endcase
   end
 
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (accept) begin
+          state_next = ACCUMULATE;
+        end
+      end
+      ACCUMULATE: begin
+        if (sfd_hit) begin
+          state_next = SEARCH;
+        end else if (end_frame) begin
+          state_next = IDLE;
+        end
+      end
+      SEARCH: begin
+        if (fp_done) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
-      case (state)
-        IDLE: begin
-          if (accept) begin
-            state <= ACCUMULATE;
-          end
-        end
-        ACCUMULATE: begin
-          if (sfd_hit) begin
-            state <= SEARCH;
-          end else if (end_frame) begin
-            state <= IDLE;
-          end
-        end
-        SEARCH: begin
-          if (fp_done) begin
-            state <= IDLE;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
     end
   end
 
