@@ -170,7 +170,9 @@ decides a start from the S1 registers and loads the time-out counter at edge
 k+1, so the time-out of section 6.7 keeps its count from the start cycle.
 
 No logic precedes the detector's S8 registers, so the data from the bank rows
-reaches the detector from register to register. The class margins
+reaches the detector from register to register. T is a copy of CLASS_THR
+registered in the detector a cycle after the configuration is applied, which
+section 13.1 allows only between frames. The class margins
 16 * D - T * Dref and 16 * D + T * Dref of section 6.4 are kept as running
 sums beside D. S12 reads +1 where the first is not negative and -1 where the
 second is negative or zero, so the tests of section 6.4 are kept exactly. While
