@@ -14,9 +14,10 @@ section 9.
 Values set by the specification or by the flow are given where they are used.
 Every figure measured on a layout is listed once, with the run that made it, in
 section 10, so that the release run's figures can replace them in one place.
-The figures given now are those of run r25, on its database after the ECO,
-whose RTL (55a8c13) is the RTL at the head. That layout is not signed off
-(section 11).
+The figures given now are those of run r34, on its database after the ECO.
+Its RTL (55a8c13) is the RTL before the pipeline change at the head, whose
+ports and port budgets are the same. That layout is not signed off (section
+11).
 
 2 Placement
 ===========
@@ -333,8 +334,8 @@ estimate.
 ===================
 
 Every figure measured on a layout and used in these notes is listed in the
-following table with the run that made it. Run r25 is the database of RTL
-55a8c13 at flow 1deb842 after its ECO (eco.tcl of 8d487e1). The latency figures come from
+following table with the run that made it. Run r34 is the database of RTL
+55a8c13 routed with the flow of 2b5f450 and repaired by the ECO of b922875. The latency figures come from
 `make views-figures` (OpenSTA, func mode, one corner a session, the views'
 extractions: slow at ss, fast at ff, the flow's typical at tt), with the rising
 clock, early to late and with the 5% OCV of the constraints. The sample port
@@ -345,58 +346,61 @@ hresetn. Figures resting on the typical-only SRAM model are estimates.
 =================================================  ============================================  ==============================
 Figure                                             Value                                         Run and source
 =================================================  ============================================  ==============================
-clk_sample latency, sample input registers         4.190 to 5.228 ns at ss, 2.317 to 2.911 at    r25, make views-figures
-                                                   tt, 1.463 to 1.831 at ff (60 registers)
-clk_sample latency, sample output registers        4.187 to 5.234 ns at ss, 2.331 to 2.910 at    r25, make views-figures
-                                                   tt, 1.476 to 1.826 at ff (66 registers)
-clk_sample reference latency, ss, tt, ff           4.615, 2.516, 1.616 ns                        r25 sign-off
-clk_sample reference latency, tt, flow extraction  2.566 ns                                      r25, make views-figures
-hclk latency, AHB input registers                  1.946 to 2.364 ns at ss, 1.086 to 1.315 at    r25, make views-figures
-                                                   tt, 0.693 to 0.842 at ff (704 registers)
-hclk latency, AHB output registers                 1.958 to 2.349 ns at ss, 1.092 to 1.306 at    r25, make views-figures
-                                                   tt, 0.697 to 0.837 at ff (34 registers)
-hclk reference latency, ss, tt, ff                 2.134, 1.185, 0.765 ns                        r25 sign-off
-Port-register skew, ss                             clk_sample 0.501 ns (140 registers, one over  r25 sign-off
-                                                   0.5: missed), hclk 0.117 ns (835 registers)
-Model against layout, every port group             Within 0.013 ns at ss and ff (tolerance       r25, make views-timing-check
+clk_sample latency, sample input registers         4.160 to 5.457 ns at ss, 2.310 to 3.049 at    r34, make views-figures
+                                                   tt, 1.456 to 1.907 at ff (60 registers)
+clk_sample latency, sample output registers        4.188 to 5.441 ns at ss, 2.337 to 3.042 at    r34, make views-figures
+                                                   tt, 1.473 to 1.904 at ff (66 registers)
+clk_sample reference latency, ss, tt, ff           4.715, 2.574, 1.653 ns                        r34 sign-off
+clk_sample reference latency, tt, flow extraction  2.632 ns                                      r34, make views-figures
+hclk latency, AHB input registers                  1.973 to 2.390 ns at ss, 1.122 to 1.358 at    r34, make views-figures
+                                                   tt, 0.700 to 0.849 at ff (704 registers)
+hclk latency, AHB output registers                 1.973 to 2.378 ns at ss, 1.122 to 1.350 at    r34, make views-figures
+                                                   tt, 0.700 to 0.844 at ff (34 registers)
+hclk reference latency, ss, tt, ff                 2.164, 1.203, 0.773 ns                        r34 sign-off
+Port-register skew, ss                             clk_sample 0.541 ns (140 registers, three     r34 sign-off
+                                                   over 0.5: missed), hclk 0.113 ns (835
+                                                   registers)
+Model against layout, every port group             Within 0.013 ns at ss and ff (tolerance       r34, make views-timing-check
                                                    0.020 ns)
-Setup slack, func, ss                              -1.646 ns, 190 of 16,940 endpoints (missed,   r25 sign-off
-                                                   estimate); +3.551 ns at tt, +4.263 at ff
-Hold slack, func                                   +0.277 ns at ss, +0.104 at tt, +0.055 at ff   r25 sign-off
-Setup slack, shift, ss                             +8.352 ns                                     r25 sign-off
-Clock slew, register and SRAM clock pins, tt       122.6 ps                                      r25 sign-off
-Slew over 0.5 ns                                   121 pins at ss, none at tt or ff (missed)     r25 sign-off
-Pins over their capacitance limit                  1 at ss, an SRAM read-data pin (missed);      r25 sign-off
-                                                   none at tt or ff
-Antenna                                            Clean                                         r25 sign-off
-met5 straps on the chip's supply tracks            148 of 148 in each copy                       r25, make views-place-check
-Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r25 sign-off
-Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r25 sign-off
-Power at tt on the workload                        192.20 mW, of which SRAMs 82.87 mW, clock     r25 sign-off
-                                                   43.10 mW, leakage 0.09 mW (estimate)
-Scan chain lengths                                 1,003 or 1,004 flops on each of chains 0 to   r25, make check-final-floorplan
+Setup slack, func, ss                              -0.547 ns, 64 of 16,940 endpoints (missed,    r34 sign-off
+                                                   estimate); +3.634 ns at tt, +4.117 at ff
+Hold slack, func                                   +0.244 ns at ss, +0.102 at tt, +0.053 at ff   r34 sign-off
+Setup slack, shift, ss                             +8.318 ns                                     r34 sign-off
+Clock slew, register and SRAM clock pins, tt       134.5 ps                                      r34 sign-off
+Slew over 0.5 ns                                   71 pins at ss, none at tt or ff (missed)      r34 sign-off
+Pins over their capacitance limit                  2 SRAM read-data pins at every corner         r34 sign-off
+                                                   (missed)
+Antenna                                            Clean                                         r34 sign-off
+met5 straps on the chip's supply tracks            148 of 148 in each copy                       r34, make views-place-check
+Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r34 sign-off
+Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r34 sign-off
+Power at tt on the workload                        191.90 mW, of which SRAMs 82.88 mW, clock     r34 sign-off
+                                                   43.31 mW, leakage 0.09 mW (estimate)
+Scan chain lengths                                 1,003 or 1,004 flops on each of chains 0 to   r34, make check-final-floorplan
                                                    6, 837 on chain 7 (hclk)
 =================================================  ============================================  ==============================
 
 11 Open items
 =============
 
-The items below are open at r25, with their figures in section 10. The first
+The items below are open at r34, with their figures in section 10. The first
 three are the sign-off's open items.
 
-* Setup misses at ss on 190 internal endpoints (the CIR taps from the bank
-  read registers to the detector, the first-path magnitudes, frame control
-  and the write-back sum); the ports' budgets are met.
-* Slew exceeds 0.5 ns on 121 pins at ss, and one SRAM read-data pin exceeds
-  its capacitance limit at ss.
-* The port-register skew of clk_sample is 0.501 ns at ss against 0.5 ns, on
-  one register that ends a scan chain (u_accumulator.write_address_s7[0][17],
-  which drives scan_out[5]); the sample interface's registers are within it.
-* The views describe r25's layout, which is not signed off. Its ports and
-  their timing budgets are those of the specification.
+* Setup misses at ss on 64 internal endpoints (worst the first-path row
+  select, which the RTL at the head registers per lane); the ports' budgets
+  are met.
+* Slew exceeds 0.5 ns on 71 pins at ss, and two SRAM read-data pins exceed
+  their capacitance limit at every corner, from detours of the detailed
+  route.
+* The port-register skew of clk_sample is 0.541 ns at ss against 0.5 ns, on
+  three registers, the worst one ending a scan chain
+  (u_accumulator.write_address_s7[0][17], which drives scan_out[5]).
+* The views describe r34's layout, which is not signed off and predates the
+  RTL at the head. Its ports and their timing budgets are those of the
+  specification, which the head keeps.
 * The timing models cover func mode only. The tt model and its SPEF use the
   flow's typical extraction, while sign-off extracts its own at tt, and their
-  reference latencies differ by 0.050 ns on clk_sample (section 10).
+  reference latencies differ by 0.058 ns on clk_sample (section 10).
 * The constraints load the sign-off's clock-arrival procedures from its
   installed path, and the mode files load the common file by a path relative to
   the repository. They time the block itself. The chip times the copies with

@@ -389,6 +389,17 @@ crosses a macro is an estimate.
      - n/a
      - 66,708
      - n/a
+   * - r34 r30's routed database, ECO with setup repair up to 400 endpoints, signed off
+     - 55a8c13 (flow 2b5f450, ECO of b922875)
+     - 1
+     - ECO and sign-off (SIGNOFF OPEN: slack, clocks, electrical)
+     - -0.547 (sign-off, 64 endpoints; -1.352 on 120 before the ECO)
+     - -13.8
+     - +0.053 (ff)
+     - 0
+     - 0
+     - 66,699
+     - 813,320
    * - r33 the pipeline change (detector input stage, S2 removed, first-path row registers)
      - cf8cc69 (flow b922875, transport groups of 637e138)
      - 1
@@ -418,4 +429,4 @@ r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
-r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33).
+r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34).

@@ -11,29 +11,22 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd after the ECO, run r25](runs/r25_routed.png)
+![Routed oahu_sfd after the ECO, run r34](runs/r34_routed.png)
 
-The block is **not signed off**, and release 1.0 is not made. The latest
-sign-off of a whole routed database is run r25 (record
-`runs/r25_routed.rst`): the RTL at the head (55a8c13, a comment change
-after the frozen 68c25bb), r21's placement from a plan of r15's register
-places (flow 4df8d44), the clock tree balanced at its leaves and
-y_positions moved to the detector (flow 1deb842), routed, and repaired by
-`make eco` with the ECO script of 8d487e1. `signoff run --record`, both
-modes, three corners: **SIGNOFF OPEN**, 26 groups pass; slack, clocks and
-electrical are open, each on its row in `signoff/pending`. Every own check
-passes on the same database, and each bad variant fails. The figures below
-are r25's unless a row says otherwise; r21 is the previous sign-off.
-
-Since r25 the flow gives registers on trunk clock buffers a twin of their
-own (827ba9b), lays looping repeater chains straight after the global
-route's design repair (1aa8239), and puts hold delay cells at the pins that
-need them before the tree stage's repair (2b5f450). These ran from r21's
-placement to the global route only (runs r27, r28 and r30): r30 read
--0.764 ns on 138 endpoints after the global route's repair, against r25's
--0.999 ns on 158. r30 is routed; on the ECO's extraction of its routed
-database it reads -1.352 ns on 120 endpoints before the ECO (r25: -1.449 ns
-on 124). Its ECO and sign-off are not made.
+The block is **not signed off**, and release 1.0 is not made: its run, one
+`make signoff` from a clean checkout of b922875, was still running when these
+figures were written. The latest sign-off of a whole routed database is run
+r34 (record `runs/r34_eco_setup.rst`): RTL 55a8c13 (the RTL before the
+pipeline change below), r21's placement from a plan of r15's register places
+(flow 4df8d44), the tree and global-route stages of 2b5f450 (trunk twins,
+straightened repeater chains, hold cells at the pins; runs r27, r28 and r30
+in `runs/r25_routed.rst`), routed as r30, and repaired by `make eco` with
+setup repair allowed up to 400 failing endpoints (b922875).
+`signoff run --record`, both modes, three corners: **SIGNOFF OPEN**, 26 groups
+pass; slack, clocks and electrical are open, each on its row in
+`signoff/pending`. Every own check passes on the same database, and each bad
+variant fails. The figures below are r34's unless a row says otherwise; r25
+is the previous sign-off.
 
 The RTL changed after r25 to remove the die crossings that its setup classes
 showed (commits d7112a1 to cf8cc69 and 0c04707, reviewed as findings 39 to 48 of
@@ -52,38 +45,41 @@ overflow. Every class of r30 is gone; what remains is a configuration bit
 driving the detector's Dref scaling from across the die, single live-lane
 bits into the rail multipliers, and frame control's region offset select.
 r33 was not routed, so no figure in the table below comes from the new RTL
-except the bench rows.
+except where a row names it. After r33, CLASS_THR got a copy in the detector
+and frame control's state decode left the region offset's cycle (38959fb,
+854db06); the live-lane bits into the rail multipliers are left, since the
+one cure tried (split multipliers with their own operand copies) added about
+3,400 cells in a synthesis of the detector alone.
 
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
-derate, so such figures are estimates. r25 ran its route, ECO and sign-off
-in a clone of 1deb842 with eco.tcl of 8d487e1; r21 (flow 4df8d44) is the
-previous sign-off.
+derate, so such figures are estimates. r34 ran its ECO and sign-off in a clone
+of 838a8f8 with the ECO setting of b922875; r25 is the previous sign-off.
 
-| Target | Specification | r25 measured | r21 | Run, commit |
+| Target | Specification | r34 measured | r25 | Run, commit |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 (new RTL: 6.000; 12; 136) | the same | bench workload, r25 sign-off; new RTL on 9f0b09a |
-| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -1.646 ns, 190 of 16,940 endpoints, TNS -87.7 ns (estimate); +3.551 at tt, +4.263 at ff | -1.590 ns, 272 endpoints, TNS -104.2 ns | r25 sign-off |
-| Setup, shift mode | WNS >= 0 | +8.352 ns at ss | +8.322 ns | r25 sign-off |
-| Hold at ss, tt and ff | WNS >= 0 | +0.277, +0.104, +0.055 ns | +0.242, +0.095, +0.049 ns | r25 sign-off |
-| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | clk_sample 0.501 ns at ss, one of 140 registers over; hclk 0.117 ns | 0.419 ns | r25 sign-off clocks |
-| Clock slew at tt | 150 ps on register and SRAM clock pins | 122.6 ps | 153.0 ps on one pin | r25 sign-off clocks |
-| Slew and capacitance | 0.5 ns and Liberty | 121 pins over 0.5 ns at ss, none at tt or ff; one SRAM read-data pin over its capacitance at ss (28.26 fF against 27.56) | 291 at ss; one SRAM pin at every corner | r25 sign-off electrical |
-| Antennas | clean | clean | clean | r25 sign-off antenna |
-| Standard cells | about 37,000 (at most 74,000) | 66,699 at synthesis; cell area 807,807 um2 after the ECO | 66,699; 788,354 um2 | r25 sign-off size |
-| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r25 sign-off |
-| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the global-route, final and ECO databases | the same | r25 make check-netlists |
-| Scan, reset | 8 chains shifted; no control output unknown | 1,003 or 1,004 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r25 make check-final-floorplan, scan-sim, reset-sim |
-| Hold buffers | under 8% of cell area | 0.40% (345 buffers, 3,237 um2) | 0.87% | r25 make hold-area |
-| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 192.2 mW at tt on the workload, 43.1 mW of it clock (estimates) | 0.045%; 181.4 mW, 33.1 mW clock | r25 sign-off ir, power |
-| DRC, LVS, router rules | clean | clean | clean | r25 sign-off |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r25 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20; on the new RTL 99.50%, 98.86%, 28 of 30, 20 of 20 | the same | r25 sign-off; new RTL: `signoff run --only lock,design,bench,coverage,mutants` on 9f0b09a |
-| Bench runs | under 40 s together | 6.7 s (rtl_simulation_s); 8.8 s on the new RTL with the run decisions | 9.1 s | r25 sign-off bench; 9f0b09a |
-| Hand-off views read back | two copies placed; model against layout | both pass on r25's ECO database (model within 0.013 ns of the layout), the bad inputs fail | both pass | r25 make views-* |
-| CI on a clean clone, empty HOME | 20 minutes | 10 min 2 s on 554e66a (under load); 6 min 22 s on e095512 | 5 min 54 s on fdf82b4 | .ci/run |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 (new RTL: 6.000; 12; 136) | the same | bench workload, r34 sign-off; new RTL on 9f0b09a |
+| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -0.547 ns, 64 of 16,940 endpoints, TNS -13.8 ns (estimate); +3.634 at tt, +4.117 at ff | -1.646 ns, 190 endpoints, TNS -87.7 ns | r34 sign-off |
+| Setup, shift mode | WNS >= 0 | +8.318 ns at ss | +8.352 ns | r34 sign-off |
+| Hold at ss, tt and ff | WNS >= 0 | +0.244, +0.102, +0.053 ns | +0.277, +0.104, +0.055 ns | r34 sign-off |
+| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | clk_sample 0.541 ns at ss, 3 of 140 registers over; hclk 0.113 ns | 0.501 ns, one register over | r34 sign-off clocks |
+| Clock slew at tt | 150 ps on register and SRAM clock pins | 134.5 ps | 122.6 ps | r34 sign-off clocks |
+| Slew and capacitance | 0.5 ns and Liberty | 71 pins over 0.5 ns at ss, none at tt or ff; two SRAM read-data pins over their capacitance at every corner (150.6 and 66 fF at ss against 27.56), from detours of the main detailed route | 121 pins; one SRAM pin at ss | r34 sign-off electrical |
+| Antennas | clean | clean | clean | r34 sign-off antenna |
+| Standard cells | about 37,000 (at most 74,000) | 66,699 at synthesis (new RTL: 67,900 in r33); cell area 813,320 um2 after the ECO | 66,699; 807,807 um2 | r34 sign-off size; r33 |
+| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r34 sign-off |
+| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the global-route, final and ECO databases | the same | r34 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 1,003 or 1,004 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r34 make check-final-floorplan, scan-sim, reset-sim |
+| Hold buffers | under 8% of cell area | 0.15% (130 buffers, 1,246 um2) | 0.40% | r34 make hold-area |
+| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 191.9 mW at tt on the workload, 43.3 mW of it clock (estimates) | 0.045%; 192.2 mW, 43.1 mW clock | r34 sign-off ir, power |
+| DRC, LVS, router rules | clean | clean | clean | r34 sign-off |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r34 sign-off rtl, equiv, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20; on the new RTL 99.51%, 98.87%, 28 of 30, 20 of 20 | the same | r34 sign-off; new RTL: `signoff run --only lock,design,bench,coverage,mutants` in CI on 63670bc and before it |
+| Bench runs | under 40 s together | 7.5 s (rtl_simulation_s); 8.1 to 9.2 s on the new RTL with the runs decisions and configuration | 6.7 s | r34 sign-off bench; new RTL sign-off groups |
+| Hand-off views read back | two copies placed; model against layout | both pass on r34's ECO database (model within 0.013 ns of the layout), the bad inputs fail | both pass | r34 make views-* |
+| CI on a clean clone, empty HOME | 20 minutes | 6 min 42 s on 63670bc; 10 min 2 s on 554e66a under heavier load | 6 min 22 s on e095512 | .ci/run |
 
 ## Closed and open
 
@@ -154,35 +150,36 @@ an order that changed from run to run).
 
 Open, with figures in `signoff/pending` and causes in the records:
 
-- Setup at ss: -1.646 ns on 190 endpoints in r25 (r21: -1.590 ns on 272).
-  Met at tt and ff. The classes after the global route (record
-  `runs/r25_routed.rst`) are crossings of the die inside a cycle that
-  holds logic: the CIR taps from the bank read registers to the
-  detector's rails and magnitudes, in the cycle of their multiply; the
-  first-path row select, one compare that drives 192 multiplexer inputs
-  along the bank rows, and the taps coming back; frame control's shared
-  compare, a 2.4 mm round trip; and the write-back sum. Their fixes belong
-  to the RTL (a register where the taps leave the banks, the select
-  registered beside the banks, the compare computed where each user sits)
-  or to the placement of frame control's registers. The ECO's slew repair
-  took r25 from -1.449 ns on 124 endpoints to -1.646 ns on 190, and the
-  ECO repairs no setup beyond 100 failing endpoints.
-- Slew: 121 pins over 0.5 ns at ss in r25, on 30 nets with strong drivers
-  (one net with 44 antenna diodes, long register and repeater nets).
-  Capacitance: one SRAM read-data pin (u_dly0 dout1[7], 28.26 fF against
-  27.56), whose net carries 12 antenna diodes, since the SRAM's LEF gives
-  its output pins no diffusion area.
-- Port-register skew: 0.501 ns at ss on clk_sample in r25, against 0.5:
-  u_accumulator.write_address_s7[0][17], the end of a scan chain, behind a
-  seven-stage graft chain that the ECO's clock step lengthened by one
-  repeater. At the tree stage it stood within 0.09 ns of the port
-  registers' mean (placement parasitics). Leaving the port registers'
-  leaves out of the balance (run r32, stopped after the tree) spread the
-  port registers over 0.40 ns there, and was dropped.
-- Release 1.0: one `make signoff` from a clean checkout takes about
-  5.5 h on r25's figures (81 min in the placement's resize stage, 32 min
-  global route, 51 min detailed route, 1 h 44 min ECO, 29 min sign-off;
-  r21 took about 7.5 h); the release run has not been made.
+- Setup at ss: -0.547 ns on 64 endpoints in r34 (r25: -1.646 ns on 190),
+  met at tt and ff. r34 is a layout of the RTL before the pipeline change,
+  and its worst path is the first-path row select that the change removes.
+  The new RTL's first layout (r33) reached the global route at -0.367 ns on
+  38 endpoints; two of its three remaining classes have RTL fixes (38959fb,
+  854db06) that no layout has timed yet, and the live-lane bits into the rail
+  multipliers remain. The decode fix of finding 45 (0c04707) adds a path from
+  the start decision through the configuration apply select to the
+  correlator's chip decode registers, also untimed. The next step is a full
+  build of the head, taken through the ECO, which now repairs setup on the
+  routed database (r34: -1.352 ns on 120 endpoints to -0.547 ns on 64).
+- Capacitance: two SRAM read-data pins in r34 (u_dly0 and u_dly1 dout1[20],
+  150.6 and 66 fF at ss against 27.56). The first net drives one register
+  19.7 um away and carries 146.9 fF: a detour of the main detailed route,
+  present before the ECO. The ECO does not reroute such nets yet.
+- Slew: 71 pins over 0.5 ns at ss in r34, not classified (r25's 121 sat on
+  30 nets with strong drivers, one with 44 antenna diodes).
+- Port-register skew: 0.541 ns at ss on clk_sample in r34, 3 of 140 port
+  registers over, worst u_accumulator.write_address_s7[0][17] (r25: 0.501 ns,
+  the same register, behind a graft chain that the ECO's clock step
+  lengthened by one repeater; not traced again in r34). Leaving the port
+  registers' leaves out of the balance (r32) spread them over 0.40 ns at the
+  tree stage and was dropped.
+- Release 1.0: its run (one `make signoff` from a clean checkout of b922875,
+  the layout of r34's sources) started at 20:35 UTC and was in its ECO when
+  these figures were written (synthesis to the end of detailed routing took
+  about 3 h on the loaded machine). Its record and `signoff run --release`
+  follow when it ends. The tree stage did not repeat r30 exactly in it
+  (transport removed 506 repeaters against 505), which led to the fix in
+  79b4c68, so its figures will differ slightly from r34's.
 - Findings 44 and 46 of the design review are rules the
   specification lacks (two or more fe_valid gaps after the completing sample
   exceed the 14-cycle budget; a strobe one cycle after the time-out limit),
@@ -235,9 +232,9 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of commit 554e66a with an empty HOME passed in
-10 min 2 s, with the machine loaded by a detailed route, an ECO and a
-placement beside it (load about 20 on 15 cores): the model tests, the bench
+`.ci/run` on a clean clone of commit 63670bc with an empty HOME passed in
+6 min 42 s, beside an ECO and a release build; on 554e66a, with a placement
+as well (load about 20 on 15 cores), it took 10 min 2 s. It runs the model tests, the bench
 checks, and the sign-off groups on the sources beside the flow through global
 placement, which legalizes the global placement without design repair. On
 e095512, with less load, it took 6 min 22 s.
