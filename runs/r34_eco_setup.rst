@@ -86,7 +86,10 @@ The two capacitance misses come from the main detailed route, not from the
 ECO. The ECO's base extraction of r30's routed database already read 0.14 and
 0.07 pF on them. u_delay.u_dly0.u_macro/dout1[20] drives one register 19.7 um
 away and two antenna diodes, yet its net carries 146.9 fF in the sign-off
-extraction, so its route makes a long detour. Its geometry was not read.
+extraction. Its routed wire spans x = 1,586 to 1,832 um and y = 484 to 545 um,
+while the pin stands at (1,596, 484) and every load within 33 um of it: the
+route runs about 240 um east and back. Why the router took that detour was
+not found.
 
 The port-skew register is r25's (u_accumulator.write_address_s7[0][17]); its
 clock path was not traced again. The 71 slew pins were not classified.
