@@ -14,8 +14,9 @@ corner is left to the front end.
 ![Routed oahu_sfd after the ECO, run r34](runs/r34_routed.png)
 
 The block is **not signed off**, and release 1.0 is not made: its run, one
-`make signoff` from a clean checkout of b922875, was still running when these
-figures were written. The latest sign-off of a whole routed database is run
+`make signoff` from a clean checkout of b922875, reached the ECO in about 3 h
+on a loaded machine and ended there with the working session, so it has no
+record. The latest sign-off of a whole routed database is run
 r34 (record `runs/r34_eco_setup.rst`): RTL 55a8c13 (the RTL before the
 pipeline change below), r21's placement from a plan of r15's register places
 (flow 4df8d44), the tree and global-route stages of 2b5f450 (trunk twins,
@@ -173,13 +174,16 @@ Open, with figures in `signoff/pending` and causes in the records:
   lengthened by one repeater; not traced again in r34). Leaving the port
   registers' leaves out of the balance (r32) spread them over 0.40 ns at the
   tree stage and was dropped.
-- Release 1.0: its run (one `make signoff` from a clean checkout of b922875,
-  the layout of r34's sources) started at 20:35 UTC and was in its ECO when
-  these figures were written (synthesis to the end of detailed routing took
-  about 3 h on the loaded machine). Its record and `signoff run --release`
-  follow when it ends. The tree stage did not repeat r30 exactly in it
-  (transport removed 506 repeaters against 505), which led to the fix in
-  79b4c68, so its figures will differ slightly from r34's.
+- Release 1.0: a run of one `make signoff` from a clean checkout of
+  b922875 (r34's sources) reached the ECO (base extraction -1.471 ns on 118
+  endpoints) after about 3 h on the loaded machine, and ended there with the
+  working session; synthesis to the end of detailed routing took about 3 h,
+  and r34's ECO alone 3 h 21 min under load. It has no record, and
+  `signoff run --release` has not been run. Its tree stage did not repeat
+  r30 exactly (transport removed 506 repeaters against 505), which led to
+  the fix in 79b4c68. The release build should be of the head, started at
+  the beginning of a working session once the head's layout is taken
+  through.
 - Findings 44 and 46 of the design review are rules the
   specification lacks (two or more fe_valid gaps after the completing sample
   exceed the 14-cycle budget; a strobe one cycle after the time-out limit),
