@@ -386,9 +386,10 @@ address or resource, and the order where it is free.
 |                          | as usual.                            |                                |
 +--------------------------+--------------------------------------+--------------------------------+
 | Strobe and time-out in   | A strobe within 16 *                 | A strobe in the last cycle of  |
-| one frame                | max(FRAME_LIMIT, 1) cycles of the    | the limit is in time.          |
-|                          | start cycle is in time, and the      |                                |
-|                          | frame then ends with its record.     |                                |
+| one frame                | max(FRAME_LIMIT, 1) cycles of the    | the limit is in time. A strobe |
+|                          | start cycle is in time, and the      | one cycle later is still sent, |
+|                          | frame then ends with its record.     | with result TIMEOUT and no     |
+|                          |                                      | record. None comes later.      |
 +--------------------------+--------------------------------------+--------------------------------+
 | HOST_HOLD written near a | The pages swap if the synchronized   | Free for a write within the    |
 | frame end                | HOST_HOLD is 0 at the frame end      | synchronizer delay of the      |
