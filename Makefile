@@ -27,7 +27,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp $(MAKE) --no-print-directory -f
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: placed-exists cells check-cells sram-views synth floorplan place cts groute route final probe-groute flow timing \
-        picture picture-final congestion guide-map final-exists signed-exists views check-netlists hold-area check-final-floorplan signoff \
+        picture picture-final detours congestion guide-map final-exists signed-exists views check-netlists hold-area check-final-floorplan signoff \
         check-floorplan early ci-flow scratch clean-flow
 
 # ============================================================================
@@ -195,6 +195,10 @@ picture: placed-exists
 
 picture-final: signed-exists
 	ODB=$(SIGNED) IMAGE=$(REPORTS)/final.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
+
+# Routed nets far longer than their pins, on the signed database
+detours: signed-exists
+	ODB=$(SIGNED) OUT=$(REPORTS)/detours.txt $(OPENROAD) scripts/detours.tcl
 
 congestion:
 	@test -f $(GROUTED) || { echo "run make groute first"; exit 1; }

@@ -429,4 +429,4 @@ r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
-r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34).
+r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35).
