@@ -76,6 +76,17 @@ def classify(detector_sum, reference, class_thr):
     return 0
 
 
+# A strobe at most limit_cycles after the start cycle is in time. The one a
+# cycle later is loaded at the edge that ends the frame, so it is still sent,
+# without a record. None comes later.
+def time_out_outcome(strobe_offset, limit_cycles):
+    if strobe_offset <= limit_cycles:
+        return "record"
+    if strobe_offset == limit_cycles + 1:
+        return "strobe"
+    return "none"
+
+
 def interpolate(m0, m1, threshold):
     if m0 >= threshold:
         return 0
@@ -294,6 +305,7 @@ class FrameTrace:
         self.closes  = [SYMBOL - 1, 2 * SYMBOL - 1, 3 * SYMBOL - 1]
         self.peaks   = []
         self.sums    = []
+        self.windows = []
         self.close   = None
         self.final   = None
         self.n_acc   = 0
@@ -338,6 +350,7 @@ def run_frame(y_i, y_q, origin, cfg, reference=None):
     detector  = 0
     best_mag  = -1
     best_at   = None
+    window    = []
 
     for a in range(DELAY, available):
         tap = a % SYMBOL
@@ -346,6 +359,7 @@ def run_frame(y_i, y_q, origin, cfg, reference=None):
 
         if a >= opens[symbol]:
             detector += h_i * live_i[a] + h_q * live_q[a]
+            window.append((h_i, h_q))
             mag = abs(h_i) + abs(h_q)
             if mag > best_mag:
                 best_mag = mag
@@ -373,6 +387,7 @@ def run_frame(y_i, y_q, origin, cfg, reference=None):
             decided = classify(detector, reference, cfg.class_thr)
             classes.append(decided)
             trace.sums.append(detector)
+            trace.windows.append(window)
             trace.peaks.append(best_at)
             if decided == 1:
                 reference = detector
@@ -387,6 +402,7 @@ def run_frame(y_i, y_q, origin, cfg, reference=None):
             symbol  += 1
             detector = 0
             best_mag = -1
+            window   = []
 
     if trace.outcome != "sfd":
         return trace
@@ -425,7 +441,7 @@ class FrameResult:
 
     @property
     def ts_deadline(self):
-        return None if self.strobe is None else self.strobe + SEARCH_BUDGET
+        return None if self.record is None else self.strobe + SEARCH_BUDGET
 
 
 def stream_outputs(stream, cfg):
@@ -481,18 +497,21 @@ def run(stream, cfg, ready_delay=None):
             settle  = c + END_MARGIN
             continue
 
+        # The frame needs no sample past the last strobe the limit allows.
         origin = LANES * int(valid_before[c])
-        trace  = run_frame(y_i, y_q, origin, cfg)
+        limit  = cfg.limit_cycles
+        end    = LANES * int(valid_before[min(c + limit + 2, cycles)])
+        trace  = run_frame(y_i[:end], y_q[:end], origin, cfg)
         frame.trace  = trace
         frame.origin = origin
-        limit = cfg.limit_cycles
 
         def cycle_of(a):
             return int(valid_cycles[(origin + a) // LANES])
 
         if trace.outcome == "sfd":
-            strobe = cycle_of(trace.close) + STROBE_LATENCY
-            if strobe - c <= limit - LIMIT_MARGIN:
+            strobe  = cycle_of(trace.close) + STROBE_LATENCY
+            outcome = time_out_outcome(strobe - c, limit)
+            if outcome == "record":
                 frame.result = RESULT_RECORD
                 frame.strobe = strobe
                 certain = strobe
@@ -505,8 +524,8 @@ def run(stream, cfg, ready_delay=None):
                 frame.ts     = timestamp(stream.tb_time[c], a_first, search["frac"])
                 frame.record = pack_record(frame.ts, number, search["tap"], trace.n_acc)
                 continue
-            if strobe - c <= limit + LIMIT_MARGIN:
-                raise AmbiguousStimulus("strobe of frame %d at the time-out" % number)
+            if outcome == "strobe":
+                frame.strobe = strobe
         elif trace.outcome == "false_start":
             decided = cycle_of(trace.close)
             if decided + STROBE_LATENCY - c < limit - LIMIT_MARGIN:

@@ -51,6 +51,11 @@ def class_rule_matches(classify):
     return all(classify(*args) == want for args, want in cases)
 
 
+def timeout_rule_matches(outcome):
+    offsets = [100, 159, 160, 161, 162, 400]
+    return [outcome(offset, 160) for offset in offsets] == ["record", "record", "record", "strobe", "none", "none"]
+
+
 def frac_rule_matches(interpolate):
     cases = [((40, 90, 40), 0), ((10, 30, 35), 128), ((10, 110, 35), 32),
              ((10, 110, 36), 33), ((10, 110, 37), 34), ((0, 1, 1), 128),
@@ -139,6 +144,14 @@ def test_class_check_fails_on_minus_first():
             return -1
         return 1 if 16 * d >= thr * ref else 0
     assert not class_rule_matches(wrong)
+
+
+def test_timeout_rule():
+    assert timeout_rule_matches(model.time_out_outcome)
+
+
+def test_timeout_check_fails_on_limit_counted_from_start():
+    assert not timeout_rule_matches(lambda offset, limit: model.time_out_outcome(offset + 1, limit))
 
 
 def test_frac_rule():
