@@ -90,7 +90,7 @@ class Case:
         self.tx_end = max(self.tx_end, LANES * self.next_cycle)
 
     def frame(self, tap, phase, paths, n_after=5, n_pre=None, fades=None,
-              kind="record", flags=(0, 0, 0), guard=0, sfd=True):
+              kind="record", flags=(0, 0, 0), guard=0, sfd=True, latency=None):
         if tap % 2 != phase % 2:
             raise ValueError("tap %d and phase %d differ in parity" % (tap, phase))
         strongest = max(paths, key=lambda p: abs(p.amplitude))
@@ -122,13 +122,13 @@ class Case:
             "kind": kind, "start": start, "tap": tap, "phase": phase,
             "completing": LANES * start + final_start + 507 if sfd else None,
             "first": LANES * start + final_start - (strongest.delay - first) if sfd else None,
-            "flags": flags})
+            "flags": flags, "latency": latency})
         self.tx_end = origin + SYMBOL * symbols + last + SYMBOL
         if sfd:
             done = (LANES * start + final_start + 507) // LANES
             self.next_cycle = done + MAX_LATENCY + model.SEARCH_BUDGET + model.END_MARGIN + 8
-        else:
-            self.next_cycle = start + self.cfg.limit_cycles + model.END_MARGIN + 8
+        if not sfd or kind == "timeout":
+            self.next_cycle = max(self.next_cycle, start + self.cfg.limit_cycles + model.END_MARGIN + 8)
         return start
 
     def noise_start(self):
@@ -269,7 +269,8 @@ def check_case(case):
         if frame.result != KIND_RESULT[intended["kind"]]:
             problems.append("frame %d result %d, intended %s" % (frame.number, frame.result, intended["kind"]))
         if intended["kind"] == "record":
-            if latency is None or latency > MAX_LATENCY:
+            wanted = intended.get("latency")
+            if latency is None or (latency != wanted if wanted is not None else latency > MAX_LATENCY):
                 problems.append("frame %d latency %s" % (frame.number, latency))
             if frame.overrun == 0 and frame.record is None:
                 problems.append("frame %d has no record" % frame.number)
@@ -509,11 +510,266 @@ def case_staged_b_new():
     return staged_b("staged_b_new", False)
 
 
+# ============================================================================
+# Directed decision and timing edges
+# ============================================================================
+
+# Sign-flip gains of symbol s: for every frame sample m that feeds only this
+# window (C_(s-1) < m <= C_s), D_s falls by 2 * v when the rail's sign is
+# flipped, with v = level * SUM c[k] * h over the window taps that m reaches.
+# At SAMPLE_BITS 1 the correlator is linear in the levels, so v is exact.
+def sign_gains(case, frame, symbol):
+    trace  = frame.trace
+    low    = trace.opens[symbol]
+    high   = trace.closes[symbol]
+    window = trace.windows[symbol - 3]
+    span   = SYMBOL - model.SPREAD
+    valid_cycles = np.flatnonzero(case.stream.valid)
+    chips  = [(k, chip) for k, chip in enumerate(case.cfg.code) if chip]
+    gains  = []
+    for m in range(trace.closes[symbol - 1] + 1, high + 1):
+        index = frame.origin + m
+        cycle = int(valid_cycles[index // LANES])
+        lane  = index % LANES
+        for rail, samples in ((0, case.stream.rail_i), (1, case.stream.rail_q)):
+            gain = sum(chip * window[m + span - 4 * k - low][rail]
+                       for k, chip in chips if low <= m + span - 4 * k <= high)
+            if gain:
+                level = 1 if samples[cycle, lane] >= 0 else -1
+                gains.append((level * gain, cycle, lane, rail))
+    return gains
+
+
+def flip_sign(case, gain):
+    _, cycle, lane, rail = gain
+    samples = case.stream.rail_i if rail == 0 else case.stream.rail_q
+    samples[cycle, lane] = -samples[cycle, lane] - 1
+
+
+# Largest gains first, each taken while it brings the sum nearer; the small
+# gains (paths through weak taps) then land it exactly.
+def flip_to_sum(case, gains, wanted):
+    for gain in sorted(gains, key=lambda g: -abs(g[0])):
+        if wanted == 0:
+            break
+        if abs(wanted - gain[0]) < abs(wanted):
+            flip_sign(case, gain)
+            wanted -= gain[0]
+    if wanted:
+        raise ValueError("sign flips miss the wanted sum by %d" % wanted)
+
+
+def flip_to_residue(case, gains, wanted, modulus):
+    by_size = sorted(gains, key=lambda g: abs(g[0]))[:200]
+    for first in by_size:
+        if (first[0] - wanted) % modulus == 0:
+            flip_sign(case, first)
+            return
+    for i, first in enumerate(by_size):
+        for second in by_size[i + 1:]:
+            if (first[0] + second[0] - wanted) % modulus == 0:
+                flip_sign(case, first)
+                flip_sign(case, second)
+                return
+    raise ValueError("no small flip gives residue %d mod %d" % (wanted, modulus))
+
+
+def reference_of(trace, symbol):
+    for s in range(symbol - 1, 2, -1):
+        if trace.classes[s] == 1:
+            return s
+    return None
+
+
+def margins(trace, symbol, class_thr):
+    detector  = trace.sums[symbol - 3]
+    reference = trace.sums[reference_of(trace, symbol) - 3]
+    return detector, reference, 16 * detector - class_thr * reference, 16 * detector + class_thr * reference
+
+
+def frame_trace(case, index):
+    frame = model.run(case.stream, case.cfg)[index]
+    if frame.trace is None or len(frame.trace.sums) < 1:
+        raise ValueError("frame %d has no symbol decisions" % (index + 1))
+    return frame
+
+
+# Both class tests of section 6.4 at their edge. Each frame tunes one SFD
+# symbol by sign flips so that its margin is -4, 0 or +4: the +1 test on the
+# second +1 symbol (s_f - 3, Dref from s_f - 6), the -1 test on the final
+# symbol (Dref from s_f - 3). Every y and h is even at SAMPLE_BITS 1, so D is a
+# multiple of 4, and with T = 9 (odd) the margins step by 4; the Dref symbol
+# is first moved to the residue mod 64 that makes the wanted margin reachable.
+# Margin 0 must give +1 and -1 respectively. The frames whose margin falls on
+# the wrong side lose the symbol's class, miss the SFD and time out. The
+# generator prints the margins; for the committed case they are:
+#
+#   frame  test  symbol  D        Dref    margin  class
+#   1      +1    9        19532   34724   -4       0
+#   2      +1    9        14976   26624    0      +1
+#   3      +1    10       14920   26524   +4      +1
+#   4      -1    12      -27484   48860   -4      -1
+#   5      -1    13      -29304   52096    0      -1
+#   6      -1    12      -28820   51236   +4       0
+CLASS_EDGE_THR = 9
+CLASS_EDGES = [("plus", -4, "timeout"), ("plus", 0, "record"), ("plus", 4, "record"),
+               ("minus", -4, "record"), ("minus", 0, "record"), ("minus", 4, "timeout")]
+
+
+def class_edges_plain():
+    case = Case("class_edges", 120, class_thr=CLASS_EDGE_THR, frame_limit=90)
+    case.idle(LEAD_IN)
+    taps   = [150, 271, 388, 42, 217, 460]
+    phases = [0, 1, 2, 0, 5, 4]
+    for (test, margin, kind), tap, phase in zip(CLASS_EDGES, taps, phases):
+        case.frame(tap, phase, [Path(40, 1.0, 0.7 + tap / 100)], n_after=5, kind=kind)
+    case.build()
+    return case
+
+
+def case_class_edges():
+    case  = class_edges_plain()
+    notes = []
+    for index, (test, margin, kind) in enumerate(CLASS_EDGES):
+        frame  = frame_trace(case, index)
+        final  = frame.trace.final
+        symbol = final - 3 if test == "plus" else final
+        source = final - 6 if test == "plus" else final - 3
+
+        # Dref to a residue that makes 16 * D = margin -/+ T * Dref reachable
+        sign = 1 if test == "plus" else -1
+        residue = next(r for r in range(0, 64, 4) if (margin + sign * CLASS_EDGE_THR * r) % 64 == 0)
+        reference = frame.trace.sums[source - 3]
+        if (reference - residue) % 64:
+            flip_to_residue(case, sign_gains(case, frame, source), ((reference - residue) // 2) % 32, 32)
+            frame = frame_trace(case, index)
+
+        reference = frame.trace.sums[source - 3]
+        wanted = (margin + sign * CLASS_EDGE_THR * reference) // 16
+        flip_to_sum(case, sign_gains(case, frame, symbol), (frame.trace.sums[symbol - 3] - wanted) // 2)
+
+        frame = frame_trace(case, index)
+        trace = frame.trace
+        detector, reference, plus, minus = margins(trace, symbol, CLASS_EDGE_THR)
+        got = plus if test == "plus" else minus
+        if reference_of(trace, symbol) != source or got != margin:
+            raise ValueError("frame %d: margin %d, wanted %d" % (index + 1, got, margin))
+        notes.append("frame %d symbol %d: D %d, Dref %d (symbol %d), T %d, 16D - T*Dref %d, "
+                     "16D + T*Dref %d, class %d" % (index + 1, symbol, detector, reference, source,
+                                                    CLASS_EDGE_THR, plus, minus, trace.classes[symbol]))
+    case.notes = notes
+    return case
+
+
+# fe_valid gaps inside the windows of symbols 3 to s_f - 1, placed after a
+# first build without them: after the peak, at the open, before the peak and
+# at the close, by turns. A gap carries no block, so D, the margins and every
+# class stay as without gaps, and only the strobe moves by the gap cycles.
+WINDOW_GAP_PLACES = [("after_peak", 1), ("first", 2), ("before_peak", 1), ("last", 3)]
+
+
+def window_gaps_plain():
+    case = Case("window_gaps", 121)
+    case.idle(LEAD_IN)
+    case.frame(244, 4, [Path(40, 1.0, 1.9)], n_after=6, flags=(0, 0, 1))
+    return case
+
+
+def case_window_gaps():
+    probe = window_gaps_plain()
+    probe.build()
+    plain = model.run(probe.stream, probe.cfg)[0]
+    trace = plain.trace
+    gaps  = {}
+    notes = []
+    for symbol in range(3, trace.final):
+        low, high, peak = trace.opens[symbol], trace.closes[symbol], trace.peaks[symbol]
+        edges = [b for b in range(low + 1, high + 1) if (plain.origin + b) % LANES == 0]
+        place, count = WINDOW_GAP_PLACES[(symbol - 3) % len(WINDOW_GAP_PLACES)]
+        edge = {"after_peak":  min([b for b in edges if b > peak] or [None]),
+                "first":       edges[0],
+                "before_peak": max([b for b in edges if b <= peak] or [None]),
+                "last":        edges[-1]}[place]
+        if edge is None:
+            raise ValueError("symbol %d has no block edge %s" % (symbol, place))
+        gaps[(plain.origin + edge) // LANES] = count
+        notes.append("symbol %d window %d..%d peak %d: %d gap cycles between samples %d and %d (%s)"
+                     % (symbol, low, high, peak, count, edge - 1, edge, place))
+
+    case  = window_gaps_plain()
+    for cycle, count in gaps.items():
+        case.gap(cycle, count)
+    case.build()
+    gapped = model.run(case.stream, case.cfg)[0]
+    moved  = sum(gaps.values())
+    if (gapped.trace.sums, gapped.trace.classes) != (trace.sums, trace.classes) or \
+            gapped.strobe != plain.strobe + moved or gapped.gap != 1:
+        raise ValueError("gaps inside the windows changed the decisions")
+    notes.append("strobe %d without gaps, %d with %d gap cycles" % (plain.strobe, gapped.strobe, moved))
+    case.notes = notes
+    return case
+
+
+# Seed 0's peak at DET_PRE and below it, with POST 12: the window of symbol 3
+# then opens at 1524, the sample after seed 2's close, with no block between.
+# Seed 2 is faded to noise, so its region stays out of the CIR while symbol
+# 3's is added from that block on.
+SEED_EDGE_PRE = 40
+
+
+def case_seed_adjacent():
+    case = Case("seed_adjacent", 122, det_pre=SEED_EDGE_PRE, det_post=12)
+    case.idle(LEAD_IN)
+    taps = [SEED_EDGE_PRE, 2]
+    for tap, phase, angle in zip(taps, [2, 4], [0.4, 2.2]):
+        case.frame(tap, phase, [Path(40, 1.0, angle)], n_after=5, fades={2: {0: 0.0}})
+    case.build()
+    notes = []
+    for tap, frame in zip(taps, model.run(case.stream, case.cfg)):
+        trace = frame.trace
+        if trace.peaks[0] != tap or trace.opens[3] != trace.closes[2] + 1 or trace.classes[2:4] != [0, 1]:
+            raise ValueError("frame %d: symbol 3 does not open after seed 2" % frame.number)
+        notes.append("frame %d: pk_0 %d, C_2 %d, O_3 %d (C_3 - DET_PRE - POST %d), C_3 %d"
+                     % (frame.number, trace.peaks[0], trace.closes[2], trace.opens[3],
+                        trace.closes[3] - SEED_EDGE_PRE - 12, trace.closes[3]))
+    case.notes = notes
+    return case
+
+
+# DET_POST 12 with the final symbol completing on lane 5, so C_f lies 9
+# samples (two cycles) after the completing sample and the strobe comes 13
+# cycles after it. Gap cycles between the two delay the strobe one cycle each:
+# one gap gives 14, two give 15, past the 14-cycle requirement.
+FINAL_GAPS = [{}, {1: 1}, {1: 1, 2: 1}, {1: 2}]
+
+
+def case_final_gaps():
+    case = Case("final_gaps", 123, det_post=12)
+    case.idle(LEAD_IN)
+    for gaps, tap, angle in zip(FINAL_GAPS, [180, 300, 42, 466], [0.3, 1.4, 2.6, 4.0]):
+        count = sum(gaps.values())
+        case.frame(tap, 2, [Path(40, 1.0, angle)], n_after=5, flags=(0, 0, 1 if count else 0),
+                   latency=13 + count)
+        completing = case.expected[-1]["completing"] // LANES
+        for after, cycles in gaps.items():
+            case.gap(completing + after, cycles)
+    case.build()
+    notes = []
+    for frame, intended in zip(model.run(case.stream, case.cfg), case.expected):
+        if frame.origin + frame.trace.close != intended["completing"] + 9:
+            raise ValueError("frame %d: C_f not 9 samples after the completing sample" % frame.number)
+        notes.append("frame %d: completing sample on lane %d, C_f 9 samples later, %d gap cycles"
+                     % (frame.number, intended["completing"] % LANES,
+                        frame.strobe - case.cycle_of_valid[intended["completing"] // LANES] - 13))
+    case.notes = notes
+    return case
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
          case_code_mismatch, case_gap, case_edge_paths, case_slot_edge, case_follow,
          case_long_preamble, case_symbol3_negative, case_weak_after_strong, case_staged_a,
-         case_staged_b_old, case_staged_b_new]
+         case_staged_b_old, case_staged_b_new, case_class_edges, case_window_gaps,
+         case_seed_adjacent, case_final_gaps]
 
 
 # ============================================================================

@@ -712,6 +712,8 @@ module oahu_sfd_tb;
         expected = stream_base + frames[index].strobe;
         measured = sample_edge - (expected - frames[index].latency);
         strobe_seen[index] = sample_edge;
+        if (trace)
+          note($sformatf("sfd_strobe in stream cycle %0d", sample_edge - stream_base));
         if (measured > worst_sfd_latency)
           worst_sfd_latency = measured;
         if (sample_edge != expected)
@@ -3703,17 +3705,17 @@ module oahu_sfd_tb;
 
     case (name)
       "workload":     run_workload();
-      "phases":       run_cases('{"peak_edges"}, CIR_EACH, 1'b0);
+      "phases":       run_cases('{"peak_edges", "seed_adjacent"}, CIR_EACH, 1'b0);
       "multipath":    run_cases('{"multipath_late", "peak_moves"}, CIR_EACH, 1'b0);
       "false_start":  run_false_start();
       "overrun":      run_cases('{"overrun"}, CIR_LAST, 1'b0);
-      "mismatch_gap": run_cases('{"code_mismatch", "gap", "edge_paths"}, CIR_EACH, 1'b0);
+      "mismatch_gap": run_cases('{"code_mismatch", "gap", "edge_paths", "window_gaps", "final_gaps"}, CIR_EACH, 1'b0);
       "timeout_read": run_timeout_read();
       "resets":       run_resets();
       "registers":    run_registers();
       "hold":         run_hold();
       "long_preamble": run_cases('{"long_preamble"}, CIR_LAST, 1'b1);
-      "dref":         run_cases('{"symbol3_negative", "weak_after_strong"}, CIR_EACH, 1'b0);
+      "dref":         run_cases('{"symbol3_negative", "weak_after_strong", "class_edges"}, CIR_EACH, 1'b0);
       "staged_config": run_staged_config();
       "sample_reset_cir_valid": run_sample_reset_cir_valid();
       "reset_latency": run_reset_latency();

@@ -482,7 +482,46 @@ def test_case_files_match_model(path):
     for frame in expect["frames"]:
         if frame["result"] == ["1"]:
             assert frame["record"] != ["none"]
-            assert int(frame["latency"][0]) <= gen_cases.MAX_LATENCY
+            assert int(frame["latency"][0]) <= latency_bound(stream, frame)
+
+
+# The spare cycle of the budget covers one cycle without fe_valid between the
+# completing sample and C_f; each further one may add a cycle.
+def latency_bound(stream, frame):
+    strobe  = int(frame["strobe"][0])
+    latency = int(frame["latency"][0])
+    late    = int(np.sum(stream.valid[strobe - latency + 1:strobe - model.STROBE_LATENCY] == 0))
+    return gen_cases.MAX_LATENCY + max(late - 1, 0)
+
+
+def case_frames(name):
+    path   = CASE_DIR / (name + ".expect")
+    expect = parse_expect(path)
+    stream = model.Stream.parse(path.with_suffix(".stim").read_text().splitlines()[1:])
+    return model.run(stream, model.Config.from_registers(expect["regs"], expect["sample_bits"]), expect["ready"])
+
+
+# Each frame holds exactly one symbol within 4 of its test's edge.
+def test_class_edges_sit_on_the_margins():
+    found = []
+    for frame, (test, margin, kind) in zip(case_frames("class_edges"), gen_cases.CLASS_EDGES):
+        trace = frame.trace
+        for symbol in range(4, len(trace.sums) + 3):
+            if gen_cases.reference_of(trace, symbol) is None:
+                continue
+            _, _, plus, minus = gen_cases.margins(trace, symbol, gen_cases.CLASS_EDGE_THR)
+            edge = plus if test == "plus" else minus
+            if abs(edge) <= 4:
+                found.append((frame.number, edge, trace.classes[symbol]))
+    assert found == [(1, -4, 0), (2, 0, 1), (3, 4, 1), (4, -4, -1), (5, 0, -1), (6, 4, 0)]
+
+
+def test_latency_bound_follows_late_gaps():
+    path   = CASE_DIR / "final_gaps.expect"
+    expect = parse_expect(path)
+    stream = model.Stream.parse(path.with_suffix(".stim").read_text().splitlines()[1:])
+    bounds = [(int(f["latency"][0]), latency_bound(stream, f)) for f in expect["frames"]]
+    assert bounds == [(13, 14), (14, 14), (15, 15), (15, 15)]
 
 
 def test_case_file_check_fails_on_edited_record():
