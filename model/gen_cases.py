@@ -211,6 +211,7 @@ class Case:
             if intended is not None and frame.strobe is not None and intended.get("completing") is not None:
                 completing = self.cycle_of_valid[intended["completing"] // LANES]
                 latency = frame.strobe - completing
+            if latency is not None and frame.ts is not None:
                 truth = (self.stream.tb_time[frame.start_cycle]
                          + 128 * (intended["first"] + SYMBOL - LANES * intended["start"]))
                 ts_error = ((frame.ts - truth + (1 << 39)) & model.TIME_MASK) - (1 << 39)
@@ -764,12 +765,50 @@ def case_final_gaps():
     case.notes = notes
     return case
 
+
+# Three frames, each starting a cycle earlier against its SFD than the one
+# before (peak tap 6 higher), so that the strobe comes at start + 16 *
+# FRAME_LIMIT, one cycle later and two cycles later. The first is in time, the
+# second gives its strobe with TIMEOUT and no record, the third no strobe.
+def timeout_edge_plain(tap, frame_limit, kinds):
+    case = Case("timeout_edge", 124, frame_limit=frame_limit)
+    case.idle(LEAD_IN)
+    for k, kind in enumerate(kinds):
+        case.frame(tap + 6 * k, 3, [Path(40, 1.0, 1.3 + k)], n_after=5, kind=kind)
+    case.build()
+    return case
+
+
+def case_timeout_edge():
+    probe  = timeout_edge_plain(101, 0x4000, ["record"])
+    frame  = model.run(probe.stream, probe.cfg)[0]
+    offset = frame.strobe - frame.start_cycle
+    shift  = (-offset) % 16
+    limit  = (offset + shift) // 16
+
+    case   = timeout_edge_plain(101 + 6 * shift, limit, ["record", "timeout", "timeout"])
+    frames = model.run(case.stream, case.cfg)
+    edge   = 16 * limit
+    want   = [(model.RESULT_RECORD, edge), (model.RESULT_TIMEOUT, edge + 1), (model.RESULT_TIMEOUT, None)]
+    notes  = []
+    for frame, (result, strobe) in zip(frames, want):
+        got = None if frame.strobe is None else frame.strobe - frame.start_cycle
+        if frame.result != result or got != strobe or (frame.record is None) == (result == model.RESULT_RECORD):
+            raise ValueError("frame %d: result %d, strobe at start + %s" % (frame.number, frame.result, got))
+        close = frame.origin + frame.trace.close
+        notes.append("frame %d: FRAME_LIMIT %d (%d cycles), C_f in cycle start + %d, result %d, strobe %s"
+                     % (frame.number, limit, edge, case.cycle_of_valid[close // LANES] - frame.start_cycle,
+                        frame.result, "none" if got is None else "start + %d" % got))
+    case.notes = notes
+    return case
+
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
          case_code_mismatch, case_gap, case_edge_paths, case_slot_edge, case_follow,
          case_long_preamble, case_symbol3_negative, case_weak_after_strong, case_staged_a,
          case_staged_b_old, case_staged_b_new, case_class_edges, case_window_gaps,
-         case_seed_adjacent, case_final_gaps]
+         case_seed_adjacent, case_final_gaps, case_timeout_edge]
 
 
 # ============================================================================

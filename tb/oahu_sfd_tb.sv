@@ -3711,6 +3711,7 @@ module oahu_sfd_tb;
       "overrun":      run_cases('{"overrun"}, CIR_LAST, 1'b0);
       "mismatch_gap": run_cases('{"code_mismatch", "gap", "edge_paths", "window_gaps", "final_gaps"}, CIR_EACH, 1'b0);
       "timeout_read": run_timeout_read();
+      "timeout_edge": run_cases('{"timeout_edge"}, CIR_EACH, 1'b0);
       "resets":       run_resets();
       "registers":    run_registers();
       "hold":         run_hold();
