@@ -389,14 +389,15 @@ and the first-path search runs (section 7).
 6.7 Time-out
 ------------
 
-If no strobe comes within 16 * max(FRAME_LIMIT, 1) clk_sample cycles of the start
-cycle, the frame ends with result TIMEOUT. The cycles are counted whether or not
+Let L = 16 * max(FRAME_LIMIT, 1). A strobe in cycle start + n, counted from the
+start cycle, is in time for n <= L. If no strobe is in time, the frame ends with
+result TIMEOUT. The cycles are counted whether or not
 fe_valid is high, so a frame always ends, even when the front end stops. The
 largest limit is 1,048,560 cycles (12.6 ms).
 
 The strobe register and the frame end load at the same edge. A final SFD symbol
 that closes at the edge at which the time-out ends the frame therefore still
-gives sfd_strobe, one cycle after the last cycle of the limit. That strobe has
+gives sfd_strobe, in cycle start + L + 1. That strobe has
 no search and no record, and the frame's result is TIMEOUT. No strobe comes
 later than that cycle, since symbols close only while the frame accumulates.
 
