@@ -401,21 +401,23 @@ Their results are recorded with the runs.
 |     | earlier path than the CIR peak,    |          |                                    |                        |
 |     | then broke it.                     |          |                                    |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 40  | Reading the class 'from the signs' | minor    | Section 3.4 states the tests       | none: no run makes the |
-|     | of the running margins loses the   |          | exactly: +1 where the first margin | margin exactly zero    |
-|     | zero case of -1 (16 * D + T * Dref |          | is not negative, -1 where the      |                        |
-|     | = 0 is -1 in section 6.4).         |          | second is negative or zero.        |                        |
+| 40  | Reading the class 'from the signs' | minor    | Section 3.4 states the tests       | +test=decisions (case  |
+|     | of the running margins loses the   |          | exactly: +1 where the first margin | class_edges: each test |
+|     | zero case of -1 (16 * D + T * Dref |          | is not negative, -1 where the      | at margins -4, 0 and   |
+|     | = 0 is -1 in section 6.4).         |          | second is negative or zero.        | +4, the nearest to     |
+|     |                                    |          |                                    | zero at SAMPLE_BITS 1) |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 41  | 'A block without window lanes      | minor    | Section 3.4 restarts them only on  | none targeted; the gap |
-|     | restarts' the running sums could   |          | a valid block taken while          | case's gaps are not    |
-|     | be read to restart them in a gap   |          | accumulating. A cycle without      | placed inside a window |
-|     | cycle inside a window.             |          | fe_valid carries no block.         |                        |
+| 41  | 'A block without window lanes      | minor    | Section 3.4 restarts them only on  | +test=mismatch_gap     |
+|     | restarts' the running sums could   |          | a valid block taken while          | (case window_gaps: 1   |
+|     | be read to restart them in a gap   |          | accumulating. A cycle without      | to 3 gap cycles in the |
+|     | cycle inside a window.             |          | fe_valid carries no block.         | windows of symbols 3   |
+|     |                                    |          |                                    | to 14)                 |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 42  | The 242-sample separation of       | minor    | Section 3.4 limits the claim to    | none targeted; every   |
-|     | windows was claimed after every    |          | symbol 3 on. Seed windows carry no | run passes with it     |
-|     | close, but the window of symbol 3  |          | detector window lanes, so the seed |                        |
-|     | can open right after the close of  |          | phase restarts the sums before     |                        |
-|     | seed 2.                            |          | symbol 3.                          |                        |
+| 42  | The 242-sample separation of       | minor    | Section 3.4 limits the claim to    | +test=phases (case     |
+|     | windows was claimed after every    |          | symbol 3 on. Seed windows carry no | seed_adjacent: symbol  |
+|     | close, but the window of symbol 3  |          | detector window lanes, so the seed | 3's window opens at    |
+|     | can open right after the close of  |          | phase restarts the sums before     | the sample after seed  |
+|     | seed 2.                            |          | symbol 3.                          | 2's close)             |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 43  | Section 3.4 called Dref undefined  | minor    | Section 3.4 now says a symbol from | +test=decisions (case  |
 |     | until 'the first +1 of the frame', |          | 3 on classified +1, and that seed  | dref: symbol 3 with a  |
@@ -424,11 +426,12 @@ Their results are recorded with the runs.
 |     |                                    |          |                                    | frame 12 dB weaker     |
 |     |                                    |          |                                    | after a strong one)    |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 44  | Two or more fe_valid gaps between  | minor    | None in the design. Section 3.4    | none                   |
-|     | the completing sample and C_f      |          | states that the budget assumes no  |                        |
-|     | delay the strobe past the          |          | gap there and that one gap fits    |                        |
-|     | requirement's 14 cycles (DET_POST  |          | the spare cycle. Any gap sets GAP, |                        |
-|     | 12, completion on lane 5).         |          | so such a record is marked.        |                        |
+| 44  | Two or more fe_valid gaps between  | minor    | None in the design. Section 3.4    | +test=mismatch_gap     |
+|     | the completing sample and C_f      |          | states that the budget assumes no  | (case final_gaps: 0, 1 |
+|     | delay the strobe past the          |          | gap there and that one gap fits    | and 2 gaps, strobe 13, |
+|     | requirement's 14 cycles (DET_POST  |          | the spare cycle. Any gap sets GAP, | 14 and 15 cycles after |
+|     | 12, completion on lane 5).         |          | so such a record is marked.        | the completing sample, |
+|     |                                    |          |                                    | GAP set)               |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 45  | Staged configuration can be        | minor    | Closed. The correlator's chip      | +test=configuration    |
 |     | applied at the edge at which a     |          | decode registered the active code, | (run staged_config:    |
