@@ -6,6 +6,7 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 FLOW_HOME   ?= /opt/orfs/flow
 PDK_ROOT    ?= /opt/pdk
+export PDK_ROOT FLOW_HOME
 SAMPLE_BITS ?= 1
 RUN         ?= main
 THREADS     ?= 8
