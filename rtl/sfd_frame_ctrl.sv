@@ -179,10 +179,10 @@ module sfd_frame_ctrl (
   assign pre_wide    = {16'd0, cfg_det_pre};
   assign limit_units = (cfg_frame_limit == 16'd0) ? 16'd1 : cfg_frame_limit;
 
-  // The strobe may come in cycle start + 16*limit at the latest, the last
-  // decision edge being start + 16*limit - 1. The counter is loaded at edge
-  // start + 1 and is zero in the cycle before that edge.
-  assign limit_load = {limit_units - 16'd1, 4'b1101};
+  // The strobe may come in cycle start + 16*limit at the latest. sfd_hit is
+  // the strobe register, so the counter must reach zero in that same cycle.
+  // It is loaded at edge start + 1, which makes the load 16*limit - 2.
+  assign limit_load = {limit_units - 16'd1, 4'b1110};
 
   // ==========================================================================
   // Block membership S3 and S4
