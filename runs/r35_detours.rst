@@ -116,8 +116,10 @@ alone cures neither class.
 Next
 ====
 
-For the repeater class, the ECO's slow-net step should place its buffer at
-the midpoint of the routed wire, which lies in the side channel, not at the
-pins' midpoint. The register and weak-gate classes are to be classified again
+For the repeater class, the ECO's slow-net step now places its buffer at
+the point of the routed wire farthest from both ends wherever the pins'
+midpoint lies on a macro. Read on r34's database, that point is in the side
+channel for the nets of this class (net8110 at (83, 1273) for a pin midpoint
+of (322, 1274) on the SRAM). The step has not run in a full ECO yet. The register and weak-gate classes are to be classified again
 on the first routed layout of the new RTL. No cure for the read-pin detour was
 tried beyond the reroute. None of this was run in a full ECO.

@@ -386,6 +386,82 @@ proc driver_strength {inst} {
     return 0
 }
 
+# Repeater chains that cross an SRAM row have their driver in the channel on
+# one side and their load on the other, and met1 to met4 are blocked over the
+# macro, so the route runs round its side. On r34, 10 of the 30 nets over the
+# slew limit were such links, 430 um apart and routed over 900 um (run r35).
+# The midpoint of their pins lies on the macro, and legalization then put the
+# buffer in one channel, so both halves still crossed the row. Such a buffer
+# goes instead to the point of the routed wire farthest from both ends.
+proc macro_boxes {} {
+    set boxes {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc on_macro {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The point of a net's routed wire that lies farthest from both ends, off
+# every macro. Wire points are taken every 5 um along each segment.
+proc route_midpoint {net ax ay cx cy} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set step [expr {5 * [$::block getDbUnitsPerMicron]}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set best {}
+    set best_distance -1
+    set have_point 0
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set have_point 0
+            continue
+        }
+        if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+            continue
+        }
+        lassign [$decoder getPoint] x y
+        if {$have_point} {
+            set length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+            set steps [expr {max(1, $length / $step)}]
+            for {set i 0} {$i <= $steps} {incr i} {
+                set px [expr {$last_x + ($x - $last_x) * $i / $steps}]
+                set py [expr {$last_y + ($y - $last_y) * $i / $steps}]
+                set distance [expr {min(abs($px - $ax) + abs($py - $ay), abs($px - $cx) + abs($py - $cy))}]
+                if {$distance > $best_distance && ![on_macro $px $py]} {
+                    set best [list $px $py]
+                    set best_distance $distance
+                }
+            }
+        }
+        set last_x $x
+        set last_y $y
+        set have_point 1
+    }
+    return $best
+}
+
+set macro_boxes [macro_boxes]
+
 proc slow_nets {prefix report} {
     set_max_transition $::env(ECO_SLEW) [current_design]
     set check_file $::env(REPORTS_DIR)/$report
@@ -427,6 +503,7 @@ proc slow_nets {prefix report} {
     set half 0
     set upsized 0
     set ports 0
+    set beside_macro 0
     dict for {name driver} $slow {
         set net   [$driver getNet]
         set loads [clock_loads $net $driver]
@@ -474,7 +551,16 @@ proc slow_nets {prefix report} {
         [$buffer findITerm X] connect $out
         if {abs($ax - $cx) + abs($ay - $cy) > max($spread, 50 * [$::block getDbUnitsPerMicron])} {
             set moved $loads
-            $buffer setLocation [expr {($ax + $cx) / 2}] [expr {($ay + $cy) / 2}]
+            set mx [expr {($ax + $cx) / 2}]
+            set my [expr {($ay + $cy) / 2}]
+            if {[on_macro $mx $my]} {
+                set routed [route_midpoint $net $ax $ay $cx $cy]
+                if {$routed ne {}} {
+                    lassign $routed mx my
+                    incr beside_macro
+                }
+            }
+            $buffer setLocation $mx $my
             incr all
         } else {
             set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
@@ -489,7 +575,7 @@ proc slow_nets {prefix report} {
         }
         $buffer setPlacementStatus PLACED
     }
-    puts "eco slow signal nets ($prefix): [dict size $slow], $upsized drivers resized, $all buffers for every load, $half for the far half, $ports half-way to an output pin"
+    puts "eco slow signal nets ($prefix): [dict size $slow], $upsized drivers resized, $all buffers for every load ($beside_macro on the route beside a macro), $half for the far half, $ports half-way to an output pin"
     return [expr {$all + $half + $ports}]
 }
 
