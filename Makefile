@@ -365,20 +365,19 @@ reset-sim-bad:
 # Runs that fail on the current RTL stay out of the sign-off bench list and
 # are listed here until a fix lands. staged_config (design review, finding
 # 45) left it with 0c04707, sample_reset_cir_valid with 4111e9a,
-# hclk_reset_copy (finding 28) with 3cb665f and sample_reset_return (finding
-# 29) with 43bd323. An empty list still builds the bench. RTL_DIR points the
-# build at another copy of the sources. This build also binds the lane clock
-# check of tb/checks into the accumulator, which the sign-off bench may not
-# do. It is compiled without optimization: the build takes under a minute
-# instead of seven, and these runs take seconds either way.
+# hclk_reset_copy (finding 28) with 3cb665f, sample_reset_return (finding
+# 29) with 43bd323 and timeout_edge (finding 46) with 1191395, after which
+# timeout_edge joined the group timeout_read. An empty list still builds the
+# bench and passes. RTL_DIR points the build at another copy of the sources.
+# This build also binds the lane clock check of tb/checks into the
+# accumulator, which the sign-off bench may not do. It is compiled without
+# optimization: the build takes under a minute instead of seven, and these
+# runs take seconds either way.
 RTL_DIR     ?= rtl
 BENCH_JOBS  ?= 4
 MISSES_DIR  := build/bench_misses
 
-# timeout_edge (finding 46): a strobe in cycle start + 16 * FRAME_LIMIT ends
-# as TIMEOUT without a record, and one a cycle later is not sent. It joins
-# timeout_read once it passes.
-MISSES      := timeout_edge
+MISSES      :=
 
 # Runs that commit blocks near a frame's end, judged with the bound checks
 CHECK_RUNS  := workload timeout_read

@@ -1432,17 +1432,20 @@ module oahu_sfd_tb;
   // ==========================================================================
   // Time-out on the final close
   // ==========================================================================
-  // The limit ends the frame at edge start + 16 * FRAME_LIMIT - 1. The block
+  // With L = 16 * max(FRAME_LIMIT, 1), the time-out ends the frame at edge
+  // start + L, the edge that loads a strobe for cycle start + L + 1. The block
   // holding the final close sample is taken by S1 at the edge that ends its
   // cycle and enters S4 two edges later (S3 at the next edge), so the close
-  // cycle lies CLOSE_TO_LIMIT - 1 edges before the limit. Gap cycles after the
+  // cycle is placed CLOSE_TO_LIMIT edges before the limit. Gap cycles after the
   // start make the two edges one, so the block is never decided and its window
-  // is left open. The strobe would come 9 cycles after the limit, so the frame
-  // must end as TIMEOUT, and the next frame must not see the open window.
+  // is left open. At least one gap cycle is placed, so the limit also counts
+  // cycles without fe_valid and the frame ends with GAP. The strobe would come
+  // 9 cycles after the limit, so the frame must end as TIMEOUT, and the next
+  // frame must not see the open window.
   localparam string EDGE_CASE      = "slot_edge";
   localparam int    STROBE_LATENCY = 11;
   localparam int    S1_TO_S4       = 2;
-  localparam int    CLOSE_TO_LIMIT = S1_TO_S4 + 1;
+  localparam int    CLOSE_TO_LIMIT = S1_TO_S4;
 
   task automatic drive_stream_line(input int index);
     @(negedge clk_sample);
@@ -1468,7 +1471,7 @@ module oahu_sfd_tb;
       end
     close_line = frames[0].strobe - STROBE_LATENCY;
     span       = close_line - start_line + CLOSE_TO_LIMIT;
-    limit      = (span + 15) / 16;
+    limit      = span / 16 + 1;
     gaps       = 16 * limit - span;
 
     ahb_write(ADDR_FRAME_LIMIT, 32'(limit));
@@ -1486,7 +1489,7 @@ module oahu_sfd_tb;
     frame_offset = (frame_offset + 1) & 8'hFF;
     note($sformatf("FRAME_LIMIT %0d with %0d gap cycles ends the frame on its final close", limit, gaps));
     note($sformatf("close sample in cycle start + %0d, its block at S4 from edge start + %0d, limit edge start + %0d",
-                   close_line - start_line + gaps, close_line - start_line + gaps + S1_TO_S4, 16 * limit - 1));
+                   close_line - start_line + gaps, close_line - start_line + gaps + S1_TO_S4, 16 * limit));
 
     for (int i = 0; i < 100; i++) begin
       ahb_read(ADDR_STATUS, status);
@@ -3492,6 +3495,7 @@ module oahu_sfd_tb;
   // watchdog, and prints the lines that it prints alone. The design is not
   // cleared, so its registers without reset hold the last member's values
   // instead of power-on values until the member's own resets and setup.
+  // A group may carry the name of its first member (timeout_read).
   string group_runs [$];
   string failed_runs;
   int    group_errors;
@@ -3503,6 +3507,7 @@ module oahu_sfd_tb;
                                        "reset_length"};
       "decisions":      group_runs = '{"multipath", "dref"};
       "configuration":  group_runs = '{"registers", "staged_config"};
+      "timeout_read":   group_runs = '{"timeout_read", "timeout_edge"};
       default:          group_runs.push_back(name);
     endcase
   endfunction
