@@ -442,10 +442,17 @@ Their results are recorded with the runs.
 |     |                                    |          | the bridge), and sections 13.1,    | matches the all-old or |
 |     |                                    |          | 18.3 and 18.5 state the rule.      | the all-new outcome)   |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
-| 46  | No rule says what a strobe one     | minor    | Open. The strobe register loads at | none                   |
-|     | cycle after the time-out limit     |          | the edge at which the time-out     |                        |
-|     | does (strobe without record, no    |          | ends the frame. Sections 3.4, 6.7  |                        |
-|     | strobe, or a record).              |          | and 9 do not order the two.        |                        |
+| 46  | No rule says what a strobe one     | minor    | Closed. Section 6.7 states the     | +test=timeout_read     |
+|     | cycle after the time-out limit     |          | rule as a formula: with L = 16 *   | (case timeout_edge:    |
+|     | does (strobe without record, no    |          | max(FRAME_LIMIT, 1), a strobe in   | strobes at start + L,  |
+|     | strobe, or a record).              |          | cycle start + n is in time for n   | L + 1 and L + 2)       |
+|     |                                    |          | <= L, one in cycle start + L + 1   |                        |
+|     |                                    |          | is sent with TIMEOUT and no        |                        |
+|     |                                    |          | record, and none comes later. The  |                        |
+|     |                                    |          | run found the RTL's time-out a     |                        |
+|     |                                    |          | cycle early (a strobe at start + L |                        |
+|     |                                    |          | ended TIMEOUT); the counter's load |                        |
+|     |                                    |          | was fixed in 1191395.              |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
 | 47  | Section 10.3 put every accumulator | editoria | Section 10.3 names the gated data  | make bench-checks      |
 |     | write-back register behind the     | l        | registers, the gate's enable and   |                        |

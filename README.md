@@ -147,7 +147,12 @@ correlator's chip decode now takes the code applied at that edge, and the run
 staged_config, which failed before the fix, passes), the time-out run aimed
 again at its boundary after S2 left,
 and the tree stage's transport step made to repeat (it took its repeaters in
-an order that changed from run to run).
+an order that changed from run to run). Design review findings 40, 41, 42,
+44 and 46 have cases in the sign-off runs (class_edges, window_gaps,
+seed_adjacent, final_gaps and timeout_edge), and section 6.7 states the
+time-out edge as a formula; two gaps between the completing sample and C_f
+give a strobe 15 cycles after it, as section 3.4 states. `make bench-misses`
+lists no run.
 
 Open, with figures in `signoff/pending` and causes in the records:
 
@@ -184,16 +189,12 @@ Open, with figures in `signoff/pending` and causes in the records:
   the fix in 79b4c68. The release build should be of the head, started at
   the beginning of a working session once the head's layout is taken
   through.
-- Design review finding 46: section 6.7 now states the time-out edge as a
-  formula (a strobe in cycle start + n is in time for n <= 16 *
-  max(FRAME_LIMIT, 1), one a cycle later is sent with TIMEOUT and no record,
-  none later). The new run timeout_edge fails on the RTL, which is a cycle
-  early: a strobe at start + L ends TIMEOUT without a record, and none comes
-  at start + L + 1. It is the one listed miss (`make bench-misses`), outside
-  the sign-off bench list until the RTL is fixed. Findings 40, 41, 42 and 44
-  now have cases in sign-off runs (class_edges, window_gaps, seed_adjacent,
-  final_gaps), which pass; two gaps between the completing sample and C_f
-  give a strobe 15 cycles after it, as section 3.4 states.
+- The RTL of release 1.0 and of every layout so far ends a frame with
+  TIMEOUT one cycle early: a strobe in cycle start + 16 * max(FRAME_LIMIT, 1),
+  which section 6.7 counts in time, gets TIMEOUT without a record. The run
+  timeout_edge (design review finding 46) found it, and 1191395 fixes the
+  counter's load on main. The fix is a constant of frame control, so
+  its layout is not expected to move, but no layout has been built from it.
 - The reset-length run has known weaknesses: RTL simulation has no crossing
   delay, so 8 clk_sample and 4 hclk cycles pass too and the RTL first fails
   at 1 hclk cycle (one more synchronizer flop on the CIR request fails only
@@ -235,7 +236,7 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `make guide-map`, `congestion` | Detours and demand map of the global routes, congestion picture |
 | `make timing picture check-floorplan check-cells` | Placed timing in both modes, layout picture, floorplan and scan check, approved-cell check |
 | `make scan-sim ODB=...`, `make reset-sim` | Scan shift through all eight chains; four-state reset check (each has a `-bad` target that must fail) |
-| `make bench-misses [RTL_DIR=...]` | Bench runs of known RTL misses, kept out of the sign-off bench list until a fix lands; timeout_edge is listed now |
+| `make bench-misses [RTL_DIR=...]` | Bench runs of known RTL misses, kept out of the sign-off bench list until a fix lands; none are listed now |
 | `make bench-checks` | The workload and time-out runs with a check bound into the accumulator that fails a write-back registered with the lane clock gated (finding 37); `bench-checks-bad` must fail |
 | `make check-netlists hold-area check-final-floorplan picture-final` | Approved cells in every stage's netlist, hold-buffer area, floorplan and scan check and picture, on the ECO database |
 | `make views`, `views-place-check`, `views-timing-check` (each check with a `-bad` target), `views-figures` | Hand-off views (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode); two copies placed from the abstract; the timing model against the netlist with SPEF; clock latency and port slack by port group for the integration notes |
