@@ -859,6 +859,11 @@ proc route_clean {} {
     set rounds 0
     set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
     while {$antennas > 0 && $rounds < 3} {
+        # repair_antennas routes the diode nets in a global route of its own,
+        # which marks guides over capacity as congested, and the detailed
+        # router then stops (DRT-0352, seen in the ECO on r36's database).
+        # The ECO's global routes leave such guides to the detailed router.
+        grt::set_allow_congestion 1
         repair_antennas -ratio_margin 30
         route
         incr rounds
