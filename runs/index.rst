@@ -411,6 +411,17 @@ crosses a macro is an estimate.
      - n/a
      - 67,900
      - n/a
+   * - r37 as r36, the detector's registers without a plan entry gathered and held at one point
+     - 1191395 (flow f1a97c6 and the trial's seed)
+     - 1
+     - global route, stopped in its extra iterations
+     - -1.014 (after the tree's repair, 160 endpoints)
+     - -106.9 (endpoint TNS after the tree's repair)
+     - n/a
+     - 5,666
+     - n/a
+     - n/a
+     - n/a
    * - r23 as r22, and transport registers moved to their loads before the tree
      - 55a8c13 (flow ee75dd6)
      - 1
@@ -429,4 +440,4 @@ r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
-r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35).
+r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35), r37_detector_gather.rst (r37).
