@@ -412,7 +412,7 @@ crosses a macro is an estimate.
      - 67,900
      - n/a
    * - r37 as r36, the detector's registers without a plan entry gathered and held at one point
-     - 1191395 (flow f1a97c6 and the trial's seed)
+     - da210dd (RTL 1191395, flow f1a97c6, and the trial's seed)
      - 1
      - global route, stopped in its extra iterations
      - -1.014 (after the tree's repair, 160 endpoints)

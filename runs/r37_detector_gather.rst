@@ -39,8 +39,8 @@ the outcome swings with small changes of the netlist.
 Trial
 =====
 
-r37 ran the flow from synthesis to the global route on the head at the
-time (flow of f1a97c6). The trial added one change to place_seed.tcl. Each
+r37 ran the flow from synthesis to the global route on da210dd (RTL with
+the time-out fix 1191395, flow of f1a97c6). The trial added one change to place_seed.tcl. Each
 u_detector register without a plan entry, except the input stage h_s8 and
 y_s8 that the tree stage's transport step moves, started in a block of
 548 registers at 3 um pitch around (1,900, 760) um. That point is near the
