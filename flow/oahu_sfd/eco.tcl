@@ -850,6 +850,29 @@ proc route {} {
     set_thread_count $::env(ECO_THREADS)
 }
 
+# repair_antennas routes the diode nets in a global route of its own, which
+# marks its guides over capacity as congested, and the detailed router then
+# stops on them (DRT-0352, in the ECO on r36's database, with 299 nets
+# rerouted after 429 diodes). grt::set_allow_congestion before the repair did
+# not prevent it. The flag has no setter, so each such guide is written again
+# without it, as the ECO's own global routes (-allow_congestion) leave them.
+proc clear_congested_guides {} {
+    set cleared 0
+    foreach net [$::block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} {
+                continue
+            }
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            odb::dbGuide_destroy $guide
+            incr cleared
+        }
+    }
+    puts "eco cleared the congested mark of $cleared guides"
+}
+
 # Detailed route, then antenna repair and route again, three rounds at most.
 # The diodes take the 30% ratio margin of the global route's repair: without
 # it the ECO on r15's routed database still left one net over after three
@@ -859,12 +882,8 @@ proc route_clean {} {
     set rounds 0
     set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
     while {$antennas > 0 && $rounds < 3} {
-        # repair_antennas routes the diode nets in a global route of its own,
-        # which marks guides over capacity as congested, and the detailed
-        # router then stops (DRT-0352, seen in the ECO on r36's database).
-        # The ECO's global routes leave such guides to the detailed router.
-        grt::set_allow_congestion 1
         repair_antennas -ratio_margin 30
+        clear_congested_guides
         route
         incr rounds
         set antennas [check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]
