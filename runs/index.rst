@@ -411,6 +411,17 @@ crosses a macro is an estimate.
      - n/a
      - 67,900
      - n/a
+   * - r36 release run, make signoff from a clean checkout (ECO fixes c4b4e3b in the same build)
+     - f9325d4 (flow f9325d4, ECO c4b4e3b)
+     - 1
+     - ECO base extraction; ECO stopped twice in its antenna round (DRT-0352)
+     - -2.949 (after the tree's repair, 104 endpoints), -4.195 (after the global route's repair, 35 endpoints), -4.150 (routed and extracted, 26 endpoints)
+     - -42.5 (routed and extracted)
+     - +0.324 at ss, +0.074 at ff (routed and extracted)
+     - 0
+     - 0
+     - 67,715
+     - n/a
    * - r37 as r36, the detector's registers without a plan entry gathered and held at one point
      - da210dd (RTL 1191395, flow f1a97c6, and the trial's seed)
      - 1
@@ -440,4 +451,4 @@ r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
-r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35), r37_detector_gather.rst (r37).
+r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35), r36_release.rst (r36), r37_detector_gather.rst (r37).

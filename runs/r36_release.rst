@@ -1,0 +1,83 @@
+=====================================
+r36: the release run of the head
+=====================================
+
+r36 is the release run for version 1.0. It was one `make signoff` from a
+clean checkout of f9325d4, the head when it started, which holds the
+pipeline change with the fixes 0c04707, 38959fb and 854db06. It ran in a
+build folder of its own, started at 01:46 UTC, and shared the machine with
+the trial r37 (4 threads, 03:37 to 05:25) and the bench's simulations.
+
+Flow
+====
+
+The following table gives each stage of the flow with its figures, at
+ss_100C_1v60 on the flow's own parasitics.
+
+.. list-table:: r36 by stage
+   :header-rows: 1
+
+   * - Stage
+     - Finished (UTC)
+     - Figures
+   * - Synthesis
+     - 01:48
+     - 67,715 cells (r33: 67,900)
+   * - Placement
+     - 02:57
+     - the resize stage's repair took 68 minutes
+   * - Clock tree and its repair
+     - 03:01
+     - setup -2.949 ns, 104 endpoints, endpoint TNS -48.5 ns (r33: -0.511 ns
+       on 51); hold +0.100 ns
+   * - Global route and its repair
+     - 03:22
+     - setup -4.195 ns, 35 endpoints, endpoint TNS -47.0 ns (r33: -0.367 ns
+       on 38); hold +0.101 ns; overflow 0; wire 6,962,086 um
+   * - Detailed route, fill, final
+     - 04:10
+     - 45 minutes on 12 threads, 0 violations
+   * - ECO, base extraction
+     - 04:12
+     - setup -4.150 ns, 26 endpoints, TNS -42.5 ns; hold +0.324 ns at ss
+       and +0.074 ns at ff
+
+Every failing endpoint after the tree and the global route is a pair sum of
+the detector (u_detector.pair_sum_s10) or one of its products. The cause
+and a first trial are in r37_detector_gather.rst. The ECO's setup repair
+could do little against paths that miss by 4 ns.
+
+ECO stopped by the detailed router
+==================================
+
+The ECO routed its changes once and then stopped in its first antenna
+round, at 04:35:
+
+.. code-block:: text
+
+   [INFO GRT-0006] Repairing antennas, iteration 1.
+   [INFO GRT-0012] Found 299 antenna violations.
+   [INFO GRT-0015] Inserted 429 diodes.
+   [INFO GRT-0009] rerouting 299 nets.
+   [ERROR DRT-0352] Input route guides are congested.
+   Error: eco.tcl, 790 DRT-0352
+
+repair_antennas routes the nets it changes in a global route of its own.
+That route marks a guide over capacity as congested, and the detailed
+router refuses to start on such a guide. The ECO's own global routes pass
+-allow_congestion, which leaves the mark off, but repair_antennas has no such
+option. Every earlier ECO had cleared its antenna rounds, and r34's took four.
+
+The first fix, 2e8b157, set grt::set_allow_congestion before the repair. The
+ECO, run again in the same build folder, stopped the same way at 05:35.
+Nothing before the ECO ran again, since the stage stamps hold the content of
+each stage's inputs and only eco.tcl had changed. The second fix, c4b4e3b,
+writes each guide that carries the mark again without it (dbGuide has no
+setter for the mark). In the third ECO it cleared the mark on 4,745 guides,
+and the detailed route went on.
+
+Both fixes are on the branch release-1.0, which is f9325d4 with these two
+commits, and on main. The run therefore does not meet the release's own
+definition of one `make signoff` from a clean checkout. Its first part is
+from f9325d4, and its ECO and sign-off are from c4b4e3b in the same build
+folder.

@@ -13,10 +13,16 @@ corner is left to the front end.
 
 ![Routed oahu_sfd after the ECO, run r34](runs/r34_routed.png)
 
-The block is **not signed off**, and release 1.0 is not made: its run, one
-`make signoff` from a clean checkout of b922875, reached the ECO in about 3 h
-on a loaded machine and ended there with the working session, so it has no
-record. The latest sign-off of a whole routed database is run
+The block is **not signed off**, and release 1.0 is not made. Its run, r36
+(record `runs/r36_release.rst`), was one `make signoff` from a clean checkout
+of f9325d4, the pipeline change below with its fixes. It reached the ECO in
+2 h 24 min, with setup at -4.150 ns on 26 endpoints, all of them the
+detector's pair sums, which the placement spread across the die (trial r37,
+`runs/r37_detector_gather.rst`). The ECO then stopped in its first antenna
+round on DRT-0352, congested guides from antenna repair's own global route.
+The fix (c4b4e3b, on the branch release-1.0 and on main) was taken through
+the same build folder, so the run is not one clean `make signoff`. The
+latest sign-off of a whole routed database is run
 r34 (record `runs/r34_eco_setup.rst`): RTL 55a8c13 (the RTL before the
 pipeline change below), r21's placement from a plan of r15's register places
 (flow 4df8d44), the tree and global-route stages of 2b5f450 (trunk twins,
