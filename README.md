@@ -170,9 +170,14 @@ Open, with figures in `signoff/pending` and causes in the records:
   854db06) that no layout has timed yet, and the live-lane bits into the rail
   multipliers remain. The decode fix of finding 45 (0c04707) adds a path from
   the start decision through the configuration apply select to the
-  correlator's chip decode registers, also untimed. The next step is a full
-  build of the head, taken through the ECO, which now repairs setup on the
-  routed database (r34: -1.352 ns on 120 endpoints to -0.547 ns on 64).
+  correlator's chip decode registers, also untimed. The full build of the
+  head, r36, went the other way: -4.195 ns after the global route and
+  -4.150 ns on 26 endpoints routed, every one a detector pair sum whose lane
+  products the placement put up to 2.1 mm from the pair-sum register. The
+  new registers have no entry in the placement's register plan (r15). r37
+  gathered them at one point, which took the tree stage to -1.014 ns but
+  left 5,666 global-route overflows, so the detector needs a plan per lane
+  pair.
 - Capacitance: two SRAM read-data pins in r34 (u_dly0 and u_dly1 dout1[20],
   150.6 and 66 fF at ss against 27.56). The first net drives one register
   19.7 um away and carries 146.9 fF: a detour of the main detailed route,
@@ -185,16 +190,9 @@ Open, with figures in `signoff/pending` and causes in the records:
   lengthened by one repeater; not traced again in r34). Leaving the port
   registers' leaves out of the balance (r32) spread them over 0.40 ns at the
   tree stage and was dropped.
-- Release 1.0: a run of one `make signoff` from a clean checkout of
-  b922875 (r34's sources) reached the ECO (base extraction -1.471 ns on 118
-  endpoints) after about 3 h on the loaded machine, and ended there with the
-  working session; synthesis to the end of detailed routing took about 3 h,
-  and r34's ECO alone 3 h 21 min under load. It has no record, and
-  `signoff run --release` has not been run. Its tree stage did not repeat
-  r30 exactly (transport removed 506 repeaters against 505), which led to
-  the fix in 79b4c68. The release build should be of the head, started at
-  the beginning of a working session once the head's layout is taken
-  through.
+- Release 1.0: run r36 (above) is the attempt. Its ECO stopped twice on
+  DRT-0352 before c4b4e3b, so it does not meet the release's definition of one
+  `make signoff` from a clean checkout.
 - The RTL of release 1.0 and of every layout so far ends a frame with
   TIMEOUT one cycle early: a strobe in cycle start + 16 * max(FRAME_LIMIT, 1),
   which section 6.7 counts in time, gets TIMEOUT without a record. The run
