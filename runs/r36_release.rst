@@ -81,3 +81,89 @@ commits, and on main. The run therefore does not meet the release's own
 definition of one `make signoff` from a clean checkout. Its first part is
 from f9325d4, and its ECO and sign-off are from c4b4e3b in the same build
 folder.
+
+ECO result
+==========
+
+The third ECO ran from 05:40 to 07:51. Its detailed route took 51 minutes
+with three antenna rounds (47, 11 and 2 nets), and the second round on the
+extraction another 68 minutes with its own antenna rounds. The ECO's own
+report, on the extraction of its result:
+
+.. code-block:: text
+
+   setup WNS slow (ns)              -4.150       -4.136
+   setup TNS slow (ns)             -42.454      -42.596
+   hold WNS slow (ns)                0.324        0.291
+   hold WNS fast (ns)                0.074        0.057
+   setup endpoints failing              26           23
+   max slew violations                1405           61
+
+The setup repair could not move the pair-sum paths. The slow-net step took
+the pins over its own slew threshold from 1,405 to 61.
+
+Sign-off
+========
+
+`make signoff` then ran `signoff run` on the ECO database, both modes and
+three corners, in 2,007 s beside the run with the release bars:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 61 pins over; worst eco_slew2_3/A 0.6762 ns (at most 0.5)
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/ss_100C_1v60: -4.1357 ns (at least 0), u_detector.window_s9[0]$_DFF_P_/Q
+              to u_detector.pair_sum_s10[0][5]$_DFF_P_/D; 23 of 17689 endpoints miss, by 42.6 ns in all
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/ss_100C_1v60/clk_sample: 0.69044 ns (at most 0.5),
+              u_accumulator.flop_s6_data[4][20]$_DFF_P_/CLK at 5.139, mean 4.449; 1 of 140 port registers over
+   FAIL  record       14 of 18 items passed
+   SIGNOFF FAIL oahu_sfd (not signed off): 26 passed; failed: record; open: slack, clocks, electrical
+
+The record check compares the figures with runs/signoff.csv, which still held
+r34's (setup -0.547 ns, wire 6,262,668 um, 133 cycles to the record), so it
+fails until the file is written again by a run with --record. The other
+checks pass, DRC, LVS, antennas and equivalence among them. No SRAM pin is
+over its capacitance, so r34's read-pin detours did not recur in this
+layout. The following table compares r36 with r34.
+
+.. list-table:: r36 against r34 at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - r34
+     - r36
+   * - Setup, func, ss
+     - -0.547 ns, 64 endpoints
+     - -4.136 ns, 23 endpoints
+   * - Setup at tt and ff
+     - +3.634, +4.117 ns
+     - +3.298, +4.112 ns
+   * - Hold at ss, tt and ff
+     - +0.244, +0.102, +0.053 ns
+     - +0.291, +0.114, +0.057 ns
+   * - Port-register skew, clk_sample, ss
+     - 0.541 ns, 3 registers over
+     - 0.690 ns, 1 register over
+   * - Clock slew at tt
+     - 134.5 ps
+     - 120.8 ps
+   * - Slew over 0.5 ns at ss
+     - 71 pins
+     - 61 pins
+   * - Pins over their capacitance
+     - 2
+     - 0
+   * - Wire
+     - 6,262,668 um
+     - 5,661,651 um
+   * - Cell area
+     - 813,320 um2
+     - 808,319 um2
+   * - Power at tt on the workload
+     - 191.9 mW
+     - 189.2 mW
+
+The 61 slew pins and the port register over its skew were not classified or
+traced in this run.

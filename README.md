@@ -11,29 +11,26 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd after the ECO, run r34](runs/r34_routed.png)
+![Routed oahu_sfd after the ECO, run r36](runs/r36_routed.png)
 
 The block is **not signed off**, and release 1.0 is not made. Its run, r36
 (record `runs/r36_release.rst`), was one `make signoff` from a clean checkout
 of f9325d4, the pipeline change below with its fixes. It reached the ECO in
-2 h 24 min, with setup at -4.150 ns on 26 endpoints, all of them the
-detector's pair sums, which the placement spread across the die (trial r37,
-`runs/r37_detector_gather.rst`). The ECO then stopped in its first antenna
-round on DRT-0352, congested guides from antenna repair's own global route.
-The fix (c4b4e3b, on the branch release-1.0 and on main) was taken through
-the same build folder, so the run is not one clean `make signoff`. The
-latest sign-off of a whole routed database is run
-r34 (record `runs/r34_eco_setup.rst`): RTL 55a8c13 (the RTL before the
-pipeline change below), r21's placement from a plan of r15's register places
-(flow 4df8d44), the tree and global-route stages of 2b5f450 (trunk twins,
-straightened repeater chains, hold cells at the pins; runs r27, r28 and r30
-in `runs/r25_routed.rst`), routed as r30, and repaired by `make eco` with
-setup repair allowed up to 400 failing endpoints (b922875).
-`signoff run --record`, both modes, three corners: **SIGNOFF OPEN**, 26 groups
-pass; slack, clocks and electrical are open, each on its row in
-`signoff/pending`. Every own check passes on the same database, and each bad
-variant fails. The figures below are r34's unless a row says otherwise; r25
-is the previous sign-off.
+2 h 24 min, and the ECO then stopped twice in its first antenna round on
+DRT-0352, congested guides from antenna repair's own global route. The fix
+(c4b4e3b, on the branch release-1.0 and on main) was taken through the same
+build folder, so the run is not one clean `make signoff`. Its sign-off, both
+modes and three corners on the ECO database, reads **SIGNOFF FAIL**: 26
+groups pass; slack, clocks and electrical are open on their rows in
+`signoff/pending`; the record check fails because `runs/signoff.csv` still
+held r34's figures. Setup misses by 4.136 ns on 23 endpoints, every one a
+detector pair sum that the placement spread across the die (trial r37,
+`runs/r37_detector_gather.rst`); r34, on the RTL before the pipeline change,
+missed by 0.547 ns on 64. `signoff run --release` on the same database is
+recorded in the r36 record. The figures below are r36's unless a row says
+otherwise, and r34 is the previous sign-off (record
+`runs/r34_eco_setup.rst`: RTL 55a8c13, placement from r21's plan, routed as
+r30 and repaired by `make eco` of b922875).
 
 The RTL changed after r25 to remove the die crossings that its setup classes
 showed (commits d7112a1 to cf8cc69 and 0c04707, reviewed as findings 39 to 48 of
@@ -62,31 +59,36 @@ one cure tried (split multipliers with their own operand copies) added about
 
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
-derate, so such figures are estimates. r34 ran its ECO and sign-off in a clone
-of 838a8f8 with the ECO setting of b922875; r25 is the previous sign-off.
+derate, so such figures are estimates. r36 is the release run of f9325d4 with
+the ECO of c4b4e3b; r34 is the previous sign-off, on the RTL before the
+pipeline change.
 
-| Target | Specification | r34 measured | r25 | Run, commit |
+| Target | Specification | r36 measured | r34 | Run, commit |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 133 (new RTL: 6.000; 12; 136) | the same | bench workload, r34 sign-off; new RTL on 9f0b09a |
-| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -0.547 ns, 64 of 16,940 endpoints, TNS -13.8 ns (estimate); +3.634 at tt, +4.117 at ff | -1.646 ns, 190 endpoints, TNS -87.7 ns | r34 sign-off |
-| Setup, shift mode | WNS >= 0 | +8.318 ns at ss | +8.352 ns | r34 sign-off |
-| Hold at ss, tt and ff | WNS >= 0 | +0.244, +0.102, +0.053 ns | +0.277, +0.104, +0.055 ns | r34 sign-off |
-| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | clk_sample 0.541 ns at ss, 3 of 140 registers over; hclk 0.113 ns | 0.501 ns, one register over | r34 sign-off clocks |
-| Clock slew at tt | 150 ps on register and SRAM clock pins | 134.5 ps | 122.6 ps | r34 sign-off clocks |
-| Slew and capacitance | 0.5 ns and Liberty | 71 pins over 0.5 ns at ss, none at tt or ff; two SRAM read-data pins over their capacitance at every corner (150.6 and 66 fF at ss against 27.56), from detours of the main detailed route | 121 pins; one SRAM pin at ss | r34 sign-off electrical |
-| Antennas | clean | clean | clean | r34 sign-off antenna |
-| Standard cells | about 37,000 (at most 74,000) | 66,699 at synthesis (new RTL: 67,900 in r33); cell area 813,320 um2 after the ECO | 66,699; 807,807 um2 | r34 sign-off size; r33 |
-| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r34 sign-off |
-| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the global-route, final and ECO databases | the same | r34 make check-netlists |
-| Scan, reset | 8 chains shifted; no control output unknown | 1,003 or 1,004 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r34 make check-final-floorplan, scan-sim, reset-sim |
-| Hold buffers | under 8% of cell area | 0.15% (130 buffers, 1,246 um2) | 0.40% | r34 make hold-area |
-| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 191.9 mW at tt on the workload, 43.3 mW of it clock (estimates) | 0.045%; 192.2 mW, 43.1 mW clock | r34 sign-off ir, power |
-| DRC, LVS, router rules | clean | clean | clean | r34 sign-off |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r34 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.84% branches; 28 of 30, 20 of 20; on the new RTL 99.51%, 98.87%, 28 of 30, 20 of 20 | the same | r34 sign-off; new RTL: `signoff run --only lock,design,bench,coverage,mutants` in CI on 63670bc and before it |
-| Bench runs | under 40 s together | 7.5 s (rtl_simulation_s); 8.1 to 9.2 s on the new RTL with the runs decisions and configuration | 6.7 s | r34 sign-off bench; new RTL sign-off groups |
-| Hand-off views read back | two copies placed; model against layout | both pass on r34's ECO database (model within 0.013 ns of the layout), the bad inputs fail | both pass | r34 make views-* |
-| CI on a clean clone, empty HOME | 20 minutes | 6 min 42 s on 63670bc; 10 min 2 s on 554e66a under heavier load | 6 min 22 s on e095512 | .ci/run |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 136 | 6.000; 12; 133 | r36 sign-off bench |
+| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | -4.136 ns, 23 of 17,689 endpoints, TNS -42.6 ns, all detector pair sums (estimate); +3.298 at tt, +4.112 at ff | -0.547 ns, 64 endpoints, TNS -13.8 ns | r36 sign-off |
+| Setup, shift mode | WNS >= 0 | +8.157 ns at ss | +8.318 ns | r36 sign-off |
+| Hold at ss, tt and ff | WNS >= 0 | +0.291, +0.114, +0.057 ns | +0.244, +0.102, +0.053 ns | r36 sign-off |
+| Port-register skew | within 0.5 ns of the mean (hclk 0.6) | clk_sample 0.690 ns at ss, 1 of 140 registers over (0.365 at tt, 0.231 at ff); hclk 0.145 ns | 0.541 ns, 3 registers over | r36 sign-off clocks |
+| Clock slew at tt | 150 ps on register and SRAM clock pins | 120.8 ps | 134.5 ps | r36 sign-off clocks |
+| Slew and capacitance | 0.5 ns and Liberty | 61 pins over 0.5 ns at ss, none at tt or ff; no pin over its capacitance | 71 pins; two SRAM read-data pins over their capacitance | r36 sign-off electrical |
+| Antennas | clean | clean | clean | r36 sign-off antenna |
+| Standard cells | about 37,000 (at most 74,000) | 67,715 at synthesis; 65,573 at sign-off without buffers and ties; cell area 808,319 um2 after the ECO | 66,699; 813,320 um2 | r36 synthesis, sign-off size |
+| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r36 sign-off |
+| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the synthesis, placed, tree, global-route, final and ECO databases | the same | r36 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 1,055 or 1,056 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | 1,003 or 1,004 | r36 make check-final-floorplan, scan-sim, reset-sim |
+| Hold buffers | under 8% of cell area | 0.11% (88 buffers, 858 um2) | 0.15% | r36 make hold-area |
+| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 189.2 mW at tt on the workload, 44.8 mW of it clock (estimates) | 0.045%; 191.9 mW, 43.3 mW clock | r36 sign-off ir, power |
+| DRC, LVS, router rules | clean | clean | clean | r36 sign-off |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r36 sign-off rtl, equiv, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.51% lines, 98.87% branches; 28 of 30, 20 of 20 | 99.50%, 98.84%, 28 of 30 | r36 sign-off |
+| Bench runs | under 40 s together | 8.7 s (rtl_simulation_s) | 7.5 s | r36 sign-off bench |
+| Hand-off views read back | two copies placed; model against layout | both pass on r36's ECO database (model within 0.008 ns of the layout), the bad inputs fail | both pass | r36 make views-* |
+| CI on a clean clone, emptied environment and HOME | 20 minutes | 7 min 20 s on 18a6852 | 6 min 42 s on 63670bc | .ci/run |
+
+The sign-off bench of r36 is f9325d4's. The head's bench adds the cases of
+findings 40 to 46 and the run timeout_edge, and the head's RTL has the
+time-out fix 1191395, which no layout has yet.
 
 ## Closed and open
 
@@ -162,34 +164,26 @@ lists no run.
 
 Open, with figures in `signoff/pending` and causes in the records:
 
-- Setup at ss: -0.547 ns on 64 endpoints in r34 (r25: -1.646 ns on 190),
-  met at tt and ff. r34 is a layout of the RTL before the pipeline change,
-  and its worst path is the first-path row select that the change removes.
-  The new RTL's first layout (r33) reached the global route at -0.367 ns on
-  38 endpoints; two of its three remaining classes have RTL fixes (38959fb,
-  854db06) that no layout has timed yet, and the live-lane bits into the rail
-  multipliers remain. The decode fix of finding 45 (0c04707) adds a path from
-  the start decision through the configuration apply select to the
-  correlator's chip decode registers, also untimed. The full build of the
-  head, r36, went the other way: -4.195 ns after the global route and
-  -4.150 ns on 26 endpoints routed, every one a detector pair sum whose lane
-  products the placement put up to 2.1 mm from the pair-sum register. The
-  new registers have no entry in the placement's register plan (r15). r37
-  gathered them at one point, which took the tree stage to -1.014 ns but
-  left 5,666 global-route overflows, so the detector needs a plan per lane
-  pair.
-- Capacitance: two SRAM read-data pins in r34 (u_dly0 and u_dly1 dout1[20],
-  150.6 and 66 fF at ss against 27.56). The first net drives one register
-  19.7 um away and carries 146.9 fF: a detour of the main detailed route,
-  present before the ECO. The ECO does not reroute such nets yet.
-- Slew: 71 pins over 0.5 ns at ss in r34, not classified (r25's 121 sat on
-  30 nets with strong drivers, one with 44 antenna diodes).
-- Port-register skew: 0.541 ns at ss on clk_sample in r34, 3 of 140 port
-  registers over, worst u_accumulator.write_address_s7[0][17] (r25: 0.501 ns,
-  the same register, behind a graft chain that the ECO's clock step
-  lengthened by one repeater; not traced again in r34). Leaving the port
-  registers' leaves out of the balance (r32) spread them over 0.40 ns at the
-  tree stage and was dropped.
+- Setup at ss: -4.136 ns on 23 endpoints in r36, met at tt and ff, every
+  endpoint a detector pair sum. The placement put lane pair 0's products and
+  adder up to 2.1 mm from the pair-sum register (31 repeaters), since the
+  registers of the pipeline change have no entry in the placement's register
+  plan (r15's). The same RTL change laid out as r33 read -0.367 ns at the
+  global route, so the outcome swings with small netlist changes. r37
+  gathered the detector's new registers at one point, which took the tree
+  stage from -2.949 to -1.014 ns but left 5,666 global-route overflows. The
+  next step is a plan per lane pair. r34, on the RTL before the pipeline
+  change, missed by 0.547 ns on 64 endpoints after the ECO's setup repair.
+- Slew: 61 pins over 0.5 ns at ss in r36, not classified. r34's 71 were
+  (r35): repeater links routed round an SRAM row, register transport and
+  weak gates. The ECO's slow-net step now puts a buffer whose pin midpoint
+  lies on a macro on the routed wire beside it (f1a97c6), not yet run. A
+  reroute of the detoured nets gave the same routes. No pin is over its
+  capacitance in r36; r34's two SRAM read pins came from router detours.
+- Port-register skew: 0.690 ns at ss on clk_sample in r36, 1 of 140 port
+  registers over (u_accumulator.flop_s6_data[4][20]), not traced (r34:
+  0.541 ns on write_address_s7[0][17], which r25 traced to a graft chain
+  that the ECO's clock step lengthened). Met at tt and ff.
 - Release 1.0: run r36 (above) is the attempt. Its ECO stopped twice on
   DRT-0352 before c4b4e3b, so it does not meet the release's definition of one
   `make signoff` from a clean checkout.
@@ -220,7 +214,7 @@ Open, with figures in `signoff/pending` and causes in the records:
   table is gated by ACCUMULATE, and the next frame_begin clears it before the
   first block of that frame reaches S4. Mutant 26 is caught by
   +test=long_preamble, whose peaks lie past frame sample 2^19.
-- The cell count (66,699 at synthesis in r21 and r25) stays above
+- The cell count (67,715 at synthesis in r36) stays above
   the planned 37,000, within the limit of 74,000; SRAM timing, power and IR
   are estimates on the typical-only model.
 
