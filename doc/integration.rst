@@ -17,7 +17,10 @@ section 10, so that the release run's figures can replace them in one place.
 The figures given now are those of run r34, on its database after the ECO.
 Its RTL (55a8c13) is the RTL before the pipeline change at the head, whose
 ports and port budgets are the same. That layout is not signed off (section
-11).
+11). The release run r36 (RTL f9325d4) built and read back its views too,
+with the model within 0.008 ns of the layout and both copies placed, but it
+misses setup by 4.136 ns, so section 10 keeps r34's figures. r36's sign-off
+figures are in its run record.
 
 2 Placement
 ===========

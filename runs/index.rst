@@ -414,14 +414,14 @@ crosses a macro is an estimate.
    * - r36 release run, make signoff from a clean checkout (ECO fixes c4b4e3b in the same build)
      - f9325d4 (flow f9325d4, ECO c4b4e3b)
      - 1
-     - ECO base extraction; ECO stopped twice in its antenna round (DRT-0352)
-     - -2.949 (after the tree's repair, 104 endpoints), -4.195 (after the global route's repair, 35 endpoints), -4.150 (routed and extracted, 26 endpoints)
-     - -42.5 (routed and extracted)
-     - +0.324 at ss, +0.074 at ff (routed and extracted)
+     - ECO (stopped twice in its antenna round on DRT-0352, then finished) and sign-off: SIGNOFF FAIL (record); slack, clocks and electrical open
+     - -2.949 (after the tree's repair, 104 endpoints), -4.195 (after the global route's repair, 35 endpoints), -4.136 (sign-off, 23 endpoints)
+     - -42.6 (sign-off)
+     - +0.057 (sign-off, ff)
      - 0
      - 0
      - 67,715
-     - n/a
+     - 808,319
    * - r37 as r36, the detector's registers without a plan entry gathered and held at one point
      - da210dd (RTL 1191395, flow f1a97c6, and the trial's seed)
      - 1

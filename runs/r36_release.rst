@@ -167,3 +167,17 @@ layout. The following table compares r36 with r34.
 
 The 61 slew pins and the port register over its skew were not classified or
 traced in this run.
+
+Own checks and views
+====================
+
+After the sign-off, `make signoff` ran the own checks and the views on the
+same database. Every check passed and each bad variant failed as it must:
+check-netlists (0 cells off the approved list in the synthesis, placed,
+tree, global-route, final and ECO databases), hold-area (88 hold buffers,
+858 um2, 0.11% of the cell area), check-floorplan and check-final-floorplan
+(chains of 1,055 or 1,056 flops on clk_sample and 837 on hclk), scan-sim,
+reset-sim, views, views-place-check and views-timing-check. The timing model
+was within 0.008 ns of the routed netlist at every port group, at ss and ff,
+against a tolerance of 0.020 ns. The run ended at 08:32 with
+`make signoff: failed: signoff`, since the sign-off verdict was FAIL.
