@@ -181,3 +181,17 @@ reset-sim, views, views-place-check and views-timing-check. The timing model
 was within 0.008 ns of the routed netlist at every port group, at ss and ff,
 against a tolerance of 0.020 ns. The run ended at 08:32 with
 `make signoff: failed: signoff`, since the sign-off verdict was FAIL.
+
+Release bars
+============
+
+`signoff run --release` on the same database ran beside the sign-off in
+2,855 s:
+
+.. code-block:: text
+
+   SIGNOFF FAIL oahu_sfd (not signed off): 26 passed; failed: slack, clocks, electrical, record;
+   not applicable: frozen, rebuilt, levels, faults
+
+With the release bars, the open items fail, as they must, and the record
+check fails for the reason above. Release 1.0 is therefore not made.

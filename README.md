@@ -26,8 +26,9 @@ groups pass; slack, clocks and electrical are open on their rows in
 held r34's figures. Setup misses by 4.136 ns on 23 endpoints, every one a
 detector pair sum that the placement spread across the die (trial r37,
 `runs/r37_detector_gather.rst`); r34, on the RTL before the pipeline change,
-missed by 0.547 ns on 64. `signoff run --release` on the same database is
-recorded in the r36 record. The figures below are r36's unless a row says
+missed by 0.547 ns on 64. `signoff run --release` on the same database reads
+**SIGNOFF FAIL** (slack, clocks, electrical and record failed, 26 groups
+passed). The figures below are r36's unless a row says
 otherwise, and r34 is the previous sign-off (record
 `runs/r34_eco_setup.rst`: RTL 55a8c13, placement from r21's plan, routed as
 r30 and repaired by `make eco` of b922875).
