@@ -195,3 +195,10 @@ Release bars
 
 With the release bars, the open items fail, as they must, and the record
 check fails for the reason above. Release 1.0 is therefore not made.
+
+Record
+======
+
+A third run, `signoff run --record` on the same database, wrote r36's
+figures to runs/signoff.csv and read SIGNOFF OPEN (26 passed; open: slack,
+clocks and electrical). The record check is not applicable in such a run.

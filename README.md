@@ -23,7 +23,9 @@ build folder, so the run is not one clean `make signoff`. Its sign-off, both
 modes and three corners on the ECO database, reads **SIGNOFF FAIL**: 26
 groups pass; slack, clocks and electrical are open on their rows in
 `signoff/pending`; the record check fails because `runs/signoff.csv` still
-held r34's figures. Setup misses by 4.136 ns on 23 endpoints, every one a
+held r34's figures. A third run, `signoff run --record`, wrote r36's
+figures to that file and reads **SIGNOFF OPEN** (26 groups pass; slack,
+clocks and electrical open). Setup misses by 4.136 ns on 23 endpoints, every one a
 detector pair sum that the placement spread across the die (trial r37,
 `runs/r37_detector_gather.rst`); r34, on the RTL before the pipeline change,
 missed by 0.547 ns on 64. `signoff run --release` on the same database reads
