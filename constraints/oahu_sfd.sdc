@@ -38,13 +38,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test controls
 # ============================================================================
 
-# Scan enable and test mode are static in each mode, so they are held by case
-# analysis there; the flow leaves them free.
+# Test mode is static in both modes and scan enable is static in functional
+# mode, so they are held by case analysis there. Scan enable stays free in
+# shift mode, where its tree to every SCE pin is timed (see Scan ports).
 if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -146,17 +146,24 @@ set_input_delay  {*}$fabric_clock -max [expr {0.4 * $fabric_period}] [get_ports 
 set_output_delay {*}$fabric_clock -min 0.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_clock -max [expr {0.4 * $fabric_period}] [get_ports {scan_out[7]}]
 
-set_input_delay  {*}$sample_clock -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay  {*}$sample_clock -max [expr {0.4 * $sample_period}] [get_ports {scan_en test_mode}]
-set_input_delay  {*}$fabric_clock -min 0.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay  {*}$fabric_clock -max [expr {0.4 * $fabric_period}] -add_delay [get_ports {scan_en test_mode}]
-
-# The flow leaves scan enable and test mode free, but they change only in
-# shift mode, whose period is 40 ns. Their setup in the flow is therefore held
-# to that period, so that repair does not rebuild their trees for 12 ns; the
-# shift mode times them at 25 MHz with its own budgets.
+# Shift mode times scan enable from its port to every SCE pin with the 40%
+# input budget of its 40 ns period (16.0 ns), against both clocks. The flow
+# runs at the functional periods, so it gives both test ports that budget and
+# bounds their paths by the shift period. Repair then builds the trees to the
+# shift requirement, neither to 12 ns nor past the budget.
+set shift_period 40.0
 if {$sdc_mode eq "flow"} {
-    set_max_delay 40.0 -from [get_ports {scan_en test_mode}]
+    set test_input [expr {0.4 * $shift_period}]
+    set_input_delay  {*}$sample_clock -min 0.0 [get_ports {scan_en test_mode}]
+    set_input_delay  {*}$sample_clock -max $test_input [get_ports {scan_en test_mode}]
+    set_input_delay  {*}$fabric_clock -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+    set_input_delay  {*}$fabric_clock -max $test_input -add_delay [get_ports {scan_en test_mode}]
+    set_max_delay    $shift_period -from [get_ports {scan_en test_mode}]
+} else {
+    set_input_delay  {*}$sample_clock -min 0.0 [get_ports {scan_en test_mode}]
+    set_input_delay  {*}$sample_clock -max [expr {0.4 * $sample_period}] [get_ports {scan_en test_mode}]
+    set_input_delay  {*}$fabric_clock -min 0.0 -add_delay [get_ports {scan_en test_mode}]
+    set_input_delay  {*}$fabric_clock -max [expr {0.4 * $fabric_period}] -add_delay [get_ports {scan_en test_mode}]
 }
 
 # ============================================================================

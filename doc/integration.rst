@@ -252,10 +252,14 @@ AHB-Lite inputs, hresetn           hclk        Input 10.0 ns        Input 16.0 n
 hrdata, hreadyout, hresp           hclk        Output 11.0 ns       Output 16.0 ns
 scan_in[6:0], scan_out[6:0]        clk_sample  4.81 ns (40%)        16.0 ns
 scan_in[7], scan_out[7]            hclk        8.0 ns (40%)         16.0 ns
-scan_en, test_mode                 Both        Held at 0            Input 16.0 ns
+scan_en                            Both        Held at 0            Input 16.0 ns
+test_mode                          Both        Held at 0            Held at 1
 =================================  ==========  ===================  ================
 
-In shift every budget is 40% of the 40 ns period. The budgets assume inputs
+In shift every budget is 40% of the 40 ns period. scan_en is timed in shift
+mode from its pin to the SCE pin of every scan flip-flop, against
+both clocks, so its 16.0 ns budget is a sign-off check. test_mode is static
+in both modes and is held by case analysis. The budgets assume inputs
 driven by sky130_fd_sc_hd__buf_2 (the clocks by clkbuf_8), 20 fF on every output
 and 10 fF on the notch inputs. The worst slacks at the budgets are given in
 section 10.
@@ -279,6 +283,14 @@ shift  1        1          40 ns each
 
 Only these two modes are constrained. A capture with scan_en = 0 and
 test_mode = 1 is not a mode of the constraints and is not timed.
+
+The timing models are written in func mode with scan_en held at 0, so they
+carry no scan_en arc. The chip must time scan_en itself in shift: it must
+reach the block's pin within 16.0 ns of the clock edge at the reference
+latency (section 5.1), with 0 ns as its earliest arrival, for both clocks.
+The block's shift constraints (oahu_sfd.shift.sdc) time the path inside
+the block against that budget. test_mode must be set before a shift starts
+and held through it, and the chip need not time it.
 
 In shift the clock gates are transparent, since their test enable is scan_en or
 test_mode. scan_out is tied low in the RTL, so a chip simulation on the RTL sees
