@@ -252,10 +252,14 @@ check-netlists: cells
 	    echo "check-netlists: approved_bad.v passed, so the check is broken"; exit 1; fi
 	$(PYTHON) scripts/approved_cells.py check $(NETLISTS)
 
-# The check must fail on a database whose hold buffers exceed a 0.1% share.
+# The check must fail on a database whose hold cells exceed a 0.1% share, and
+# with every class of hold cell left out, so that each is named nowhere.
 hold-area: signed-exists
 	@if ODB=$(SIGNED) LIMIT_PCT=0.1 $(OPENROAD) scripts/hold_area.tcl > /dev/null 2>&1; then \
 	    echo "hold-area: a 0.1% limit passed, so the check is broken"; exit 1; fi
+	@if ODB=$(SIGNED) HOLD_CLASSES_DROP="repair_timing hold_local eco_hold eco_hold2 delay_cell" \
+	        $(OPENROAD) scripts/hold_area.tcl > /dev/null 2>&1; then \
+	    echo "hold-area: no hold class passed, so the check is broken"; exit 1; fi
 	ODB=$(SIGNED) $(OPENROAD) scripts/hold_area.tcl
 
 check-final-floorplan: signed-exists
