@@ -130,7 +130,10 @@ within 240 cycles of the strobe. Its fields are listed in the following table.
 Bits   Field  Meaning
 =====  =====  ==================================================
 39:0   TS     RMARKER arrival of the first path at the fe_sample
-              pins, in 1/128 chip, modulo 2^40
+              pins, taken at the interpolated threshold crossing
+              of its leading edge, so it precedes the path's peak
+              by an offset that PEAK_FRAC, NOISE_GAIN and the
+              leading-edge taps set, in 1/128 chip, modulo 2^40
 47:40  Frame  Frame number
 56:48  F      CIR tap of the first path
 63:57  N_acc  min(N_acc, 127), symbols accumulated into the CIR
@@ -220,16 +223,18 @@ Bits   Field               Access  Reset  Meaning
 9      START_DURING_FRAME  W1C     0      fe_start came while a frame was active and was
                                           ignored
 10     GAP                 W1C     0      A cycle with fe_valid low came while a frame was
-                                          active
+                                          active. A cycle in which a start is free at a
+                                          frame end (section 7.1) may or may not set it.
 11     FRAME_DONE          W1C     0      Set by every status return
 23:16  LAST_FRAME          RO      0      Frame number of the last status return
-31:24  CIR_FRAME           RO      0      Frame number of the frame in the host page
+31:24  CIR_FRAME           RO      0      Frame number of the frame in the host page,
+                                          undefined while CIR_VALID is 0
 =====  ==================  ======  =====  ==================================================
 
 The flags are sticky and are set by the status return of the frame in which the
-event happened. CIR_VALID reads 0 from the first read in which SAMPLE_IN_RESET
-reads 1 until a later frame swaps pages. While it is 0 the CIR data are
-undefined.
+event happened. CIR_VALID reads 0 from the cycle in which SAMPLE_IN_RESET reads
+1, whether read or not, until a later frame swaps pages. While it is 0 the CIR
+data are undefined.
 
 5.5 Code and configuration registers
 ------------------------------------
@@ -318,8 +323,9 @@ address or resource, and the order where it is free.
 |                          | most 0.601 * (16 * FRAME_LIMIT +     |                                |
 |                          | 256) + 12 hclk cycles.               |                                |
 +--------------------------+--------------------------------------+--------------------------------+
-| CIR read while no frame  | Served after the two crossings, also |                                |
-| is active                | while a record waits for ts_ready    |                                |
+| CIR read while no frame  | Served after the two crossings,      | A read that follows another at |
+| is active                | within 16 hclk cycles, also while a  | once first waits for the       |
+|                          | record waits for ts_ready            | earlier handshake to complete. |
 +--------------------------+--------------------------------------+--------------------------------+
 | CIR read while the       | Two-cycle ERROR, without waiting     | ERROR or OKAY follows          |
 | sample domain is in      |                                      | SAMPLE_IN_RESET as seen at the |
@@ -359,10 +365,12 @@ address or resource, and the order where it is free.
 | fe_start near the end of | A start in the cycle in which        | Free in the two cycles before  |
 | a frame                  | ts_valid rises, or later, starts a   | ts_valid rises, and within 16  |
 |                          | new frame. One earlier is ignored    | cycles after the deciding      |
-|                          | with the flag.                       | cycle of a frame that ends     |
-|                          |                                      | without a visible record (the  |
-|                          |                                      | cycle carrying C_0, the        |
-|                          |                                      | time-out cycle, or an overrun) |
+|                          | with the flag. A start in the cycle  | cycle of a frame that ends     |
+|                          | carrying C_0 is ignored with the     | without a visible record (the  |
+|                          | flag. A start in the time-out cycle, | cycle carrying C_0, the        |
+|                          | or in the cycle in which an          | time-out cycle, or an overrun) |
+|                          | overrunning record is formed, starts |                                |
+|                          | a new frame.                         |                                |
 +--------------------------+--------------------------------------+--------------------------------+
 | fe_start during warm-up  | Ignored, no flag                     |                                |
 | or configuration wait    |                                      |                                |

@@ -393,7 +393,10 @@ Let L = 16 * max(FRAME_LIMIT, 1). A strobe in cycle start + n, counted from the
 start cycle, is in time for n <= L. If no strobe is in time, the frame ends with
 result TIMEOUT. The cycles are counted whether or not
 fe_valid is high, so a frame always ends, even when the front end stops. The
-largest limit is 1,048,560 cycles (12.6 ms).
+largest limit is 1,048,560 cycles (12.6 ms). A failed seed 0 reaches frame
+control 9 cycles after the cycle carrying C_0, so near the limit the frame
+ends with FALSE_START if C_0 lies in cycle start + L - 9 or earlier, and with
+TIMEOUT if it lies in start + L - 8 or later.
 
 The strobe register and the frame end load at the same edge. A final SFD symbol
 that closes at the edge at which the time-out ends the frame therefore still
@@ -659,16 +662,21 @@ stable behind a synchronized request. Multi-bit values never pass through
 synchronizers. Every crossing path is bounded by set_max_delay
 -ignore_clock_latency of 12.0 ns. The single-bit levels HOST_HOLD, FRAME_ACTIVE,
 SAMPLE_IN_RESET and the hclk reset seen by the sample side cross by two-flop
-synchronizers, each fed from a register without reset: SAMPLE_IN_RESET from
+synchronizers, each fed from a register. SAMPLE_IN_RESET comes from
 rst_sample_registered_n, inverted after the second stage, through a
 synchronizer that no reset clears, so that an hclk reset never hides a sample
-reset; the hclk reset from hresetn_registered. A pulse on rst_sample_n shorter
+reset. The hclk reset comes from hresetn_registered. These two source
+registers have no reset. A pulse on rst_sample_n shorter
 than the minimum length is outside this specification: it can reset the
 sample domain unseen by the hclk side, and fe_start is then ignored until the
 next configuration copy. The request and acknowledge bits of the three four-phase
 handshakes below also cross through sfd_sync, and each side's reset returns its
 half to zero. A new request is raised only after the acknowledge of the previous
-one has been seen low.
+one has been seen low. A level reaches the far side at most one cycle of its
+source clock, 12.0 ns and two cycles of the far clock after it changes. A
+status return reaches STATUS at most one clk_sample cycle, 12.0 ns and three
+hclk cycles after the frame ends, once the return ahead of it has completed
+its handshake.
 
 13 Handshakes
 =============
