@@ -68,6 +68,7 @@ module oahu_sfd #(
   logic           cfg_wait;
   logic           host_hold;
   logic           frame_active;
+  logic           frame_running;
   logic           frame_active_level;
   logic           accumulating;
   logic           frame_begin;
@@ -253,6 +254,7 @@ module oahu_sfd #(
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .frame_active   (frame_active),
+    .frame_running  (frame_running),
     .accumulating   (accumulating),
     .working_page   (working_page),
     .sfd_hit        (sfd_hit),
@@ -322,6 +324,7 @@ module oahu_sfd #(
     .cfg_wait                  (cfg_wait),
     .host_hold                 (host_hold),
     .frame_active              (frame_active),
+    .frame_running             (frame_running),
     .accumulating              (accumulating),
     .frame_begin               (frame_begin),
     .working_page              (working_page),

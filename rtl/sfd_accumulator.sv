@@ -10,6 +10,7 @@ module sfd_accumulator (
 
   // Frame state
   input  logic         frame_active,
+  input  logic         frame_running,
   input  logic         accumulating,
   input  logic         working_page,
   input  logic         sfd_hit,
@@ -104,9 +105,12 @@ module sfd_accumulator (
   logic       host_flop;
   logic [2:0] host_stage;
 
+  // A read that waits at a frame end issues in the first idle cycle, also
+  // when a start is decided in it, because the new frame's first block
+  // reaches the address registers two cycles later.
   assign host_trial   = {host_remainder, host_quotient[8]};
   assign host_divided = (host_steps == 4'd0);
-  assign host_issue   = host_pending && host_divided && !frame_active && (host_stage == 3'd0);
+  assign host_issue   = host_pending && host_divided && !frame_running && (host_stage == 3'd0);
   assign host_flop    = (host_quotient[6:0] == LAST_ROW);
 
   always_ff @(posedge clk) begin

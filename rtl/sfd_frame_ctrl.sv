@@ -22,6 +22,7 @@ module sfd_frame_ctrl (
 
   // Frame state
   output logic         frame_active,
+  output logic         frame_running,
   output logic         accumulating,
   output logic         frame_begin,
   output logic         working_page,
@@ -161,8 +162,9 @@ module sfd_frame_ctrl (
 
   // The bridge applies staged configuration only in cycles with frame_active
   // low, so the term for the deciding cycle keeps the values it compared.
-  assign frame_active = (state != IDLE) || (start_seen && start_ready);
-  assign accumulating = (state == ACCUMULATE);
+  assign frame_active  = frame_running || (start_seen && start_ready);
+  assign frame_running = (state != IDLE);
+  assign accumulating  = (state == ACCUMULATE);
 
   // ==========================================================================
   // Frame configuration
