@@ -95,28 +95,23 @@ module sfd_accumulator (
   // Host tap to bank and row
   // ==========================================================================
 
-  // Restoring division by six, one quotient bit per cycle
-  logic [8:0] host_quotient;
+  // A read that waits at a frame end issues in the first idle cycle, also
+  // when a start is decided in it, because the new frame's first block
+  // reaches the address registers two cycles later. The tap is divided in
+  // its request cycle, so a read that arrives in a frame's last cycle is
+  // ready by then.
+  logic [6:0] host_quotient;
   logic [2:0] host_remainder;
-  logic [3:0] host_steps;
-  logic [3:0] host_trial;
-  logic       host_divided;
   logic       host_issue;
   logic       host_flop;
   logic [2:0] host_stage;
 
-  // A read that waits at a frame end issues in the first idle cycle, also
-  // when a start is decided in it, because the new frame's first block
-  // reaches the address registers two cycles later.
-  assign host_trial   = {host_remainder, host_quotient[8]};
-  assign host_divided = (host_steps == 4'd0);
-  assign host_issue   = host_pending && host_divided && !frame_running && (host_stage == 3'd0);
-  assign host_flop    = (host_quotient[6:0] == LAST_ROW);
+  assign host_issue = host_pending && !frame_running && (host_stage == 3'd0);
+  assign host_flop  = (host_quotient == LAST_ROW);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
-      host_steps   <= 4'd0;
       host_stage   <= 3'd0;
       host_rd_done <= 1'b0;
     end else begin
@@ -124,30 +119,16 @@ module sfd_accumulator (
       host_stage   <= {host_stage[1:0], host_issue};
       if (host_rd_req) begin
         host_pending <= 1'b1;
-        host_steps   <= 4'd9;
-      end else begin
-        if (host_stage[2]) begin
-          host_pending <= 1'b0;
-        end
-        if (!host_divided) begin
-          host_steps <= host_steps - 4'd1;
-        end
+      end else if (host_stage[2]) begin
+        host_pending <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (host_rd_req) begin
-      host_quotient  <= host_rd_tap;
-      host_remainder <= 3'd0;
-    end else if (!host_divided) begin
-      if (host_trial >= 4'd6) begin
-        host_remainder <= 3'(host_trial - 4'd6);
-        host_quotient  <= {host_quotient[7:0], 1'b1};
-      end else begin
-        host_remainder <= host_trial[2:0];
-        host_quotient  <= {host_quotient[7:0], 1'b0};
-      end
+      host_quotient  <= 7'(host_rd_tap / 9'd6);
+      host_remainder <= 3'(host_rd_tap % 9'd6);
     end
   end
 
@@ -169,7 +150,7 @@ module sfd_accumulator (
       end else if (fp_rd_en) begin
         read_address[k] <= {working_page, fp_rd_row};
       end else begin
-        read_address[k] <= {~working_page, host_quotient[6:0]};
+        read_address[k] <= {~working_page, host_quotient};
       end
     end
   end
