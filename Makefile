@@ -381,7 +381,11 @@ RTL_DIR     ?= rtl
 BENCH_JOBS  ?= 4
 MISSES_DIR  := build/bench_misses
 
-MISSES      :=
+# read_at_end (interface specification, section 7.1): a CIR read that waits
+# at a frame end is held through the next frame when that frame starts a
+# cycle before ts_valid rises or in the first cycle after a false start ends,
+# and then returns the next frame's page. It joins timeout_read once it passes.
+MISSES      := read_at_end
 
 # Runs that commit blocks near a frame's end, judged with the bound checks
 CHECK_RUNS  := workload timeout_read

@@ -803,12 +803,56 @@ def case_timeout_edge():
     return case
 
 
+# Frame A with a record, then frame B with a record behind a long stretch of
+# noise, at the reset SEED_RATIO of 8. The bench cuts both out of the stream
+# and places B's start around A's ts_valid rise. It also puts a start on the
+# noise ahead of B, so that seed 0 fails there and B starts 1 to 17 cycles
+# after that C_0. B peaks on tap 503, so its signal begins 41 samples before
+# its start and the noise start's seed window holds noise almost to its end.
+# The check below runs the model on the lines that the bench drives for each
+# offset (from its STAGED_LEAD cycles before the noise start), with the noise
+# start alone.
+READ_END_LEAD    = 90
+READ_END_OFFSETS = range(1, 18)
+SEED_CLOSE_CYCLE = (SYMBOL - 1) // LANES
+
+
+def case_read_end():
+    case = Case("read_end", 125, seed_ratio=8)
+    case.idle(LEAD_IN)
+    case.frame(188, 4, [Path(40, 1.0, 0.6)], n_after=6)
+    case.frame(503, 1, [Path(40, 1.0, 2.3)], n_after=5, guard=LANES * 220)
+    stream = case.build()
+    b_start = case.cycle_of_valid[case.expected[1]["start"]]
+    worst   = None
+    for offset in READ_END_OFFSETS:
+        noise_start = b_start - SEED_CLOSE_CYCLE - offset
+        first = noise_start - READ_END_LEAD
+        start = np.zeros(b_start - first, dtype=np.int64)
+        start[READ_END_LEAD] = 1
+        lines = model.Stream(stream.valid[first:b_start], start, stream.code_index[first:b_start],
+                             stream.rail_i[first:b_start], stream.rail_q[first:b_start],
+                             stream.tb_time[first:b_start])
+        frames = model.run(lines, case.cfg)
+        if [f.result for f in frames] != [model.RESULT_FALSE_START]:
+            raise ValueError("offset %d: the start in cycle %d does not end as FALSE_START" % (offset, noise_start))
+        _, y_i, y_q = model.stream_outputs(lines, case.cfg)
+        low  = LANES * READ_END_LEAD
+        m8   = np.abs(y_i[low:low + SYMBOL]) + np.abs(y_q[low:low + SYMBOL])
+        ratio = 512 * int(m8.max()) / int(m8.sum())
+        worst = ratio if worst is None else max(worst, ratio)
+    case.notes = ["noise start at B's start - %d to - %d: seed 0 fails, 512 * peak / sum at most %.2f against %d"
+                  % (SEED_CLOSE_CYCLE + READ_END_OFFSETS[0], SEED_CLOSE_CYCLE + READ_END_OFFSETS[-1], worst,
+                     case.cfg.seed_ratio)]
+    return case
+
+
 CASES = [case_workload, case_latency_phases, case_peak_edges, case_multipath_late,
          case_peak_moves, case_false_start, case_timeout, case_overrun,
          case_code_mismatch, case_gap, case_edge_paths, case_slot_edge, case_follow,
          case_long_preamble, case_symbol3_negative, case_weak_after_strong, case_staged_a,
          case_staged_b_old, case_staged_b_new, case_class_edges, case_window_gaps,
-         case_seed_adjacent, case_final_gaps, case_timeout_edge]
+         case_seed_adjacent, case_final_gaps, case_timeout_edge, case_read_end]
 
 
 # ============================================================================

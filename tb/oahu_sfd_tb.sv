@@ -18,6 +18,7 @@ module oahu_sfd_tb;
   localparam int          CONFIG_WAIT_LIMIT    = 64;
 
   localparam int          RESULT_RECORD        = 1;
+  localparam int          RESULT_FALSE_START   = 2;
   localparam int          RESULT_TIMEOUT       = 3;
   localparam int          RESULT_CODE_MISMATCH = 4;
 
@@ -1898,6 +1899,398 @@ module oahu_sfd_tb;
   endtask
 
   // ==========================================================================
+  // CIR read waiting at a frame end
+  // ==========================================================================
+  // A CIR read that waits at a frame end must be served before a later frame
+  // can hold it back, and it returns the host page that the end left. Frames A
+  // and B come from the case read_end, and each B segment begins STAGED_LEAD
+  // cycles before its start. The next start is placed three ways: B from three
+  // cycles before A's ts_valid rise to one after it, three B frames each
+  // started a cycle before the previous frame's ts_valid rise under a
+  // FRAME_LIMIT just above their strobes, and B 1 to 17 cycles after the C_0
+  // cycle of a start on the noise ahead of it. The generator checks that seed 0
+  // of that start fails at every offset.
+  //
+  // Section 13.3 gives the two crossings and the bank read 12 hclk cycles, and
+  // a read that waits at the end has made its request crossing already. The
+  // bench allows READ_END_HCLK from the end, the length of an idle read (at
+  // most 15 wait cycles and the data cycle), so a read served at the end passes
+  // with room and one held by a frame fails by hundreds of cycles. A frame with
+  // a record ends at the edge that raises ts_valid, and the count starts an
+  // edge later, where ts_valid is seen. A false start has ended by the C_0
+  // cycle + 16, because a start in the next cycle must be taken (section 7.1),
+  // so its count starts at that edge.
+  localparam string READ_END_CASE     = "read_end";
+  localparam int    READ_END_HCLK     = 16;
+  localparam int    SEED_CLOSE_CYCLE  = 84;
+  localparam int    FREE_AFTER_CLOSE  = 16;
+  localparam int    READ_BEFORE_CLOSE = 30;
+  localparam int    SEARCH_TAIL       = 300;
+  localparam int    FRAME_A           = 0;
+  localparam int    FRAME_B           = 1;
+
+  int          end_edge;
+  bit          end_watch;
+  bit          end_valid_before;
+  int          end_starts[$];
+  realtime     end_start_times[$];
+  int          end_strobes[$];
+  int          end_record_edges[$];
+  realtime     end_record_times[$];
+  logic [63:0] end_records[$];
+
+  always @(posedge clk_sample) begin : read_end_monitor
+    end_edge++;
+    if (end_watch) begin
+      if (fe_valid === 1'b1 && fe_start === 1'b1) begin
+        end_starts.push_back(end_edge);
+        end_start_times.push_back($realtime);
+      end
+      if (sfd_strobe === 1'b1)
+        end_strobes.push_back(end_edge);
+      if (ts_valid === 1'b1 && !end_valid_before) begin
+        end_record_edges.push_back(end_edge);
+        end_record_times.push_back($realtime);
+        end_records.push_back(ts_record);
+      end
+    end
+    end_valid_before = (ts_valid === 1'b1);
+  end
+
+  line_t       end_plan[$];
+  int          end_a_start;
+  int          end_b_start;
+  int          end_a_strobe;
+  int          end_b_strobe;
+  int          end_a_record;
+  int          end_b_record;
+  int          end_tap;
+  int          end_frames;
+  int          end_page;
+  int          end_page_number;
+  int          end_idle_waits;
+  int          end_limit;
+  int          end_reads;
+  string       end_held;
+  logic [4:0]  end_code;
+
+  // Each trial reads the next spot tap.
+  function automatic void end_clear();
+    end_tap = spot_tap[end_reads % SPOT_TAPS];
+    end_reads++;
+    end_plan.delete();
+    end_starts.delete();
+    end_start_times.delete();
+    end_strobes.delete();
+    end_record_edges.delete();
+    end_record_times.delete();
+    end_records.delete();
+  endfunction
+
+  function automatic void end_noise(input int count);
+    repeat (count)
+      end_plan.push_back({1'b1, 1'b0, end_code, 48'({$urandom, $urandom}), 40'h0});
+  endfunction
+
+  // Stream lines first to last, with a start added on line extra_start
+  function automatic void end_lines(input int first, input int last, input int extra_start);
+    line_t line;
+    for (int i = first; i <= last; i++) begin
+      line = stream[i];
+      if (i == extra_start)
+        line.start = 1'b1;
+      end_plan.push_back(line);
+    end
+  endfunction
+
+  function automatic bit same_record(input logic [63:0] seen, input int index);
+    return seen === numbered(frames[index].record, seen[47:40]);
+  endfunction
+
+  task automatic end_read(input int issue_edge, output logic [31:0] data, output realtime done_at, output int waits);
+    wait (end_edge >= issue_edge);
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(1'b0, ADDR_CIR + 13'(4 * end_tap), 32'h0, OKAY));
+    bus_run(1'b0);
+    data    = bus[0].rdata;
+    done_at = bus[0].done_at;
+    waits   = bus[0].waits;
+    bus_release();
+  endtask
+
+  function automatic void end_judge(input string what, input logic [31:0] data, input realtime done_at, input int waits,
+                                    input realtime end_at, input string end_name);
+    real after = (done_at - end_at) / HCLK_PERIOD_NS;
+    int  other = end_page == FRAME_A ? FRAME_B : FRAME_A;
+    int  bound = int'(0.601 * (16.0 * end_limit + 256.0)) + 12;
+    note($sformatf("%s: read waited %0d hclk cycles, ended %0.1f hclk cycles after %s", what, waits, after, end_name));
+    if (end_limit > 0 && waits > bound)
+      fail($sformatf("%s: CIR read waited %0d hclk cycles, at most %0d with FRAME_LIMIT %0d", what, waits, bound,
+                     end_limit));
+    if (after > READ_END_HCLK) begin
+      fail($sformatf("%s: CIR read ended %0.1f hclk cycles after %s (%0d wait states), at most %0d allowed", what,
+                     after, end_name, waits, READ_END_HCLK));
+      end_held = {end_held, "\n  ", what};
+    end
+    if (data !== expected_tap(end_page, end_tap))
+      fail($sformatf("%s: CIR[%0d] reads %h, expected %h of frame %0d (%h in the other frame's page)", what, end_tap,
+                     data, expected_tap(end_page, end_tap), end_page_number, expected_tap(other, end_tap)));
+  endfunction
+
+  // STATUS after a trial, then an idle read of the host page
+  task automatic end_after(input int number, input int result, input bit during, input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    int          waits;
+    ahb_read(ADDR_STATUS, status);
+    if (status[23:16] !== 8'(number) || status[6:4] !== 3'(result) || status[BIT_START_DURING] !== during ||
+        status[BIT_OVERRUN] || status[BIT_GAP] || !status[BIT_CIR_VALID] || status[31:24] !== 8'(end_page_number))
+      fail($sformatf("%s: STATUS 0x%08h, expected frame %0d with result %0d, START_DURING_FRAME %0d, host page %0d",
+                     what, status, number, result, during, end_page_number));
+    bus_acquire();
+    bus.delete();
+    bus.push_back(transfer(1'b0, ADDR_CIR + 13'(4 * end_tap), 32'h0, OKAY));
+    bus_run(1'b0);
+    data  = bus[0].rdata;
+    waits = bus[0].waits;
+    bus_release();
+    if (waits > end_idle_waits)
+      end_idle_waits = waits;
+    if (data !== expected_tap(end_page, end_tap))
+      fail($sformatf("%s: idle CIR[%0d] reads %h, expected %h of frame %0d", what, end_tap, data,
+                     expected_tap(end_page, end_tap), end_page_number));
+  endtask
+
+  // A alone, with the read issued after its strobe
+  task automatic end_alone(input string what);
+    logic [31:0] data;
+    realtime     done_at;
+    int          waits;
+    int          unused;
+    end_clear();
+    end_lines(0, frames[FRAME_A].strobe, -1);
+    end_noise(SEARCH_TAIL);
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    fork
+      staged_drive(end_plan, end_plan.size(), unused);
+      begin
+        wait (end_strobes.size() > 0);
+        end_read(end_strobes[0] + 1, data, done_at, waits);
+      end
+    join
+    drive_idle();
+    end_frames++;
+    if (end_strobes.size() != 1 || end_records.size() != 1 || end_starts.size() != 1) begin
+      fail($sformatf("%s: %0d strobes and %0d records, one each expected", what, end_strobes.size(), end_records.size()));
+      return;
+    end
+    if (end_strobes[0] - end_starts[0] != end_a_strobe || end_records[0] !== numbered(frames[FRAME_A].record, end_frames))
+      fail($sformatf("%s: strobe at start + %0d, record %h, expected start + %0d and %h", what,
+                     end_strobes[0] - end_starts[0], end_records[0], end_a_strobe,
+                     numbered(frames[FRAME_A].record, end_frames)));
+    end_a_record    = end_record_edges[0] - end_starts[0];
+    end_page        = FRAME_A;
+    end_page_number = end_frames;
+    end_judge(what, data, done_at, waits, end_record_times[0], "A's ts_valid rise");
+    end_after(end_frames, RESULT_RECORD, 1'b0, what);
+  endtask
+
+  // A, then one B per offset: the first from A's ts_valid rise, each further
+  // one from the previous B's start and ts_valid rise. The first must_skip B
+  // starts must be ignored and the last must_take taken; the rest are free.
+  task automatic end_chain(input int offsets[$], input int must_skip, input int must_take, input string what);
+    logic [31:0] data;
+    realtime     done_at;
+    int          waits;
+    int          start;
+    int          skipped = 0;
+    int          taken   = 0;
+    int          unused;
+    bit          started;
+
+    end_clear();
+    end_lines(0, frames[FRAME_A].strobe, -1);
+    for (int k = 0; k < offsets.size(); k++) begin
+      start = k == 0 ? end_a_start + end_a_record + offsets[0] : start + end_b_record + offsets[k];
+      if (start - STAGED_LEAD < end_plan.size()) begin
+        fail($sformatf("%s: B %0d cannot start at offset %0d", what, k + 1, offsets[k]));
+        return;
+      end
+      end_noise(start - STAGED_LEAD - end_plan.size());
+      end_lines(end_b_start - STAGED_LEAD, frames[FRAME_B].strobe, -1);
+    end
+    end_noise(SEARCH_TAIL);
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    fork
+      staged_drive(end_plan, end_plan.size(), unused);
+      begin
+        wait (end_strobes.size() > 0);
+        end_read(end_strobes[0] + 1, data, done_at, waits);
+      end
+    join
+    drive_idle();
+
+    // A's strobe and record
+    end_frames++;
+    if (end_starts.size() != offsets.size() + 1 || end_strobes.size() == 0 || end_records.size() == 0 ||
+        end_strobes[0] - end_starts[0] != end_a_strobe || end_records[0] !== numbered(frames[FRAME_A].record, end_frames) ||
+        end_record_edges[0] - end_starts[0] != end_a_record) begin
+      fail($sformatf("%s: A's strobe or record missing, moved or wrong", what));
+      return;
+    end
+    end_page        = FRAME_A;
+    end_page_number = end_frames;
+    end_judge(what, data, done_at, waits, end_record_times[0], "A's ts_valid rise");
+
+    // each B by its strobe
+    for (int k = 1; k <= offsets.size(); k++) begin
+      started = 1'b0;
+      foreach (end_strobes[i])
+        if (end_strobes[i] - end_starts[k] == end_b_strobe)
+          started = 1'b1;
+      if (started) begin
+        end_frames++;
+        taken++;
+        end_page        = FRAME_B;
+        end_page_number = end_frames;
+        if (end_b_record < 0 && taken < end_record_edges.size())
+          end_b_record = end_record_edges[taken] - end_starts[k];
+      end else begin
+        skipped++;
+      end
+      if (k <= must_skip && started)
+        fail($sformatf("%s: B %0d started %0d cycles before the previous ts_valid rise", what, k, -offsets[k - 1]));
+      if (k > offsets.size() - must_take && !started)
+        fail($sformatf("%s: B %0d ignored, a frame must start", what, k));
+    end
+    if (end_strobes.size() != 1 + taken || end_records.size() != 1 + taken)
+      fail($sformatf("%s: %0d strobes and %0d records for %0d frames", what, end_strobes.size(), end_records.size(),
+                     1 + taken));
+    for (int i = 1; i < end_records.size(); i++)
+      if (!same_record(end_records[i], FRAME_B))
+        fail($sformatf("%s: record %h, expected B's %h", what, end_records[i], frames[FRAME_B].record));
+    note($sformatf("%s: %0d B frames started, %0d ignored", what, taken, skipped));
+    end_after(end_frames, RESULT_RECORD, skipped > 0, what);
+  endtask
+
+  // A start on noise, its C_0 in cycle start + 84, and B offset cycles after that
+  task automatic end_false_start(input int offset, input string what);
+    logic [31:0] data;
+    logic [31:0] status;
+    realtime     done_at;
+    int          waits;
+    int          unused;
+    int          noise_number;
+    int          noise_start = end_b_start - SEED_CLOSE_CYCLE - offset;
+    bit          started;
+    realtime     end_at;
+
+    end_clear();
+    end_lines(noise_start - STAGED_LEAD, frames[FRAME_B].strobe, noise_start);
+    end_noise(SEARCH_TAIL);
+    ahb_write(ADDR_STATUS, STICKY_BITS);
+    noise_number = end_frames + 1;
+    fork
+      staged_drive(end_plan, end_plan.size(), unused);
+      begin
+        wait (end_starts.size() > 0);
+        end_read(end_starts[0] + SEED_CLOSE_CYCLE - READ_BEFORE_CLOSE, data, done_at, waits);
+        for (int i = 0; i < 100; i++) begin
+          ahb_read(ADDR_STATUS, status);
+          if (status[BIT_FRAME_DONE])
+            break;
+        end
+        if (status[23:16] === 8'(noise_number) && status[6:4] !== 3'(RESULT_FALSE_START))
+          fail($sformatf("%s: STATUS 0x%08h, FALSE_START of frame %0d expected", what, status, noise_number));
+      end
+    join
+    drive_idle();
+    end_frames++;
+    end_at = end_start_times[0] + (SEED_CLOSE_CYCLE + FREE_AFTER_CLOSE) * sample_period_ns;
+    end_judge(what, data, done_at, waits, end_at, "C_0 + 16");
+
+    started = end_strobes.size() > 0 && end_strobes[0] - end_starts[1] == end_b_strobe;
+    note($sformatf("%s: B %s", what, started ? "started" : "ignored"));
+    if (!started && offset > FREE_AFTER_CLOSE)
+      fail($sformatf("%s: B ignored, a frame must start", what));
+    if (end_strobes.size() != started || end_records.size() != started ||
+        (started && !same_record(end_records[0], FRAME_B)))
+      fail($sformatf("%s: %0d strobes and %0d records, B's outcome or none expected", what, end_strobes.size(),
+                     end_records.size()));
+    if (started) begin
+      end_frames++;
+      end_page        = FRAME_B;
+      end_page_number = end_frames;
+      end_after(end_frames, RESULT_RECORD, 1'b0, what);
+    end else begin
+      end_after(end_frames, RESULT_FALSE_START, 1'b1, what);
+    end
+  endtask
+
+  task automatic run_read_at_end();
+    load_case(READ_END_CASE);
+    end_a_start  = -1;
+    end_b_start  = -1;
+    end_b_record = -1;
+    foreach (stream[i])
+      if (stream[i].valid && stream[i].start) begin
+        if (end_a_start < 0)
+          end_a_start = i;
+        else
+          end_b_start = i;
+      end
+    end_a_strobe = frames[FRAME_A].strobe - end_a_start;
+    end_b_strobe = frames[FRAME_B].strobe - end_b_start;
+    end_code     = stream[end_a_start].code_index;
+    foreach (spot_tap[i])
+      if (expected_tap(FRAME_A, spot_tap[i]) === expected_tap(FRAME_B, spot_tap[i]))
+        fail($sformatf("%s: CIR[%0d] does not tell A's page from B's", READ_END_CASE, spot_tap[i]));
+
+    reset_both();
+    write_case_registers();
+    wait_config();
+    repeat (4)
+      @(posedge clk_sample);
+    sample_judged = 1'b0;
+    manual_inputs = 1'b1;
+    end_watch     = 1'b1;
+
+    end_alone("A alone");
+    note($sformatf("A: strobe in cycle start + %0d, ts_valid rises in cycle start + %0d", end_a_strobe, end_a_record));
+
+    for (int offset = -3; offset <= 1; offset++)
+      end_chain('{offset}, offset < -2, offset >= 0, $sformatf("B start %0d cycles from A's ts_valid", offset));
+    if (end_b_record < 0) begin
+      fail("no B frame started, so its ts_valid rise is unknown");
+      return;
+    end
+    note($sformatf("B: strobe in cycle start + %0d, ts_valid rises in cycle start + %0d", end_b_strobe, end_b_record));
+
+    // the wait formula of section 13.3 judges the chain as well
+    end_limit = (end_a_strobe > end_b_strobe ? end_a_strobe : end_b_strobe) / 16 + 1;
+    ahb_write(ADDR_FRAME_LIMIT, 32'(end_limit));
+    wait_config();
+    end_chain('{-1, -1, -1}, 0, 0, $sformatf("FRAME_LIMIT %0d, three B starts each a cycle before ts_valid", end_limit));
+    end_limit = 0;
+    ahb_write(ADDR_FRAME_LIMIT, case_register(ADDR_FRAME_LIMIT));
+    wait_config();
+
+    end_alone("A before the false starts");
+    for (int offset = 1; offset <= FREE_AFTER_CLOSE + 1; offset++)
+      end_false_start(offset, $sformatf("B start %0d cycles after a false start's C_0", offset));
+
+    note($sformatf("idle CIR reads waited at most %0d hclk cycles", end_idle_waits));
+    if (end_held == "")
+      note($sformatf("all %0d waiting reads ended within %0d hclk cycles of their frame end", end_reads, READ_END_HCLK));
+    else
+      note($sformatf("reads held past their frame end:%s", end_held));
+    end_watch     = 1'b0;
+    manual_inputs = 1'b0;
+    sample_judged = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Register map
   // ==========================================================================
   task automatic check_all_registers(input string what);
@@ -3636,6 +4029,24 @@ module oahu_sfd_tb;
     staged_strobes.delete();
     staged_record_edges.delete();
     staged_records.delete();
+    end_watch             = 1'b0;
+    end_valid_before      = 1'b0;
+    end_clear();
+    end_a_start           = -1;
+    end_b_start           = -1;
+    end_a_strobe          = 0;
+    end_b_strobe          = 0;
+    end_a_record          = 0;
+    end_b_record          = -1;
+    end_tap               = 0;
+    end_frames            = 0;
+    end_page              = 0;
+    end_page_number       = 0;
+    end_idle_waits        = 0;
+    end_limit             = 0;
+    end_reads             = 0;
+    end_held              = "";
+    end_code              = '0;
   endfunction
 
   // The clocks stop low, the bench is cleared and both clocks start again
@@ -3661,6 +4072,7 @@ module oahu_sfd_tb;
       "hclk_reset_copy", "sample_reset_return", "reset_length": limit_us = 3000.0;
       "registers": limit_us = 200.0;
       "long_preamble": limit_us = 1500.0;
+      "read_at_end": limit_us = 2000.0;
       default:     limit_us = 800.0;
     endcase
     void'($value$plusargs("watchdog_us=%f", limit_us));
@@ -3728,6 +4140,7 @@ module oahu_sfd_tb;
       "hclk_reset_copy": run_hclk_reset_copy();
       "sample_reset_return": run_sample_reset_return();
       "reset_length": run_reset_length();
+      "read_at_end":  run_read_at_end();
       default:        fail({"unknown test ", name});
     endcase
 
