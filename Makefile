@@ -370,8 +370,9 @@ reset-sim-bad:
 # are listed here until a fix lands. staged_config (design review, finding
 # 45) left it with 0c04707, sample_reset_cir_valid with 4111e9a,
 # hclk_reset_copy (finding 28) with 3cb665f, sample_reset_return (finding
-# 29) with 43bd323 and timeout_edge (finding 46) with 1191395, after which
-# timeout_edge joined the group timeout_read. An empty list still builds the
+# 29) with 43bd323, timeout_edge (finding 46) with 1191395 and read_at_end
+# (finding 49) with f96328a and 2b1e8a7, after which timeout_edge and
+# read_at_end joined the group timeout_read. An empty list still builds the
 # bench and passes. RTL_DIR points the build at another copy of the sources.
 # This build also binds the lane clock check of tb/checks into the
 # accumulator, which the sign-off bench may not do. It is compiled without
@@ -381,11 +382,7 @@ RTL_DIR     ?= rtl
 BENCH_JOBS  ?= 4
 MISSES_DIR  := build/bench_misses
 
-# read_at_end (interface specification, section 7.1): a CIR read that waits
-# at a frame end is held through the next frame when that frame starts a
-# cycle before ts_valid rises or in the first cycle after a false start ends,
-# and then returns the next frame's page. It joins timeout_read once it passes.
-MISSES      := read_at_end
+MISSES      :=
 
 # Runs that commit blocks near a frame's end, judged with the bound checks
 CHECK_RUNS  := workload timeout_read

@@ -3900,7 +3900,7 @@ module oahu_sfd_tb;
                                        "reset_length"};
       "decisions":      group_runs = '{"multipath", "dref"};
       "configuration":  group_runs = '{"registers", "staged_config"};
-      "timeout_read":   group_runs = '{"timeout_read", "timeout_edge"};
+      "timeout_read":   group_runs = '{"timeout_read", "timeout_edge", "read_at_end"};
       default:          group_runs.push_back(name);
     endcase
   endfunction
