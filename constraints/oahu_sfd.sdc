@@ -178,3 +178,12 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_
 set_max_delay 12.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_sample]
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_sample]
+
+# In shift mode scan enable is timed at each flop against that flop's own
+# clock. Its input delay against the other clock is no crossing, since the
+# port carries a delay of its own for each clock, so that pairing is left out
+# of setup instead of being held to the crossing bound.
+if {$sdc_mode eq "shift"} {
+    set_false_path -setup -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_sample]
+    set_false_path -setup -from [get_clocks clk_sample] -through [get_ports scan_en] -to [get_clocks hclk]
+}
