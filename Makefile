@@ -92,7 +92,7 @@ $(eval $(call stage-inputs,synth,cat $(RTL) flow/oahu_sfd/synth.tcl constraints/
 $(eval $(call stage-inputs,floorplan,cat flow/oahu_sfd/outline.tcl flow/oahu_sfd/setup.tcl flow/oahu_sfd/floorplan.tcl \
     flow/oahu_sfd/scan_replace.tcl flow/oahu_sfd/macros.tcl flow/oahu_sfd/tapcell.tcl flow/oahu_sfd/pdn.tcl \
     flow/lib/geometry.tcl; $(call settings,Floorplan|Repair|Run)))
-$(eval $(call stage-inputs,place,cat flow/oahu_sfd/sram_pins.tcl flow/oahu_sfd/sram_release.tcl flow/oahu_sfd/sram_buffers.tcl flow/oahu_sfd/pins.tcl flow/oahu_sfd/scan.tcl flow/oahu_sfd/place.tcl \
+$(eval $(call stage-inputs,place,cat flow/oahu_sfd/sram_pins.tcl flow/oahu_sfd/sram_release.tcl flow/oahu_sfd/scan_enable_tree.tcl flow/oahu_sfd/sram_buffers.tcl flow/oahu_sfd/pins.tcl flow/oahu_sfd/scan.tcl flow/oahu_sfd/place.tcl \
     flow/oahu_sfd/place_seed.tcl flow/oahu_sfd/place_plan.txt flow/oahu_sfd/setup.tcl; \
     $(call settings,Placement|Repair|Run); echo $(PLACE_DENSITY)))
 $(eval $(call stage-inputs,cts,cat flow/oahu_sfd/clock_setup.tcl flow/oahu_sfd/transport.tcl flow/oahu_sfd/clock_tree.tcl flow/oahu_sfd/clock.tcl flow/oahu_sfd/hold_local.tcl; $(call settings,Clock tree and repair|Repair|Run)))

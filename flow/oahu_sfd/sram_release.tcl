@@ -1,5 +1,5 @@
 # ============================================================================
-# sram_release.tcl : SRAM pin cells released after global placement
+# sram_release.tcl : after global placement, SRAM pins and scan enable tree
 # ============================================================================
 
 # The pin cells stay fixed through both global placements. Repair then must
@@ -13,3 +13,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 23 "SRAM pin cells released after global placement: $released"
+
+# Scan enable tree
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
