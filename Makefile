@@ -28,7 +28,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp $(MAKE) --no-print-directory -f
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: placed-exists cells check-cells sram-views synth floorplan place cts groute route final probe-groute flow timing \
-        picture picture-final detours congestion guide-map final-exists signed-exists views check-netlists hold-area check-final-floorplan signoff \
+        picture picture-final detours congestion guide-map final-exists signed-exists views check-netlists hold-area scan-enable-check check-final-floorplan signoff \
         check-floorplan early ci-flow scratch clean-flow
 
 # ============================================================================
@@ -262,6 +262,21 @@ hold-area: signed-exists
 	    echo "hold-area: no hold class passed, so the check is broken"; exit 1; fi
 	ODB=$(SIGNED) $(OPENROAD) scripts/hold_area.tcl
 
+# Shift-mode pairings of scan_en at every SCE pin on the slow extraction. The
+# check must fail on constraints without the false paths of the other clock.
+SCAN_EN_BAD := build/scan_enable_bad
+
+scan-enable-check: signed-exists sram-views
+	@rm -rf $(SCAN_EN_BAD) && mkdir -p $(SCAN_EN_BAD)
+	sed '/-through \[get_ports scan_en\]/d' constraints/oahu_sfd.sdc > $(SCAN_EN_BAD)/oahu_sfd.sdc
+	@if cmp -s constraints/oahu_sfd.sdc $(SCAN_EN_BAD)/oahu_sfd.sdc; then \
+	    echo "scan-enable-check: the bad constraints equal the real ones"; exit 1; fi
+	@if SDC=$(SCAN_EN_BAD)/oahu_sfd.sdc ODB=$(SIGNED) SPEF=$(ECO_RESULTS)/eco_slow.spef SRAM_LIB=$(SRAM_VIEWS)/$(SRAM).lib \
+	        $(OPENROAD) scripts/scan_enable_check.tcl > $(SCAN_EN_BAD)/check.log 2>&1; then \
+	    echo "scan-enable-check: the bad constraints passed, so the check is broken"; exit 1; fi
+	ODB=$(SIGNED) SPEF=$(ECO_RESULTS)/eco_slow.spef SRAM_LIB=$(SRAM_VIEWS)/$(SRAM).lib \
+	    $(OPENROAD) scripts/scan_enable_check.tcl
+
 check-final-floorplan: signed-exists
 	ODB=$(SIGNED) FLOORPLAN_ODB=$(RESULTS)/2_floorplan.odb CONFIG=flow/oahu_sfd/config.mk \
 	    $(OPENROAD) scripts/check_floorplan.tcl
@@ -276,7 +291,7 @@ check-final-floorplan: signed-exists
 signoff: eco
 	@failed=""; \
 	signoff run signoff/oahu_sfd.toml --out build/signoff/oahu_sfd || failed="$$failed signoff"; \
-	for target in check-netlists hold-area check-floorplan check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad \
+	for target in check-netlists hold-area scan-enable-check check-floorplan check-final-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad \
 	        views views-place-check views-place-check-bad views-timing-check views-timing-check-bad; do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
