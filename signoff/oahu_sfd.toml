@@ -110,6 +110,15 @@ scheme = "qualified"
 from   = ["u_bridge.send_*", "u_bridge.return_record*"]
 reason = "status return bundle, held while the return request is high and taken after u_return_request_sync"
 
+# Scan enable reaches the flops of both clocks and is timed in shift mode
+# against each flop's own clock; its delay against the other clock is a false
+# path there.
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["shift"]
+reason = "scan enable changes only between shift and capture, with the scan clocks stopped, and each flop's SCE pin is timed against that flop's own clock"
+
 # ============================================================================
 # Unread inputs
 # ============================================================================
