@@ -31,7 +31,9 @@ from a third review, which worked the registered sample reset through the
 requirements and the specification alone. Findings 37 and 38 come from the
 review of the accumulator's registered write-back (S8). Findings 39 to 48
 come from two passes of a review of the pipeline change that shortened the
-layout's longest paths (the detector's input stage, stage S2 removed). The
+layout's longest paths (the detector's input stage, stage S2 removed).
+Findings 49 to 51 come from probes of the RTL, the constraints and the
+own checks after the release run r36. The
 last column names the testbench run (+test=NAME), the reference model case or
 the implementation run that covers each finding. The sign-off bench runs
 registers and staged_config together as +test=configuration, and multipath
@@ -464,4 +466,31 @@ Their results are recorded with the runs.
 |     | while the S1 level registers are   |          | gated history lies behind them.    |                        |
 |     | ungated pin registers, and 18.3    |          | Section 18.3's text and table      |                        |
 |     | named ports its table lacks.       |          | agree.                             |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 49  | A CIR read that waits at a frame   | serious  | Closed. The host read issues on    | +test=timeout_read     |
+|     | end is held through the next frame |          | the frame state (frame_running)    | (run read_at_end:      |
+|     | when that frame starts in the      |          | instead of frame_active, whose     | starts from 3 cycles   |
+|     | first idle cycle (a start one      |          | term for the start's deciding      | before to 1 after      |
+|     | cycle before ts_valid rises, or    |          | cycle held it back, and the tap is | ts_valid rises, three  |
+|     | right after a false start or       |          | divided by six in the request      | chained frames, starts |
+|     | time-out); a stream of such frames |          | cycle, so a read that arrives in a | 1 to 17 cycles after a |
+|     | stalls the bus without bound.      |          | frame's last cycles is ready at    | false start)           |
+|     |                                    |          | its end (f96328a, 2b1e8a7).        |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 50  | Shift mode held scan_en at 1 by    | serious  | Shift mode leaves scan_en free and | signoff slack (shift   |
+|     | case analysis, so no sign-off mode |          | times every SCE pin against its    | mode); make            |
+|     | timed the scan enable net against  |          | own flop's clock, with the delay   | scan-enable-check      |
+|     | its 16.0 ns input budget, and only |          | against the other clock a false    |                        |
+|     | a flow-only bound of 32 ns         |          | path for setup. The flow gives the |                        |
+|     | applied. The net had become a      |          | port the shift budget and builds a |                        |
+|     | chain of about 50 buffers, 23 ns   |          | buffer tree by location after      |                        |
+|     | long at ss.                        |          | global placement (a5460c6).        |                        |
+|     |                                    |          | Integration notes sections 7 and 8 |                        |
+|     |                                    |          | say what the chip must time.       |                        |
++-----+------------------------------------+----------+------------------------------------+------------------------+
+| 51  | The hold-area check counted only   | minor    | Closed. The check counts every     | make hold-area (bad    |
+|     | cells named hold<N>, while the     |          | class of hold cell by name and     | inputs: 0.1% limit,    |
+|     | clock stage and the ECO insert     |          | every delay cell by master, and    | every class left out)  |
+|     | delay cells under other names.     |          | fails on a cell named like a hold  |                        |
+|     |                                    |          | cell in no class.                  |                        |
 +-----+------------------------------------+----------+------------------------------------+------------------------+
