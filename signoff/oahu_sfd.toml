@@ -47,6 +47,13 @@ name       = ["scan_out*"]
 modes      = ["func"]
 output_pct = [0.0, 40.0]
 
+# The SRAM read registers take their clock about 1.5 ns ahead of the other
+# flops, from gate clones of their own, for the SRAM read path. They lie on a
+# port path only in shift mode, through scan_en.
+[[timing.offset]]
+name   = ["u_accumulator.bank_pins*", "u_delay.y_delayed*"]
+reason = "SRAM read registers clocked ahead on their own gate clones for the read path; on a port path only through scan_en in shift mode"
+
 # ============================================================================
 # SRAM
 # ============================================================================
