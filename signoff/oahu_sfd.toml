@@ -88,12 +88,13 @@ reason = "configuration copy and CIR read acknowledges, status return request an
 
 # Resets seen by the other domain
 # Each reset pin is timed as a synchronous input of its own domain and
-# registered there; the registered copy alone crosses. In shift mode the scan
-# multiplexers cut every such path, so no entry is needed there.
+# registered there; the registered copy alone crosses. Shift mode leaves
+# scan_en free, so the crossing search takes it as 0 there and meets the same
+# paths.
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn_registered", "rst_sample_registered_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "each domain sees the other's registered reset level through its own sfd_sync (u_bridge.u_host_reset_sync, u_regs.u_sample_reset_sync)"
 
 # Bundles held stable while their request or acknowledge is synchronized
