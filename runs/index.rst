@@ -433,6 +433,28 @@ crosses a macro is an estimate.
      - n/a
      - n/a
      - n/a
+   * - r38 the change set (CIR read fix, scan_en timed in shift, every hold cell counted), make signoff from a clean checkout
+     - 0acedb9 (sign-off inputs 1ddb961 and branch r38 pulled in before the ECO)
+     - 1
+     - ECO and sign-off: SIGNOFF FAIL (crossings, slack's stale row, constrained, exceptions, record); clocks and electrical open
+     - -0.772 (after the tree's repair, 79 endpoints), -0.078 (after the global route's repair, 2 endpoints), +0.205 (sign-off)
+     - 0 (sign-off)
+     - +0.071 (sign-off, ff)
+     - 0
+     - 0
+     - 65,619
+     - 790,423
+   * - r39 as r38, with the scan enable tree and the scan-enable check
+     - 35fbf41 (sign-off inputs bc45977 pulled in before the sign-off)
+     - 1
+     - ECO (setup -0.177 ns on 3 endpoints, one antenna violation on a scan enable tree net) and a sign-off not finished when recorded
+     - +0.072 (after the tree's repair, 0 endpoints), -0.089 (after the global route's repair, 3 endpoints), -0.177 (the ECO on its extraction, 3 endpoints)
+     - -0.297 (the ECO on its extraction)
+     - +0.053 (the ECO on its extraction, ff)
+     - 0
+     - 0 route violations (the ECO)
+     - 65,619
+     - n/a
    * - r23 as r22, and transport registers moved to their loads before the tree
      - 55a8c13 (flow ee75dd6)
      - 1
@@ -451,4 +473,5 @@ r07_clock_tree_and_global_route.rst, r08_detailed_route.rst, r09_signoff.rst,
 r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
-r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35), r36_release.rst (r36), r37_detector_gather.rst (r37).
+r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35), r36_release.rst (r36), r37_detector_gather.rst (r37), r38_change_set.rst (r38),
+r39_layout.rst (r39).
