@@ -14,13 +14,10 @@ section 9.
 Values set by the specification or by the flow are given where they are used.
 Every figure measured on a layout is listed once, with the run that made it, in
 section 10, so that the release run's figures can replace them in one place.
-The figures given now are those of run r34, on its database after the ECO.
-Its RTL (55a8c13) is the RTL before the pipeline change at the head, whose
-ports and port budgets are the same. That layout is not signed off (section
-11). The release run r36 (RTL f9325d4) built and read back its views too,
-with the model within 0.008 ns of the layout and both copies placed, but it
-misses setup by 4.136 ns, so section 10 keeps r34's figures. r36's sign-off
-figures are in its run record.
+The figures given now are those of run r38, on its database after the ECO
+(RTL 0acedb9, the RTL at the head). That layout is not signed off (section
+11). The head's flow adds a buffer tree for the scan enable net, which
+changes no port and no port budget.
 
 2 Placement
 ===========
@@ -257,9 +254,10 @@ test_mode                          Both        Held at 0            Held at 1
 =================================  ==========  ===================  ================
 
 In shift every budget is 40% of the 40 ns period. scan_en is timed in shift
-mode from its pin to the SCE pin of every scan flip-flop, against
-both clocks, so its 16.0 ns budget is a sign-off check. test_mode is static
-in both modes and is held by case analysis. The budgets assume inputs
+mode from its pin to the SCE pin of every scan flip-flop, against that
+flop's own clock, so its 16.0 ns budget is a sign-off check; its delay
+against the other clock is a false path for setup. test_mode is static in
+both modes and is held by case analysis. The budgets assume inputs
 driven by sky130_fd_sc_hd__buf_2 (the clocks by clkbuf_8), 20 fF on every output
 and 10 fF on the notch inputs. The worst slacks at the budgets are given in
 section 10.
@@ -286,8 +284,9 @@ test_mode = 1 is not a mode of the constraints and is not timed.
 
 The timing models are written in func mode with scan_en held at 0, so they
 carry no scan_en arc. The chip must time scan_en itself in shift: it must
-reach the block's pin within 16.0 ns of the clock edge at the reference
-latency (section 5.1), with 0 ns as its earliest arrival, for both clocks.
+reach the block's pin within 16.0 ns of each clock's edge at its reference
+latency (section 5.1), with 0 ns as its earliest arrival, since the flops of
+both clocks take it.
 The block's shift constraints (oahu_sfd.shift.sdc) time the path inside
 the block against that budget. test_mode must be set before a shift starts
 and held through it, and the chip need not time it.
@@ -349,73 +348,72 @@ estimate.
 ===================
 
 Every figure measured on a layout and used in these notes is listed in the
-following table with the run that made it. Run r34 is the database of RTL
-55a8c13 routed with the flow of 2b5f450 and repaired by the ECO of b922875. The latency figures come from
-`make views-figures` (OpenSTA, func mode, one corner a session, the views'
-extractions: slow at ss, fast at ff, the flow's typical at tt), with the rising
-clock, early to late and with the 5% OCV of the constraints. The sample port
-registers are those at fe_*, tb_time, ts_ready, sfd_strobe, ts_valid and
-ts_record, and the AHB port registers those at the AHB-Lite ports other than
-hresetn. Figures resting on the typical-only SRAM model are estimates.
+following table with the run that made it. Run r38 is the database of RTL
+0acedb9 routed and repaired by the flow of the same commit. The latency
+figures come from `make views-figures` (OpenSTA, func mode, one corner a
+session, the views' extractions: slow at ss, fast at ff, the flow's typical at
+tt), with the rising clock, early to late and with the 5% OCV of the
+constraints. The sample port registers are those at fe_*, tb_time, ts_ready,
+sfd_strobe, ts_valid and ts_record, and the AHB port registers those at the
+AHB-Lite ports other than hresetn. Figures resting on the typical-only SRAM
+model are estimates.
 
 =================================================  ============================================  ==============================
 Figure                                             Value                                         Run and source
 =================================================  ============================================  ==============================
-clk_sample latency, sample input registers         4.160 to 5.457 ns at ss, 2.310 to 3.049 at    r34, make views-figures
-                                                   tt, 1.456 to 1.907 at ff (60 registers)
-clk_sample latency, sample output registers        4.188 to 5.441 ns at ss, 2.337 to 3.042 at    r34, make views-figures
-                                                   tt, 1.473 to 1.904 at ff (66 registers)
-clk_sample reference latency, ss, tt, ff           4.715, 2.574, 1.653 ns                        r34 sign-off
-clk_sample reference latency, tt, flow extraction  2.632 ns                                      r34, make views-figures
-hclk latency, AHB input registers                  1.973 to 2.390 ns at ss, 1.122 to 1.358 at    r34, make views-figures
-                                                   tt, 0.700 to 0.849 at ff (704 registers)
-hclk latency, AHB output registers                 1.973 to 2.378 ns at ss, 1.122 to 1.350 at    r34, make views-figures
-                                                   tt, 0.700 to 0.844 at ff (34 registers)
-hclk reference latency, ss, tt, ff                 2.164, 1.203, 0.773 ns                        r34 sign-off
-Port-register skew, ss                             clk_sample 0.541 ns (140 registers, three     r34 sign-off
-                                                   over 0.5: missed), hclk 0.113 ns (835
-                                                   registers)
-Model against layout, every port group             Within 0.013 ns at ss and ff (tolerance       r34, make views-timing-check
+clk_sample latency, sample input registers         4.227 to 4.856 ns at ss, 2.345 to 2.700 at    r38, make views-figures
+                                                   tt, 1.494 to 1.712 at ff (60 registers)
+clk_sample latency, sample output registers        4.047 to 4.857 ns at ss, 2.244 to 2.697 at    r38, make views-figures
+                                                   tt, 1.429 to 1.713 at ff (66 registers)
+clk_sample reference latency, ss, tt, ff           4.466, 2.440, 1.573 ns                        r38 sign-off
+clk_sample reference latency, tt, flow extraction  2.480 ns                                      r38, make views-figures
+hclk latency, AHB input registers                  1.791 to 2.314 ns at ss, 1.009 to 1.299 at    r38, make views-figures
+                                                   tt, 0.639 to 0.822 at ff (704 registers)
+hclk latency, AHB output registers                 1.883 to 2.278 ns at ss, 1.058 to 1.283 at    r38, make views-figures
+                                                   tt, 0.670 to 0.812 at ff (34 registers)
+hclk reference latency, ss, tt, ff                 2.076, 1.147, 0.741 ns                        r38 sign-off
+Port-register skew, func, ss                       clk_sample 0.527 ns (139 registers, one over   r38 sign-off
+                                                   0.5: missed), hclk 0.190 ns (835 registers)
+Port-register skew, shift, ss                      clk_sample 0.782 ns (7,093 registers), hclk   r38 sign-off
+                                                   0.190 ns (837 registers), against 1.2 ns
+Model against layout, every port group             Within 0.011 ns at ss and ff (tolerance       r38, make views-timing-check
                                                    0.020 ns)
-Setup slack, func, ss                              -0.547 ns, 64 of 16,940 endpoints (missed,    r34 sign-off
-                                                   estimate); +3.634 ns at tt, +4.117 at ff
-Hold slack, func                                   +0.244 ns at ss, +0.102 at tt, +0.053 at ff   r34 sign-off
-Setup slack, shift, ss                             +8.318 ns                                     r34 sign-off
-Clock slew, register and SRAM clock pins, tt       134.5 ps                                      r34 sign-off
-Slew over 0.5 ns                                   71 pins at ss, none at tt or ff (missed)      r34 sign-off
-Pins over their capacitance limit                  2 SRAM read-data pins at every corner         r34 sign-off
-                                                   (missed)
-Antenna                                            Clean                                         r34 sign-off
-met5 straps on the chip's supply tracks            148 of 148 in each copy                       r34, make views-place-check
-Static IR drop, VDD                                0.813 mV, 0.045% (estimate)                   r34 sign-off
-Static IR drop, VSS                                0.816 mV, 0.045% (estimate)                   r34 sign-off
-Power at tt on the workload                        191.90 mW, of which SRAMs 82.88 mW, clock     r34 sign-off
-                                                   43.31 mW, leakage 0.09 mW (estimate)
-Scan chain lengths                                 1,003 or 1,004 flops on each of chains 0 to   r34, make check-final-floorplan
+Setup slack, func, ss                              +0.205 ns (estimate); +3.453 ns at tt,        r38 sign-off
+                                                   +4.095 at ff
+Hold slack, func                                   +0.423 ns at ss, +0.161 at tt, +0.071 at ff   r38 sign-off
+Setup slack, shift, ss                             +0.567 ns, scan_en to an SCE pin              r38 sign-off
+Hold slack, shift                                  +0.367 ns at ss, +0.149 at tt, +0.071 at ff   r38 sign-off
+Clock slew, register and SRAM clock pins, tt       121.3 ps                                      r38 sign-off
+Slew over 0.5 ns                                   53 pins at ss, none at tt or ff (missed)      r38 sign-off
+Pins over their capacitance limit                  None                                          r38 sign-off
+Antenna                                            Clean                                         r38 sign-off
+met5 straps on the chip's supply tracks            148 of 148 in each copy                       r38, make views-place-check
+Static IR drop                                     0.816 mV, 0.045% (estimate)                   r38 sign-off
+Power at tt on the workload                        186.77 mW, of which SRAMs 82.87 mW, clock     r38 sign-off
+                                                   43.75 mW, leakage 0.09 mW (estimate)
+Scan chain lengths                                 1,054 or 1,055 flops on each of chains 0 to   r38, make check-final-floorplan
                                                    6, 837 on chain 7 (hclk)
 =================================================  ============================================  ==============================
 
 11 Open items
 =============
 
-The items below are open at r34, with their figures in section 10. The first
-three are the sign-off's open items.
+The items below are open at r38, with their figures in section 10.
 
-* Setup misses at ss on 64 internal endpoints (worst the first-path row
-  select, which the RTL at the head registers per lane); the ports' budgets
-  are met.
-* Slew exceeds 0.5 ns on 71 pins at ss, and two SRAM read-data pins exceed
-  their capacitance limit at every corner, from detours of the detailed
-  route.
-* The port-register skew of clk_sample is 0.541 ns at ss against 0.5 ns, on
-  three registers, the worst one ending a scan chain
-  (u_accumulator.write_address_s7[0][17], which drives scan_out[5]).
-* The views describe r34's layout, which is not signed off and predates the
-  RTL at the head. Its ports and their timing budgets are those of the
-  specification, which the head keeps.
-* The timing models cover func mode only. The tt model and its SPEF use the
-  flow's typical extraction, while sign-off extracts its own at tt, and their
-  reference latencies differ by 0.058 ns on clk_sample (section 10).
+* Slew exceeds 0.5 ns on 53 internal pins at ss. No pin exceeds its
+  capacitance limit.
+* The port-register skew of clk_sample in func mode is 0.527 ns at ss
+  against 0.5 ns, on one register (u_accumulator.flop_s6_data[3][0]).
+* In shift mode the pairing of scan_en's input delay against the other clock
+  is a false path for setup (section 7), which the sign-off's crossing rule
+  does not accept.
+* The views describe r38's layout, which is not signed off. The head's flow
+  builds the scan enable net as a buffer tree, so a layout of the head has
+  a shorter scan_en path than r38's. Its ports and their budgets are the same.
+* The timing models cover func mode only, so they carry no scan_en arc
+  (section 8). The tt model and its SPEF use the flow's typical extraction,
+  while sign-off extracts its own at tt, and their reference latencies differ
+  by 0.040 ns on clk_sample (section 10).
 * The constraints load the sign-off's clock-arrival procedures from its
   installed path, and the mode files load the common file by a path relative to
   the repository. They time the block itself. The chip times the copies with
