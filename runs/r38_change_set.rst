@@ -122,8 +122,8 @@ corners, from 20:06 to 20:49:
    SIGNOFF FAIL oahu_sfd (not signed off): 23 passed; failed: crossings, slack, constrained, exceptions,
    record; open: clocks, electrical
 
-Setup and hold are met in both modes at every corner, the first layout to
-meet them. The slack group failed only because the pending list still held
+Setup and hold are met in both modes at every corner. The slack group
+failed only because the pending list still held
 r36's setup row. The scan enable chain met its shift budget after the ECO,
 by 0.567 ns. The other failures come from timing scan_en in shift mode:
 
