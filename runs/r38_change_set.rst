@@ -169,10 +169,11 @@ The following table compares r38 with r36.
      - 189.2 mW
      - 186.8 mW (estimate)
 
-The setup gain is not the change set's doing: the detector's pair sums,
-which r36's placement spread across the die, came out close this time, and
-setup after the global route was -0.078 ns against r36's -4.195 ns. The
-placement still has no plan for the pipeline change's registers (r37).
+The setup gain comes from the placement: the detector's pair sums, which
+r36's placement spread across the die, came out close this time (setup after
+the global route -0.078 ns against r36's -4.195 ns). Nothing in the change
+set is aimed at them, and the placement still has no plan for the pipeline
+change's registers (r37).
 
 Own checks and views
 ====================
