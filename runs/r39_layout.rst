@@ -86,7 +86,8 @@ Sign-off
 
 `make signoff` started `signoff run` on the ECO database at 21:14. These
 groups had reported when the results were recorded; the others, DRC and LVS
-among them, had not, and the own checks had not started:
+among them, had not, and the own checks had not started. constrained and
+exceptions are open on the rows of r38's pending list:
 
 .. code-block:: text
 
@@ -102,6 +103,19 @@ among them, had not, and the own checks had not started:
    FAIL  slack        35 of 36 items passed
          fail setup/func/ss_100C_1v60: -0.17695 ns (at least 0), u_detector.rail_q_s9[0][1]$_DFF_P_/Q
               to u_detector.pair_sum_s10[0][12]$_DFF_P_/D; 3 of 17646 endpoints miss, by 0.2973 ns in all
+   PASS  macros       7 of 7 items passed
+   OPEN  constrained  18 of 19 items passed
+   OPEN  exceptions   2 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/ss_100C_1v60/clk_sample: 0.52425 ns (at most 0.5),
+              u_accumulator.flop_s6_data[5][6]$_DFF_P_/CLK at 5.093, mean 4.568; 1 of 139 port registers over
+   PASS  sdc          23 of 23 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
 
 The setup miss is again a detector pair sum, whose placement the register
 plan does not cover (r37); r38 met setup on the same RTL by the placement's
