@@ -74,7 +74,7 @@ RTL f9325d4) is the layout before the change set.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.86% branches; 28 of 30, 20 of 20 | 99.51%, 98.87%, 28 of 30 | r38 sign-off |
 | Bench runs | under 40 s together | 16.1 s (rtl_simulation_s, beside two flows) | 8.7 s | r38 sign-off bench |
 | Hand-off views read back | two copies placed; model against layout | both pass on r38's ECO database, the bad inputs fail | both pass | r38 make views-* |
-| CI on a clean clone, emptied environment and HOME | 20 minutes | 6 min 39 s on 0acedb9 | 7 min 20 s | .ci/run |
+| CI on a clean clone, emptied environment and HOME | 20 minutes | 6 min 7 s on d598dde | 7 min 20 s | .ci/run |
 
 ## Closed and open
 
@@ -174,8 +174,9 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of 0acedb9 with an emptied environment and HOME
-passed in 6 min 39 s, beside two placements. It runs the model tests, the
+`.ci/run` on a clean clone of d598dde with an emptied environment and HOME
+passed in 6 min 7 s, beside a sign-off run (6 min 39 s on 0acedb9, beside two
+placements). It runs the model tests, the
 bench checks, and the sign-off groups on the sources beside the flow through
 global placement, which legalizes the global placement without design repair.
 The scripts setup_classes.tcl, unit_centroids.tcl and detours.tcl (`make
