@@ -8,28 +8,38 @@
 # are split here by location into clusters, each behind a buffer at its
 # centre, and the buffers again, up to one root at the port. Repair then only
 # mends slew on the short nets this leaves.
+#
+# A leaf cluster holds at most leaf_loads pins and spans at most leaf_span um
+# (width plus height of its pins' box). Halving by count alone leaves leaves
+# whose pins lie far apart where the registers of one area are sparse, and a
+# long leaf net on met1 gathers charge at its SCE gates beyond the antenna
+# ratio; within 150 um a leaf stays a local net. The upper levels, with six
+# buffer inputs each, have no span limit.
 
 set block      [ord::get_db_block]
 set db         [ord::get_db]
 set dbu        [$block getDbUnitsPerMicron]
 set tree_cell  [$db findMaster sky130_fd_sc_hd__buf_8]
 set leaf_loads 24
+set leaf_span  150
 set tree_loads 6
 
-# Cluster items {x y object} by halving along the wider side
+# Cluster items {x y object} by halving along the wider side until each
+# cluster holds at most limit items and, where span (dbu) is given, its box
+# of width plus height is no larger than span
 namespace eval scan_tree {}
-proc scan_tree::clusters {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+proc scan_tree::clusters {items limit {span {}}} {
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $limit && ($span eq "" || $width + $height <= $span)} {
+        return [list $items]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
     set half   [expr {[llength $sorted] / 2}]
-    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [clusters [lrange $sorted $half end] $limit]]
+    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [clusters [lrange $sorted $half end] $limit $span]]
 }
 
 # The port's input buffer, where there is one, stays as the root's driver.
@@ -60,12 +70,13 @@ set sinks [llength $items]
 # cluster's loads onto its output.
 set level 0
 set limit $leaf_loads
+set span  [expr {$leaf_span * $dbu}]
 set buffers 0
 while {[llength $items] > 1} {
     incr level
     set next {}
     set index 0
-    foreach cluster [scan_tree::clusters $items $limit] {
+    foreach cluster [scan_tree::clusters $items $limit $span] {
         set name "scan_tree_${level}_$index"
         set inst [odb::dbInst_create $block $tree_cell $name]
         set net  [odb::dbNet_create $block "${name}_net"]
@@ -90,5 +101,6 @@ while {[llength $items] > 1} {
     }
     set items $next
     set limit $tree_loads
+    set span  {}
 }
 utl::info FLW 71 "scan enable tree: $sinks loads behind $buffers buffers in $level levels"
