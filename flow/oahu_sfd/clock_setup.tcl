@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/setup.tcl
 
 if {[info exists ::env(TRANSPORT_REACH)] && $::env(TRANSPORT_REACH) ne ""} {
     source $::env(FLOW_DIR)/transport.tcl
-    transport::place $::env(TRANSPORT_REACH) [expr {[info exists ::env(TRANSPORT_GROUPS)] ? $::env(TRANSPORT_GROUPS) : ""}]
+    transport::place $::env(TRANSPORT_REACH) [expr {[info exists ::env(TRANSPORT_GROUPS)] ? $::env(TRANSPORT_GROUPS) : ""}] \
+        [expr {[info exists ::env(TRANSPORT_LOGIC_GROUPS)] ? $::env(TRANSPORT_LOGIC_GROUPS) : ""}]
 }
 
 source $::env(FLOW_DIR)/clock_tree.tcl

@@ -17,6 +17,10 @@
 # of its output tree are removed, and after legalisation repair_design
 # buffers the new nets. Port registers, synchronizers and the host side
 # stay where they are.
+#
+# The registers that TRANSPORT_LOGIC_GROUPS names move to their loads in the
+# same way although logic feeds them: there the wire to the loads is the
+# longer part of the path, and the logic before them stays where it is.
 
 namespace eval transport {
     variable block [ord::get_db_block]
@@ -224,7 +228,61 @@ proc transport::relink {moves} {
     return $kept
 }
 
-proc transport::place {reach {groups {}}} {
+# Scan enable
+# scan_enable_tree.tcl gave each register's SCE pin a leaf of the scan
+# enable tree near its place at the placement. A moved register joins the
+# leaf (scan_tree_1_*) nearest its new place that drives fewer than
+# leaf_loads pins, so that no leaf net follows it across the die.
+proc transport::scan_enable {moves {leaf_loads 24}} {
+    variable block
+    set leaves {}
+    foreach net [$block getNets] {
+        if {![string match scan_tree_1_*_net [$net getName]]} {
+            continue
+        }
+        set buffer [$block findInst [regsub {_net$} [$net getName] {}]]
+        if {$buffer eq "NULL"} {
+            continue
+        }
+        lassign [$buffer getLocation] bx by
+        lappend leaves [list $net $bx $by]
+    }
+    set joined 0
+    foreach m $moves {
+        lassign $m inst cx cy
+        set sce [$inst findITerm SCE]
+        if {$sce eq "NULL" || [$sce getNet] eq "NULL"} {
+            continue
+        }
+        $sce disconnect
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf net bx by
+            set loads 0
+            foreach it [$net getITerms] {
+                if {[$it isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads >= $leaf_loads} {
+                continue
+            }
+            set d [expr {abs($bx - $cx) + abs($by - $cy)}]
+            if {$best eq "" || $d < [lindex $best 0]} {
+                set best [list $d $net]
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 55 "transport: no scan enable leaf with room for [$inst getName]"
+        }
+        $sce connect [lindex $best 1]
+        incr joined
+    }
+    utl::info FLW 56 "transport: $joined moved registers joined the scan enable leaf nearest their new place"
+    return $joined
+}
+
+proc transport::place {reach {groups {}} {logic_groups {}}} {
     variable block
     variable dbu
     set moved {}
@@ -233,10 +291,11 @@ proc transport::place {reach {groups {}}} {
                 || [string match *sync* [$inst getName]]} {
             continue
         }
-        if {$groups ne "" && ![regexp $groups [$inst getName]]} {
+        set logic [expr {$logic_groups ne "" && [regexp $logic_groups [$inst getName]]}]
+        if {$groups ne "" && ![regexp $groups [$inst getName]] && !$logic} {
             continue
         }
-        if {[$inst isFixed] || [source $inst] eq "NULL"} {
+        if {[$inst isFixed] || (!$logic && [source $inst] eq "NULL")} {
             continue
         }
         lassign [fanout [$inst findITerm Q]] loads repeaters port
@@ -269,6 +328,7 @@ proc transport::place {reach {groups {}}} {
         lappend moved [list $inst $cx $cy [expr {(abs($cx - $fx) + abs($cy - $fy)) / double($dbu)}]]
     }
     set moved [relink $moved]
+    scan_enable $moved
     # Repeaters of the moved registers' output trees, after the relinking;
     # a repeater left without loads is taken out here
     set removable {}
