@@ -144,6 +144,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/clock_setup.tcl
 # (read_taps), those registers are the ones that carry data across the die.
 export TRANSPORT_REACH        = 200
 export TRANSPORT_GROUPS       = ^u_(detector\.(h_s8|y_s8)|first_path\.read_taps)
+# The detector's window registers (window_s9) are fed by logic, and move to
+# their loads as well (TRANSPORT_LOGIC_GROUPS): they feed the window masks
+# and the pair sums, some 400 um from where wirelength puts them, and the
+# pair-sum paths behind them are mostly wire.
+export TRANSPORT_LOGIC_GROUPS = ^u_detector\.window_s9
 export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 # One tree for registers, gates and SRAMs: without -no_insertion_delay the
 # builder gives gates and SRAMs a tree of their own and balances it with 86
