@@ -37,6 +37,11 @@ set ::env(CAP_MARGIN) 10
 # after 200 iterations; hold repair follows as before, and the ECO repairs
 # the routed database.
 set ::env(TNS_END_PERCENT) 20
+# The setup repair here aims 0.4 ns above zero: on the detector's pair-sum
+# paths, mostly wire, the extraction after routing read 0.38 ns less slack
+# than the global routes (r39: -0.089 ns on the global routes, -0.466 ns
+# extracted).
+set ::env(SETUP_SLACK_MARGIN) 0.4
 if {[info commands repair_timing_helper] ne "" && [info commands orfs_repair_timing_helper] eq ""} {
     rename repair_timing_helper orfs_repair_timing_helper
     proc repair_timing_helper {args} {
