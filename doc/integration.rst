@@ -14,10 +14,9 @@ section 9.
 Values set by the specification or by the flow are given where they are used.
 Every figure measured on a layout is listed once, with the run that made it, in
 section 10, so that the release run's figures can replace them in one place.
-The figures given now are those of run r38, on its database after the ECO
-(RTL 0acedb9, the RTL at the head). That layout is not signed off (section
-11). The head's flow adds a buffer tree for the scan enable net, which
-changes no port and no port budget.
+The figures given now are those of run r40, on its database after the ECO
+(sources 368379d, RTL 0acedb9). That layout is not signed off (section
+11).
 
 2 Placement
 ===========
@@ -348,8 +347,8 @@ estimate.
 ===================
 
 Every figure measured on a layout and used in these notes is listed in the
-following table with the run that made it. Run r38 is the database of RTL
-0acedb9 routed and repaired by the flow of the same commit. The latency
+following table with the run that made it. Run r40 is the database of RTL
+0acedb9 routed and repaired by the flow of 368379d. The latency
 figures come from `make views-figures` (OpenSTA, func mode, one corner a
 session, the views' extractions: slow at ss, fast at ff, the flow's typical at
 tt), with the rising clock, early to late and with the 5% OCV of the
@@ -361,59 +360,60 @@ model are estimates.
 =================================================  ============================================  ==============================
 Figure                                             Value                                         Run and source
 =================================================  ============================================  ==============================
-clk_sample latency, sample input registers         4.227 to 4.856 ns at ss, 2.345 to 2.700 at    r38, make views-figures
-                                                   tt, 1.494 to 1.712 at ff (60 registers)
-clk_sample latency, sample output registers        4.047 to 4.857 ns at ss, 2.244 to 2.697 at    r38, make views-figures
-                                                   tt, 1.429 to 1.713 at ff (66 registers)
-clk_sample reference latency, ss, tt, ff           4.466, 2.440, 1.573 ns                        r38 sign-off
-clk_sample reference latency, tt, flow extraction  2.480 ns                                      r38, make views-figures
-hclk latency, AHB input registers                  1.791 to 2.314 ns at ss, 1.009 to 1.299 at    r38, make views-figures
-                                                   tt, 0.639 to 0.822 at ff (704 registers)
-hclk latency, AHB output registers                 1.883 to 2.278 ns at ss, 1.058 to 1.283 at    r38, make views-figures
-                                                   tt, 0.670 to 0.812 at ff (34 registers)
-hclk reference latency, ss, tt, ff                 2.076, 1.147, 0.741 ns                        r38 sign-off
-Port-register skew, func, ss                       clk_sample 0.527 ns (139 registers, one over   r38 sign-off
-                                                   0.5: missed), hclk 0.190 ns (835 registers)
-Port-register skew, shift, ss                      clk_sample 0.782 ns (7,093 registers), hclk   r38 sign-off
-                                                   0.190 ns (837 registers), against 1.2 ns
-Model against layout, every port group             Within 0.011 ns at ss and ff (tolerance       r38, make views-timing-check
+clk_sample latency, sample input registers         4.112 to 5.051 ns at ss, 2.289 to 2.814 at    r40, make views-figures
+                                                   tt, 1.454 to 1.785 at ff (60 registers)
+clk_sample latency, sample output registers        4.070 to 4.965 ns at ss, 2.255 to 2.761 at    r40, make views-figures
+                                                   tt, 1.442 to 1.751 at ff (66 registers)
+clk_sample reference latency, ss, tt, ff           4.524, 2.473, 1.594 ns                        r40 sign-off
+clk_sample reference latency, tt, flow extraction  2.512 ns                                      r40, make views-figures
+hclk latency, AHB input registers                  1.804 to 2.350 ns at ss, 1.014 to 1.316 at    r40, make views-figures
+                                                   tt, 0.644 to 0.836 at ff (704 registers)
+hclk latency, AHB output registers                 1.937 to 2.207 ns at ss, 1.087 to 1.238 at    r40, make views-figures
+                                                   tt, 0.690 to 0.788 at ff (34 registers)
+hclk reference latency, ss, tt, ff                 2.084, 1.152, 0.744 ns                        r40 sign-off
+Port-register skew, func, ss                       clk_sample 0.669 ns (139 registers, one over  r40 sign-off
+                                                   0.5: missed), hclk 0.185 ns (835 registers)
+Port-register skew, shift, ss                      clk_sample 0.787 ns (7,093 registers), hclk   r40 sign-off
+                                                   0.185 ns (837 registers), against 1.2 ns
+Model against layout, every port group             Within 0.010 ns at ss and ff (tolerance       r40, make views-timing-check
                                                    0.020 ns)
-Setup slack, func, ss                              +0.205 ns (estimate); +3.453 ns at tt,        r38 sign-off
-                                                   +4.095 at ff
-Hold slack, func                                   +0.423 ns at ss, +0.161 at tt, +0.071 at ff   r38 sign-off
-Setup slack, shift, ss                             +0.567 ns, scan_en to an SCE pin              r38 sign-off
-Hold slack, shift                                  +0.367 ns at ss, +0.149 at tt, +0.071 at ff   r38 sign-off
-Clock slew, register and SRAM clock pins, tt       121.3 ps                                      r38 sign-off
-Slew over 0.5 ns                                   53 pins at ss, none at tt or ff (missed)      r38 sign-off
-Pins over their capacitance limit                  None                                          r38 sign-off
-Antenna                                            Clean                                         r38 sign-off
-met5 straps on the chip's supply tracks            148 of 148 in each copy                       r38, make views-place-check
-Static IR drop                                     0.816 mV, 0.045% (estimate)                   r38 sign-off
-Power at tt on the workload                        186.77 mW, of which SRAMs 82.87 mW, clock     r38 sign-off
-                                                   43.75 mW, leakage 0.09 mW (estimate)
-Scan chain lengths                                 1,054 or 1,055 flops on each of chains 0 to   r38, make check-final-floorplan
+Setup slack, func, ss                              +0.075 ns (estimate); +3.566 ns at tt,        r40 sign-off
+                                                   +4.154 at ff
+Hold slack, func                                   +0.216 ns at ss, +0.084 at tt, +0.056 at ff   r40 sign-off
+Setup slack, shift, ss                             +8.231 ns                                     r40 sign-off
+Hold slack, shift                                  +0.216 ns at ss, +0.084 at tt, +0.056 at ff   r40 sign-off
+Clock slew, register and SRAM clock pins, tt       116.0 ps                                      r40 sign-off
+Slew over 0.5 ns                                   59 pins at ss, none at tt or ff (missed)      r40 sign-off
+Pins over their capacitance limit                  One SRAM output, u_cir5 dout1[9]: 35.2 fF at  r40 sign-off
+                                                   ss, 33.88 at tt, 30.12 at ff against 27.56
+                                                   (missed)
+Antenna                                            Clean                                         r40 sign-off
+met5 straps on the chip's supply tracks            148 of 148 in each copy                       r40, make views-place-check
+Static IR drop                                     0.817 mV, 0.045% (estimate)                   r40 sign-off
+Power at tt on the workload                        187.32 mW, of which SRAMs 82.87 mW, clock     r40 sign-off
+                                                   44.22 mW, leakage 0.09 mW (estimate)
+Scan chain lengths                                 1,054 or 1,055 flops on each of chains 0 to   r40, make check-final-floorplan
                                                    6, 837 on chain 7 (hclk)
 =================================================  ============================================  ==============================
 
 11 Open items
 =============
 
-The items below are open at r38, with their figures in section 10.
+The items below are open at r40, with their figures in section 10.
 
-* Slew exceeds 0.5 ns on 53 internal pins at ss. No pin exceeds its
-  capacitance limit.
-* The port-register skew of clk_sample in func mode is 0.527 ns at ss
-  against 0.5 ns, on one register (u_accumulator.flop_s6_data[3][0]).
+* Slew exceeds 0.5 ns on 59 internal pins at ss.
+* One SRAM data output (u_accumulator.u_cir5.u_macro/dout1[9]) drives more
+  than its Liberty capacitance limit at every corner.
+* The port-register skew of clk_sample in func mode is 0.669 ns at ss
+  against 0.5 ns, on one register (u_accumulator.flop_s6_data[3][13]).
 * In shift mode the pairing of scan_en's input delay against the other clock
   is a false path for setup (section 7), which the sign-off's crossing rule
   does not accept.
-* The views describe r38's layout, which is not signed off. The head's flow
-  builds the scan enable net as a buffer tree, so a layout of the head has
-  a shorter scan_en path than r38's. Its ports and their budgets are the same.
+* The views describe r40's layout, which is not signed off.
 * The timing models cover func mode only, so they carry no scan_en arc
   (section 8). The tt model and its SPEF use the flow's typical extraction,
   while sign-off extracts its own at tt, and their reference latencies differ
-  by 0.040 ns on clk_sample (section 10).
+  by 0.039 ns on clk_sample (section 10).
 * The constraints load the sign-off's clock-arrival procedures from its
   installed path, and the mode files load the common file by a path relative to
   the repository. They time the block itself. The chip times the copies with

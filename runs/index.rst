@@ -455,6 +455,17 @@ crosses a macro is an estimate.
      - 0 route violations (the ECO)
      - 65,619
      - n/a
+   * - r40 as r39, with scan enable leaves of at most 150 um, SCE pins of moved registers on their nearest leaf, the window registers moved to their loads, the global route's setup margin 0.4 ns and setup repair in the ECO's second round; make signoff
+     - 368379d (RTL 0acedb9)
+     - 1
+     - sign-off (SIGNOFF OPEN: clocks, electrical, constrained, exceptions)
+     - +0.043 (after the tree's repair, 0 endpoints), +0.216 (after the global route's repair, 21 endpoints under its 0.4 ns margin), +0.075 (sign-off, ss)
+     - 0 (sign-off)
+     - +0.056 (sign-off, ff)
+     - 0
+     - 0 (sign-off drc)
+     - 65,619
+     - 795,784
    * - r23 as r22, and transport registers moved to their loads before the tree
      - 55a8c13 (flow ee75dd6)
      - 1
@@ -474,4 +485,4 @@ r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
 r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35), r36_release.rst (r36), r37_detector_gather.rst (r37), r38_change_set.rst (r38),
-r39_layout.rst (r39).
+r39_layout.rst (r39), r40_closure.rst (r40).

@@ -120,8 +120,8 @@ exceptions are open on the rows of r38's pending list:
 The setup miss is again a detector pair sum, whose placement the register
 plan does not cover (r37); r38 met setup on the same RTL by the placement's
 outcome. The antenna violation is on a leaf net of the scan enable tree; the ECO's
-six antenna rounds did not clear it, and its cause was not traced. Neither
-is mended yet.
+six antenna rounds did not clear it. Both misses were traced after this run
+and are mended in r40 (record r40_closure.rst, section Causes).
 
 Not checked: the rest of the sign-off, the own checks and the views, which
 the end of the work cut off, and the picture of this layout.

@@ -11,123 +11,105 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd after the ECO, run r38](runs/r38_routed.png)
+![Routed oahu_sfd after the ECO, run r40](runs/r40_routed.png)
 
 The block is **not signed off**, and release 1.0 is not made. Its layout is
-run r38 (record `runs/r38_change_set.rst`, branch r38): one `make signoff`
-from a clean checkout of 0acedb9 at THREADS=12, with the CIR read fix, the
-shift-mode timing of scan_en and the count of every hold cell. The
-constraints' false paths of scan_en (1ddb961) and the sign-off
-configuration's entries for scan_en and the SRAM read registers (branch r38)
-were pulled into the checkout before its sign-off; nothing that builds the
-layout changed. Setup and
-hold are met in both modes at every corner, and DRC, LVS, antennas,
-equivalence, the bench on the netlist and IR pass. The sign-off read
-**SIGNOFF FAIL**: crossings (the reset synchronizers unlisted in shift mode,
-listed since in d01e934, after which the group passes on the same database),
-slack (only its stale pending row, removed), constrained and exceptions (the
-pairing of scan_en against the other clock, open in `signoff/pending`) and
-record (runs/signoff.csv, since written from r38's report by
-`scripts/record_figures.py`) failed; clocks (one port register of
-clk_sample 0.527 ns from the mean) and electrical (53 slew pins) are open.
-Run again on the same database with the head's configuration, pending list
-and record file, the seven groups that failed or were open read: crossings,
-slack and record pass; clocks, electrical, constrained and exceptions are
-open on their pending rows (SIGNOFF PARTIAL; the other 23 groups had passed
-in the full run).
-
-The head adds a buffer tree for the scan enable net (a5460c6), which took
-the resize stage from 56 to 8 minutes and scan_en's shift slack on the
-global-route database at ss from -0.376 ns (r38, before its ECO) to
-+15.813 ns. Its layout is run r39 (record `runs/r39_layout.rst`), one `make
-signoff` of 35fbf41. Its ECO ended with setup at -0.177 ns on 3 endpoints
-and one antenna violation, on a leaf net of the scan enable tree
-(scan_tree_1_415_net on met1, ratio 594 against 400), and its sign-off had
-not finished when these results were recorded. No figure in the table below
-is r39's.
+run r40 (record `runs/r40_closure.rst`): one `make signoff` of 368379d at
+THREADS=12, over the synthesis and floorplan of the same inputs and a
+placement built by `make place` on the same placement inputs. The sign-off
+read **SIGNOFF OPEN**: 26 groups pass, among them antenna, slack, record,
+DRC, LVS, equivalence, the bench on the netlist and IR, and four are open on
+their rows in `signoff/pending`: clocks (one port register of clk_sample
+0.669 ns from the mean at ss), electrical (59 slew pins at ss and one SRAM
+output over its capacitance), constrained and exceptions (the pairing of
+scan_en against the other clock in shift mode). The own checks, the views
+and their read-back checks of `make signoff` pass, and their bad inputs
+fail.
 
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
-derate, so such figures are estimates. r36 (record `runs/r36_release.rst`,
-RTL f9325d4) is the layout before the change set.
+derate, so such figures are estimates. r38 (record `runs/r38_change_set.rst`,
+RTL 0acedb9, the RTL at the head) is the layout before the scan enable tree.
 
-| Target | Specification | r38 measured | r36 | Run |
+| Target | Specification | r40 measured | r38 | Run |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 136 | 6.000; 12; 136 | r38 sign-off bench |
-| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | +0.205 ns (estimate); +3.453 at tt, +4.095 at ff | -4.136 ns on 23 endpoints | r38 sign-off |
-| Setup, shift mode, ss | WNS >= 0 | +0.567 ns, scan_en to u_delay.y_delayed[15] SCE (scan_en timed) | +8.157 ns (scan_en held at 1) | r38 sign-off |
-| Hold, func, ss, tt and ff | WNS >= 0 | +0.423, +0.161, +0.071 ns; shift +0.367, +0.149, +0.071 ns | +0.291, +0.114, +0.057 ns | r38 sign-off |
-| Port-register skew | within 0.5 ns of the mean (hclk 0.6; shift 1.2) | clk_sample 0.527 ns at ss in func, 1 of 139 registers over (0.283 at tt, 0.172 at ff); shift 0.782 ns; hclk 0.190 ns | 0.690 ns, 1 register over | r38 sign-off clocks |
-| Clock slew at tt | 150 ps on register and SRAM clock pins | 121.3 ps | 120.8 ps | r38 sign-off clocks |
-| Slew and capacitance | 0.5 ns and Liberty | 53 pins over 0.5 ns at ss, none at tt or ff; no pin over its capacitance | 61 pins | r38 sign-off electrical |
-| Antennas, DRC, LVS, router rules | clean | clean | clean | r38 sign-off |
-| Standard cells | about 37,000 (at most 74,000) | 65,619 at synthesis; 63,573 without buffers and ties; cell area 790,423 um2 after the ECO | 67,706; 808,319 um2 | r38 sign-off size |
-| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r38 sign-off |
-| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the synthesis, placed, tree, global-route, final and ECO databases | the same | r38 make check-netlists |
-| Scan, reset | 8 chains shifted; no control output unknown | 1,054 or 1,055 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | 1,055 or 1,056 | r38 make check-final-floorplan, scan-sim, reset-sim |
-| scan_en in shift | every SCE pin timed against its own clock | 7,381 and 837 SCE pins timed, no path of the other pairing constrained; the bad input fails | not timed | r38 make scan-enable-check |
-| Hold cells | under 8% of cell area | 1.07% (877 cells, 8,482 um2: 603 at the clock stage, 54 by repair_timing, 220 by the ECO) | 0.11% counted (hold<N> only) | r38 make hold-area |
-| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 186.8 mW at tt on the workload, 43.7 mW of it clock (estimates) | 0.045%; 189.2 mW | r38 sign-off ir, power |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r38 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.86% branches; 28 of 30, 20 of 20 | 99.51%, 98.87%, 28 of 30 | r38 sign-off |
-| Bench runs | under 40 s together | 16.1 s (rtl_simulation_s, beside two flows) | 8.7 s | r38 sign-off bench |
-| Hand-off views read back | two copies placed; model against layout | both pass on r38's ECO database, the bad inputs fail | both pass | r38 make views-* |
-| CI on a clean clone, emptied environment and HOME | 20 minutes | 6 min 7 s on d598dde | 7 min 20 s | .ci/run |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 136 | 6.000; 12; 136 | r40 sign-off bench |
+| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | +0.075 ns (estimate), u_detector.y_s8[17] to rail_i_s9[1][15]; +3.566 at tt, +4.154 at ff | +0.205 ns; +3.453, +4.095 | r40 sign-off slack |
+| Setup, shift mode, ss | WNS >= 0 | +8.231 ns, u_bridge.return_record to u_regs.result_floor[15]; scan_en, timed at every SCE pin, has more | +0.567 ns, scan_en to an SCE pin | r40 sign-off slack |
+| Hold, func, ss, tt and ff | WNS >= 0 | +0.216, +0.084, +0.056 ns; the same in shift | +0.423, +0.161, +0.071 ns | r40 sign-off slack |
+| Port-register skew | within 0.5 ns of the mean (hclk 0.6; shift 1.2) | clk_sample 0.669 ns at ss in func, 1 of 139 registers over (missed; 0.371 at tt, 0.232 at ff); shift 0.787 ns; hclk 0.185 ns | 0.527 ns, 1 register over | r40 sign-off clocks |
+| Clock slew at tt | 150 ps on register and SRAM clock pins | 116.0 ps | 121.3 ps | r40 sign-off clocks |
+| Slew and capacitance | 0.5 ns and Liberty | 59 pins over 0.5 ns at ss, none at tt or ff (missed); 1 pin over its capacitance at every corner, u_accumulator.u_cir5.u_macro/dout1[9] 35.2 fF at ss against 27.56 (missed) | 53 pins; none over its capacitance | r40 sign-off electrical |
+| Antennas, DRC, LVS, router rules | clean | clean | clean | r40 sign-off antenna, drc, lvs, routing |
+| Standard cells | about 37,000 (at most 74,000) | 65,619 at synthesis; 63,573 without buffers and ties; cell area 795,784 um2 after the ECO | 65,619; 790,423 um2 | r40 sign-off size, placement |
+| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r40 sign-off |
+| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the synthesis, placed, tree, global-route, final and ECO databases | the same | r40 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 1,054 or 1,055 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r40 make check-final-floorplan, scan-sim, reset-sim |
+| scan_en in shift | every SCE pin timed against its own clock | 7,381 and 837 SCE pins timed, no path of the other pairing constrained; the bad input fails | the same | r40 make scan-enable-check |
+| Hold cells | under 8% of cell area | 0.96% (781 cells, 7,647 um2: 589 at the clock stage, 59 by repair_timing, 133 by the ECO) | 1.07% | r40 make hold-area |
+| IR drop, power | at most 3% per rail; reported | 0.045% (0.817 mV); 187.3 mW at tt on the workload, 44.2 mW of it clock (estimates) | 0.045%; 186.8 mW | r40 sign-off ir, power |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r40 sign-off rtl, equiv, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.86% branches; 28 of 30, 20 of 20 | the same | r40 sign-off |
+| Bench runs | under 40 s together | 11.7 s (rtl_simulation_s, beside the sign-off's other groups) | 16.1 s | r40 sign-off bench |
+| Hand-off views read back | two copies placed; model against layout | both pass on r40's ECO database (model within 0.010 ns), the bad inputs fail | both pass | r40 make views-* |
+| CI on a clean clone, emptied environment and HOME | 20 minutes | 6 min 7 s on d598dde, before the r40 changes | the same | .ci/run |
 
 ## Closed and open
 
-The following hold on the head and in r38 unless an item says otherwise.
+The following hold on the head and in r40 unless an item says otherwise.
 
 - Function: the specification and the interface specification settle every
   finding of the design review (`doc/design_review.rst`, findings 1 to 51),
   each with its fix or reason and the run or check that covers it. The
   sign-off bench has twelve runs (groups of runs count as one) and passes in
-  16.1 s, coverage is 99.50% of lines and 98.86% of branches, and
+  11.7 s, coverage is 99.50% of lines and 98.86% of branches, and
   28 of 30 mutants are caught. `make bench-misses` lists no run.
 - A CIR read that waits at a frame end is served before the next frame can
   hold it back (finding 49, run read_at_end in the group timeout_read).
 - scan_en is timed in shift mode at every SCE pin against its own flop's
   clock (finding 50, `make scan-enable-check`) and meets its 16.0 ns budget.
-  On the head its net is a buffer tree built by location after global
-  placement; in r38 it is still the chain that repair_design made.
+  Its net is a buffer tree built by location after global placement, whose
+  leaves hold at most 24 pins within 150 um; a register that the clock
+  stage moves to its loads joins the leaf nearest its new place.
 - Every hold cell is counted by `make hold-area` (finding 51).
+- Setup and hold are met in both modes at every corner after the ECO, and
+  antennas, DRC, LVS and the router's rules are clean (r40).
 - Flow: the block builds from a clean checkout with `make signoff`; each
   stage runs again only when the content of its inputs changes, and the
-  placement repeats exactly from a clean clone, also at another thread count
-  (r39 at 12 threads and a probe at 4 wrote databases of the same digest at
-  every stage from synthesis to the tree).
+  placement repeats exactly at a fixed thread count (r40's placement, tree
+  and routed databases are byte for byte those of an earlier run of the
+  same changes).
 - Layout: the outline, pins, supplies and met5 straps of the integration
   notes; SRAM pins behind buffers; clock gates cloned at their registers;
   the hand-off views and their two read-back checks.
 - CI: `.ci/run` on a clean clone with an emptied environment and HOME.
 
-Open, with figures in `signoff/pending` and causes in the records:
+Open, with figures in `signoff/pending` and causes in the records where
+they are known:
 
-- Slew: 53 pins over 0.5 ns at ss in r38 (worst _084842_/Y 0.660 ns), none
+- Slew: 59 pins over 0.5 ns at ss in r40 (worst _084842_/Y 0.669 ns), none
   at tt or ff, not classified. r34's 71 were (r35): repeater links routed
-  round an SRAM row, register transport and weak gates. No pin is over its
-  capacitance.
-- Port-register skew: 0.527 ns at ss on clk_sample in func mode in r38, one
-  of 139 port registers over (u_accumulator.flop_s6_data[3][0]), not traced.
+  round an SRAM row, register transport and weak gates.
+- Capacitance: one SRAM output, u_accumulator.u_cir5.u_macro/dout1[9], drives
+  35.2 fF at ss against its Liberty limit of 27.56 fF (33.88 at tt, 30.12 at
+  ff) in r40, not traced.
+- Port-register skew: 0.669 ns at ss on clk_sample in func mode in r40, one
+  of 139 port registers over (u_accumulator.flop_s6_data[3][13]), not traced.
   Met at tt and ff, in shift mode and on hclk.
 - scan_en's delay against the other clock in shift mode: the constraints
   leave that pairing out of setup, since each SCE pin is timed against its
   own flop's clock. The sign-off's constrained check wants a bound on it,
   and none can hold: the crossing bound may be at most 12 ns, while the shift
   budget alone is 16.0 ns. Its exceptions check reports the two false paths
-  as matching no path, which OpenSTA applies. Both rows are open in
-  `signoff/pending` (the second as 'tool:'), and `make scan-enable-check`
-  stands in.
-- Setup margin: r36, on nearly the same RTL, missed by 4.136 ns with the
-  detector's pair sums spread across the die, while r38 and r39 came out
-  within 0.1 ns at the global route. The pipeline change's registers still
-  have no entry in the placement's register plan (r37), so the margin rests
-  on the placement's outcome.
-- The head's own layout, r39, misses setup after its ECO (-0.177 ns on 3
-  endpoints) and leaves one antenna violation on a scan enable tree leaf
-  net, which the ECO's six antenna rounds did not clear.
+  as matching no path, which OpenSTA applies; tried again with signoff 1.6d
+  in r40, it reads the same. Both rows are open in `signoff/pending` (the
+  second as 'tool:'), and `make scan-enable-check` stands in.
+- Setup margin: +0.075 ns at ss after the ECO in r40, on the detector's
+  rails. The pipeline change's registers have no entry in the placement's
+  register plan (r37), so the margin rests on the placement's outcome and
+  on the ECO's two setup repairs.
 - Release 1.0 needs one clean `make signoff` of a head that closes these.
 
 - Mutants 11 and 28 survive. Both are read against the RTL and not proved
@@ -147,7 +129,7 @@ Open, with figures in `signoff/pending` and causes in the records:
   acknowledge pulse shorter than the 12 ns crossing bound could be missed and
   no run makes one; the minimum length is a rule for the chip's reset
   controller, and no RTL guard stretches a short reset.
-- The cell count (65,619 standard cells at synthesis in r38) stays above the planned
+- The cell count (65,619 standard cells at synthesis in r40) stays above the planned
   37,000, within the limit of 74,000.
 - SRAM timing, power and IR are estimates on the typical-only model.
 
