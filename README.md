@@ -54,7 +54,7 @@ RTL 0acedb9, the RTL at the head) is the layout before the scan enable tree.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.86% branches; 28 of 30, 20 of 20 | the same | r40 sign-off |
 | Bench runs | under 40 s together | 11.7 s (rtl_simulation_s, beside the sign-off's other groups) | 16.1 s | r40 sign-off bench |
 | Hand-off views read back | two copies placed; model against layout | both pass on r40's ECO database (model within 0.010 ns), the bad inputs fail | both pass | r40 make views-* |
-| CI on a clean clone, emptied environment and HOME | 20 minutes | 6 min 7 s on d598dde, before the r40 changes | the same | .ci/run |
+| CI on a clean clone, emptied environment and HOME | 20 minutes | 7 min 24 s on ef48785 | 6 min 7 s on d598dde | .ci/run |
 
 ## Closed and open
 
@@ -156,9 +156,8 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of d598dde with an emptied environment and HOME
-passed in 6 min 7 s, beside a sign-off run (6 min 39 s on 0acedb9, beside two
-placements). It runs the model tests, the
+`.ci/run` on a clean clone of ef48785 with an emptied environment and HOME
+passed in 7 min 24 s, beside a partial sign-off run. It runs the model tests, the
 bench checks, and the sign-off groups on the sources beside the flow through
 global placement, which legalizes the global placement without design repair.
 The scripts setup_classes.tcl, unit_centroids.tcl and detours.tcl (`make
