@@ -238,3 +238,6 @@ export ECO_CLOCK_SLEW   = 0.2
 export ECO_CLOCK_NET_SLEW = 0.45
 # Signal nets with a load over this at ss get a repeater (eco.tcl)
 export ECO_SLEW           = 0.48
+# An SRAM output loaded with more than this share of its Liberty limit (percent)
+# at either corner, on the extraction, gets a buffer at the pin (eco.tcl).
+export ECO_SRAM_CAP       = 80

@@ -491,6 +491,8 @@ proc slow_nets {prefix report} {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
             continue
         }
+        # A net that an SRAM drives is left to sram_outputs below, which
+        # buffers it at the pin.
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && ![string match *sram* [[[$driver getInst] getMaster] getName]]} {
             dict set slow [$net getName] $driver
@@ -581,6 +583,112 @@ proc slow_nets {prefix report} {
 
 set slow_round1 [slow_nets eco_slew eco_slew_violators.rpt]
 step_done slow_signals
+
+# ============================================================================
+# SRAM outputs
+# ============================================================================
+
+# The SRAM's Liberty limits the load on its outputs (27.56 fF on dout0 and
+# dout1), the top of its characterized range. The repair on the global routes
+# holds them 10% under it on an estimate, and the detailed router can lengthen
+# a read-data net past that: on r40 u_accumulator.u_cir5.read_data[9] ran
+# 145 um to its mux, a 42 um detour among them, and loaded dout1[9] with
+# 35.2 fF at ss. Each SRAM output whose net loads it with more than
+# ECO_SRAM_CAP percent of the limit at either corner, on the extraction, gets
+# a buf_4 just outside the macro on the pin's side, which takes the whole net,
+# so that the pin drives only the short stub to the buffer. A net whose only
+# load is already a buffer within 20 um of the pin is printed and left.
+proc sram_cap_limit {} {
+    set limit {}
+    foreach lib $::env(ADDITIONAL_LIBS) {
+        set channel [open $lib]
+        set text [read $channel]
+        close $channel
+        if {![regexp {capacitive_load_unit\s*\(\s*1\s*,\s*pF\s*\)} $text]} {
+            utl::error FLW 906 "$lib gives its capacitance in a unit other than 1 pF"
+        }
+        foreach {all value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+            set limit [expr {$limit eq {} ? $value : min($limit, $value)}]
+        }
+    }
+    if {$limit eq {}} {
+        utl::error FLW 907 "no max_capacitance in $::env(ADDITIONAL_LIBS)"
+    }
+    return [expr {$limit * 1.0e-12}]
+}
+
+proc sram_outputs {prefix} {
+    set limit [sram_cap_limit]
+    set threshold [expr {$limit * $::env(ECO_SRAM_CAP) / 100.0}]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+    set dbu [$::block getDbUnitsPerMicron]
+    set scenes [lmap name {slow fast} { sta::find_scene $name }]
+    set added 0
+    set left 0
+    set names {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" && [string match *sram* [[$inst getMaster] getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    foreach name [lsort $names] {
+        set inst [$::block findInst $name]
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+                continue
+            }
+            set pin_name "$name/[[$iterm getMTerm] getName]"
+            set sta_net [get_nets -of_objects [get_pins $pin_name]]
+            set cap 0.0
+            foreach scene $scenes {
+                set cap [expr {max($cap, [sta::Net_capacitance $sta_net $scene max])}]
+            }
+            if {$cap <= $threshold} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set loads {}
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    lappend loads $other
+                }
+            }
+            if {[llength $loads] == 1} {
+                set load [lindex $loads 0]
+                lassign [$load getAvgXY] found lx ly
+                if {[string match *__buf_* [[[$load getInst] getMaster] getName]] && abs($lx - $x) + abs($ly - $y) <= 20 * $dbu} {
+                    puts [format "eco sram output left: %s %.2f fF, its only load the buffer %s beside the pin" \
+                              $pin_name [expr {$cap * 1e15}] [[$load getInst] getName]]
+                    incr left
+                    continue
+                }
+            }
+            set sides [list [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 10 * $dbu}]] \
+                            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 7 * $dbu}]] \
+                            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 10 * $dbu}] $y] \
+                            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 7 * $dbu}] $y]]
+            lassign [lindex [lsort -integer -index 0 $sides] 0] distance bx by
+            set label "${prefix}_[incr added]"
+            set buffer [odb::dbInst_create $::block $master $label]
+            set stub [odb::dbNet_create $::block "${label}_net"]
+            $iterm disconnect
+            $iterm connect $stub
+            [$buffer findITerm A] connect $stub
+            [$buffer findITerm X] connect $net
+            $buffer setLocation $bx $by
+            $buffer setPlacementStatus PLACED
+            puts [format "eco sram output buffered: %s %.2f fF (limit %.2f), %s at %.1f %.1f" $pin_name [expr {$cap * 1e15}] \
+                      [expr {$limit * 1e15}] $label [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+        }
+    }
+    puts "eco sram outputs ($prefix): $added buffered over [format %.2f [expr {$threshold * 1e15}]] fF, $left left"
+    return $added
+}
+
+set sram_round1 [sram_outputs eco_sram]
+step_done sram_outputs
 
 # No repair_design here. In the first full ECO on r11 it buffered 472 nets
 # and reported none left, but its wire buffers ended up beside their
@@ -921,6 +1029,7 @@ step_done extract_round1
 global_route -start_incremental
 est::set_parasitics_src placement
 set slow_round2 [slow_nets eco_slew2 eco_slew_violators_round2.rpt]
+set sram_round2 [sram_outputs eco_sram2]
 set setup_round2 [sta::endpoint_violation_count max]
 if {$setup_round2 > 0 && $setup_round2 <= $::env(ECO_SETUP_ENDPOINTS)} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
@@ -930,7 +1039,7 @@ if {$setup_round2 > 0 && $setup_round2 <= $::env(ECO_SETUP_ENDPOINTS)} {
     set setup_round2 0
 }
 set hold_round2 [hold_fix $::env(ECO_HOLD_MARGIN) eco_hold2]
-if {$slow_round2 + $setup_round2 + $hold_round2 > 0} {
+if {$slow_round2 + $sram_round2 + $setup_round2 + $hold_round2 > 0} {
     lassign [legalize_changes $placed_round1] added2 resized2 moved2 removed2
     global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
     set changed2 [changed_nets $pins_round1 [concat $added2 $resized2 $moved2]]
@@ -984,6 +1093,7 @@ if {[catch {
                               "cells moved" [llength $moved] "cells removed" $removed \
                               "hold buffers removed" [llength $removable] "slow-net buffers" $slow_round1 \
                               "slow-net buffers, second round" $slow_round2 \
+                              "SRAM output buffers" $sram_round1 "SRAM output buffers, second round" $sram_round2 \
                               "setup endpoints, second round" $setup_round2 "hold cells, second round" $hold_round2 \
                               "nets changed" [dict size $changed] \
                               "route violations" $route_violations "antenna violations" $antennas \

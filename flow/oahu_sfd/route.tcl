@@ -25,7 +25,9 @@ set_global_routing_layer_adjustment met4 0.1
 # out over 0.5 ns. A wider margin costs hours here: on r13 the repair did
 # 3,000 of 82,654 nets in five minutes at 25% and slowed to 600 a minute at
 # 15%, against about 3,700 a minute at 10% on r12. It aims 10% under the
-# limits, and the ECO's slow-net step takes what extraction shows beyond.
+# limits. Of what extraction shows beyond, the ECO takes slew on nets that
+# cells drive (its slow-net step) and the load on SRAM outputs (its SRAM
+# output step); it repairs no other capacitance.
 set ::env(SLEW_MARGIN) 10
 set ::env(CAP_MARGIN) 10
 
