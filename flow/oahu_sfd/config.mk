@@ -229,6 +229,10 @@ export ECO_TNS_PERCENT  = 100
 # On r30's routed database it repaired 214 endpoints (after the slow-net
 # buffers) to +0.017 ns on placement estimates in 43 s.
 export ECO_SETUP_ENDPOINTS = 400
+# The second round's setup repair runs where the worst slack is under this
+# and aims at it (ns), since the extraction after its route reads less than
+# its estimates (eco.tcl).
+export ECO_SETUP_MARGIN2   = 0.15
 # Clock buffers that drive a register clock pin slower than this at ss get a
 # twin (eco.tcl); the sign-off limit is 150 ps at tt, where slews run about
 # two thirds of their ss values.

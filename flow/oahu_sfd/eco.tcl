@@ -1017,9 +1017,9 @@ step_done detailed_route
 # 11 scan inputs of the bank read registers, behind the clock twins and
 # despite their delay cells, and on r16's one buffer a net left 362 pins
 # over the slew limit. A second round reads the extraction of the routed
-# database, buffers the nets still slow, repairs the setup endpoints still
-# failing (as the first round does, up to ECO_SETUP_ENDPOINTS of them) and
-# pads the hold still short.
+# database, buffers the nets still slow and the SRAM outputs still loaded
+# over their share, repairs setup under its own margin (below) and pads the
+# hold still short.
 write_db $::env(RESULTS_DIR)/5_eco_round1.odb
 extract round1 $::env(RESULTS_DIR)/5_eco_round1.odb
 set placed_round1 [snapshot_cells]
@@ -1030,16 +1030,23 @@ global_route -start_incremental
 est::set_parasitics_src placement
 set slow_round2 [slow_nets eco_slew2 eco_slew_violators_round2.rpt]
 set sram_round2 [sram_outputs eco_sram2]
+# The second setup repair times its changes and the second route's on
+# placement estimates, and the extraction after that route reads less
+# (0.045 ns on r40's worst path). It therefore runs wherever the worst slack
+# is under ECO_SETUP_MARGIN2, failing or not, and aims at that margin.
+set setup_wns2 [sta::worst_slack -max]
 set setup_round2 [sta::endpoint_violation_count max]
-if {$setup_round2 > 0 && $setup_round2 <= $::env(ECO_SETUP_ENDPOINTS)} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_TNS_PERCENT) \
+set setup_repair2 0
+if {$setup_wns2 < $::env(ECO_SETUP_MARGIN2) && $setup_round2 <= $::env(ECO_SETUP_ENDPOINTS)} {
+    puts [format "eco second setup repair: worst slack %.3f ns, %d endpoints failing" $setup_wns2 $setup_round2]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN2) -repair_tns $::env(ECO_TNS_PERCENT) \
         -skip_buffer_removal {*}$footprint -verbose
-} elseif {$setup_round2 > 0} {
+    set setup_repair2 1
+} elseif {$setup_wns2 < $::env(ECO_SETUP_MARGIN2)} {
     puts "eco left the second setup repair out: $setup_round2 endpoints fail, more than ECO_SETUP_ENDPOINTS ($::env(ECO_SETUP_ENDPOINTS))"
-    set setup_round2 0
 }
 set hold_round2 [hold_fix $::env(ECO_HOLD_MARGIN) eco_hold2]
-if {$slow_round2 + $sram_round2 + $setup_round2 + $hold_round2 > 0} {
+if {$slow_round2 + $sram_round2 + $setup_repair2 + $hold_round2 > 0} {
     lassign [legalize_changes $placed_round1] added2 resized2 moved2 removed2
     global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
     set changed2 [changed_nets $pins_round1 [concat $added2 $resized2 $moved2]]
@@ -1094,7 +1101,8 @@ if {[catch {
                               "hold buffers removed" [llength $removable] "slow-net buffers" $slow_round1 \
                               "slow-net buffers, second round" $slow_round2 \
                               "SRAM output buffers" $sram_round1 "SRAM output buffers, second round" $sram_round2 \
-                              "setup endpoints, second round" $setup_round2 "hold cells, second round" $hold_round2 \
+                              "setup endpoints, second round" $setup_round2 "setup repairs, second round" $setup_repair2 \
+                              "hold cells, second round" $hold_round2 \
                               "nets changed" [dict size $changed] \
                               "route violations" $route_violations "antenna violations" $antennas \
                               "antenna rounds" $antenna_rounds] {
