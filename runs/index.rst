@@ -466,6 +466,17 @@ crosses a macro is an estimate.
      - 0 (sign-off drc)
      - 65,619
      - 795,784
+   * - r41 as r40, with SRAM outputs loaded over 80% of their Liberty limit buffered at the pin by the ECO, in both rounds; make signoff from an empty build folder
+     - aba619d (RTL 0acedb9)
+     - 1
+     - sign-off (SIGNOFF FAIL: slack; open: clocks, electrical, constrained, exceptions)
+     - +0.216 (after the global route's repair, 21 endpoints under its 0.4 ns margin, as r40), -0.001 (sign-off, ss)
+     - -0.001 (sign-off)
+     - +0.055 (sign-off, ff)
+     - 0
+     - 0 (sign-off drc)
+     - 65,619
+     - 795,972
    * - r23 as r22, and transport registers moved to their loads before the tree
      - 55a8c13 (flow ee75dd6)
      - 1
@@ -485,4 +496,4 @@ r10_clock_tree.rst, r11_placement_density.rst, r12_eco.rst, r12_classes.rst,
 r13_closure.rst, r14_release.rst, r15_release.rst, r16_read_lead.rst, r19_rebuild.rst,
 r20_register_plan.rst (r20, r20b, r21, r21h), r22_leaf_balance.rst (r22, r23, r24, r25),
 r25_routed.rst (r25 routed and signed off, r26 to r31), r33_pipeline.rst (r33), r34_eco_setup.rst (r34), r35_detours.rst (r35), r36_release.rst (r36), r37_detector_gather.rst (r37), r38_change_set.rst (r38),
-r39_layout.rst (r39), r40_closure.rst (r40).
+r39_layout.rst (r39), r40_closure.rst (r40), r41_sram_outputs.rst (r41, r42).
