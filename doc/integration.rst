@@ -14,9 +14,10 @@ section 9.
 Values set by the specification or by the flow are given where they are used.
 Every figure measured on a layout is listed once, with the run that made it, in
 section 10, so that the release run's figures can replace them in one place.
-The figures given now are those of run r40, on its database after the ECO
-(sources 368379d, RTL 0acedb9). That layout is not signed off (section
-11).
+The figures given now are those of run r42, on its database after the ECO
+(sources 8daa4ed, RTL 0acedb9), except the latency ranges of `make
+views-figures`, which are r40's (section 10). That layout is not signed off
+(section 11).
 
 2 Placement
 ===========
@@ -347,8 +348,10 @@ estimate.
 ===================
 
 Every figure measured on a layout and used in these notes is listed in the
-following table with the run that made it. Run r40 is the database of RTL
-0acedb9 routed and repaired by the flow of 368379d. The latency
+following table with the run that made it. Run r42 is the database of RTL
+0acedb9 routed and repaired by the flow of 8daa4ed; run r40 is that of
+368379d, whose flow differs from it only in the ECO. `make views-figures`
+was not run on r42, so the latency ranges below are r40's. The latency
 figures come from `make views-figures` (OpenSTA, func mode, one corner a
 session, the views' extractions: slow at ss, fast at ff, the flow's typical at
 tt), with the rising clock, early to late and with the 5% OCV of the
@@ -364,52 +367,49 @@ clk_sample latency, sample input registers         4.112 to 5.051 ns at ss, 2.28
                                                    tt, 1.454 to 1.785 at ff (60 registers)
 clk_sample latency, sample output registers        4.070 to 4.965 ns at ss, 2.255 to 2.761 at    r40, make views-figures
                                                    tt, 1.442 to 1.751 at ff (66 registers)
-clk_sample reference latency, ss, tt, ff           4.524, 2.473, 1.594 ns                        r40 sign-off
+clk_sample reference latency, ss, tt, ff           4.522, 2.472, 1.593 ns                        r42 sign-off
 clk_sample reference latency, tt, flow extraction  2.512 ns                                      r40, make views-figures
 hclk latency, AHB input registers                  1.804 to 2.350 ns at ss, 1.014 to 1.316 at    r40, make views-figures
                                                    tt, 0.644 to 0.836 at ff (704 registers)
 hclk latency, AHB output registers                 1.937 to 2.207 ns at ss, 1.087 to 1.238 at    r40, make views-figures
                                                    tt, 0.690 to 0.788 at ff (34 registers)
-hclk reference latency, ss, tt, ff                 2.084, 1.152, 0.744 ns                        r40 sign-off
-Port-register skew, func, ss                       clk_sample 0.669 ns (139 registers, one over  r40 sign-off
+hclk reference latency, ss, tt, ff                 2.087, 1.154, 0.745 ns                        r42 sign-off
+Port-register skew, func, ss                       clk_sample 0.653 ns (139 registers, one over  r42 sign-off
                                                    0.5: missed), hclk 0.185 ns (835 registers)
-Port-register skew, shift, ss                      clk_sample 0.787 ns (7,093 registers), hclk   r40 sign-off
+Port-register skew, shift, ss                      clk_sample 0.772 ns (7,093 registers), hclk   r42 sign-off
                                                    0.185 ns (837 registers), against 1.2 ns
-Model against layout, every port group             Within 0.010 ns at ss and ff (tolerance       r40, make views-timing-check
+Model against layout, every port group             Within 0.010 ns at ss and ff (tolerance       r42, make views-timing-check
                                                    0.020 ns)
-Setup slack, func, ss                              +0.075 ns (estimate); +3.566 ns at tt,        r40 sign-off
+Setup slack, func, ss                              +0.129 ns (estimate); +3.565 ns at tt,        r42 sign-off
                                                    +4.154 at ff
-Hold slack, func                                   +0.216 ns at ss, +0.084 at tt, +0.056 at ff   r40 sign-off
-Setup slack, shift, ss                             +8.231 ns                                     r40 sign-off
-Hold slack, shift                                  +0.216 ns at ss, +0.084 at tt, +0.056 at ff   r40 sign-off
-Clock slew, register and SRAM clock pins, tt       116.0 ps                                      r40 sign-off
-Slew over 0.5 ns                                   59 pins at ss, none at tt or ff (missed)      r40 sign-off
-Pins over their capacitance limit                  One SRAM output, u_cir5 dout1[9]: 35.2 fF at  r40 sign-off
-                                                   ss, 33.88 at tt, 30.12 at ff against 27.56
-                                                   (missed)
-Antenna                                            Clean                                         r40 sign-off
-met5 straps on the chip's supply tracks            148 of 148 in each copy                       r40, make views-place-check
-Static IR drop                                     0.817 mV, 0.045% (estimate)                   r40 sign-off
-Power at tt on the workload                        187.32 mW, of which SRAMs 82.87 mW, clock     r40 sign-off
+Hold slack, func                                   +0.207 ns at ss, +0.091 at tt, +0.054 at ff   r42 sign-off
+Setup slack, shift, ss                             +8.231 ns                                     r42 sign-off
+Hold slack, shift                                  +0.207 ns at ss, +0.091 at tt, +0.054 at ff   r42 sign-off
+Clock slew, register and SRAM clock pins, tt       116.0 ps                                      r42 sign-off
+Slew over 0.5 ns                                   66 pins at ss, none at tt or ff (missed)      r42 sign-off
+Pins over their capacitance limit                  None at any corner; the worst, u_cir5         r42 sign-off
+                                                   dout1[1], 18.64 fF at ss against 27.56
+Antenna                                            Clean                                         r42 sign-off
+met5 straps on the chip's supply tracks            148 of 148 in each copy                       r42, make views-place-check
+Static IR drop                                     0.816 mV, 0.045% (estimate)                   r42 sign-off
+Power at tt on the workload                        187.34 mW, of which SRAMs 82.87 mW, clock     r42 sign-off
                                                    44.22 mW, leakage 0.09 mW (estimate)
-Scan chain lengths                                 1,054 or 1,055 flops on each of chains 0 to   r40, make check-final-floorplan
+Scan chain lengths                                 1,054 or 1,055 flops on each of chains 0 to   r42, make check-final-floorplan
                                                    6, 837 on chain 7 (hclk)
 =================================================  ============================================  ==============================
 
 11 Open items
 =============
 
-The items below are open at r40, with their figures in section 10.
+The items below are open at r42, with their figures in section 10.
 
-* Slew exceeds 0.5 ns on 59 internal pins at ss.
-* One SRAM data output (u_accumulator.u_cir5.u_macro/dout1[9]) drives more
-  than its Liberty capacitance limit at every corner.
-* The port-register skew of clk_sample in func mode is 0.669 ns at ss
+* Slew exceeds 0.5 ns on 66 internal pins at ss.
+* The port-register skew of clk_sample in func mode is 0.653 ns at ss
   against 0.5 ns, on one register (u_accumulator.flop_s6_data[3][13]).
 * In shift mode the pairing of scan_en's input delay against the other clock
   is a false path for setup (section 7), which the sign-off's crossing rule
   does not accept.
-* The views describe r40's layout, which is not signed off.
+* The views describe r42's layout, which is not signed off.
 * The timing models cover func mode only, so they carry no scan_en arc
   (section 8). The tt model and its SPEF use the flow's typical extraction,
   while sign-off extracts its own at tt, and their reference latencies differ

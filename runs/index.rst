@@ -477,6 +477,17 @@ crosses a macro is an estimate.
      - 0 (sign-off drc)
      - 65,619
      - 795,972
+   * - r42 the ECO of r41's final database with the second setup repair under a 0.15 ns margin; make signoff over it
+     - 8daa4ed (RTL 0acedb9)
+     - 1
+     - sign-off (SIGNOFF OPEN: clocks, electrical, constrained, exceptions)
+     - +0.218 (the ECO's second repair, on estimates), +0.129 (sign-off, ss)
+     - 0 (sign-off)
+     - +0.054 (sign-off, ff)
+     - 0
+     - 0 (sign-off drc)
+     - 65,619
+     - 796,003
    * - r23 as r22, and transport registers moved to their loads before the tree
      - 55a8c13 (flow ee75dd6)
      - 1

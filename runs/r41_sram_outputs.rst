@@ -2,6 +2,8 @@
 r41 and r42: SRAM outputs buffered on the extraction
 =====================================================
 
+r42 is the layout that the README names.
+
 r41 is one `make signoff` of aba619d at THREADS=12 and ECO_ROUTE_THREADS=12,
 from an empty build folder on a new machine, started with `make floorplan`
 at 14:45 UTC, `make cts` at 14:58 and `make signoff` at 15:20. Placement
@@ -128,3 +130,94 @@ the SRAM step, whose one buffer is the only difference before the first
 round's repairs; their outcome and the routes after them then differed,
 and the second round repaired setup only where an endpoint failed on
 estimates. r42 takes the second setup repair to a margin.
+
+r42: the ECO of 8daa4ed
+=======================
+
+r42 is the ECO of 8daa4ed on r41's final database, whose stages before the
+ECO have the same inputs in 8daa4ed (only eco.tcl and the ECO section of
+config.mk changed). It ran as `make eco RUN=r41b THREADS=12
+ECO_ROUTE_THREADS=12` from 17:55 to 19:39, in a copy of r41's build folder
+made while r41's sign-off was reading the original; its ECO results, logs,
+reports and stage stamp were then copied into the main build folder, where
+`make signoff THREADS=12 ECO_ROUTE_THREADS=12` found every stage current and
+ran the sign-off (19:40 to 20:20) and the own checks.
+
+The first round repeated r41's to the figure (one SRAM output buffered, 27
+setup endpoints met, -0.098 ns left on estimates). In the second round the
+worst slack on estimates was +0.004 ns with no endpoint failing; the repair
+ran under its 0.15 ns margin, took its one endpoint to +0.218 ns (11 cells
+resized, 4 buffers, 15 pin swaps) and the extraction after the route read
++0.129 ns. Its eco.rpt: setup +0.129 ns, hold +0.286 ns at ss and +0.060 ns
+at ff, 66 slew pins, 0 capacitance pins, 625 cells added, 0 route
+violations, 0 antenna violations after five rounds.
+
+.. code-block:: text
+
+   PASS  electrical: every capacitance item, both modes, three corners
+         capacitance/func/ss_100C_1v60: 0 pins over; worst
+              u_accumulator.u_cir5.u_macro/dout1[1] 18.64 fF (at most 27.56)
+         (18.17 fF at tt, 16.84 fF at ff; the same in shift mode)
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 66 pins over; worst _084842_/Y 0.6923 ns (at most 0.5)
+         fail slew/shift/ss_100C_1v60: the same
+   PASS  slack        36 of 36 items passed
+         setup/func/ss_100C_1v60: 0.12916 ns, u_detector.y_s8[17] to rail_i_s9[1][15]
+         hold 0.20731, 0.090546 and 0.054499 ns at ss, tt and ff (both modes)
+   OPEN  clocks       15 of 16 items passed
+         fail port_skew/func/ss_100C_1v60/clk_sample: 0.65293 ns (at most 0.5),
+              u_accumulator.flop_s6_data[3][13]$_DFF_P_/CLK at 5.175, mean 4.522
+   OPEN  constrained  18 of 19 items passed (crossings/shift, as r40)
+   OPEN  exceptions   2 of 3 items passed (paths, as r40: tried again, same)
+   PASS  record       18 of 18 items passed
+   SIGNOFF OPEN oahu_sfd (not signed off): 26 passed; open: clocks,
+   electrical, constrained, exceptions; not applicable: frozen, rebuilt,
+   levels, faults
+
+Against r40's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r40
+     - r42
+   * - SRAM outputs over their capacitance (every corner, both modes)
+     - 1 (35.2 fF at ss)
+     - 0 (worst 18.64 fF at ss)
+   * - Setup, func, ss (estimate across SRAMs)
+     - +0.075 ns
+     - +0.129 ns
+   * - Hold at ss, tt, ff
+     - +0.216, +0.084, +0.056 ns
+     - +0.207, +0.091, +0.054 ns
+   * - Slew pins over 0.5 ns at ss (worst)
+     - 59 (0.669 ns)
+     - 66 (0.692 ns)
+   * - Port-register skew, clk_sample, func, ss
+     - 0.669 ns
+     - 0.653 ns
+   * - Antenna, DRC, LVS, equivalence, gate-level bench, IR
+     - pass
+     - pass
+   * - Cell area, power at tt
+     - 795,784 um2, 187.32 mW
+     - 796,003 um2, 187.34 mW (estimate)
+
+Setup and port-register skew improve. Hold at ss and ff and the slew count
+move past r40's figures, by 9 and 2 ps of hold and by 7 slew pins (the
+worst slew 23 ps higher): these are the outcome of a different second
+round, not of a step that targets them, and they are not traced further.
+Hold stays positive at every corner; the slew pins stay on their open row
+in `signoff/pending`. The worst slew pin is _084842_/Y in r40, r41 and r42.
+
+The own checks of `make signoff` then passed, and their bad inputs failed:
+check-netlists, hold-area (782 hold cells, 7,656 um2, 0.96% of the cell
+area), scan-enable-check, check-floorplan, check-final-floorplan, scan-sim,
+reset-sim, views, views-place-check (148 met5 straps in each copy) and
+views-timing-check (the model within 0.010 ns of the layout). `make
+signoff` ended with "failed: none". `make views-figures` was not run on
+r42. The picture (r42_routed.png, `make picture-final`, scaled to 700
+pixels) was made from the ECO database after the sign-off.
+
+.. image:: r42_routed.png

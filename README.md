@@ -11,54 +11,56 @@ sky130_fd_sc_hd on a yield-restricted cell list, with nine
 sky130_sram_1kbyte_1rw1r_32x256_8 macros in an L-shaped outline whose northeast
 corner is left to the front end.
 
-![Routed oahu_sfd after the ECO, run r40](runs/r40_routed.png)
+![Routed oahu_sfd after the ECO, run r42](runs/r42_routed.png)
 
 The block is **not signed off**, and release 1.0 is not made. Its layout is
-run r40 (record `runs/r40_closure.rst`): one `make signoff` of 368379d at
-THREADS=12, over the synthesis and floorplan of the same inputs and a
-placement built by `make place` on the same placement inputs. The sign-off
-read **SIGNOFF OPEN**: 26 groups pass, among them antenna, slack, record,
-DRC, LVS, equivalence, the bench on the netlist and IR, and four are open on
-their rows in `signoff/pending`: clocks (one port register of clk_sample
-0.669 ns from the mean at ss), electrical (59 slew pins at ss and one SRAM
-output over its capacitance), constrained and exceptions (the pairing of
-scan_en against the other clock in shift mode). The own checks, the views
-and their read-back checks of `make signoff` pass, and their bad inputs
-fail.
+run r42 (record `runs/r41_sram_outputs.rst`): the ECO of 8daa4ed, on the
+routed database of r41 (`make signoff` of aba619d from an empty build
+folder, whose stages before the ECO have the same inputs as 8daa4ed's),
+then `make signoff` of 8daa4ed over it. The sign-off read **SIGNOFF OPEN**:
+26 groups pass, among them slack, antenna, record, DRC, LVS, equivalence,
+the bench on the netlist and IR, and the electrical group's capacitance
+items at every corner in both modes; four are open on their rows in
+`signoff/pending`: clocks (one port register of clk_sample 0.653 ns from
+the mean at ss), electrical (66 slew pins at ss), constrained and
+exceptions (the pairing of scan_en against the other clock in shift mode).
+The own checks, the views and their read-back checks of `make signoff`
+pass, and their bad inputs fail.
 
 ## Targets and measured results
 
 Figures name the run that made them (records in `runs/`) and the commit of the
 sources. Timing across an SRAM rests on the typical-only macro model with a 10%
-derate, so such figures are estimates. r38 (record `runs/r38_change_set.rst`,
-RTL 0acedb9, the RTL at the head) is the layout before the scan enable tree.
+derate, so such figures are estimates. r40 (record `runs/r40_closure.rst`,
+368379d, RTL 0acedb9, the RTL at the head) is the layout before the SRAM
+output step.
 
-| Target | Specification | r40 measured | r38 | Run |
+| Target | Specification | r42 measured | r40 | Run |
 |---|---|---|---|---|
-| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 136 | 6.000; 12; 136 | r40 sign-off bench |
-| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | +0.075 ns (estimate), u_detector.y_s8[17] to rail_i_s9[1][15]; +3.566 at tt, +4.154 at ff | +0.205 ns; +3.453, +4.095 | r40 sign-off slack |
-| Setup, shift mode, ss | WNS >= 0 | +8.231 ns, u_bridge.return_record to u_regs.result_floor[15]; scan_en, timed at every SCE pin, has more | +0.567 ns, scan_en to an SCE pin | r40 sign-off slack |
-| Hold, func, ss, tt and ff | WNS >= 0 | +0.216, +0.084, +0.056 ns; the same in shift | +0.423, +0.161, +0.071 ns | r40 sign-off slack |
-| Port-register skew | within 0.5 ns of the mean (hclk 0.6; shift 1.2) | clk_sample 0.669 ns at ss in func, 1 of 139 registers over (missed; 0.371 at tt, 0.232 at ff); shift 0.787 ns; hclk 0.185 ns | 0.527 ns, 1 register over | r40 sign-off clocks |
-| Clock slew at tt | 150 ps on register and SRAM clock pins | 116.0 ps | 121.3 ps | r40 sign-off clocks |
-| Slew and capacitance | 0.5 ns and Liberty | 59 pins over 0.5 ns at ss, none at tt or ff (missed); 1 pin over its capacitance at every corner, u_accumulator.u_cir5.u_macro/dout1[9] 35.2 fF at ss against 27.56 (missed) | 53 pins; none over its capacitance | r40 sign-off electrical |
-| Antennas, DRC, LVS, router rules | clean | clean | clean | r40 sign-off antenna, drc, lvs, routing |
-| Standard cells | about 37,000 (at most 74,000) | 65,619 at synthesis; 63,573 without buffers and ties; cell area 795,784 um2 after the ECO | 65,619; 790,423 um2 | r40 sign-off size, placement |
-| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r40 sign-off |
-| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the synthesis, placed, tree, global-route, final and ECO databases | the same | r40 make check-netlists |
-| Scan, reset | 8 chains shifted; no control output unknown | 1,054 or 1,055 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r40 make check-final-floorplan, scan-sim, reset-sim |
-| scan_en in shift | every SCE pin timed against its own clock | 7,381 and 837 SCE pins timed, no path of the other pairing constrained; the bad input fails | the same | r40 make scan-enable-check |
-| Hold cells | under 8% of cell area | 0.96% (781 cells, 7,647 um2: 589 at the clock stage, 59 by repair_timing, 133 by the ECO) | 1.07% | r40 make hold-area |
-| IR drop, power | at most 3% per rail; reported | 0.045% (0.817 mV); 187.3 mW at tt on the workload, 44.2 mW of it clock (estimates) | 0.045%; 186.8 mW | r40 sign-off ir, power |
-| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r40 sign-off rtl, equiv, gatesim |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.86% branches; 28 of 30, 20 of 20 | the same | r40 sign-off |
-| Bench runs | under 40 s together | 11.7 s (rtl_simulation_s, beside the sign-off's other groups) | 16.1 s | r40 sign-off bench |
-| Hand-off views read back | two copies placed; model against layout | both pass on r40's ECO database (model within 0.010 ns), the bad inputs fail | both pass | r40 make views-* |
-| CI on a clean clone, emptied environment and HOME | 20 minutes | 7 min 24 s on ef48785 | 6 min 7 s on d598dde | .ci/run |
+| Throughput, SFD strobe latency, record after strobe | 6 samples per cycle; at most 14 cycles; within 240 cycles | 6.000; 12; 136 | 6.000; 12; 136 | r42 sign-off bench |
+| Setup, routed and extracted, func, ss_100C_1v60 | WNS >= 0 | +0.129 ns (estimate), u_detector.y_s8[17] to rail_i_s9[1][15]; +3.565 at tt, +4.154 at ff | +0.075 ns; +3.566, +4.154 | r42 sign-off slack |
+| Setup, shift mode, ss | WNS >= 0 | +8.231 ns, u_bridge.return_record to u_regs.result_floor[15]; scan_en, timed at every SCE pin, has more | +8.231 ns | r42 sign-off slack |
+| Hold, func, ss, tt and ff | WNS >= 0 | +0.207, +0.091, +0.054 ns; the same in shift | +0.216, +0.084, +0.056 ns | r42 sign-off slack |
+| Port-register skew | within 0.5 ns of the mean (hclk 0.6; shift 1.2) | clk_sample 0.653 ns at ss in func, 1 of 139 registers over (missed; 0.363 at tt, 0.227 at ff); shift 0.772 ns; hclk 0.185 ns | 0.669 ns, 1 register over | r42 sign-off clocks |
+| Clock slew at tt | 150 ps on register and SRAM clock pins | 116.0 ps | 116.0 ps | r42 sign-off clocks |
+| Slew and capacitance | 0.5 ns and Liberty | 66 pins over 0.5 ns at ss, none at tt or ff (missed; worst _084842_/Y 0.692 ns); no pin over its capacitance at any corner (worst u_accumulator.u_cir5.u_macro/dout1[1] 18.64 fF at ss against 27.56) | 59 pins; 1 pin over its capacitance (dout1[9] of u_cir5, 35.2 fF) | r42 sign-off electrical |
+| Antennas, DRC, LVS, router rules | clean | clean | clean | r42 sign-off antenna, drc, lvs, routing |
+| Standard cells | about 37,000 (at most 74,000) | 65,619 at synthesis; 63,573 without buffers and ties; cell area 796,003 um2 after the ECO | 65,619; 795,784 um2 | r42 sign-off size, placement |
+| Outline | 6,580,186 um2, frozen | 6,580,186 um2 | the same | r42 sign-off |
+| Approved cells | no excluded instance | 0 off the list and 0 clock-net cells off the clock list in the synthesis, placed, tree, global-route, final and ECO databases | the same | r42 make check-netlists |
+| Scan, reset | 8 chains shifted; no control output unknown | 1,054 or 1,055 flops per clk_sample chain, 837 on hclk; scan-sim and reset-sim pass, their bad variants fail | the same | r42 make check-final-floorplan, scan-sim, reset-sim |
+| scan_en in shift | every SCE pin timed against its own clock | 7,381 and 837 SCE pins timed, no path of the other pairing constrained; the bad input fails | the same | r42 make scan-enable-check |
+| Hold cells | under 8% of cell area | 0.96% (782 cells, 7,656 um2: 589 at the clock stage, 59 by repair_timing, 134 by the ECO) | 0.96% | r42 make hold-area |
+| IR drop, power | at most 3% per rail; reported | 0.045% (0.816 mV); 187.3 mW at tt on the workload, 44.2 mW of it clock (estimates) | 0.045%; 187.3 mW | r42 sign-off ir, power |
+| Netlist against RTL, equivalence, gate-level bench | pass | pass | pass | r42 sign-off rtl, equiv, gatesim |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.86% branches; 28 of 30, 20 of 20 | the same | r42 sign-off |
+| Bench runs | under 40 s together | 16.1 s (rtl_simulation_s, beside the sign-off's other groups) | 11.7 s | r42 sign-off bench |
+| Hand-off views read back | two copies placed; model against layout | both pass on r42's ECO database (model within 0.010 ns), the bad inputs fail | both pass | r42 make views-* |
+| CI on a clean clone, emptied environment and HOME | 20 minutes | 10 min 36 s on 9c19b5b, beside an ECO run | 7 min 24 s on ef48785 | .ci/run |
 
 ## Closed and open
 
-The following hold on the head and in r40 unless an item says otherwise.
+The following hold on the head and in r42 unless an item says otherwise.
 
 - Function: the specification and the interface specification settle every
   finding of the design review (`doc/design_review.rst`, findings 1 to 51),
@@ -75,12 +77,16 @@ The following hold on the head and in r40 unless an item says otherwise.
   stage moves to its loads joins the leaf nearest its new place.
 - Every hold cell is counted by `make hold-area` (finding 51).
 - Setup and hold are met in both modes at every corner after the ECO, and
-  antennas, DRC, LVS and the router's rules are clean (r40).
+  antennas, DRC, LVS and the router's rules are clean (r42).
+- Capacitance: no pin is over its limit at any corner in either mode (r42).
+  The ECO reads each SRAM output's load on the extraction, in both rounds,
+  and buffers at the pin any output loaded over 80% of its Liberty limit.
 - Flow: the block builds from a clean checkout with `make signoff`; each
   stage runs again only when the content of its inputs changes, and the
   placement repeats exactly at a fixed thread count (r40's placement, tree
   and routed databases are byte for byte those of an earlier run of the
-  same changes).
+  same changes, and r41, built from an empty folder on another machine,
+  read r40's figures at the ECO's base extraction to the digit).
 - Layout: the outline, pins, supplies and met5 straps of the integration
   notes; SRAM pins behind buffers; clock gates cloned at their registers;
   the hand-off views and their two read-back checks.
@@ -89,13 +95,14 @@ The following hold on the head and in r40 unless an item says otherwise.
 Open, with figures in `signoff/pending` and causes in the records where
 they are known:
 
-- Slew: 59 pins over 0.5 ns at ss in r40 (worst _084842_/Y 0.669 ns), none
-  at tt or ff, not classified. r34's 71 were (r35): repeater links routed
-  round an SRAM row, register transport and weak gates.
-- Capacitance: one SRAM output, u_accumulator.u_cir5.u_macro/dout1[9], drives
-  35.2 fF at ss against its Liberty limit of 27.56 fF (33.88 at tt, 30.12 at
-  ff) in r40, not traced.
-- Port-register skew: 0.669 ns at ss on clk_sample in func mode in r40, one
+- Slew: 66 pins over 0.5 ns at ss in r42 (worst _084842_/Y 0.692 ns, the
+  same pin as r40's 0.669 ns), none at tt or ff, not classified. r40 had 59
+  and r41 62: the count moves with the ECO's repairs, and no step aims at it.
+  r34's 71 were classified (r35): repeater links routed round an SRAM row,
+  register transport and weak gates.
+- Hold: +0.207 ns at ss and +0.054 ns at ff in r42, against +0.216 and
+  +0.056 in r40; met, but below r40's figures, not traced.
+- Port-register skew: 0.653 ns at ss on clk_sample in func mode in r42, one
   of 139 port registers over (u_accumulator.flop_s6_data[3][13]), not traced.
   Met at tt and ff, in shift mode and on hclk.
 - scan_en's delay against the other clock in shift mode: the constraints
@@ -104,12 +111,12 @@ they are known:
   and none can hold: the crossing bound may be at most 12 ns, while the shift
   budget alone is 16.0 ns. Its exceptions check reports the two false paths
   as matching no path, which OpenSTA applies; tried again with signoff 1.6d
-  in r40, it reads the same. Both rows are open in `signoff/pending` (the
+  in r40 and r42, it reads the same. Both rows are open in `signoff/pending` (the
   second as 'tool:'), and `make scan-enable-check` stands in.
-- Setup margin: +0.075 ns at ss after the ECO in r40, on the detector's
+- Setup margin: +0.129 ns at ss after the ECO in r42, on the detector's
   rails. The pipeline change's registers have no entry in the placement's
   register plan (r37), so the margin rests on the placement's outcome and
-  on the ECO's two setup repairs.
+  on the ECO's two setup repairs; the second aims at 0.15 ns on estimates.
 - Release 1.0 needs one clean `make signoff` of a head that closes these.
 
 - Mutants 11 and 28 survive. Both are read against the RTL and not proved
@@ -129,7 +136,7 @@ they are known:
   acknowledge pulse shorter than the 12 ns crossing bound could be missed and
   no run makes one; the minimum length is a rule for the chip's reset
   controller, and no RTL guard stretches a short reset.
-- The cell count (65,619 standard cells at synthesis in r40) stays above the planned
+- The cell count (65,619 standard cells at synthesis in r42) stays above the planned
   37,000, within the limit of 74,000.
 - SRAM timing, power and IR are estimates on the typical-only model.
 
@@ -156,12 +163,12 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of ef48785 with an emptied environment and HOME
-passed in 7 min 24 s, beside a partial sign-off run. It runs the model tests, the
+`.ci/run` on a clean clone of 9c19b5b with an emptied environment and HOME
+passed in 10 min 36 s, beside an ECO run. It runs the model tests, the
 bench checks, and the sign-off groups on the sources beside the flow through
 global placement, which legalizes the global placement without design repair.
-The scripts setup_classes.tcl, unit_centroids.tcl and detours.tcl (`make
-detours`) are probes that the run records use on any database; no ECO script
+The scripts setup_classes.tcl, unit_centroids.tcl, detours.tcl (`make
+detours`), trace_pin.tcl and trace_legalize.tcl are probes that the run records use on any database; no ECO script
 or patch lies outside `make eco`.
 
 ## Layout of the repository
