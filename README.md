@@ -56,7 +56,7 @@ output step.
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% in control | 99.50% lines, 98.86% branches; 28 of 30, 20 of 20 | the same | r42 sign-off |
 | Bench runs | under 40 s together | 16.1 s (rtl_simulation_s, beside the sign-off's other groups) | 11.7 s | r42 sign-off bench |
 | Hand-off views read back | two copies placed; model against layout | both pass on r42's ECO database (model within 0.010 ns), the bad inputs fail | both pass | r42 make views-* |
-| CI on a clean clone, emptied environment and HOME | 20 minutes | 10 min 36 s on 9c19b5b, beside an ECO run | 7 min 24 s on ef48785 | .ci/run |
+| CI on a clean clone, emptied environment and HOME | 20 minutes | 6 min 41 s on 9626f5d | 7 min 24 s on ef48785 | .ci/run |
 
 ## Closed and open
 
@@ -163,8 +163,8 @@ sky130_sram_macros under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates `tests/cases/` (SAMPLE_BITS 1) |
 
 `build/` holds every generated result and can be a link to a cache folder.
-`.ci/run` on a clean clone of 9c19b5b with an emptied environment and HOME
-passed in 10 min 36 s, beside an ECO run. It runs the model tests, the
+`.ci/run` on a clean clone of 9626f5d with an emptied environment and HOME
+passed in 6 min 41 s. It runs the model tests, the
 bench checks, and the sign-off groups on the sources beside the flow through
 global placement, which legalizes the global placement without design repair.
 The scripts setup_classes.tcl, unit_centroids.tcl, detours.tcl (`make
